@@ -1,0 +1,160 @@
+=========================
+Lobelia-VIO design review
+=========================
+
+The plan was reviewed before any design work, and again once the first fixes were in. Each row gives a case that
+failed on the plan as it then stood, how serious it was, what changed, and the testbench run or sign-off item that
+covers it. No requirement was eased. The fixes are part of the Lobelia-VIO specification and the Lobelia-VIO
+interface.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 27 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - Predictions and slot headers had no frame number, and measurements no time. A prediction for frame k+1 with
+       top row 512 reached the scheduler near line 509 of frame k and was matched at line 512 of frame k, 8.3 ms
+       early. The line timestamps never reached the filter.
+     - serious
+     - A 2-bit frame number for each camera in predictions, captures and headers. A patch starts only at the top row
+       of the frame it names. The top row's timestamp is kept in the slot word and sent with the measurement.
+     - ``late_prediction``, and measurement timestamps against the model in ``workload``
+   * - DR2
+     - The prediction and sums SRAMs had to carry a load and a store for every patch row, 1.5 accesses a cycle at six
+       lanes. Six overlapping patches at columns 200 to 232, all in one SRAM, needed 12 accesses in 8 cycles from a
+       port that gives 8, so rows lost their sums while lanes were free.
+     - serious
+     - Lanes accumulate each row from zero. One completion queue per SRAM, drained by read-modify-write. The
+       scheduler's compare uses header flops and reads columns in free port cycles. Only the lanes drop a measurement.
+     - ``dense_band``, ``lane_overflow``
+   * - DR3
+     - A retired slot's measurement still in the FIFO was applied to the slot's new landmark.
+     - moderate
+     - A generation bit in commands, headers and measurements. The filter discards a stale measurement.
+     - ``retire_queued``
+   * - DR4
+     - Column and row offsets were applied as independent scalar updates, though their information matrix is not
+       diagonal. On a 45 degree edge the covariance shrank along the edge, which was never observed.
+     - moderate
+     - LDL' decorrelation before the two updates. The second is skipped when its information is near zero.
+     - model test ``dr4``, and the filter state against the model in ``workload``
+   * - DR5
+     - Port handshakes stayed live for one clock after a reset pin fell. With ``imu_ready`` high and ``frst_n``
+       falling 200 ps after edge k, the fabric retired a word at edge k+1 that the reset then lost. The same held for
+       ``pose_valid`` and ``ring_out_valid``.
+     - serious
+     - ``imu_ready``, ``pose_valid`` and ``ring_out_valid`` are gated by the asynchronously asserted synchronized
+       reset.
+     - ``reset_pclk``, ``reset_fclk``, ``reset_rclk``
+   * - DR6
+     - On a peer's reset, the FIFO pointer's jump could reach the live side one cycle before the freeze, and the
+       reader popped a stale entry.
+     - serious
+     - The live side freezes before the resetting side moves its pointer (replaced by the handshake of the second
+       review, row R5.1).
+     - ``reset_pclk`` with the FIFO empty and full, ``reset_fclk``, and the crossings check at sign-off
+   * - DR7
+     - The fall of ``scan_en`` to the scan-enable and clock-gate test pins was timed in no mode, so a late pin could
+       still shift on the launch pulse.
+     - moderate
+     - ``scan_en`` is timed as an ``sclk`` input in shift, and the OCC waits 16 fast cycles after its synchronizer,
+       longer than one ``sclk`` period.
+     - shift-mode timing at sign-off, and the OCC netlist simulation
+   * - DR8
+     - A Gray pointer bound equal to the source period let two pointer bits pass each other once 80 ps of launch skew
+       was counted.
+     - minor
+     - A bound of 0.85 ns on both FIFOs' pointers, with its reason in the constraints.
+     - sign-off timing of the max-delay paths
+   * - DR9
+     - With covariance pairs packed across column boundaries, 967 of the 1,914 words needed two gain words from a
+       single-port store, and an update took about 3,450 cycles against the 3,000 allowed.
+     - serious
+     - Pairs aligned to even columns (1,979 words of 2,048), and the row operand held in a register, for about 2,610
+       cycles.
+     - ``FIGURE update_cycles`` of ``workload``, held to 3,000 by the limits
+   * - DR10
+     - The plan's unit estimates added up to 62,500 instances at six lanes, so the sizing rule would always have
+       picked four lanes.
+     - moderate
+     - Estimates revised to about 52,000 at six lanes. ``LANES`` is set after the first synthesis, and the planned
+       size is corrected, never padded or cut, if the count is still off.
+     - cell count of the first synthesis and the ``LANES`` decision in the run records
+   * - DR11
+     - The ``pclk`` stage budget took 55 ps for clock-to-output, but ASAP7's scan flop gives 69 to 85 ps at SS. That
+       leaves about 770 ps, and the pose and IMU outputs have under 100 ps from flop to pin.
+     - minor
+     - Budget corrected. Output and ready flops are placed at their pins.
+     - placed timing at SS, then the sign-off port budgets
+
+The rest was sound on recomputation: the pixel rate (4 x 1,625 x 1,300 x 120 = 1,014 M), the IMU and pose word
+packing, the 28-bit sums, the template store's capacity and port load (0.75 accesses a cycle), the covariance, state
+and pose history capacities, the macro fits at a 260 um box, the pin counts on every edge, and the 10% SRAM derate on
+every named path. The static IR drop could not be checked from the plan, which gave no strap pitch, and is left to
+the power grid design and the sign-off drop check.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 27 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5.1
+     - The freeze of DR6 is asserted asynchronously in the live clock. If it falls 20 ps before an ``fclk`` edge, it
+       can reach the read pointer's increment but not the data register, so a pop moves the pointer without taking
+       the entry.
+     - serious
+     - A reset handshake at each FIFO end. The resetting side holds its pointer until the live side, through a
+       synchronizer, has frozen and cleared its own end and acknowledged. Release runs in reverse.
+     - ``reset_pclk``, ``reset_fclk``, and the crossings check at sign-off
+   * - R5.2
+     - A prediction over unsent sums. Slot 17 finishes its eighth row while the measurement FIFO is full, and the
+       filter's prediction for its next frame clears the sums. The sender then sends zero sums, which the filter
+       applies as a perfect match.
+     - serious
+     - A prediction for a slot that is accumulating or done is discarded and counted, and the slot keeps its header
+       and word.
+     - ``stalls``
+   * - R5.3
+     - A template with no horizontal gradient, such as horizontal stripes, has a = b = 0. The first decorrelated update
+       divides by a and fills the covariance with infinities.
+     - serious
+     - With a = 0 the first update is skipped, and the second uses ``S_rgy / c`` with variance ``s2 / c``, skipped in
+       turn when c is near zero.
+     - ``zero_a_capture``
+   * - R5.4
+     - A third capture request. The filter starts three landmarks in one frame while both capture engines are busy,
+       and the third request has no defined outcome. A window outside the image never completes, so the filter waits
+       for it for good.
+     - moderate
+     - The filter keeps at most two captures outstanding. Every capture returns a capture complete, and a window
+       outside the image completes at once with zero moments.
+     - ``zero_a_capture``
+   * - R5.5
+     - ``sclk`` during OCC switching. A tester that pulses ``sclk`` one period after ``scan_en`` rises can catch the
+       OCC's mux while it switches back, and cut the pulse into a runt.
+     - moderate
+     - ``sclk`` stays low for at least three ``sclk`` periods after either edge of ``scan_en`` in every pattern.
+     - OCC netlist simulation, and shift and capture timing at sign-off
+   * - R5.6
+     - Completion queue for simultaneous finishes. Six patches sharing a start column finish their rows in the same
+       cycle, but the depth of ``64 - 256/LANES`` (22 at six lanes) assumes an even flow, and a scheduler read can
+       take the port from the drain. The queue overflows at the end of a dense band.
+     - serious
+     - Depth ``64 - 256/LANES + LANES + 1`` (29 at six lanes), and the queue has priority over every other access to
+       its SRAM.
+     - ``dense_band``

@@ -1,0 +1,814 @@
+==========================
+Lobelia-VIO specification
+==========================
+
+Lobelia-VIO tracks the headset's pose from four rolling-shutter cameras and an IMU. Pixels arrive at 1,014 MHz on
+``pclk``. For every line, a scheduler finds the tracked patches that cover it, and matcher lanes accumulate photometric
+residual-times-gradient sums over each 8x8 patch at its row's predicted position. Completed patch sums cross to the
+filter on ``fclk`` (900 MHz), which runs an 87-state error-state Kalman filter (15 IMU states and 24 landmarks of 3),
+predicts where each patch will appear in the next frames, and streams the pose to display reprojection. A register
+ring on ``rclk`` configures and observes the block, and each fast domain has its own on-chip clock controller (OCC)
+for scan test. The block is flat, in ASAP7, with about 52,000 instances and 21 SRAMs.
+
+The pins, protocols, registers and the outcome of every collision are given in the Lobelia-VIO interface. This
+document gives how the block is built and the budgets it is built to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Level and top module
+     - ``lobelia_vio``
+   * - Clocks (created on the ports of the same name)
+     - ``pclk`` 0.986 ns, ``fclk`` 1.111 ns, ``rclk`` 10 ns, ``sclk`` 10 ns
+   * - Modes
+     - ``func``, ``shift``, ``capture``
+   * - Resets (active low, asserted asynchronously)
+     - ``prst_n`` (``pclk``), ``frst_n`` (``fclk``), ``rrst_n`` (``rclk``)
+   * - Corners
+     - SS at 0.63 V and 100 C for setup and hold, TT, FF for hold
+   * - Clock trees inside the top
+     - ``pclk_tree`` and ``fclk_tree`` (OCC outputs), ``rclk_tree`` (test mux output)
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 50 8 16
+
+   * - Domain
+     - Unit
+     - Job
+     - SRAMs
+     - Cells (estimate)
+   * - pclk
+     - pixel input
+     - registers the bus at the pins, counts lines, columns and frames for each camera, collects timestamps and
+       broadcasts pixels through a two-stage fan-out
+     -
+     - 1,500
+   * - pclk
+     - patch scheduler
+     - holds the 128 slot headers in flops, compares all of them with each camera's next line, reads each hit's column
+       and drift, orders the hits by column, assigns lanes and places their template reads
+     -
+     - 5,000
+   * - pclk
+     - matcher lanes (``LANES``)
+     - per pixel, the residual and its four products, accumulated over one patch row
+     -
+     - 2,500 each
+   * - pclk
+     - template store
+     - four banks of one 256x128 and one 256x64 read together as a 192-bit patch row, with output registers at each
+       bank and a bank select in the next cycle
+     - 8
+     - 1,500
+   * - pclk
+     - template capture (two)
+     - takes a 10x10 window of one camera, computes gradients and gradient moments, writes the 8 template rows
+     -
+     - 1,000 each
+   * - pclk
+     - sums unit
+     - one completion queue per prediction SRAM, read-modify-write of the slot words, done mask, measurement sender
+     - 2
+     - 4,000
+   * - fclk
+     - filter sequencer
+     - microcoded programs for gyro preintegration, covariance propagation, measurement decorrelation, scalar update,
+       patch prediction and pose output, with loop counters and upper-triangle addressing
+     -
+     - 4,000
+   * - fclk
+     - FMA lanes (two)
+     - pipelined FP32 fused multiply-add, five stages
+     -
+     - 4,000 each
+   * - fclk
+     - reciprocal
+     - FP32 reciprocal from a table seed and two Newton steps, pipelined
+     -
+     - 2,000
+   * - fclk
+     - covariance store
+     - eight banks of FP32 pairs aligned to even columns, interleaved by word address
+     - 8
+     - 1,500
+   * - fclk
+     - state store and pose history
+     - nominal state, landmarks, P*H', gains and calibration, and 42 poses at the IMU rate
+     - 3
+     - 800
+   * - fclk
+     - IMU receiver, pose transmitter
+     - valid and ready with registered skid buffers at the pins
+     -
+     - 1,500
+   * - both
+     - crossings
+     - measurement FIFO, command FIFO, register bridges, reset synchronizers
+     -
+     - 3,500
+   * - rclk
+     - ring node
+     - packet decode and register requests into ``pclk`` and ``fclk``
+     -
+     - 2,000
+   * - all
+     - OCCs and clock gates
+     - see `Clocks and test`_
+     -
+     - 300
+
+The estimates add up to about 52,000 at six lanes. The number of lanes is the package parameter ``LANES``, planned at
+6 and allowed from 4 to 8. After the first synthesis it is set, within that range, to the value whose instance count
+comes nearest 52,000. If the count is still far off at that value, the planned size is corrected, and nothing is
+padded or cut.
+
+Vision path
+===========
+
+The pixel input registers the bus at the pins and keeps, for each camera, its row, column and 2-bit frame number and
+the timestamp of its current line. It broadcasts each pixel with these to the scheduler, the lanes and both capture
+engines through a two-stage fan-out.
+
+Slots
+-----
+
+The block tracks 128 slots, the views of 24 landmarks and candidates. Each slot has a header in flops (valid,
+generation, camera, frame, top row and its state) and one 256-bit word in a prediction SRAM. Slot ``s`` lives in SRAM
+``s % 2`` at address ``s / 2``. The word holds the prediction, the template's gradient moments, the timestamp of the
+patch's top row and the running sums.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - ``[1:0]``
+     - camera
+   * - ``[3:2]``
+     - frame number named by the prediction
+   * - ``[4]``
+     - generation
+   * - ``[14:5]``
+     - top row (0 to 1023)
+   * - ``[25:15]``
+     - left column at the top row (0 to 1279)
+   * - ``[35:26]``
+     - drift, signed, 1/16 pixel per row. Row k of the patch starts at ``left + ((k * drift) >>> 4)``.
+   * - ``[56:36]``
+     - a = sum of gx^2, unsigned 21 bits
+   * - ``[78:57]``
+     - b = sum of gx*gy, signed 22 bits
+   * - ``[99:79]``
+     - c = sum of gy^2, unsigned 21 bits
+   * - ``[131:100]``
+     - timestamp of the patch's top row
+   * - ``[159:132]``
+     - S_rgx, signed 28 bits
+   * - ``[187:160]``
+     - S_rgy, signed 28 bits
+   * - ``[215:188]``
+     - S_r, signed 28 bits
+   * - ``[243:216]``
+     - S_rr, unsigned 28 bits
+   * - ``[255:244]``
+     - zero
+
+A slot goes through these states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - State
+     - Meaning and exit
+   * - retired
+     - The header is not valid. A prediction moves the slot to waiting. A capture writes the template and the word
+       and leaves the slot retired.
+   * - waiting
+     - A prediction is in force. The patch starts at the line whose camera, frame number and row equal the
+       prediction's camera, frame and top row. A new prediction replaces the old one.
+   * - accumulating
+     - From the moment the top row is planned until the eighth row's sums are stored, then done. A lane overflow
+       abandons the patch and returns the slot to waiting once its queued rows are stored.
+   * - done
+     - The slot's bit is set in the 128-bit done mask. When the sender has moved the word into the measurement FIFO,
+       the slot is waiting again on the same prediction.
+
+A retire returns a slot to retired from any state.
+
+A prediction writes the header and the prediction fields and clears the sums. A prediction for a slot that is
+accumulating, done, under capture, or has rows still queued is discarded and counted, and the header and word stay
+as they were. Without this rule a prediction could clear sums that the sender has not yet read, and the filter would
+apply a zero-residual measurement. A prediction stays in force until it is replaced or the slot is retired, so a slot
+that gets no new prediction is measured again when its frame number comes round, four frames later. If its previous
+measurement has not left by then, the new patch is not started and is counted. A retire clears the header's valid
+bit and abandons the patch and the done bit.
+
+Scheduler and lanes
+-------------------
+
+The scheduler prepares each camera's next line while the other cameras' lines stream, so a line's lane plan is ready
+before its first pixel whatever order the cameras come in. The parallel compare uses only the header flops. The left
+column and drift of each hit are read from the slot word while planning, in port cycles that the completion queues
+leave free. The hits are ordered by the column at which their row starts, and lanes are assigned greedily in that
+order. A lane is busy for the 8 pixels of one patch row, then takes the next patch. A patch row that finds no free lane
+drops the patch for the frame, and a counter records it. No other resource drops a measurement.
+
+The scheduler also places each lane's template read ahead of the lane's first pixel, so that no bank gets two reads in
+one cycle. A capture write waits for a cycle in which its bank has no lane read.
+
+A lane takes 8 pixels of one row. For each pixel it forms the residual ``r = pixel - {T, 2'b00}`` (signed 11 bits) and
+the products ``r*gx``, ``r*gy``, ``r`` and ``r*r``, which are registered. The next stage adds them into four
+accumulators, with a select that restarts them on the row's first pixel, and nothing else is in that stage. At the
+row's end the lane hands the four row sums, the slot and the row number to its SRAM's completion queue. The sums are
+28 bits wide, which holds 64 pixels of the largest products (``|r*gx|`` below 2^17, ``r*r`` below 2^20) with room
+to spare.
+
+Template store and capture
+--------------------------
+
+Slot ``s`` keeps its template in bank ``s % 4`` at address ``(s / 4) * 8 + row``. A row holds 8 pixels, each with
+intensity ``T = I[9:2]`` and signed 8-bit gradients.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - SRAM
+     - Bits
+     - Field
+   * - 256x128
+     - ``[8j+7:8j]``
+     - T of pixel j (j = 0 to 7)
+   * - 256x128
+     - ``[64+8j+7:64+8j]``
+     - gx of pixel j
+   * - 256x64
+     - ``[8j+7:8j]``
+     - gy of pixel j
+
+A capture engine takes the 10x10 window of rows ``top - 1`` to ``top + 8`` and columns ``left - 1`` to ``left + 8``,
+and computes ``gx = (I(x+1,y) - I(x-1,y)) >>> 3`` and ``gy = (I(x,y+1) - I(x,y-1)) >>> 3`` for the inner 8x8 pixels.
+It writes each template row as soon as its three window rows have passed, and sums the moments a, b and c. When the
+window is done, it writes the slot word (the capture's prediction fields, the moments, the top row's timestamp and
+zero sums) and sends a capture complete with the same word through the measurement FIFO. There are two engines, and
+the filter keeps at most two captures outstanding. A window that leaves the active image completes at once with a
+zero template and zero moments, so every capture returns a capture complete.
+
+Sums unit
+---------
+
+Each prediction SRAM has a completion queue. The queue drains one entry every two cycles, reading the slot word and
+writing it back with the row sums added. It has priority over every other access to its SRAM (prediction writes,
+scheduler column reads, capture word writes and the sender's reads). Its depth is ``64 - 256/LANES + LANES + 1``
+entries, 29 at six lanes, derived in `Budgets`_. Row 0's entry writes its sums and the top row's timestamp in place
+of adding them, so a patch never starts from an earlier patch's sums.
+
+After the eighth row is stored, the slot's bit is set in the done mask. The sender moves done slots into the
+measurement FIFO as room allows, reading the slot word and clearing the bit. A capture complete goes into the FIFO
+ahead of the sender.
+
+Filter path
+===========
+
+The filter is an error-state Kalman filter of 87 states, 15 for the IMU (orientation, position, velocity and the gyro
+and accelerometer biases) and 3 for each of 24 landmarks. Its sequencer runs microcoded programs on two FP32 FMA lanes
+and a reciprocal unit. IMU words drive gyro preintegration and covariance propagation, and each produces one pose.
+Measurements drive the updates, and after them the filter predicts the next patch positions and sends them as
+commands. Updates are strictly sequential. Propagation and predictions run between updates, and a waiting IMU word
+goes ahead of a waiting measurement at each program boundary.
+
+Arithmetic
+----------
+
+FP32 arithmetic rounds to nearest even. Subnormal inputs and results are flushed to zero with their sign kept. A
+fused multiply-add computes ``a*b + c`` with one rounding. The reciprocal starts from a table seed and takes two Newton
+steps, each defined exactly in the reference model, which applies the same rules throughout.
+
+Measurement update
+------------------
+
+A measurement gives up to two scalar updates, one for each offset of the patch. The 2x2 information matrix of the
+offset, ``[[a, b], [b, c]]``, is not diagonal, so the sequencer first decorrelates it with its LDL' factor. Applying
+column and row as two independent updates would shrink the covariance along a diagonal edge, a direction that the
+patch never observed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Updates
+   * - ``a != 0``
+     - First ``y1 = S_rgx / a`` with variance ``s2 / a`` and ``H1 = H_col + (b/a) H_row``. Then
+       ``y2 = (S_rgy - (b/a) S_rgx) / (c - b*b/a)`` with variance ``s2 / (c - b*b/a)`` and ``H2 = H_row``, skipped when
+       ``c - b*b/a`` is below the near-zero threshold.
+   * - ``a == 0``
+     - The first update is skipped. The second uses ``y = S_rgy / c`` with variance ``s2 / c``, and is skipped too when
+       ``c`` is below the threshold.
+
+Here ``s2`` is the configured measurement variance. Without the second case a template with no horizontal gradient
+(horizontal stripes, or a window outside the image) would divide by zero and fill the covariance with infinities.
+Each skipped update is counted. H keeps its 9 non-zeros in both updates.
+
+A measurement whose generation differs from the slot's present generation, or whose slot the filter has retired, is
+discarded and counted. The filter samples its configuration registers at the start of each program.
+
+Update budget
+-------------
+
+One scalar update must finish within 3,000 ``fclk`` cycles. The covariance upper triangle is packed in pairs aligned
+to even columns. Row ``i`` then needs ``ceil((87 - 2*floor(i/2)) / 2)`` words, 1,979 in all, against 1,914 for the
+densest packing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Step
+     - FMAs
+     - Cycles on two lanes
+   * - P*H' (9 columns, read as aligned pairs)
+     - 783
+     - 450
+   * - S = H*P*H' + R, and 1/S
+     - 9 and the reciprocal
+     - 30
+   * - K = P*H'/S
+     - 87
+     - 44
+   * - P = P - K*(P*H')' over the triangle
+     - 3,828
+     - 1,979
+   * - x = x + K*r
+     - 87
+     - 44
+   * - pipeline fill and drain, 5 phases
+     -
+     - 60
+   * - Total
+     -
+     - about 2,610
+
+The margin is about 390 cycles, 13% of the limit. The rank-1 step reads one covariance word and writes one back every
+cycle. The row operand ``(P*H')_i`` is held in a register, and because pairs are aligned to even columns, the two
+column gains of a word come from one word of the state store. With the densest packing, 967 of the 1,914 words would
+straddle two gain words, and the update would take about 3,450 cycles. Covariance words are interleaved over the eight
+banks by address, and the read-to-write latency is not a multiple of eight, so the read and the write of one cycle
+never meet in one single-port bank. The testbench prints ``FIGURE update_cycles N`` for the longest update of its
+workload run, and the limit is 3,000.
+
+Crossings and resets
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Crossing
+     - Scheme
+     - Bound
+   * - Measurement FIFO, ``pclk`` to ``fclk``, 8 x 256 bits
+     - Gray pointers through 3-flop synchronizers, data read by the synchronized pointer
+     - 0.85 ns
+   * - Command FIFO, ``fclk`` to ``pclk``, 8 x 64 bits
+     - same
+     - 0.85 ns
+   * - Register requests, ``rclk`` to ``pclk`` and ``fclk``, and their replies
+     - 4-phase request and acknowledge, data held while the request is up
+     - 0.986 ns
+   * - Resets
+     - 3-flop synchronizers into ``pclk`` and ``fclk``, 2 into ``rclk``
+     - 1.0 ns from the pin
+   * - ``scan_en`` into each OCC
+     - synchronizer in the fast domain
+     - 1.0 ns
+
+The pointer bound is the shorter source period (``pclk``) less the 80 ps skew and 30 ps uncertainty, 0.876 ns, rounded
+down to 0.85 ns for both FIFOs, so that no two bits of one Gray pointer can pass each other. A bound equal to the
+period would let them do so once launch skew is counted. Every crossing keeps its ``set_max_delay
+-ignore_clock_latency`` bound, with the hold side false, in every mode.
+
+Measurement FIFO entries carry ``[243:0]`` the slot word fields, ``[250:244]`` the slot, ``[252:251]`` the kind (0
+measurement, 1 capture complete) and ``[255:253]`` zero. Command FIFO entries carry ``[1:0]`` the kind (0
+prediction, 1 capture request, 2 retire), ``[8:2]`` the slot, ``[44:9]`` the prediction fields (slot word ``[35:0]``)
+and ``[63:45]`` zero. Predictions, capture requests and measurements carry the slot's generation and the camera's
+frame number, and a measurement carries the whole slot word, so the filter gets the top row's timestamp with the sums.
+
+Reset of one domain
+-------------------
+
+Functional flops use a synchronous reset taken from their domain's reset synchronizer, because ASAP7's scan flops have
+no asynchronous reset. Only the synchronizer flops reset asynchronously, and they stay out of the scan chains. In test
+mode the synchronized reset follows its pin, so that the tester controls it.
+
+A reset of one domain alone returns that domain to its reset state, and its ports accept nothing while it lasts. The
+handshake outputs ``imu_ready``, ``pose_valid`` and ``ring_out_valid`` are gated by the synchronized reset, which
+asserts asynchronously, so they fall with the pin. What each reset does to the other domains is given in the
+Lobelia-VIO interface, section Reset of one domain.
+
+Each FIFO end has a reset handshake, so that the live side only ever sees synchronized changes.
+
+1. The resetting side raises its reset request and holds its pointer unchanged.
+2. The request is synchronized into the live clock. The live side freezes its end, clears its own pointer, and raises
+   its acknowledge. While frozen, the live reader sees the FIFO empty and the live writer sees it full.
+3. The acknowledge is synchronized back, and only then does the resetting side clear its pointer.
+4. Release runs the same handshake in reverse, and the live side unfreezes last.
+
+A freeze asserted asynchronously in the live domain was rejected. It can reach the empty flag and the pointer
+increment by different paths within one cycle, so that a pop moves the pointer without taking the data and skips an
+entry. The handshake takes about ten cycles of the two fast clocks, well inside the 40 ns that every reset pin is held.
+
+A ``pclk`` reset empties every slot, and the filter, told through a synchronized flag, captures and predicts again. An
+``fclk`` reset restores the initial state and covariance and retires every slot on the vision side through the same
+kind of flag. An ``rclk`` reset ends a register request cleanly, because the destination drops its acknowledge when
+the request falls. Configuration registers live in the domain that uses them, so a ring reset does not disturb
+tracking.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 8 16 8
+
+   * - Use
+     - Kit macro
+     - Count
+     - Size (um)
+     - Domain
+   * - Templates, intensity and gx
+     - fakeram_256x128
+     - 4
+     - 16.72 x 84.0
+     - pclk
+   * - Templates, gy
+     - fakeram_256x64
+     - 4
+     - 16.72 x 42.0
+     - pclk
+   * - Predictions and sums, one 256-bit word per slot
+     - fakeram7_64x256
+     - 2
+     - 33.25 x 46.8
+     - pclk
+   * - Covariance upper triangle, 1,979 words of 2,048
+     - fakeram_256x64
+     - 8
+     - 16.72 x 42.0
+     - fclk
+   * - State, landmarks, P*H', gains, calibration (about 170 of 256 words)
+     - fakeram7_128x64
+     - 2
+     - 16.72 x 21.6
+     - fclk
+   * - Pose history, 42 poses of 6 words
+     - fakeram_256x64
+     - 1
+     - 16.72 x 42.0
+     - fclk
+
+The 21 macros cover 18,582 um2. All are single-port. Read data comes 218 ps after the clock, with 50 ps of setup and
+hold, and is undefined in every cycle but the one after a read. The kit gives a typical timing view only, so every
+macro carries a 10% derate, and all SRAM timing and power figures are estimates. Every macro sits behind a wrapper
+of our own. The kit ships no simulation model for two of the four kinds, so we use behavioral models of our own for all
+four, with the kit's pin names. Pins lie on the left edge in M4, so every macro faces a channel wide enough for about
+five hold buffers on each input.
+
+Clocks and test
+===============
+
+Each fast domain's OCC sits next to its clock pin and is the root of that domain's tree. In ``func`` it passes the
+functional clock through a pulse gate (an integrated clock-gating cell) and a clock mux. In ``shift`` it passes
+``sclk``. In ``capture``, after ``scan_en`` falls, the OCC synchronizes the fall into its fast domain, waits 16 more
+fast cycles, and if ``test_domain`` selects it, opens the pulse gate for exactly two functional pulses. The pulse gate
+sits ahead of the mux, and the mux changes only while both of its inputs are held low, so neither handoff makes a
+runt pulse. The ``rclk`` domain gets ``sclk`` through a test mux in test mode, and captures on a single ``sclk`` pulse
+when ``test_domain`` selects it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 34 22
+
+   * - Item
+     - Target
+     - Measured by
+   * - Insertion delay, ``pclk`` and ``fclk``, through the OCC, func and capture
+     - 350 ps mean at SS, within 325 to 375 ps
+     - own script
+   * - Skew at each domain's registers
+     - 80 ps at every corner
+     - own script
+   * - Uncertainty, setup
+     - 30 ps ``pclk``, 33 ps ``fclk``, 300 ps ``rclk`` and ``sclk``
+     - constraints, sign-off
+   * - Uncertainty, hold
+     - 8 ps
+     - constraints, sign-off
+   * - OCV
+     - 5% early and late, 10% on the SRAMs
+     - constraints, sign-off
+
+Clock gates sit on each lane, each capture engine, each FMA lane, the reciprocal and the pose transmitter, with their
+test enable on ``scan_en``. LVT is the base flavor for flops and clock buffers, and SLVT cells make at most 35% of all
+cells.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 60
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``pclk``, ``fclk``, ``rclk``
+   * - ``shift``
+     - 1
+     - 1
+     - ``sclk`` only, into every domain
+   * - ``capture``
+     - 1
+     - 0
+     - ``pclk``, ``fclk`` and ``sclk``
+
+The modes are selected by case analysis. In ``shift``, ``scan_en`` is timed as an ``sclk`` input with 4.5 ns of input
+delay, so every scan-enable and clock-gate test pin settles within one ``sclk`` period of a change at the pin. The
+OCC's wait of 16 fast cycles after its synchronizer (at least 15.8 ns) is longer than that period, which proves that
+the fall of ``scan_en`` has reached every flop before the launch pulse.
+
+Scan
+----
+
+There are 16 chains of equal length, within one flop, stitched by placement after global placement. A chain passes
+from one domain's tree to another through a lockup latch, and no chain ends on a synchronizer's first stage.
+``scan_en`` gets its own buffer tree, and the scan outputs are held at 0 while ``test_mode`` is low.
+
+Test protocol
+-------------
+
+The tester runs ``sclk`` at 10 ns with a 50% duty cycle. It changes ``scan_in`` and ``scan_en`` within 4.5 ns after a
+rising edge of ``sclk`` and strobes ``scan_out`` in the last 4.5 ns before the next rising edge. ``test_mode`` is high
+and ``test_domain`` is fixed for the whole of a pattern, and the reset pins are held high unless the pattern drives
+them. ``pclk`` and ``fclk`` run at their functional periods through capture, and may run or stop in shift.
+
+The rule for every pattern is that ``sclk`` stays low for at least three ``sclk`` periods after either edge of
+``scan_en``. The OCC's mux switches while ``sclk`` is low, and a pulse that came during the switch could be cut short.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 24 44
+
+   * - Phase
+     - ``scan_en``
+     - ``sclk``
+     - What happens
+   * - load
+     - 1
+     - one pulse per bit
+     - the chains shift in the pattern and shift out the last response
+   * - capture, ``pclk`` or ``fclk``
+     - 0
+     - low for at least 30 ns
+     - the selected OCC gives two pulses about 22 fast cycles after the fall (under 25 ns at ``fclk``)
+   * - capture, ``rclk``
+     - 0
+     - low for 30 ns, one pulse, then low
+     - the ``rclk`` domain captures on the pulse
+   * - return to shift
+     - 1
+     - low for at least 30 ns after the rise
+     - the OCCs turn their muxes back to ``sclk``
+
+A ``pclk`` pattern then looks like this, with ``pclk_tree`` at a flop clock pin of the domain.
+
+.. code-block:: text
+
+              load        capture                                                      load
+   scan_en    ''''''''''\___________________________________/'''''''''''''''''''''''''''''''''''''''
+   sclk       _/'\_/'\_____________________________________________________________________/'\_/'\_
+   pclk       /\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\/\
+   pclk_tree  _/'\_/'\______________________/\/\___________________________________________/'\_/'\_
+                        |<------ at least 30 ns ----->|     |<------ at least 30 ns ----->|
+
+Only one domain pulses in a pattern, because ``test_domain`` selects one OCC, and the tester holds ``sclk`` low through
+an at-speed capture. Every capture-mode timing exception between domains cites this rule. A short netlist simulation
+of each OCC shows exactly two full-period pulses per capture, with no runt pulse at either handoff, at a flop clock pin
+in its domain.
+
+Budgets
+=======
+
+Stage budgets
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Budget
+     - Derivation
+   * - ``pclk`` stage at SS
+     - 986 ps less 30 ps uncertainty, about 35 ps of OCV on the clock branches, 85 ps scan-flop clock-to-output, 25 ps
+       setup and about 40 ps OCV on the data leaves about 770 ps for logic and wire.
+   * - Template read
+     - 218 ps plus the 10% derate is 240 ps, registered at each bank. The bank select and lane distribution take the
+       next cycle.
+   * - Accumulate
+     - The products are registered first. The 28-bit add with its restart select then fits in one cycle, under 300 ps
+       at SS.
+   * - FMA
+     - five stages at 1,111 ps
+   * - Pose and IMU ports
+     - 1,111 ps less 555 ps output delay and 33 ps uncertainty leaves 523 ps. Counted from the clock pin, 350 ps of it
+       is insertion delay and about 85 ps clock-to-output, so under 100 ps remain from flop to pin, and the output and
+       ready flops are placed at their pins.
+   * - Pixel input
+     - 986 ps less 395 ps input delay, 30 ps uncertainty and 25 ps setup leaves about 530 ps from pin to the input
+       registers, which sit at the pins.
+   * - Ring and scan ports
+     - 10 ns less 4.5 ns and 0.3 ns uncertainty leaves 5.2 ns on every ring and scan path.
+
+Completion queue depth
+----------------------
+
+In one line at most 64 rows complete on one prediction SRAM, one for each of its slots. Rows arrive at up to
+``LANES`` every 8 cycles, and the queue drains one entry every 2 cycles, which is 4 every 8 cycles. Taken as an even
+flow, the 64 arrivals take ``512 / LANES`` cycles, during which ``256 / LANES`` entries drain, so the queue peaks at
+``64 - 256/LANES``. The arrivals are not even, though. When patches share a start column, all ``LANES`` lanes finish
+in the same cycle, so a whole group of ``LANES`` entries can land before the drain catches up, and one more entry sits
+in the read-modify-write while they do. The depth is therefore ``64 - 256/LANES + LANES + 1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - ``LANES``
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Depth
+     - 5
+     - 19
+     - 29
+     - 36
+     - 41
+
+A slot's next row comes at least one line later, long after its entry has drained, so one slot never has two
+entries in a queue.
+
+Area and outline
+----------------
+
+The cells take about 10,800 um2 at six lanes and the macros 18,582 um2, 29,382 um2 together. At the starting
+utilization of 53% the core needs about 55,400 um2. The outline is an L, a bounding box of width W and height H with a
+notch of 0.4 W by 0.45 H, so the core is 0.82 W H. For a square box, W = sqrt(55,400 / 0.82), about 260 um, and the
+notch is about 104 um by 117 um. The box is set at RTL freeze from the synthesized area at 53%.
+
+The planned size is 52,000 instances, and the sign-off ceiling is 104,000.
+
+Power grid and IR drop
+----------------------
+
+Signals route on M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh, fed at points 40 um
+apart as the SoC's bumps would be. The static IR drop limit is 3% of 0.63 V, 18.9 mV on each rail, at SS.
+
+The SoC's drop from its supply to the block's feed points adds to the block's own, so the SoC's budget is shared
+between the two levels. The block is flat and takes its 3% from the feed points to the cell rails. The SoC keeps the
+rest of its budget for the package, bumps and upper grid. The SRAMs are taken at 1.0 mW each and the 256x128 at 1.8
+mW, 24.2 mW for the 21 macros or about 38 mA per rail at 0.63 V. These are estimates, and so is every drop figure
+that rests on them.
+
+Floorplan
+=========
+
+The outline is an L whose bounding box is about 260 um square. The notch at the upper right, 40% of the width and 45%
+of the height, is taken by the aggregator and is blocked for placement and routing. Every coordinate is derived from
+the bounding box in the floorplan script, and objects are found by query.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Region
+     - Box (fractions of width and height)
+     - Contents
+   * - F, filter
+     - x 0 to 0.31, full height
+     - Pose and IMU pin registers along the left edge. Covariance banks in two stacks of four (168 um tall), pins
+       facing a shared channel that holds the bank registers and both FMA lanes. Sequencer and reciprocal above the
+       stacks. State SRAMs and pose history near the pose port.
+   * - V, vision
+     - x 0.31 to 1.0 below the notch, and x 0.31 to 0.6 beside it
+     - Pixel input at the notch's inner corner, where ``pclk`` and the pixels enter. Template banks as four 126 um
+       columns (256x128 above 256x64) standing on the bottom edge, pins facing west, bank registers in the channels.
+       Lanes between the template row and the corner. Scheduler, capture engines and the two prediction SRAMs at the
+       corner.
+   * - Crossings
+     - on the F and V border at mid-height
+     - Both FIFOs and the handshake endpoints.
+   * - Ring and test
+     - bottom edge, x 0 to 0.31
+     - Ring node, test control, ``rclk`` reset synchronizer. ``sclk`` runs from here to both OCCs.
+
+All eight covariance banks stay in region F, so the read-modify-write never turns the inner corner. Template banks
+are registered at their pins, so the bank select is the only path that crosses region V.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Edge
+     - Pins
+     - Layers
+   * - notch inner edges
+     - ``pclk``, ``prst_n``, the pixel bus
+     - the layers of each edge's direction
+   * - left
+     - ``fclk``, ``frst_n``, IMU and pose ports
+     - M4 and M6
+   * - bottom, x 0 to 0.31
+     - ``rclk``, ``rrst_n``, ``sclk``, ring, scan and test pins
+     - M5 and M7
+
+Clocking
+--------
+
+The ``pclk`` OCC sits at the notch's inner corner next to the pixel input, and the ``fclk`` OCC on the left edge next
+to its pin. Each OCC is its domain's root, and the tree is built to 350 ps of insertion at SS with LVT buffers. The
+``rclk`` test mux sits with the ring node at the bottom edge, and ``sclk`` runs from the bottom edge to both OCCs.
+
+Known risks
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Risk
+     - Answer
+   * - Template read spends 218 ps before the bank select
+     - output register at each bank, select in the next cycle
+   * - Covariance read-modify-write across the inner corner
+     - all eight banks and both FMA lanes in region F
+   * - OCC mux and pulse gate eat into the 350 ps insertion
+     - OCC next to the clock pin, LVT clock buffers, tree built to the target
+   * - Lane accumulate in one cycle
+     - products registered first, the accumulator and its restart select alone in their stage
+   * - Scalar updates cannot overlap
+     - sequential updates within the 2,610-cycle budget above, measured by the testbench
+
+Verification
+============
+
+The reference model comes before the RTL, and the self-checking testbench is written from this specification and the
+Lobelia-VIO interface, independently of the RTL. It drives the block only through its pins. Each run is chosen by
+name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it shows
+   * - ``workload``
+     - Sustained traffic on all four cameras and the IMU. Poses, measurement timestamps and the filter state match the
+       model, and ``FIGURE update_cycles`` is at most 3,000. It also gives the activity for power.
+   * - ``reset_pclk``, ``reset_fclk``, ``reset_rclk``
+     - Each domain reset alone in mid-traffic, with the measurement FIFO empty and full. No handshake completes after
+       the pin falls, no FIFO entry is taken twice, and a transfer in the first cycle after the reset ends is taken.
+   * - ``late_prediction``
+     - A prediction that arrives while the readout is above its top row waits for the frame it names.
+   * - ``dense_band``
+     - 48 slots of one prediction SRAM in one band, every pixel under exactly ``LANES`` patches. No drop, and every sum
+       equals the model's.
+   * - ``retire_queued``
+     - A slot retired and captured again while its measurement is queued. The stale measurement is discarded.
+   * - ``lane_overflow``
+     - More patches over a pixel than lanes. The extra patches are dropped and counted.
+   * - ``stalls``
+     - Backpressure on the pose port and a full measurement FIFO. Nothing is lost, and predictions over unsent sums are
+       discarded and counted.
+   * - ``ring``
+     - Every register through the ring, reads and writes, 32-bit configuration values and the scratch register.
+   * - ``zero_a_capture``
+     - A template with no horizontal gradient and a window outside the image. The first update is skipped and the
+       second matches the model.
+
+The model's own test ``dr4`` applies a diagonal-edge template and shows that the decorrelated updates leave the
+covariance along the edge unchanged.
