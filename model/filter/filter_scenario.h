@@ -1,0 +1,47 @@
+// Test scenario for the filter core: configuration, IMU words and replies to the filter's commands
+#ifndef LOBELIA_FILTER_SCENARIO_H
+#define LOBELIA_FILTER_SCENARIO_H
+
+#include <cstddef>
+#include <cstdint>
+#include <deque>
+#include <vector>
+
+#include "filter_model.h"
+
+struct FilterAction {
+  enum Kind { REGISTER_WRITE, IMU_WORD, MEASUREMENT, DONE, VISION_RESET, CORE_RESET };
+  Kind kind = DONE;
+  uint8_t address = 0;
+  uint16_t data = 0;
+  FilterModel::ImuWord imu{};
+  FilterModel::MeasurementEntry entry{};
+};
+
+// A stationary rig with two cameras and a few landmarks ahead of them. Capture requests are answered
+// with capture-complete entries and predictions with measurements offset by a fixed sub-pixel shift.
+class FilterScenario {
+ public:
+  explicit FilterScenario(int imu_words);
+
+  // The next action, given the commands that the filter has sent so far.
+  FilterAction next(std::deque<uint64_t> &commands);
+
+ private:
+  std::vector<FilterAction> setup_;
+  std::deque<FilterAction> replies_;
+  size_t setup_index_ = 0;
+  int imu_words_;
+  int imu_sent_ = 0;
+  bool odd_entries_sent_ = false;
+  bool core_reset_sent_ = false;
+  bool remove_sent_ = false;
+  int predictions_ = 0;
+  uint32_t time_ = 1000;
+
+  void write_word(uint8_t address, uint64_t data);
+  void write_float(int config_word, float value);
+  void reply(uint64_t command);
+};
+
+#endif

@@ -1,0 +1,726 @@
+// Scenario generator: each scenario's stimulus and expected outputs
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <fstream>
+#include <functional>
+#include <map>
+#include <memory>
+#include <regex>
+#include <sstream>
+#include <string>
+#include <vector>
+
+#include "block_model.h"
+
+using namespace layout;
+
+namespace {
+
+constexpr long kMargin = 200;
+
+int read_lanes(const std::string& package) {
+  std::ifstream file(package);
+  std::stringstream text;
+  text << file.rdbuf();
+  std::smatch match;
+  std::string body = text.str();
+  if (!std::regex_search(body, match, std::regex("LANES\\s*=\\s*([0-9]+)"))) {
+    std::fprintf(stderr, "no LANES in %s\n", package.c_str());
+    std::exit(1);
+  }
+  return std::stoi(match[1]);
+}
+
+// Times of lines in a built stream, for placing commands.
+class Planner {
+ public:
+  explicit Planner(const PixelStream& stream) : stream_(stream) {}
+
+  const Line& line(int cam, int frame, int row) const {
+    int index = stream_.find(cam, frame, row);
+    if (index < 0) {
+      std::fprintf(stderr, "no line for camera %d frame %d row %d\n", cam, frame, row);
+      std::exit(1);
+    }
+    return stream_.lines()[size_t(index)];
+  }
+
+  bool has(int cam, int frame, int row) const { return stream_.find(cam, frame, row) >= 0; }
+
+  // Last cycle at which a command still reaches the plan of this line.
+  long before(int cam, int frame, int row) const {
+    return stream_.previous_eol(stream_.find(cam, frame, row)) - kMargin;
+  }
+
+  // Row end, when the row's sums are stored.
+  long stored(int cam, int frame, int row) const { return line(cam, frame, row).eol_cycle + VisionModel::kRowLatency; }
+
+  // First frame whose line top-1 starts after the cycle.
+  int window_frame(int cam, int top, long after) const {
+    for (const Line& l : stream_.lines()) {
+      if (l.cam == cam && l.row == top - 1 && l.sol_cycle > after + kMargin / 2) {
+        return l.frame;
+      }
+    }
+    return -1;
+  }
+
+  // First frame whose plan of row top opens after a command at this cycle.
+  int patch_frame(int cam, int top, long after) const {
+    for (const Line& l : stream_.lines()) {
+      if (l.cam == cam && l.row == top && before(cam, l.frame, top) > after) {
+        return l.frame;
+      }
+    }
+    return -1;
+  }
+
+ private:
+  const PixelStream& stream_;
+};
+
+Prediction prediction(int cam, int frame, int generation, int top, int left, int drift = 0) {
+  Prediction p;
+  p.camera = cam;
+  p.frame = frame & 3;
+  p.generation = generation;
+  p.top = top;
+  p.left = left;
+  p.drift = drift;
+  return p;
+}
+
+struct CaptureSpec {
+  int slot;
+  int cam;
+  int top;
+  int left;
+  int generation;
+};
+
+struct RegisterWrite {
+  int space;
+  int address;
+  uint16_t data;
+};
+
+struct Scenario {
+  std::string name;
+  std::vector<RegisterWrite> writes;
+  StreamSpec spec;
+  Scene scene;
+  std::vector<TimedCommand> commands;
+  std::vector<ReaderStall> stalls;
+  std::vector<TimedImu> imus;
+  bool with_filter = false;
+  std::vector<std::string> notes;
+};
+
+// Captures in pairs, as the filter keeps at most two outstanding; each pair
+// goes out once the previous one is complete. Returns the last completion.
+long capture_in_pairs(Scenario& scenario, const Planner& plan, const std::vector<CaptureSpec>& captures, long start) {
+  long issue = start;
+  long last_done = start;
+  for (size_t i = 0; i < captures.size(); i += 2) {
+    long pair_done = issue;
+    for (size_t j = i; j < std::min(i + 2, captures.size()); j++) {
+      const CaptureSpec& c = captures[j];
+      int frame = plan.window_frame(c.cam, c.top, issue);
+      if (frame < 0) {
+        std::fprintf(stderr, "%s: no frame left for the capture of slot %d\n", scenario.name.c_str(), c.slot);
+        std::exit(1);
+      }
+      Prediction p = prediction(c.cam, frame, c.generation, c.top, c.left);
+      scenario.commands.push_back({issue + long(j - i) * 4, make_command(kKindCapture, c.slot, p)});
+      pair_done = std::max(pair_done, plan.stored(c.cam, frame, c.top + 8));
+    }
+    issue = pair_done + kMargin / 2;
+    last_done = pair_done;
+  }
+  return last_done;
+}
+
+StreamSpec short_spec(int rows, int width, int frames, int mask) {
+  StreamSpec spec;
+  spec.rows = rows;
+  spec.width = width;
+  spec.frames = frames;
+  spec.camera_mask = mask;
+  spec.line_gap = 4;
+  spec.frame_gap = 64;
+  return spec;
+}
+
+Scene moving_texture(int dx16, int dy16) {
+  return [=](int cam, int frame, int row, int col) {
+    int sign = (cam & 1) ? -1 : 1;
+    return texture(cam, frame, row, col, sign * dx16, dy16, 7);
+  };
+}
+
+// The stand-in filter predicts nothing, so the scenario plays its part: one
+// landmark in each camera (slot = 4 * landmark + camera), captured and then
+// predicted for every frame in which its previous measurement has left.
+void workload_script(Scenario& s, const Planner& plan, const int dx16[4], const int dy16[4]) {
+  const int top0[4] = {8, 10, 14, 12};
+  const int left0[4] = {24, 48, 36, 60};
+  auto top_at = [&](int cam, int frame) { return top0[cam] + int(std::lround(double(dy16[cam]) * frame / 16)); };
+  auto left_at = [&](int cam, int frame) { return left0[cam] + int(std::lround(double(dx16[cam]) * frame / 16)); };
+
+  std::vector<CaptureSpec> captures;
+  for (int cam = 0; cam < 4; cam++) {
+    captures.push_back({5 * cam, cam, top0[cam], left0[cam], 0});
+  }
+  long done = capture_in_pairs(s, plan, captures, 100);
+
+  for (int cam = 0; cam < 4; cam++) {
+    long ready = done;
+    for (int frame = 0; frame < s.spec.frames; frame++) {
+      int top = top_at(cam, frame);
+      if (plan.before(cam, frame, top) <= ready + kMargin) {
+        continue;
+      }
+      long issue = ready + kMargin;
+      s.commands.push_back({issue, make_command(kKindPredict, 5 * cam, prediction(cam, frame, 0, top, left_at(cam, frame), dx16[cam] / 4))});
+      ready = plan.stored(cam, frame, top + 7);
+    }
+  }
+  std::sort(s.commands.begin(), s.commands.end(), [](const TimedCommand& x, const TimedCommand& y) { return x.cycle < y.cycle; });
+}
+
+uint16_t half(float value, int which) {
+  uint32_t bits;
+  std::memcpy(&bits, &value, 4);
+  return uint16_t(which ? bits >> 16 : bits & 0xFFFF);
+}
+
+// One state-store word through the filter's window: address, then the four
+// data quarters, the last of which commits the word.
+void window_write(Scenario& s, int address, float low, float high) {
+  s.writes.push_back({2, 0x10, uint16_t(address)});
+  s.writes.push_back({2, 0x11, half(low, 0)});
+  s.writes.push_back({2, 0x12, half(low, 1)});
+  s.writes.push_back({2, 0x13, half(high, 0)});
+  s.writes.push_back({2, 0x14, half(high, 1)});
+}
+
+// With the filter model in the loop, the host writes the four cameras'
+// calibration and one landmark 2 m ahead, and the filter captures and
+// predicts its four views itself, one prediction round a frame.
+void workload_landmarks(Scenario& s) {
+  const int calibration = 144;
+  const int landmark_staging = 192;
+  for (int cam = 0; cam < 4; cam++) {
+    int base = calibration + 8 * cam;
+    float offset = 0.05f * float(cam);
+    window_write(s, base + 0, 100.0f, 100.0f);
+    window_write(s, base + 1, 48.0f, 16.0f);
+    window_write(s, base + 2, 1.0f, 0.0f);
+    window_write(s, base + 3, 0.0f, 0.0f);
+    window_write(s, base + 4, 1.0f, 0.0f);
+    window_write(s, base + 5, 0.0f, 0.0f);
+    window_write(s, base + 6, 1.0f, offset);
+    window_write(s, base + 7, 0.0f, 0.0f);
+  }
+  const float position[1][2] = {{-0.1f, -0.02f}};
+  for (int landmark = 0; landmark < 1; landmark++) {
+    window_write(s, landmark_staging, position[landmark][0], position[landmark][1]);
+    window_write(s, landmark_staging + 1, 2.0f, 0.0f);
+    s.writes.push_back({2, 0x15, uint16_t(0x8000 | landmark)});
+  }
+  s.writes.push_back({2, 0x16, 1});
+}
+
+// ---------------------------------------------------------------------------
+// late_prediction: a prediction that arrives after its top row has begun in
+// the named frame waits for the frame number to come round (DR1)
+
+Scenario late_prediction(int) {
+  Scenario s;
+  s.name = "late_prediction";
+  s.spec = short_spec(28, 64, 6, 0x3);
+  s.scene = moving_texture(8, 0);
+  PixelStream stream(s.spec, s.scene);
+  Planner plan(stream);
+
+  long done = capture_in_pairs(s, plan, {{8, 0, 3, 10, 0}, {10, 1, 3, 20, 0}, {9, 0, 18, 30, 0}}, 100);
+  if (plan.line(0, 1, 9).sol_cycle < done) {
+    std::fprintf(stderr, "late_prediction: captures end too late\n");
+    std::exit(1);
+  }
+
+  // slot 8 names frame 1, row 6, and arrives as frame 1 reads row 9
+  s.commands.push_back({plan.line(0, 1, 9).sol_cycle, make_command(kKindPredict, 8, prediction(0, 1, 0, 6, 12))});
+  // slot 9 names frame 2, row 14, and arrives as frame 1 reads row 12
+  s.commands.push_back({plan.line(0, 1, 12).sol_cycle, make_command(kKindPredict, 9, prediction(0, 2, 0, 14, 32))});
+  // slot 10 names frame 2 in good time
+  s.commands.push_back({plan.line(0, 1, 20).sol_cycle, make_command(kKindPredict, 10, prediction(1, 2, 0, 8, 22, 5))});
+  s.notes.push_back("slot 8 is measured in frame 5 and slot 9 in frame 2, never in frame 1");
+  return s;
+}
+
+// dense_band: 48 slots of one prediction memory, every pixel of the band
+// under exactly LANES patches (DR2)
+
+Scenario band(int lanes, const std::string& name, int mask) {
+  Scenario s;
+  s.name = name;
+  s.spec = short_spec(40, 128, 14, mask);
+  s.scene = moving_texture(6, 2);
+  PixelStream stream(s.spec, s.scene);
+  Planner plan(stream);
+
+  std::vector<CaptureSpec> captures;
+  for (int i = 0; i < 48; i++) {
+    int top = 1 + 13 * ((i / 2) % 3);
+    captures.push_back({2 * i, 0, top, 8 + 4 * (i % 20), i & 1});
+  }
+  long done = capture_in_pairs(s, plan, captures, 100);
+
+  int frame = plan.patch_frame(0, 20, done + kMargin + 48 * 4);
+  if (frame < 0) {
+    std::fprintf(stderr, "%s: no frame left for the band\n", name.c_str());
+    std::exit(1);
+  }
+  for (int i = 0; i < 48; i++) {
+    int group = i / lanes;
+    s.commands.push_back({done + kMargin + 4 * i, make_command(kKindPredict, 2 * i, prediction(0, frame, i & 1, 20, 8 + 8 * group))});
+  }
+  s.spec.frames = frame + 1;
+  s.notes.push_back("stacks of LANES patches side by side, so every pixel of rows 20 to 27, columns 8 on, is under LANES patches");
+  return s;
+}
+
+Scenario dense_band(int lanes) {
+  return band(lanes, "dense_band", 0xF);
+}
+
+// back_to_back: the same band with camera 0 alone, so each line directly
+// follows the previous one and the next line is planned while one streams
+
+Scenario back_to_back(int lanes) {
+  return band(lanes, "back_to_back", 0x1);
+}
+
+// retire_queued: a retire while the slot's measurement waits in the FIFO,
+// and one while it waits at the sender, then recapture (DR3)
+
+Scenario retire_queued(int) {
+  Scenario s;
+  s.name = "retire_queued";
+  s.spec = short_spec(24, 96, 12, 0x3);
+  s.scene = moving_texture(4, 4);
+  PixelStream stream(s.spec, s.scene);
+  Planner plan(stream);
+
+  std::vector<CaptureSpec> captures;
+  for (int k = 0; k < 10; k++) {
+    captures.push_back({20 + k, k % 2, 1 + 11 * ((k / 2) % 2), 10 + 7 * k, 0});
+  }
+  long done = capture_in_pairs(s, plan, captures, 100);
+
+  int frame = plan.patch_frame(0, 2, done + kMargin + 40);
+  for (int k = 0; k < 10; k++) {
+    s.commands.push_back({done + kMargin + 4 * k, make_command(kKindPredict, 20 + k, prediction(k % 2, frame, 0, 2 + k, 8 + 8 * k))});
+  }
+
+  // the reader stalls from the first completion until after the retires
+  long first = plan.stored(0, frame, 9);
+  long last = plan.stored(1, frame, 18);
+  long retire = last + kMargin;
+  s.stalls.push_back({first - kMargin, retire + 400});
+  s.commands.push_back({retire, make_command(kKindRetire, 23, Prediction())});
+  s.commands.push_back({retire + 4, make_command(kKindRetire, 29, Prediction())});
+
+  // recapture both with the other generation, then predict them
+  std::vector<CaptureSpec> again = {{23, 1, 12, 30, 1}, {29, 1, 12, 60, 1}};
+  long recaptured = capture_in_pairs(s, plan, again, retire + 8);
+  int next = plan.patch_frame(1, 5, recaptured + kMargin + 4);
+  if (frame < 0 || next < 0) {
+    std::fprintf(stderr, "retire_queued: frames %d and %d do not fit\n", frame, next);
+    std::exit(1);
+  }
+  s.commands.push_back({recaptured + kMargin, make_command(kKindPredict, 23, prediction(1, next, 1, 5, 20))});
+  s.commands.push_back({recaptured + kMargin + 4, make_command(kKindPredict, 29, prediction(1, next, 1, 9, 50))});
+  s.spec.frames = next + 1;
+  s.notes.push_back("slot 23's generation 0 measurement is delivered, slot 29's generation 0 measurement never is");
+  return s;
+}
+
+// lane_overflow: LANES + 1 patches over one pixel, and a patch that drifts
+// into a full set of lanes at its fifth row
+
+Scenario lane_overflow(int lanes) {
+  Scenario s;
+  s.name = "lane_overflow";
+  s.spec = short_spec(24, 96, 10, 0x1);
+  s.scene = moving_texture(8, 4);
+  PixelStream stream(s.spec, s.scene);
+  Planner plan(stream);
+
+  std::vector<CaptureSpec> captures;
+  for (int i = 0; i <= lanes + 1; i++) {
+    captures.push_back({50 + i, 0, 1 + 11 * ((i / 2) % 2), 10 + 6 * i, 0});
+  }
+  long done = capture_in_pairs(s, plan, captures, 100);
+
+  // frame f: LANES + 1 patches one column apart, the last finds no lane
+  int frame = plan.patch_frame(0, 10, done + kMargin + 4 * lanes);
+  for (int i = 0; i <= lanes; i++) {
+    s.commands.push_back({done + kMargin + 4 * i, make_command(kKindPredict, 50 + i, prediction(0, frame, 0, 10, 20 + i))});
+  }
+
+  // frame f+1: the dropped slot is predicted again and measured
+  long after = plan.line(0, frame, 12).eol_cycle;
+  s.commands.push_back({after, make_command(kKindPredict, 50 + lanes, prediction(0, frame + 1, 0, 10, 60))});
+
+  // frame f+2: LANES patches at columns 40 on, and a patch whose fifth row
+  // drifts to column 46 while every lane is busy
+  long later = plan.stored(0, frame + 1, 17) + kMargin;
+  for (int i = 0; i < lanes; i++) {
+    s.commands.push_back({later + 4 * i, make_command(kKindPredict, 50 + i, prediction(0, frame + 2, 0, 10, 40 + i))});
+  }
+  s.commands.push_back({later + 4 * lanes, make_command(kKindPredict, 51 + lanes, prediction(0, frame + 2, 0, 6, 20, 104))});
+  s.spec.frames = frame + 3;
+  s.notes.push_back("two lane-overflow drops: the last of LANES + 1 patches at row 10 of frame f, the drifting patch at row 10 of frame f+2");
+  return s;
+}
+
+// zero_a_capture: a template on a horizontal edge (a = 0), a window outside
+// the image, a third and fourth capture while both engines are busy, and a
+// prediction for a slot whose capture is under way
+
+Scenario zero_a_capture(int) {
+  Scenario s;
+  s.name = "zero_a_capture";
+  s.spec = short_spec(24, 96, 4, 0x3);
+  Scene texture_scene = moving_texture(6, 0);
+  s.scene = [texture_scene](int cam, int frame, int row, int col) {
+    if (cam == 1 && col < 48) {
+      return row < 12 ? 150 : 870;
+    }
+    return texture_scene(cam, frame, row, col);
+  };
+  PixelStream stream(s.spec, s.scene);
+  Planner plan(stream);
+
+  long start = 100;
+  s.commands.push_back({start, make_command(kKindCapture, 40, prediction(1, 0, 0, 8, 10))});
+  s.commands.push_back({start + 4, make_command(kKindCapture, 41, prediction(1, 0, 0, 8, 60))});
+  s.commands.push_back({start + 8, make_command(kKindCapture, 42, prediction(0, 0, 0, 0, 30))});
+  s.commands.push_back({start + 12, make_command(kKindCapture, 43, prediction(0, 1, 0, 14, 40))});
+  s.commands.push_back({start + 16, make_command(kKindPredict, 43, prediction(0, 1, 0, 14, 40))});
+
+  long done = plan.stored(0, 1, 22);
+  int frame = plan.patch_frame(1, 6, done + kMargin + 12);
+  s.commands.push_back({done + kMargin, make_command(kKindPredict, 40, prediction(1, frame, 0, 6, 12))});
+  s.commands.push_back({done + kMargin + 4, make_command(kKindPredict, 41, prediction(1, frame, 0, 6, 62))});
+  s.commands.push_back({done + kMargin + 8, make_command(kKindPredict, 42, prediction(0, frame, 0, 4, 20))});
+  s.commands.push_back({done + kMargin + 12, make_command(kKindPredict, 43, prediction(0, frame, 0, 15, 42))});
+  s.spec.frames = frame + 1;
+  s.notes.push_back("slot 40 has a = 0 and b = 0; slot 42 has a zero template; the first prediction of slot 43 is discarded");
+  return s;
+}
+
+// stalls: the measurement reader stops for four frames, so a done slot stays
+// set, a prediction is discarded and a patch is not started
+
+Scenario stalls(int) {
+  Scenario s;
+  s.name = "stalls";
+  s.spec = short_spec(24, 64, 16, 0x1);
+  s.scene = moving_texture(4, 2);
+  PixelStream stream(s.spec, s.scene);
+  Planner plan(stream);
+
+  std::vector<CaptureSpec> captures;
+  for (int k = 0; k < 10; k++) {
+    captures.push_back({60 + k, 0, 1 + 5 * (k % 2), 4 + 5 * k, 0});
+  }
+  long done = capture_in_pairs(s, plan, captures, 100);
+
+  int frame = plan.patch_frame(0, 1, done + kMargin + 40);
+  for (int k = 0; k < 10; k++) {
+    s.commands.push_back({done + kMargin + 4 * k, make_command(kKindPredict, 60 + k, prediction(0, frame, 0, 1 + k, 2 + 5 * k))});
+  }
+  long first = plan.stored(0, frame, 8);
+  long resume = plan.line(0, frame + 4, 23).eol_cycle + 2 * kMargin;
+  s.stalls.push_back({first - kMargin, resume});
+
+  // in frame f+1: a prediction for a done slot, and one for a slot whose
+  // measurement waits in the FIFO
+  long mid = plan.line(0, frame + 1, 4).first_cycle;
+  s.commands.push_back({mid, make_command(kKindPredict, 69, prediction(0, frame + 2, 0, 4, 30))});
+  s.commands.push_back({mid + 4, make_command(kKindPredict, 60, prediction(0, frame + 2, 0, 3, 50))});
+  s.spec.frames = frame + 6;
+  s.notes.push_back("the reader stalls through frames f to f+4; one discarded prediction in f+1 and one slot-busy drop in f+4");
+  return s;
+}
+
+// workload: four cameras, one IMU word a frame and the filter in the loop,
+// with captures, predictions, measurements, updates and poses
+
+Scenario workload(int) {
+  Scenario s;
+  s.name = "workload";
+  s.with_filter = true;
+  s.spec = short_spec(32, 96, 5, 0xF);
+
+  // Each frame gets one IMU word and room for four measurements, so the
+  // frame's length follows the filter's own cycle counts.
+  FilterModel probe;
+  uint64_t before = probe.cycle();
+  probe.imu(FilterModel::ImuWord{});
+  long imu_cycles = long(probe.cycle() - before);
+  long busy = (imu_cycles + 4 * 6000) * 1111 / 986;
+  long active = long(s.spec.rows) * 4 * (4 + s.spec.width + s.spec.line_gap);
+  s.spec.frame_gap = std::max<long>(2000, busy * 5 / 4 - active);
+
+  const int dx16[4] = {12, -10, 6, -4};
+  const int dy16[4] = {4, 2, -3, 5};
+  s.scene = [dx16, dy16](int cam, int frame, int row, int col) { return texture(cam, frame, row, col, dx16[cam], dy16[cam], 21); };
+  PixelStream stream(s.spec, s.scene);
+  Planner plan(stream);
+
+  if (kFilterStandIn) {
+    workload_script(s, plan, dx16, dy16);
+  } else {
+    workload_landmarks(s);
+  }
+
+  // one IMU word a frame, 120 Hz of camera time rather than 1 kHz, because
+  // each one holds the filter for a whole propagation
+  long frame_cycles = plan.line(0, 1, 0).first_cycle - plan.line(0, 0, 0).first_cycle;
+  for (long k = 0; k < s.spec.frames; k++) {
+    long cycle = 300 + k * frame_cycles;
+    Bits word(128);
+    word.set(0, 16, wrap_unsigned(82 + (k % 5), 16));
+    word.set(16, 16, wrap_unsigned(-41 + (k % 3), 16));
+    word.set(32, 16, wrap_unsigned(20, 16));
+    word.set(48, 16, wrap_unsigned(205, 16));
+    word.set(64, 16, wrap_unsigned(-102 + (k % 7), 16));
+    word.set(80, 16, wrap_unsigned(20091, 16));
+    word.set(96, 32, s.spec.time_base + uint32_t(k) * s.spec.frame_time);
+    s.imus.push_back({cycle, word});
+  }
+  s.notes.push_back(kFilterStandIn ? "stand-in filter: the scenario's own predictions; poses carry only the IMU timestamps" : "the filter captures and predicts one landmark in four cameras");
+  return s;
+}
+
+// ---------------------------------------------------------------------------
+// output
+
+struct Writer {
+  std::string folder;
+  std::string header;
+
+  FILE* open(const std::string& name, const std::string& what) const {
+    std::string path = folder + "/" + name;
+    FILE* file = std::fopen(path.c_str(), "w");
+    if (!file) {
+      std::fprintf(stderr, "cannot write %s\n", path.c_str());
+      std::exit(1);
+    }
+    std::fprintf(file, "// generated by model/gen_cases (%s): %s\n", header.c_str(), what.c_str());
+    return file;
+  }
+};
+
+std::string hex(uint64_t value, int digits) {
+  char text[32];
+  std::snprintf(text, sizeof text, "%0*llx", digits, (unsigned long long)value);
+  return text;
+}
+
+bool write_case(const std::string& root, Scenario s, int lanes) {
+  PixelStream stream(s.spec, s.scene);
+  std::unique_ptr<BlockModel> model;
+  std::vector<std::string> problems;
+
+  // the IMU words move off any instant at which they would meet a
+  // measurement at the idle filter
+  for (int attempt = 0; attempt < 40; attempt++) {
+    model = std::make_unique<BlockModel>(stream, lanes);
+    for (const auto& c : s.commands) {
+      model->add_command(c.cycle, c.entry);
+    }
+    for (const auto& st : s.stalls) {
+      model->add_stall(st.from, st.to);
+    }
+    for (const auto& imu : s.imus) {
+      model->add_imu(imu.cycle, imu.word);
+    }
+    for (const auto& write : s.writes) {
+      if (write.space == 2) {
+        model->filter().register_write(uint8_t(write.address), write.data);
+      }
+    }
+    if (s.with_filter) {
+      model->run_block();
+    } else {
+      model->run_vision();
+    }
+    if (model->imu_collisions().empty()) {
+      break;
+    }
+    for (size_t index : model->imu_collisions()) {
+      for (size_t k = index; k < s.imus.size(); k++) {
+        s.imus[k].cycle += 3 * BlockModel::kGuard;
+      }
+    }
+  }
+
+  VisionModel& vision = const_cast<VisionModel&>(model->vision());
+  vision.finish();
+  for (const auto& text : vision.ambiguities()) {
+    problems.push_back("timing-dependent: " + text);
+  }
+  for (const auto& text : vision.errors()) {
+    problems.push_back("error: " + text);
+  }
+  for (const auto& text : model->ambiguities()) {
+    problems.push_back("timing-dependent: " + text);
+  }
+  if (!problems.empty()) {
+    // the decisions and commands help to move a command off a decision point
+    if (std::getenv("GEN_TRACE")) {
+      for (const auto& d : vision.decisions()) {
+        std::fprintf(stderr, "%8ld  %s\n", d.cycle, d.text.c_str());
+      }
+      for (const auto& c : model->commands()) {
+        std::fprintf(stderr, "command %8ld %016llx\n", c.cycle, (unsigned long long)c.entry);
+      }
+    }
+    for (const auto& text : problems) {
+      std::fprintf(stderr, "%s: %s\n", s.name.c_str(), text.c_str());
+    }
+    return false;
+  }
+
+  std::string folder = root + "/" + s.name;
+  std::string command = "mkdir -p '" + folder + "'";
+  if (std::system(command.c_str()) != 0) {
+    return false;
+  }
+  Writer w{folder, "scenario " + s.name + ", LANES " + std::to_string(lanes) + ", filter " + (kFilterStandIn ? "stand-in" : "model")};
+
+  FILE* f = w.open("pixels.hex", "pixel port, one word a pclk cycle or an idle run");
+  for (uint32_t word : stream.words()) {
+    std::fprintf(f, "%s\n", hex(word, 6).c_str());
+  }
+  std::fclose(f);
+
+  f = w.open("ring.hex", "register writes before the stream: [25:24] space, [23:16] address, [15:0] data");
+  for (const auto& write : s.writes) {
+    std::fprintf(f, "%s\n", hex((uint64_t(write.space) << 24) | (uint64_t(write.address) << 16) | write.data, 8).c_str());
+  }
+  std::fclose(f);
+
+  f = w.open("commands.hex", "command FIFO entries: [95:64] pclk cycle, [63:0] entry");
+  for (const auto& c : model->commands()) {
+    std::fprintf(f, "%s%s\n", hex(uint64_t(c.cycle), 8).c_str(), hex(c.entry, 16).c_str());
+  }
+  std::fclose(f);
+
+  f = w.open("stalls.hex", "measurement reader stalls: [63:32] first pclk cycle, [31:0] first cycle after");
+  for (const auto& st : model->stalls()) {
+    std::fprintf(f, "%s%s\n", hex(uint64_t(st.from), 8).c_str(), hex(uint64_t(st.to), 8).c_str());
+  }
+  std::fclose(f);
+
+  f = w.open("measurements.hex", "measurement FIFO entries in model order, compared as a set");
+  for (const auto& e : vision.delivered()) {
+    std::fprintf(f, "%s\n", e.word.hex().c_str());
+  }
+  std::fclose(f);
+
+  const Counters& c = vision.counters();
+  f = w.open("counters.hex", "space 1 registers 0x00 to 0x05 at the end of the run");
+  for (int value : {lanes, c.lane_drops, c.slot_busy_drops, c.discarded_predictions, c.captures, c.measurements}) {
+    std::fprintf(f, "%s\n", hex(uint64_t(value), 4).c_str());
+  }
+  std::fclose(f);
+
+  f = w.open("imu.hex", "IMU words: [159:128] pclk cycle from which it is offered, [127:0] word");
+  for (const auto& imu : model->imus()) {
+    std::fprintf(f, "%s%s\n", hex(uint64_t(imu.cycle), 8).c_str(), imu.word.hex().c_str());
+  }
+  std::fclose(f);
+
+  f = w.open("poses.hex", "pose words in order");
+  for (const auto& pose : model->poses()) {
+    std::fprintf(f, "%s\n", pose.hex().c_str());
+  }
+  std::fclose(f);
+
+  f = w.open("filter_status.hex", "space 2 registers 0x00 to 0x04 at the end of the run");
+  for (int address = 0; address <= 4; address++) {
+    uint16_t value = s.with_filter ? model->filter().register_read(uint8_t(address)) : 0;
+    std::fprintf(f, "%s\n", hex(value, 4).c_str());
+  }
+  std::fclose(f);
+
+  f = w.open("sizes.hex", "entries in pixels, commands, stalls, measurements, imu, poses; stream cycles; ring writes; filter idle cycle");
+  for (size_t n : {stream.words().size(), model->commands().size(), model->stalls().size(), vision.delivered().size(), model->imus().size(), model->poses().size(), size_t(stream.length()), s.writes.size(), size_t(model->finished())}) {
+    std::fprintf(f, "%s\n", hex(uint64_t(n), 8).c_str());
+  }
+  std::fclose(f);
+
+  f = w.open("decisions.txt", "the model's decisions, for reading");
+  for (const auto& note : s.notes) {
+    std::fprintf(f, "# %s\n", note.c_str());
+  }
+  for (const auto& d : vision.decisions()) {
+    std::fprintf(f, "%8ld  %s\n", d.cycle, d.text.c_str());
+  }
+  std::fclose(f);
+
+  if (s.with_filter) {
+    std::printf("%-16s filter idle after pclk cycle %ld\n", s.name.c_str(), model->finished());
+  }
+  std::printf("%-16s %7ld cycles %4zu commands %4zu entries  drops %d/%d  discarded %d  captures %d  measurements %d  poses %zu\n", s.name.c_str(), stream.length(), model->commands().size(), vision.delivered().size(), c.lane_drops, c.slot_busy_drops, c.discarded_predictions, c.captures, c.measurements, model->poses().size());
+  return true;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  if (argc < 3) {
+    std::fprintf(stderr, "usage: gen_cases PACKAGE OUTPUT_DIR [SCENARIO...]\n");
+    return 2;
+  }
+  int lanes = read_lanes(argv[1]);
+  std::string root = argv[2];
+  std::map<std::string, std::function<Scenario(int)>> scenarios = {
+      {"workload", workload},
+      {"late_prediction", late_prediction},
+      {"dense_band", dense_band},
+      {"back_to_back", back_to_back},
+      {"retire_queued", retire_queued},
+      {"lane_overflow", lane_overflow},
+      {"zero_a_capture", zero_a_capture},
+      {"stalls", stalls},
+  };
+  std::vector<std::string> chosen;
+  for (int i = 3; i < argc; i++) {
+    chosen.push_back(argv[i]);
+  }
+  if (chosen.empty()) {
+    for (const auto& entry : scenarios) {
+      chosen.push_back(entry.first);
+    }
+  }
+  bool good = true;
+  for (const auto& name : chosen) {
+    auto it = scenarios.find(name);
+    if (it == scenarios.end()) {
+      std::fprintf(stderr, "no scenario %s\n", name.c_str());
+      return 2;
+    }
+    good = write_case(root, it->second(lanes), lanes) && good;
+  }
+  return good ? 0 : 1;
+}
