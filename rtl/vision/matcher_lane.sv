@@ -1,0 +1,304 @@
+// Matcher lane: accumulates one patch row of residual-times-gradient sums at one pixel per clock
+//
+// Template rows arrive ahead of time in a three-entry queue, each tagged with its line and start
+// column. The head entry fires on its column of its line and the lane then takes eight pixels.
+// Products are registered before the accumulators, so the add and its restart select are all that
+// the accumulate stage holds. A head entry whose column has already passed, or whose line has ended,
+// leaves as an empty row so that the patch still sees eight row hand-offs.
+module matcher_lane
+  import lobelia_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic px_valid,
+  input  logic [1:0] px_cam,
+  input  logic [ROW_W-1:0] px_row,
+  input  logic [COL_W-1:0] px_col,
+  input  logic [PIX_W-1:0] px_data,
+  input  logic px_eol,
+  input  logic [1:0] px_line_tag,
+
+  input  logic load_valid,
+  input  logic [TROW_W-1:0] load_data,
+  input  logic [COL_W-1:0] load_start,
+  input  logic [6:0] load_slot,
+  input  logic [2:0] load_row,
+  input  logic [1:0] load_tag,
+
+  output logic entry_done,
+
+  output logic out_valid,
+  output logic [6:0] out_slot,
+  output logic [2:0] out_row,
+  output logic [2:0] out_ts_index,
+  output logic signed [20:0] out_sum_rgx,
+  output logic signed [20:0] out_sum_rgy,
+  output logic signed [13:0] out_sum_r,
+  output logic [23:0] out_sum_rr,
+  input  logic out_ready
+);
+
+  localparam int ENTRY_W = TROW_W + COL_W + 7 + 3 + 2;
+
+  logic gclk;
+  logic gate_enable;
+
+  logic [ENTRY_W-1:0] entry [3];
+  logic [1:0] write_index;
+  logic [1:0] read_index;
+  logic [1:0] count;
+
+  logic [TROW_W-1:0] head_data;
+  logic [COL_W-1:0] head_start;
+  logic [6:0] head_slot;
+  logic [2:0] head_row;
+  logic [1:0] head_tag;
+  logic [1:0] tag_age;
+  logic head_current;
+  logic head_stale;
+  logic fire;
+  logic missed;
+  logic pipeline_last;
+  logic empty_row;
+
+  logic active;
+  logic [2:0] pixel_index;
+  logic [2:0] select;
+  logic take;
+  logic row_last;
+
+  logic [6:0] row_slot;
+  logic [2:0] row_row;
+  logic [2:0] row_ts_index;
+  logic [6:0] hand_slot;
+  logic [2:0] hand_row;
+  logic [2:0] hand_ts_index;
+
+  logic a_valid;
+  logic a_first;
+  logic a_last;
+  logic [PIX_W-1:0] a_pixel;
+  logic [7:0] a_intensity;
+  logic signed [7:0] a_gx;
+  logic signed [7:0] a_gy;
+
+  logic b_valid;
+  logic b_first;
+  logic b_last;
+  logic signed [10:0] b_residual;
+  logic signed [7:0] b_gx;
+  logic signed [7:0] b_gy;
+
+  logic c_valid;
+  logic c_first;
+  logic c_last;
+  logic signed [18:0] c_rgx;
+  logic signed [18:0] c_rgy;
+  logic signed [10:0] c_r;
+  logic [19:0] c_rr;
+
+  logic d_last;
+  logic signed [SUM_W-1:0] acc_rgx;
+  logic signed [SUM_W-1:0] acc_rgy;
+  logic signed [SUM_W-1:0] acc_r;
+  logic [SUM_W-1:0] acc_rr;
+
+  logic signed [21:0] square;
+  logic signed [SUM_W-1:0] base_rgx;
+  logic signed [SUM_W-1:0] base_rgy;
+  logic signed [SUM_W-1:0] base_r;
+  logic [SUM_W-1:0] base_rr;
+
+  // lane clock gate
+  assign gate_enable = !rst_n || load_valid || (count != 2'd0) || active || a_valid || b_valid || c_valid || d_last || out_valid;
+
+  clock_gate u_gate (
+    .clk(clk),
+    .enable(gate_enable),
+    .test_enable(scan_en),
+    .gclk(gclk)
+  );
+
+  // head of the template queue
+  assign {head_tag, head_row, head_slot, head_start, head_data} = entry[read_index];
+  assign tag_age = px_line_tag - head_tag;
+  assign head_current = (count != 2'd0) && (tag_age == 2'd0);
+  assign head_stale = (count != 2'd0) && ((tag_age == 2'd1) || (tag_age == 2'd2));
+  assign fire = !active && head_current && px_valid && (px_col == head_start);
+  assign missed = !active && head_current && px_valid && (px_col > head_start);
+  assign pipeline_last = a_last || b_last || c_last || d_last;
+  assign empty_row = !active && (head_stale || missed) && !pipeline_last && !out_valid;
+
+  assign take = px_valid && (fire || active);
+  assign select = fire ? 3'd0 : pixel_index;
+  assign row_last = take && ((select == 3'd7) || px_eol);
+  assign entry_done = row_last || empty_row;
+
+  // template queue
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index <= '0;
+      count <= '0;
+    end else begin
+      if (load_valid) begin
+        entry[write_index] <= {load_tag, load_row, load_slot, load_start, load_data};
+        write_index <= (write_index == 2'd2) ? 2'd0 : write_index + 1'b1;
+      end
+      if (entry_done) begin
+        read_index <= (read_index == 2'd2) ? 2'd0 : read_index + 1'b1;
+      end
+      count <= count + load_valid - entry_done;
+    end
+  end
+
+  // row sequencing
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      pixel_index <= '0;
+    end else if (take) begin
+      pixel_index <= select + 1'b1;
+      active <= !row_last;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (fire) begin
+      row_slot <= head_slot;
+      row_row <= head_row;
+      row_ts_index <= {px_cam, px_row[0]};
+    end
+    if (row_last) begin
+      hand_slot <= fire ? head_slot : row_slot;
+      hand_row <= fire ? head_row : row_row;
+      hand_ts_index <= fire ? {px_cam, px_row[0]} : row_ts_index;
+    end
+  end
+
+  // template pixel select
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+      a_first <= 1'b0;
+      a_last <= 1'b0;
+    end else begin
+      a_valid <= take;
+      a_first <= fire;
+      a_last <= row_last;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    a_pixel <= px_data;
+    a_intensity <= head_data[8*select +: 8];
+    a_gx <= head_data[64 + 8*select +: 8];
+    a_gy <= head_data[128 + 8*select +: 8];
+  end
+
+  // residual
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      b_valid <= 1'b0;
+      b_first <= 1'b0;
+      b_last <= 1'b0;
+    end else begin
+      b_valid <= a_valid;
+      b_first <= a_first;
+      b_last <= a_last;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    b_residual <= $signed({1'b0, a_pixel}) - $signed({1'b0, a_intensity, 2'b00});
+    b_gx <= a_gx;
+    b_gy <= a_gy;
+  end
+
+  // products
+  assign square = b_residual * b_residual;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      c_valid <= 1'b0;
+      c_first <= 1'b0;
+      c_last <= 1'b0;
+    end else begin
+      c_valid <= b_valid;
+      c_first <= b_first;
+      c_last <= b_last;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    c_rgx <= b_residual * b_gx;
+    c_rgy <= b_residual * b_gy;
+    c_r <= b_residual;
+    c_rr <= square[19:0];
+  end
+
+  // accumulators
+  assign base_rgx = c_first ? '0 : acc_rgx;
+  assign base_rgy = c_first ? '0 : acc_rgy;
+  assign base_r = c_first ? '0 : acc_r;
+  assign base_rr = c_first ? '0 : acc_rr;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      d_last <= 1'b0;
+    end else begin
+      d_last <= c_valid && c_last;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (c_valid) begin
+      acc_rgx <= base_rgx + {{(SUM_W-19){c_rgx[18]}}, c_rgx};
+      acc_rgy <= base_rgy + {{(SUM_W-19){c_rgy[18]}}, c_rgy};
+      acc_r <= base_r + {{(SUM_W-11){c_r[10]}}, c_r};
+      acc_rr <= base_rr + {{(SUM_W-20){1'b0}}, c_rr};
+    end
+  end
+
+  // row hand-off
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (d_last || empty_row) begin
+      out_valid <= 1'b1;
+    end else if (out_ready) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (d_last) begin
+      out_slot <= hand_slot;
+      out_row <= hand_row;
+      out_ts_index <= hand_ts_index;
+      out_sum_rgx <= acc_rgx[20:0];
+      out_sum_rgy <= acc_rgy[20:0];
+      out_sum_r <= acc_r[13:0];
+      out_sum_rr <= acc_rr[23:0];
+    end else if (empty_row) begin
+      out_slot <= head_slot;
+      out_row <= head_row;
+      out_ts_index <= {px_cam, px_row[0]};
+      out_sum_rgx <= '0;
+      out_sum_rgy <= '0;
+      out_sum_r <= '0;
+      out_sum_rr <= '0;
+    end
+  end
+
+  // the sums unit serves every lane within eight cycles
+  always_ff @(posedge gclk) begin
+    if (rst_n) begin
+      assert (!(d_last && out_valid && !out_ready)) else $error("lane row hand-off overran its output register");
+      assert (!(load_valid && (count == 2'd3) && !entry_done)) else $error("lane template queue overflow");
+    end
+  end
+
+endmodule
