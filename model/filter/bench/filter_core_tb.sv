@@ -158,6 +158,9 @@ module filter_core_tb;
           @(posedge clk);
         end
         imu_valid <= 1'b0;
+
+        // the word reaches the sequencer two cycles after the handshake, ahead of a later measurement
+        repeat (3) @(posedge clk);
       end else if (kind == 2) begin
         for (int k = 0; k < 8; k++) begin
           meas_data[32 * k +: 32] <= tb_word(k);
