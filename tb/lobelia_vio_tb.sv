@@ -1,0 +1,1285 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of Lobelia-VIO, driven and observed only at the block's pins
+module lobelia_vio_tb;
+
+  import lobelia_pkg::*;
+
+  // ring header fields
+  localparam logic [15:0] RESPONSE_FLAG = 16'h0400;
+  localparam logic [15:0] ONE_HOP = 16'h1000;
+  localparam logic [1:0] SPACE_RING = 2'd0;
+  localparam logic [1:0] SPACE_VISION = 2'd1;
+  localparam logic [1:0] SPACE_FILTER = 2'd2;
+
+  // register map
+  localparam logic [7:0] RING_IDENTITY = 8'h00;
+  localparam logic [7:0] RING_SCRATCH = 8'h01;
+  localparam logic [15:0] IDENTITY_VALUE = 16'h4C56;
+  localparam logic [7:0] VISION_LANES = 8'h00;
+  localparam logic [7:0] VISION_LANE_DROPS = 8'h01;
+  localparam logic [7:0] VISION_MEASUREMENTS = 8'h05;
+  localparam logic [7:0] VISION_CAMERA_MASK = 8'h10;
+  localparam logic [7:0] FILTER_UPDATES = 8'h00;
+  localparam logic [7:0] FILTER_STALE = 8'h01;
+  localparam logic [7:0] FILTER_SKIPPED = 8'h02;
+  localparam logic [7:0] FILTER_LONGEST_UPDATE = 8'h03;
+  localparam logic [7:0] FILTER_POSES = 8'h04;
+  localparam logic [7:0] FILTER_CONFIG = 8'h20;
+
+  // bench timing
+  localparam realtime FCLK_HIGH = 0.555;
+  localparam realtime FCLK_LOW = 0.556;
+  localparam realtime SLOW_HALF = 5.0;
+  localparam realtime FAST_DRIVE = 0.1;
+  localparam realtime SLOW_DRIVE = 1.0;
+  localparam int RING_TIMEOUT = 200;
+  localparam int RING_RESPONSE_CYCLES = 16;
+  localparam int RING_FORWARD_CYCLES = 2;
+  localparam int RING_WAIT_TIMEOUT = 12000;
+  localparam int RESET_SETTLE = 16;
+
+  // The filter spends up to about 70,000 fclk cycles on one IMU word (a whole propagation), so runs use few words.
+  localparam int IMU_PROGRAM_CYCLES = 90000;
+  localparam int STALL_WORDS = 3;
+
+  // clocks and resets
+  logic pclk = 1'b0;
+  logic fclk = 1'b0;
+  logic rclk = 1'b0;
+  logic sclk = 1'b0;
+  logic prst_n = 1'b1;
+  logic frst_n = 1'b1;
+  logic rrst_n = 1'b1;
+
+  // pixel port
+  logic       pix_valid = 1'b0;
+  logic [9:0] pix_data = '0;
+  logic [1:0] pix_cam = '0;
+  logic       pix_sol = 1'b0;
+  logic       pix_eol = 1'b0;
+  logic       pix_sof = 1'b0;
+  logic       pix_eof = 1'b0;
+  logic       pix_ts = 1'b0;
+
+  // IMU and pose ports
+  logic         imu_valid = 1'b0;
+  logic [127:0] imu_data = '0;
+  logic         imu_ready;
+  logic         pose_valid;
+  logic [255:0] pose_data;
+  logic         pose_ready = 1'b0;
+
+  // ring and test
+  logic        ring_in_valid = 1'b0;
+  logic [15:0] ring_in_data = '0;
+  logic        ring_out_valid;
+  logic [15:0] ring_out_data;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+  logic        test_mode = 1'b0;
+  logic [1:0]  test_domain = DOMAIN_NONE;
+
+  lobelia_vio dut (
+    .pclk           (pclk),
+    .prst_n         (prst_n),
+    .pix_valid      (pix_valid),
+    .pix_data       (pix_data),
+    .pix_cam        (pix_cam),
+    .pix_sol        (pix_sol),
+    .pix_eol        (pix_eol),
+    .pix_sof        (pix_sof),
+    .pix_eof        (pix_eof),
+    .pix_ts         (pix_ts),
+    .fclk           (fclk),
+    .frst_n         (frst_n),
+    .imu_valid      (imu_valid),
+    .imu_data       (imu_data),
+    .imu_ready      (imu_ready),
+    .pose_valid     (pose_valid),
+    .pose_data      (pose_data),
+    .pose_ready     (pose_ready),
+    .rclk           (rclk),
+    .rrst_n         (rrst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .sclk           (sclk),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .test_mode      (test_mode),
+    .test_domain    (test_domain)
+  );
+
+  // port monitors
+  int imu_gate_errors;
+  int pose_gate_errors;
+  int ring_gate_errors;
+  int pose_hold_errors;
+
+  reset_gate_monitor imu_gate (
+    .clk    (fclk),
+    .reset_n(frst_n),
+    .gated  (imu_ready),
+    .label  ("imu_ready"),
+    .errors (imu_gate_errors)
+  );
+
+  reset_gate_monitor pose_gate (
+    .clk    (fclk),
+    .reset_n(frst_n),
+    .gated  (pose_valid),
+    .label  ("pose_valid"),
+    .errors (pose_gate_errors)
+  );
+
+  reset_gate_monitor ring_gate (
+    .clk    (rclk),
+    .reset_n(rrst_n),
+    .gated  (ring_out_valid),
+    .label  ("ring_out_valid"),
+    .errors (ring_gate_errors)
+  );
+
+  stream_hold_monitor pose_hold (
+    .clk    (fclk),
+    .reset_n(frst_n),
+    .valid  (pose_valid),
+    .ready  (pose_ready),
+    .data   (pose_data),
+    .errors (pose_hold_errors)
+  );
+
+  // run selection
+  string test_name = "workload";
+  real pclk_period = 0.986;
+  bit sclk_running = 1'b0;
+  bit verbose = 1'b0;
+  realtime watchdog_ns = 400000.0;
+  int errors = 0;
+
+  task automatic fail(input string what);
+    errors++;
+    if (errors <= 30)
+      $display("%0t ERROR %0s", $realtime, what);
+  endtask
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", pclk_period));
+    #0.2;
+    forever begin
+      #(pclk_period / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  initial begin
+    #0.37;
+    forever begin
+      fclk = 1'b1;
+      #(FCLK_HIGH);
+      fclk = 1'b0;
+      #(FCLK_LOW);
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever begin
+      #(SLOW_HALF);
+      rclk = ~rclk;
+    end
+  end
+
+  // sclk is a functional no-op with test_mode low; some runs toggle it so that every clock is exercised.
+  initial begin
+    #2.9;
+    forever begin
+      #(SLOW_HALF);
+      if (sclk_running)
+        sclk = ~sclk;
+      else
+        sclk = 1'b0;
+    end
+  end
+
+  // scan outputs are gated by test_mode
+  always @(posedge rclk) begin
+    if (rrst_n === 1'b1 && scan_out !== 16'h0000)
+      fail($sformatf("scan_out %h with test_mode low", scan_out));
+  end
+
+  // Bench random source. A private generator, so that reseeding the simulator's own one changes no stimulus.
+  logic [31:0] random_state = 32'h1D872B41;
+
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  task automatic draw(output int value, input int low, input int high);
+    random_state = next_random(random_state);
+    value = low + int'(random_state % (high - low + 1));
+  endtask
+
+  // ----------------------------------------------------------------------------------------------------------------
+  // Register ring master
+
+  logic [31:0] ring_received [$];
+  int          ring_arrival [$];
+  logic        ring_have_header = 1'b0;
+  logic [15:0] ring_header = '0;
+  int          ring_header_edge = 0;
+  int          ring_packets_seen = 0;
+  int          rclk_edges = 0;
+  int          ring_data_edge = 0;
+
+  always @(posedge rclk) begin
+    rclk_edges <= rclk_edges + 1;
+  end
+
+  // Collect packets leaving the block, each with the rclk edge at which its header was seen.
+  // A packet is exactly two consecutive valid words.
+  always @(posedge rclk) begin
+    if (rrst_n !== 1'b1) begin
+      ring_have_header <= 1'b0;
+    end else if (ring_out_valid === 1'b1) begin
+      if ($isunknown(ring_out_data))
+        fail("ring_out_data unknown while ring_out_valid is high");
+      if (!ring_have_header) begin
+        ring_header <= ring_out_data;
+        ring_header_edge <= rclk_edges + 1;
+        ring_have_header <= 1'b1;
+      end else begin
+        ring_received.push_back({ring_header, ring_out_data});
+        ring_arrival.push_back(ring_header_edge);
+        ring_packets_seen <= ring_packets_seen + 1;
+        ring_have_header <= 1'b0;
+      end
+    end else if (ring_have_header) begin
+      fail($sformatf("ring packet with header %h has no data word", ring_header));
+      ring_have_header <= 1'b0;
+    end
+  end
+
+  function automatic logic [15:0] ring_request(input logic [3:0] hops, input logic write, input logic [1:0] space,
+                                               input logic [7:0] address);
+    return {hops, write, 1'b0, space, address};
+  endfunction
+
+  task automatic ring_clear();
+    ring_received.delete();
+    ring_arrival.delete();
+  endtask
+
+  // Words are driven after an edge and taken at the next; ring_data_edge is the edge that takes the data word.
+  task automatic ring_send(input logic [15:0] header, input logic [15:0] data);
+    @(posedge rclk);
+    #(SLOW_DRIVE);
+    ring_in_valid = 1'b1;
+    ring_in_data = header;
+    @(posedge rclk);
+    #(SLOW_DRIVE);
+    ring_in_data = data;
+    ring_data_edge = rclk_edges + 1;
+    @(posedge rclk);
+    #(SLOW_DRIVE);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+  endtask
+
+  // Waits for the next packet; latency counts rclk cycles from the data word at ring_in to the header at ring_out.
+  task automatic ring_wait_packet(input int timeout, output logic [31:0] packet, output int latency,
+                                  output bit arrived);
+    arrived = 1'b0;
+    packet = '0;
+    latency = 0;
+    for (int cycle = 0; cycle < timeout && !arrived; cycle++) begin
+      if (ring_received.size() == 0) begin
+        @(posedge rclk);
+        #(SLOW_DRIVE);
+      end
+      if (ring_received.size() > 0) begin
+        packet = ring_received.pop_front();
+        latency = ring_arrival.pop_front() - ring_data_edge;
+        arrived = 1'b1;
+      end
+    end
+  endtask
+
+  // One request to this node, answered by its own header with the response bit set and the read or written data.
+  task automatic ring_access_waiting(input logic write, input logic [1:0] space, input logic [7:0] address,
+                                     input logic [15:0] write_data, input int timeout,
+                                     output logic [15:0] read_data, output int latency, output bit answered);
+    logic [15:0] header;
+    logic [31:0] packet;
+    header = ring_request(4'd0, write, space, address);
+    ring_clear();
+    ring_send(header, write_data);
+    ring_wait_packet(timeout, packet, latency, answered);
+    read_data = packet[15:0];
+    if (!answered) begin
+      fail($sformatf("no response to ring request %h", header));
+    end else begin
+      if (packet[31:16] !== (header | RESPONSE_FLAG))
+        fail($sformatf("ring response %h to request %h", packet[31:16], header));
+      if (write && packet[15:0] !== write_data)
+        fail($sformatf("ring write response %h carries %h, not the written %h", packet[31:16], packet[15:0],
+                       write_data));
+    end
+  endtask
+
+  task automatic ring_access(input logic write, input logic [1:0] space, input logic [7:0] address,
+                             input logic [15:0] write_data, output logic [15:0] read_data);
+    int latency;
+    bit answered;
+    ring_access_waiting(write, space, address, write_data, RING_TIMEOUT, read_data, latency, answered);
+    if (answered && latency > RING_RESPONSE_CYCLES)
+      fail($sformatf("response to space %0d register %h after %0d rclk cycles", space, address, latency));
+  endtask
+
+  task automatic ring_read(input logic [1:0] space, input logic [7:0] address, output logic [15:0] value);
+    ring_access(1'b0, space, address, 16'h0000, value);
+  endtask
+
+  task automatic ring_write(input logic [1:0] space, input logic [7:0] address, input logic [15:0] value);
+    logic [15:0] unused;
+    ring_access(1'b1, space, address, value, unused);
+  endtask
+
+  task automatic ring_expect(input logic [1:0] space, input logic [7:0] address, input logic [15:0] expected,
+                             input string what);
+    logic [15:0] value;
+    ring_read(space, address, value);
+    if (value !== expected)
+      fail($sformatf("%0s: space %0d register %h reads %h, expected %h", what, space, address, value, expected));
+  endtask
+
+  // A packet for another node leaves unchanged but for the hop count, two cycles after it came in.
+  task automatic ring_expect_forward(input logic [15:0] header, input logic [15:0] data,
+                                     input logic [15:0] expected_header);
+    logic [31:0] packet;
+    int latency;
+    bit arrived;
+    ring_clear();
+    ring_send(header, data);
+    ring_wait_packet(RING_TIMEOUT, packet, latency, arrived);
+    if (!arrived)
+      fail($sformatf("packet %h for another node was not forwarded", header));
+    else if (packet !== {expected_header, data})
+      fail($sformatf("packet %h %h forwarded as %h", header, data, packet));
+    else if (latency + 1 != RING_FORWARD_CYCLES)
+      fail($sformatf("packet %h forwarded after %0d rclk cycles", header, latency + 1));
+  endtask
+
+  // A 32-bit configuration value is written low half first; the high half commits it.
+  task automatic ring_write_pair(input logic [7:0] address, input logic [31:0] value);
+    ring_write(SPACE_FILTER, address, value[15:0]);
+    ring_write(SPACE_FILTER, address + 8'd1, value[31:16]);
+  endtask
+
+  // ----------------------------------------------------------------------------------------------------------------
+  // IMU source
+
+  logic [127:0] imu_pending [$];
+  logic [31:0]  pose_expected_time [$];
+  int           imu_accepted = 0;
+  int           imu_gap_max = 0;
+  int           imu_gap = 0;
+  logic [31:0]  imu_clock_us = 32'd1000;
+  int           imu_generated = 0;
+
+  // One IMU word: small rates about each axis, gravity along z, 1 ms apart.
+  function automatic logic [127:0] imu_word(input int index, input logic [31:0] time_us);
+    logic [15:0] gyro_x;
+    logic [15:0] gyro_y;
+    logic [15:0] gyro_z;
+    logic [15:0] accel_x;
+    logic [15:0] accel_y;
+    logic [15:0] accel_z;
+    gyro_x = 16'(40 + (index % 7) * 3);
+    gyro_y = 16'(-25 + (index % 5) * 2);
+    gyro_z = 16'(12 - (index % 3));
+    accel_x = 16'(30 - (index % 11));
+    accel_y = 16'(-18 + (index % 4));
+    accel_z = 16'd20091;
+    return {time_us, accel_z, accel_y, accel_x, gyro_z, gyro_y, gyro_x};
+  endfunction
+
+  task automatic imu_queue(input int count);
+    for (int i = 0; i < count; i++) begin
+      imu_pending.push_back(imu_word(imu_generated, imu_clock_us));
+      imu_generated++;
+      imu_clock_us = imu_clock_us + 32'd1000;
+    end
+  endtask
+
+  // A transfer is counted at the edge where valid and ready are both high; the next word is offered after the edge.
+  initial begin
+    bit taken;
+    logic ready_early;
+    forever begin
+      @(posedge fclk);
+      taken = imu_valid === 1'b1 && imu_ready === 1'b1;
+      if (taken) begin
+        if (frst_n !== 1'b1)
+          fail("IMU word taken while frst_n is low");
+        pose_expected_time.push_back(imu_data[127:96]);
+        imu_accepted++;
+        if (verbose)
+          $display("%0t IMU word %0d taken, timestamp %0d", $realtime, imu_accepted, imu_data[127:96]);
+        void'(imu_pending.pop_front());
+        if (imu_gap_max > 0)
+          draw(imu_gap, 0, imu_gap_max);
+      end
+      #(FAST_DRIVE / 2.0);
+      ready_early = imu_ready;
+      #(FAST_DRIVE / 2.0);
+      if (imu_valid === 1'b1 && !taken) begin
+        imu_valid = 1'b1;
+      end else if (imu_gap > 0) begin
+        imu_gap--;
+        imu_valid = 1'b0;
+      end else if (imu_pending.size() > 0) begin
+        imu_valid = 1'b1;
+        imu_data = imu_pending[0];
+      end else begin
+        imu_valid = 1'b0;
+      end
+      #(FAST_DRIVE / 2.0);
+      if (frst_n === 1'b1 && imu_ready !== ready_early)
+        fail("imu_ready changed with imu_valid inside a cycle");
+    end
+  end
+
+  // ----------------------------------------------------------------------------------------------------------------
+  // Pose sink
+
+  int          poses_taken = 0;
+  int          pose_stall_percent = 0;
+  int          pose_stall_run = 0;
+  int          pose_stall_left = 0;
+  logic [255:0] poses_seen [$];
+
+  // FP32 to real, written out because shortreal support differs between simulators
+  function automatic real fp32(input logic [31:0] bits);
+    real magnitude;
+    int exponent;
+    exponent = int'(bits[30:23]);
+    if (exponent == 0)
+      return 0.0;
+    magnitude = (1.0 + real'(bits[22:0]) / 8388608.0) * (2.0 ** (exponent - 127));
+    return bits[31] ? -magnitude : magnitude;
+  endfunction
+
+  task automatic check_pose(input logic [255:0] pose);
+    real norm;
+    logic [31:0] expected_time;
+    if (pose_expected_time.size() == 0) begin
+      fail($sformatf("pose %h with no IMU word to answer", pose[255:224]));
+    end else begin
+      expected_time = pose_expected_time.pop_front();
+      if (pose[255:224] !== expected_time)
+        fail($sformatf("pose carries timestamp %0d, the IMU word taken was %0d", pose[255:224], expected_time));
+    end
+    for (int field = 0; field < 7; field++) begin
+      if (pose[32*field+23 +: 8] == 8'hFF)
+        fail($sformatf("pose field %0d is not finite (%h)", field, pose[32*field +: 32]));
+    end
+    norm = fp32(pose[31:0]) * fp32(pose[31:0]) + fp32(pose[63:32]) * fp32(pose[63:32])
+         + fp32(pose[95:64]) * fp32(pose[95:64]) + fp32(pose[127:96]) * fp32(pose[127:96]);
+    if (norm < 0.99 || norm > 1.01)
+      fail($sformatf("pose quaternion is not a unit quaternion (norm squared %f)", norm));
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge fclk);
+      if (pose_valid === 1'b1 && pose_ready === 1'b1 && frst_n === 1'b1) begin
+        poses_taken++;
+        poses_seen.push_back(pose_data);
+        if (verbose)
+          $display("%0t pose %0d taken, timestamp %0d", $realtime, poses_taken, pose_data[255:224]);
+        check_pose(pose_data);
+      end
+      #(FAST_DRIVE);
+      if (pose_stall_left > 0) begin
+        pose_stall_left--;
+        pose_ready = 1'b0;
+      end else if (pose_stall_percent > 0) begin
+        int roll;
+        draw(roll, 0, 99);
+        if (roll < pose_stall_percent) begin
+          draw(pose_stall_left, 0, pose_stall_run);
+          pose_ready = 1'b0;
+        end else begin
+          pose_ready = 1'b1;
+        end
+      end else begin
+        pose_ready = 1'b1;
+      end
+    end
+  end
+
+  // An fclk reset loses every IMU word not yet answered.
+  always @(negedge frst_n) begin
+    pose_expected_time.delete();
+  end
+
+  task automatic wait_poses_answered(input int limit_cycles);
+    for (int cycle = 0; cycle < limit_cycles; cycle++) begin
+      @(posedge fclk);
+      if (imu_pending.size() == 0 && pose_expected_time.size() == 0 && imu_valid !== 1'b1)
+        return;
+    end
+    fail($sformatf("%0d IMU words unanswered and %0d unsent after %0d fclk cycles", pose_expected_time.size(),
+                   imu_pending.size(), limit_cycles));
+  endtask
+
+  // ----------------------------------------------------------------------------------------------------------------
+  // Pixel source: lines of four cameras in turn, each a run of its own words, blank cycles between lines
+
+  // Lines of one camera must start at least 1,625 cycles apart: 4 + 96 + 310 cycles a line, four cameras in turn.
+  int          frame_rows = 12;
+  int          frame_columns = 96;
+  int          line_blank = 310;
+  bit          pixels_on = 1'b0;
+  int          frames_sent = 0;
+  logic [31:0] line_time_us = 32'd900;
+
+  function automatic logic [9:0] pixel_value(input int camera, input int frame, input int row, input int column);
+    int value;
+    value = 512 + ((column * 29 + row * 47 + camera * 101 + frame * 7) % 193) - ((row * column) % 61);
+    return 10'(value);
+  endfunction
+
+  task automatic pixel_word(input logic [1:0] camera, input logic [9:0] data, input logic timestamp,
+                            input logic sol, input logic eol, input logic sof, input logic eof);
+    @(posedge pclk);
+    #(FAST_DRIVE);
+    pix_valid = 1'b1;
+    pix_cam = camera;
+    pix_data = data;
+    pix_ts = timestamp;
+    pix_sol = sol;
+    pix_eol = eol;
+    pix_sof = sof;
+    pix_eof = eof;
+  endtask
+
+  task automatic pixel_idle(input int cycles);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(posedge pclk);
+      #(FAST_DRIVE);
+      pix_valid = 1'b0;
+      pix_ts = 1'b0;
+      pix_sol = 1'b0;
+      pix_eol = 1'b0;
+      pix_sof = 1'b0;
+      pix_eof = 1'b0;
+    end
+  endtask
+
+  task automatic pixel_line(input int camera, input int frame, input int row, input logic [31:0] time_us);
+    for (int index = 0; index < 4; index++)
+      pixel_word(2'(camera), {2'b00, time_us[8*index +: 8]}, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    for (int column = 0; column < frame_columns; column++)
+      pixel_word(2'(camera), pixel_value(camera, frame, row, column), 1'b0, column == 0, column == frame_columns - 1,
+                 row == 0 && column == 0, row == frame_rows - 1 && column == frame_columns - 1);
+    pixel_idle(line_blank);
+  endtask
+
+  int pixel_row = 0;
+  int pixel_camera = 0;
+  bit pixel_busy = 1'b0;
+
+  task automatic pixel_next_line();
+    pixel_busy = 1'b1;
+    pixel_line(pixel_camera, frames_sent, pixel_row, line_time_us);
+    pixel_camera++;
+    if (pixel_camera == CAMERAS) begin
+      pixel_camera = 0;
+      pixel_row++;
+      line_time_us = line_time_us + 32'd2;
+    end
+    if (pixel_row == frame_rows) begin
+      pixel_row = 0;
+      frames_sent++;
+    end
+    pixel_busy = 1'b0;
+  endtask
+
+  initial begin
+    forever begin
+      wait (pixels_on);
+      pixel_next_line();
+    end
+  end
+
+  task automatic pixels_stop();
+    pixels_on = 1'b0;
+    wait (!pixel_busy);
+  endtask
+
+  task automatic wait_frames(input int count);
+    int target;
+    target = frames_sent + count;
+    wait (frames_sent >= target);
+  endtask
+
+  // ----------------------------------------------------------------------------------------------------------------
+  // Reference cases: stimulus and expected results written by the model into tests/cases/NAME/
+
+  localparam int CASE_PIXEL_WORDS = 262144;
+  localparam int CASE_ENTRIES = 2048;
+  localparam logic [31:0] CASE_ABSENT = 32'hFFFFFFFF;
+  localparam int CAMERA_LINE_CYCLES = 1625;
+
+  logic [31:0]  case_sizes [0:8];
+  logic [25:0]  case_ring [0:CASE_ENTRIES-1];
+  logic [23:0]  case_pixels [0:CASE_PIXEL_WORDS-1];
+  logic [95:0]  case_commands [0:CASE_ENTRIES-1];
+  logic [63:0]  case_stalls [0:CASE_ENTRIES-1];
+  logic [159:0] case_imu [0:CASE_ENTRIES-1];
+  logic [255:0] case_poses [0:CASE_ENTRIES-1];
+  logic [15:0]  case_counters [0:5];
+  logic [15:0]  case_filter_status [0:4];
+  string        case_root = "tests/cases";
+  int           case_pixel_count = 0;
+  int           case_command_count = 0;
+  int           case_stall_count = 0;
+  int           case_imu_count = 0;
+  int           case_pose_count = 0;
+  int           case_ring_count = 0;
+  int           case_idle_cycle = 0;
+  bit           case_running = 1'b0;
+  int           case_cycle = 0;
+  bit           case_stream_done = 1'b0;
+
+  always @(posedge pclk) begin
+    if (case_running)
+      case_cycle <= case_cycle + 1;
+  end
+
+  task automatic case_load(input string name, output bit present);
+    string folder;
+    folder = {case_root, "/", name, "/"};
+    foreach (case_sizes[index])
+      case_sizes[index] = CASE_ABSENT;
+    $readmemh({folder, "sizes.hex"}, case_sizes);
+    present = case_sizes[8] !== CASE_ABSENT;
+    if (!present) begin
+      fail($sformatf("the reference case %0s is missing", folder));
+      return;
+    end
+    case_pixel_count = int'(case_sizes[0]);
+    case_command_count = int'(case_sizes[1]);
+    case_stall_count = int'(case_sizes[2]);
+    case_imu_count = int'(case_sizes[4]);
+    case_pose_count = int'(case_sizes[5]);
+    case_ring_count = int'(case_sizes[7]);
+    case_idle_cycle = int'(case_sizes[8]);
+    if (case_pixel_count > CASE_PIXEL_WORDS || case_command_count > CASE_ENTRIES || case_stall_count > CASE_ENTRIES
+        || case_imu_count > CASE_ENTRIES || case_pose_count > CASE_ENTRIES || case_ring_count > CASE_ENTRIES) begin
+      fail($sformatf("the reference case %0s is larger than the bench's tables", folder));
+      present = 1'b0;
+      return;
+    end
+    $readmemh({folder, "pixels.hex"}, case_pixels);
+    if (case_command_count > 0)
+      $readmemh({folder, "commands.hex"}, case_commands);
+    if (case_stall_count > 0)
+      $readmemh({folder, "stalls.hex"}, case_stalls);
+    if (case_imu_count > 0)
+      $readmemh({folder, "imu.hex"}, case_imu);
+    if (case_pose_count > 0)
+      $readmemh({folder, "poses.hex"}, case_poses);
+    if (case_ring_count > 0)
+      $readmemh({folder, "ring.hex"}, case_ring);
+    $readmemh({folder, "counters.hex"}, case_counters);
+    $readmemh({folder, "filter_status.hex"}, case_filter_status);
+  endtask
+
+  // Pixel words, one a cycle, or an idle run. The stream must keep the interface's line spacing.
+  task automatic case_play_pixels();
+    int last_line [CAMERAS];
+    logic [23:0] word;
+    bit spacing_reported;
+    spacing_reported = 1'b0;
+    foreach (last_line[camera])
+      last_line[camera] = -CAMERA_LINE_CYCLES;
+    for (int index = 0; index < case_pixel_count; index++) begin
+      word = case_pixels[index];
+      if (word[23]) begin
+        pixel_idle(int'(word[19:0]));
+      end else begin
+        if (word[12]) begin
+          if (case_cycle - last_line[word[11:10]] < CAMERA_LINE_CYCLES && !spacing_reported) begin
+            fail($sformatf("case stimulus: camera %0d lines %0d cycles apart, under the interface's %0d", word[11:10],
+                           case_cycle - last_line[word[11:10]], CAMERA_LINE_CYCLES));
+            spacing_reported = 1'b1;
+          end
+          last_line[word[11:10]] = case_cycle;
+        end
+        pixel_word(word[11:10], word[9:0], word[16], word[12], word[13], word[14], word[15]);
+      end
+    end
+    pixel_idle(1);
+    case_stream_done = 1'b1;
+  endtask
+
+  // IMU words join the source's queue at their pclk cycle.
+  task automatic case_play_imu();
+    for (int index = 0; index < case_imu_count; index++) begin
+      while (case_cycle < int'(case_imu[index][159:128]))
+        @(posedge pclk);
+      imu_pending.push_back(case_imu[index][127:0]);
+    end
+  endtask
+
+  // The filter is idle once its counts stop moving and every IMU word is answered.
+  task automatic wait_filter_idle(input int limit_us);
+    logic [15:0] updates;
+    logic [15:0] stale;
+    logic [15:0] skipped;
+    logic [47:0] previous;
+    previous = '1;
+    for (int step = 0; step < limit_us; step++) begin
+      ring_read(SPACE_FILTER, FILTER_UPDATES, updates);
+      ring_read(SPACE_FILTER, FILTER_STALE, stale);
+      ring_read(SPACE_FILTER, FILTER_SKIPPED, skipped);
+      if ({updates, stale, skipped} === previous && imu_pending.size() == 0 && pose_expected_time.size() == 0)
+        return;
+      previous = {updates, stale, skipped};
+      #(1000.0);
+    end
+    fail($sformatf("the filter was still busy %0d us after the stream", limit_us));
+  endtask
+
+  task automatic case_compare_results(output logic [15:0] longest_update);
+    logic [15:0] value;
+    int mismatches;
+    for (int address = 0; address <= 5; address++) begin
+      ring_read(SPACE_VISION, 8'(address), value);
+      if (value !== case_counters[address])
+        fail($sformatf("space 1 register %h reads %0d, the model gives %0d", 8'(address), value,
+                       case_counters[address]));
+    end
+    for (int address = 0; address <= 4; address++) begin
+      ring_read(SPACE_FILTER, 8'(address), value);
+      if (address == 3)
+        longest_update = value;
+      if (value !== case_filter_status[address])
+        fail($sformatf("space 2 register %h reads %0d, the model gives %0d", 8'(address), value,
+                       case_filter_status[address]));
+    end
+    if (poses_seen.size() != case_pose_count)
+      fail($sformatf("%0d poses, the model gives %0d", poses_seen.size(), case_pose_count));
+    mismatches = 0;
+    for (int index = 0; index < poses_seen.size() && index < case_pose_count; index++) begin
+      if (poses_seen[index] !== case_poses[index]) begin
+        mismatches++;
+        if (mismatches == 1)
+          fail($sformatf("pose %0d is %h, the model gives %h", index, poses_seen[index], case_poses[index]));
+      end
+    end
+    if (mismatches > 1)
+      fail($sformatf("%0d poses differ from the model", mismatches));
+  endtask
+
+  // One reference case from reset to the comparison of every result the pins and registers show.
+  // In the workload the commands are the filter's own, listed for reference; elsewhere they are stimulus.
+  task automatic case_run(input string name, output logic [15:0] longest_update, output bit present);
+    bit commands_are_filter_output;
+    longest_update = '0;
+    commands_are_filter_output = name == "workload";
+    case_load(name, present);
+    reset_all();
+    if (!present)
+      return;
+    if (case_command_count > 0 && !commands_are_filter_output) begin
+      fail($sformatf("case %0s drives %0d command FIFO entries, which no pin of the block can inject", name,
+                     case_command_count));
+      return;
+    end
+    if (case_stall_count > 0) begin
+      fail($sformatf("case %0s stalls the measurement reader, which no pin of the block can do", name));
+      return;
+    end
+    for (int index = 0; index < case_ring_count; index++)
+      ring_write(case_ring[index][25:24], case_ring[index][23:16], case_ring[index][15:0]);
+    poses_seen.delete();
+    watchdog_ns = $realtime + real'(case_sizes[6] > case_sizes[8] ? case_sizes[6] : case_sizes[8]) * pclk_period
+                + 200000.0;
+    case_running = 1'b1;
+    fork
+      case_play_pixels();
+      case_play_imu();
+    join
+    while (case_cycle < case_idle_cycle)
+      @(posedge pclk);
+    wait_filter_idle(200);
+    case_compare_results(longest_update);
+  endtask
+
+  // ----------------------------------------------------------------------------------------------------------------
+  // Resets
+
+  task automatic release_pclk_reset();
+    @(posedge pclk);
+    #(FAST_DRIVE);
+    prst_n = 1'b1;
+  endtask
+
+  task automatic release_fclk_reset();
+    @(posedge fclk);
+    #(FAST_DRIVE);
+    frst_n = 1'b1;
+  endtask
+
+  task automatic release_rclk_reset();
+    @(posedge rclk);
+    #(SLOW_DRIVE);
+    rrst_n = 1'b1;
+  endtask
+
+  // The pins start high and fall after the first instant, so that even the power-on reset is an edge.
+  task automatic reset_all();
+    #1.0;
+    prst_n = 1'b0;
+    frst_n = 1'b0;
+    rrst_n = 1'b0;
+    repeat (6) @(posedge rclk);
+    release_rclk_reset();
+    release_fclk_reset();
+    release_pclk_reset();
+    repeat (RESET_SETTLE) @(posedge rclk);
+  endtask
+
+  // ----------------------------------------------------------------------------------------------------------------
+  // Register checks shared by the runs
+
+  task automatic check_reset_registers(input string when);
+    logic [15:0] lanes;
+    ring_expect(SPACE_RING, RING_IDENTITY, IDENTITY_VALUE, when);
+    ring_expect(SPACE_VISION, VISION_LANES, 16'(LANES), when);
+    ring_expect(SPACE_VISION, VISION_CAMERA_MASK, 16'h000F, when);
+    for (int address = VISION_LANE_DROPS; address <= VISION_MEASUREMENTS; address++)
+      ring_expect(SPACE_VISION, 8'(address), 16'h0000, when);
+  endtask
+
+  // ----------------------------------------------------------------------------------------------------------------
+  // Runs
+
+  // A scenario of the model on its own
+  task automatic run_model_case(input string name);
+    logic [15:0] longest;
+    bit present;
+    case_run(name, longest, present);
+  endtask
+
+  // Sustained tracking against the model, then the longest scalar update from the filter's status
+  task automatic run_workload();
+    logic [15:0] longest;
+    bit present;
+    case_run("workload", longest, present);
+    if (!present) begin
+      check_reset_registers("after reset");
+      pixels_on = 1'b1;
+      imu_queue(2);
+      wait_frames(2);
+      wait_poses_answered(2 * IMU_PROGRAM_CYCLES);
+      pixels_stop();
+      ring_read(SPACE_FILTER, FILTER_LONGEST_UPDATE, longest);
+      ring_expect(SPACE_FILTER, FILTER_POSES, 16'(poses_taken), "filter pose count");
+    end
+    $display("FIGURE update_cycles %0d", longest);
+  endtask
+
+  // Ring: every space, unlisted and read-only addresses, malformed packets and forwarding
+  task automatic run_ring();
+    logic [15:0] value;
+    logic [15:0] header;
+    int hops;
+    int pick;
+    sclk_running = 1'b1;
+    reset_all();
+    check_reset_registers("after reset");
+
+    // scratch and camera mask
+    ring_expect(SPACE_RING, RING_SCRATCH, 16'h0000, "scratch after reset");
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      ring_write(SPACE_RING, RING_SCRATCH, 16'h0001 << bit_index);
+      ring_expect(SPACE_RING, RING_SCRATCH, 16'h0001 << bit_index, "scratch walking one");
+    end
+    ring_write(SPACE_RING, RING_SCRATCH, 16'hA5C3);
+    ring_expect(SPACE_RING, RING_SCRATCH, 16'hA5C3, "scratch");
+    ring_write(SPACE_VISION, VISION_CAMERA_MASK, 16'hFFF5);
+    ring_expect(SPACE_VISION, VISION_CAMERA_MASK, 16'h0005, "camera mask, upper bits read 0");
+    ring_write(SPACE_VISION, VISION_CAMERA_MASK, 16'h000A);
+    ring_expect(SPACE_VISION, VISION_CAMERA_MASK, 16'h000A, "camera mask");
+    ring_write(SPACE_VISION, VISION_CAMERA_MASK, 16'h000F);
+
+    // read-only registers ignore writes
+    ring_write(SPACE_RING, RING_IDENTITY, 16'h1234);
+    ring_expect(SPACE_RING, RING_IDENTITY, IDENTITY_VALUE, "identity after a write");
+    ring_write(SPACE_VISION, VISION_LANES, 16'h00FF);
+    ring_expect(SPACE_VISION, VISION_LANES, 16'(LANES), "LANES after a write");
+    for (int address = VISION_LANE_DROPS; address <= VISION_MEASUREMENTS; address++) begin
+      ring_write(SPACE_VISION, 8'(address), 16'h0077);
+      ring_expect(SPACE_VISION, 8'(address), 16'h0000, "vision counter after a write");
+    end
+    for (int address = FILTER_UPDATES; address <= FILTER_POSES; address++) begin
+      ring_write(SPACE_FILTER, 8'(address), 16'h0055);
+      ring_expect(SPACE_FILTER, 8'(address), 16'h0000, "filter status after a write");
+    end
+
+    // unlisted addresses and space 3 read 0 and keep nothing written to them
+    for (int index = 0; index < 12; index++) begin
+      draw(pick, 0, 255);
+      case (index % 4)
+        0: ring_write(SPACE_RING, 8'(2 + pick % 254), 16'hFFFF);
+        1: ring_write(SPACE_VISION, pick[0] ? 8'(6 + pick % 10) : 8'(17 + pick % 239), 16'hFFFF);
+        2: ring_write(SPACE_FILTER, pick[0] ? 8'(5 + pick % 11) : 8'(64 + pick % 192), 16'hFFFF);
+        default: ring_write(2'd3, 8'(pick), 16'hFFFF);
+      endcase
+    end
+    for (int address = 2; address < 256; address += 37)
+      ring_expect(SPACE_RING, 8'(address), 16'h0000, "unlisted ring node address");
+    for (int address = 6; address < 16; address++)
+      ring_expect(SPACE_VISION, 8'(address), 16'h0000, "unlisted vision address");
+    for (int address = 17; address < 256; address += 29)
+      ring_expect(SPACE_VISION, 8'(address), 16'h0000, "unlisted vision address");
+    for (int address = 5; address < 16; address++)
+      ring_expect(SPACE_FILTER, 8'(address), 16'h0000, "unlisted filter address");
+    for (int address = 64; address < 256; address += 31)
+      ring_expect(SPACE_FILTER, 8'(address), 16'h0000, "unlisted filter address");
+    for (int address = 0; address < 256; address += 23)
+      ring_expect(2'd3, 8'(address), 16'h0000, "reserved space");
+
+    // A header with no data word behind it is dropped without a response.
+    @(posedge rclk);
+    #(SLOW_DRIVE);
+    ring_in_valid = 1'b1;
+    ring_in_data = ring_request(4'd0, 1'b1, SPACE_RING, RING_SCRATCH);
+    @(posedge rclk);
+    #(SLOW_DRIVE);
+    ring_in_valid = 1'b0;
+    ring_in_data = 16'h0BAD;
+    repeat (RING_RESPONSE_CYCLES + 4) @(posedge rclk);
+    if (ring_received.size() != 0)
+      fail("a header without its data word was answered");
+    ring_clear();
+    ring_expect(SPACE_RING, RING_SCRATCH, 16'hA5C3, "scratch after a lone header");
+
+    // requests for nodes further on leave with one hop less and change nothing here
+    for (int index = 0; index < 24; index++) begin
+      draw(hops, 1, 15);
+      draw(pick, 0, 3);
+      header = ring_request(4'(hops), pick[0], 2'(index % 4), index[0] ? RING_SCRATCH : VISION_CAMERA_MASK);
+      ring_expect_forward(header, 16'(16'h3C00 + index), header - ONE_HOP);
+    end
+    ring_expect(SPACE_RING, RING_SCRATCH, 16'hA5C3, "scratch after forwarded writes");
+    ring_expect(SPACE_VISION, VISION_CAMERA_MASK, 16'h000F, "camera mask after forwarded writes");
+
+    // responses of other nodes pass unchanged, whatever their hop count
+    for (int index = 0; index < 12; index++) begin
+      draw(hops, 0, 15);
+      draw(pick, 0, 511);
+      header = {4'(hops), pick[8], 1'b1, 2'(index % 4), 8'(pick)};
+      ring_expect_forward(header, 16'(16'h5A00 + index), header);
+    end
+
+    // A 32-bit configuration value commits at its high half; a read never shows the staged low half.
+    for (int pair = 0; pair < 16; pair += 15) begin
+      logic [15:0] low_before;
+      logic [15:0] high_before;
+      ring_read(SPACE_FILTER, FILTER_CONFIG + 8'(2 * pair), low_before);
+      ring_read(SPACE_FILTER, FILTER_CONFIG + 8'(2 * pair + 1), high_before);
+      ring_write(SPACE_FILTER, FILTER_CONFIG + 8'(2 * pair), ~low_before);
+      ring_expect(SPACE_FILTER, FILTER_CONFIG + 8'(2 * pair), low_before, "configuration low half before its commit");
+      ring_write(SPACE_FILTER, FILTER_CONFIG + 8'(2 * pair + 1), ~high_before);
+      ring_expect(SPACE_FILTER, FILTER_CONFIG + 8'(2 * pair), ~low_before, "configuration low half after its commit");
+      ring_expect(SPACE_FILTER, FILTER_CONFIG + 8'(2 * pair + 1), ~high_before, "configuration high half");
+      ring_write_pair(FILTER_CONFIG + 8'(2 * pair), {high_before, low_before});
+      ring_expect(SPACE_FILTER, FILTER_CONFIG + 8'(2 * pair), low_before, "configuration restored");
+    end
+
+    // back-to-back accesses in every space after the forwarding traffic
+    ring_expect(SPACE_RING, RING_IDENTITY, IDENTITY_VALUE, "identity at the end");
+    ring_expect(SPACE_VISION, VISION_LANES, 16'(LANES), "LANES at the end");
+    ring_read(SPACE_FILTER, FILTER_LONGEST_UPDATE, value);
+  endtask
+
+  // IMU gaps and pose stalls: nothing lost, nothing repeated, order kept
+  task automatic run_stalls();
+    reset_all();
+    imu_gap_max = 40;
+    pose_stall_percent = 50;
+    pose_stall_run = 400;
+    imu_queue(STALL_WORDS);
+    wait_poses_answered(STALL_WORDS * IMU_PROGRAM_CYCLES);
+    pose_stall_percent = 0;
+    if (imu_accepted != STALL_WORDS)
+      fail($sformatf("%0d of %0d IMU words taken", imu_accepted, STALL_WORDS));
+    if (poses_taken != STALL_WORDS)
+      fail($sformatf("%0d poses for %0d IMU words", poses_taken, STALL_WORDS));
+
+    // then the model's case, with the pose port still stalling
+    pose_stall_percent = 20;
+    pose_stall_run = 100;
+    run_model_case("stalls");
+  endtask
+
+  // fclk reset alone with an IMU word and a pose pending
+  task automatic run_reset_fclk();
+    logic [15:0] value;
+    int poses_before;
+    int accepted_before;
+    sclk_running = 1'b1;
+    reset_all();
+    pixels_on = 1'b1;
+    ring_write(SPACE_VISION, VISION_CAMERA_MASK, 16'h0007);
+    ring_write(SPACE_RING, RING_SCRATCH, 16'h6E2D);
+
+    // Hold poses back so that one is offered and unanswered, with the next IMU word waiting.
+    imu_queue(4);
+    wait (pose_expected_time.size() > 0);
+    pose_stall_left = 1000000;
+    wait (pose_valid === 1'b1 && imu_valid === 1'b1);
+    repeat (3) @(posedge fclk);
+    #(0.2);
+    frst_n = 1'b0;
+    accepted_before = imu_accepted;
+    poses_before = poses_taken;
+    pose_stall_left = 0;
+
+    // The other domains keep working. A request to the filter's space waits for the end of the reset.
+    ring_expect(SPACE_RING, RING_SCRATCH, 16'h6E2D, "scratch during the fclk reset");
+    ring_expect(SPACE_VISION, VISION_CAMERA_MASK, 16'h0007, "camera mask during the fclk reset");
+    repeat (20) @(posedge fclk);
+    if (imu_accepted != accepted_before || poses_taken != poses_before)
+      fail("a handshake completed on the IMU or pose port while frst_n was low");
+    fork
+      begin
+        int latency;
+        bit answered;
+        ring_access_waiting(1'b0, SPACE_FILTER, FILTER_POSES, 16'h0000, RING_WAIT_TIMEOUT, value, latency,
+                            answered);
+        if (value !== 16'h0000)
+          fail($sformatf("filter pose count %h read across its reset, expected 0", value));
+      end
+      begin
+        repeat (40) @(posedge fclk);
+
+        // The word held through the reset is offered from the first cycle after the release.
+        release_fclk_reset();
+        for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+          @(posedge fclk);
+          if (imu_ready !== 1'b0)
+            fail($sformatf("imu_ready high at fclk edge %0d after the release", edge_index));
+        end
+      end
+    join
+    wait_poses_answered(2 * IMU_PROGRAM_CYCLES);
+    if (imu_accepted - accepted_before != poses_taken - poses_before)
+      fail($sformatf("%0d IMU words taken after the fclk reset, %0d poses", imu_accepted - accepted_before,
+                     poses_taken - poses_before));
+    ring_read(SPACE_FILTER, FILTER_POSES, value);
+    if (value !== 16'(poses_taken - poses_before))
+      fail($sformatf("filter reports %0d poses since its reset, %0d were taken", value, poses_taken - poses_before));
+    ring_expect(SPACE_VISION, VISION_CAMERA_MASK, 16'h0007, "camera mask after the fclk reset");
+    ring_expect(SPACE_RING, RING_SCRATCH, 16'h6E2D, "scratch after the fclk reset");
+
+    // Second reset with the filter idle: imu_ready is high at edge k, a word is offered after edge k and the pin
+    // falls 200 ps after it, so without the gate the word would be taken at edge k+1.
+    do
+      @(posedge fclk);
+    while (imu_ready !== 1'b1 || imu_valid === 1'b1);
+    #(0.3);
+    imu_queue(1);
+    @(posedge fclk);
+    #(0.2);
+    frst_n = 1'b0;
+    accepted_before = imu_accepted;
+    poses_before = poses_taken;
+    repeat (40) @(posedge fclk);
+    if (imu_accepted != accepted_before)
+      fail("an IMU word was taken after frst_n fell");
+    release_fclk_reset();
+    wait_poses_answered(IMU_PROGRAM_CYCLES);
+    if (imu_accepted - accepted_before != 1 || poses_taken - poses_before != 1)
+      fail($sformatf("%0d IMU words and %0d poses after the second fclk reset, 1 of each expected",
+                     imu_accepted - accepted_before, poses_taken - poses_before));
+  endtask
+
+  // pclk reset alone: the filter and the ring keep working, space 1 requests wait, vision registers return to reset
+  task automatic run_reset_pclk();
+    logic [15:0] value;
+    int poses_before;
+    sclk_running = 1'b1;
+    reset_all();
+    pixels_on = 1'b1;
+    ring_write(SPACE_VISION, VISION_CAMERA_MASK, 16'h0009);
+    ring_write(SPACE_RING, RING_SCRATCH, 16'h19E7);
+    imu_queue(2);
+    wait_frames(1);
+
+    // reset in the middle of a line, with the second IMU word still in the filter
+    wait (pix_valid === 1'b1 && pix_ts === 1'b0 && pix_sol === 1'b0);
+    #(0.3);
+    prst_n = 1'b0;
+    poses_before = poses_taken;
+    ring_expect(SPACE_RING, RING_SCRATCH, 16'h19E7, "scratch during the pclk reset");
+    ring_read(SPACE_FILTER, FILTER_POSES, value);
+    if (int'(value) < poses_before || int'(value) > poses_taken)
+      fail($sformatf("filter pose count %0d during the pclk reset, %0d to %0d were taken", value, poses_before,
+                     poses_taken));
+
+    // A write to the vision space during the reset waits and lands in the freshly reset register.
+    fork
+      begin
+        int latency;
+        bit answered;
+        ring_access_waiting(1'b1, SPACE_VISION, VISION_CAMERA_MASK, 16'h0006, RING_WAIT_TIMEOUT, value, latency,
+                            answered);
+      end
+      begin
+        wait_poses_answered(IMU_PROGRAM_CYCLES);
+        if (poses_taken == poses_before)
+          fail("no pose came out while prst_n was low");
+
+        // The release falls in the middle of a line, and the next line starts at the fourth edge after it.
+        pixels_stop();
+        release_pclk_reset();
+        repeat (2) @(posedge pclk);
+        pixel_next_line();
+        pixels_on = 1'b1;
+      end
+    join
+    ring_expect(SPACE_VISION, VISION_CAMERA_MASK, 16'h0006, "camera mask written during the pclk reset");
+    ring_write(SPACE_VISION, VISION_CAMERA_MASK, 16'h000F);
+    check_reset_registers("after the pclk reset");
+    wait_frames(1);
+  endtask
+
+  // rclk reset alone with a request outstanding
+  task automatic run_reset_rclk();
+    logic [15:0] value;
+    logic [15:0] header;
+    logic [31:0] packet;
+    int latency;
+    bit answered;
+    sclk_running = 1'b1;
+    reset_all();
+    pixels_on = 1'b1;
+    ring_write(SPACE_VISION, VISION_CAMERA_MASK, 16'h0003);
+    ring_write(SPACE_RING, RING_SCRATCH, 16'hBEEF);
+
+    // A packet for another node is cut as it leaves, so ring_out_valid must fall with the pin.
+    ring_clear();
+    ring_send(ring_request(4'd3, 1'b1, SPACE_RING, RING_SCRATCH), 16'h7171);
+    #(2.0);
+    if (ring_out_valid !== 1'b1)
+      fail("the forwarded header is not at ring_out two cycles after it came in");
+    rrst_n = 1'b0;
+    repeat (30) @(posedge rclk);
+    release_rclk_reset();
+    repeat (4) @(posedge rclk);
+    ring_clear();
+    ring_expect(SPACE_RING, RING_SCRATCH, 16'h0000, "scratch after the first rclk reset");
+    ring_write(SPACE_RING, RING_SCRATCH, 16'hBEEF);
+
+    // A write to the vision space is on its way when the pin falls: it lands at most once.
+    ring_clear();
+    ring_send(ring_request(4'd0, 1'b1, SPACE_VISION, VISION_CAMERA_MASK), 16'h000C);
+    repeat (2) @(posedge rclk);
+    #(3.0);
+    rrst_n = 1'b0;
+    imu_queue(1);
+    repeat (30) @(posedge rclk);
+    ring_clear();
+    if (imu_accepted == 0)
+      fail("no IMU word was taken during the rclk reset");
+
+    // A stray word at the second edge after the release is ignored, and a request at the third is answered.
+    @(posedge rclk);
+    #(SLOW_DRIVE);
+    rrst_n = 1'b1;
+    @(posedge rclk);
+    #(SLOW_DRIVE);
+    ring_in_valid = 1'b1;
+    ring_in_data = ring_request(4'd0, 1'b1, SPACE_RING, RING_SCRATCH);
+    @(posedge rclk);
+    #(SLOW_DRIVE);
+    header = ring_request(4'd0, 1'b0, SPACE_VISION, VISION_CAMERA_MASK);
+    ring_in_data = header;
+    @(posedge rclk);
+    #(SLOW_DRIVE);
+    ring_in_data = 16'h0000;
+    ring_data_edge = rclk_edges + 1;
+    @(posedge rclk);
+    #(SLOW_DRIVE);
+    ring_in_valid = 1'b0;
+    ring_wait_packet(RING_TIMEOUT, packet, latency, answered);
+    if (!answered)
+      fail("the ring request at the first edge after the rclk reset was not answered");
+    else if (packet[31:16] !== (header | RESPONSE_FLAG) || (packet[15:0] !== 16'h0003 && packet[15:0] !== 16'h000C))
+      fail($sformatf("the ring request at the first edge after the rclk reset returned %h", packet));
+
+    // The master repeats the write whose response was lost.
+    ring_write(SPACE_VISION, VISION_CAMERA_MASK, 16'h000C);
+    ring_expect(SPACE_VISION, VISION_CAMERA_MASK, 16'h000C, "camera mask after the rclk reset");
+    ring_expect(SPACE_RING, RING_SCRATCH, 16'h0000, "scratch after the rclk reset");
+    ring_expect(SPACE_RING, RING_IDENTITY, IDENTITY_VALUE, "identity after the rclk reset");
+    wait_poses_answered(IMU_PROGRAM_CYCLES);
+  endtask
+
+  task automatic finish_run();
+    int total;
+    total = errors + imu_gate_errors + pose_gate_errors + ring_gate_errors + pose_hold_errors;
+    $display("%0t run %0s ends: %0d poses, %0d IMU words, %0d ring packets, %0d errors", $realtime, test_name,
+             poses_taken, imu_accepted, ring_packets_seen, total);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish(0);
+  endtask
+
+  // watchdog
+  initial begin
+    while ($realtime < watchdog_ns)
+      #1000;
+    fail($sformatf("watchdog: run %0s did not finish within %0.0f ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_root));
+    verbose = $test$plusargs("verbose");
+    $display("run %0s, pclk period %0.3f ns", test_name, pclk_period);
+    case (test_name)
+      "workload": run_workload();
+      "reset_pclk": run_reset_pclk();
+      "reset_fclk": run_reset_fclk();
+      "reset_rclk": run_reset_rclk();
+      "stalls": run_stalls();
+      "ring": run_ring();
+      "late_prediction", "dense_band", "retire_queued", "lane_overflow", "zero_a_capture": run_model_case(test_name);
+      default: fail($sformatf("unknown run %0s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
