@@ -1,0 +1,2 @@
+# Clock of the small bad layout, in ps
+create_clock -name pclk -period 986 [get_ports pclk]
