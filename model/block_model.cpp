@@ -10,6 +10,10 @@ long fclk_to_pclk(long cycles) {
   return (cycles * 1111 + 985) / 986;
 }
 
+constexpr int kSpaceFilter = 2;
+constexpr int kFirstSpareSlot = 96;
+constexpr uint64_t kHostCommandMask = (uint64_t(1) << 45) - 1;
+
 }  // namespace
 
 BlockModel::BlockModel(const PixelStream& stream, int lanes) : stream_(stream), vision_(stream, lanes) {}
@@ -21,6 +25,30 @@ bool BlockModel::stalled(long cycle) const {
     }
   }
   return false;
+}
+
+std::vector<RingWrite> BlockModel::ring_writes() const {
+  std::vector<RingWrite> writes(setup_);
+  std::vector<TimedCommand> ordered(host_commands_);
+  std::stable_sort(ordered.begin(), ordered.end(), [](const TimedCommand& x, const TimedCommand& y) { return x.cycle < y.cycle; });
+  for (const auto& command : ordered) {
+    uint64_t entry = command.entry & kHostCommandMask;
+    writes.push_back({command.cycle, true, kSpaceFilter, host_register::kCommandLow, uint16_t(entry)});
+    writes.push_back({command.cycle, true, kSpaceFilter, host_register::kCommandMiddle, uint16_t(entry >> 16)});
+    writes.push_back({command.cycle, true, kSpaceFilter, host_register::kCommandHigh, uint16_t(entry >> 32)});
+  }
+  return writes;
+}
+
+// The filter pops the FIFO's head only when it can take it at once: in host
+// mode an entry for the read-back buffer waits at the head while the buffer
+// is full, so the FIFO keeps its place.
+bool BlockModel::filter_takes(const Entry& entry) {
+  if (entry.kind == layout::kEntryFrameStart) {
+    return true;
+  }
+  bool held = host_mode_ || entry.slot >= kFirstSpareSlot;
+  return !held || (filter_.register_read(host_register::kStatus) & 1) == 0;
 }
 
 void BlockModel::run_vision() {
@@ -37,22 +65,52 @@ void BlockModel::run_vision() {
   }
 }
 
-void BlockModel::run_block() {
+void BlockModel::run_block(const HostTiming& timing) {
   vision_.set_reader_always_ready(false);
   for (const auto& command : commands_) {
     vision_.command(command.cycle, command.entry);
   }
+  for (const auto& write : setup_) {
+    if (write.space != kSpaceFilter) {
+      continue;
+    }
+    filter_.register_write(uint8_t(write.address), write.data);
+    if (write.address == host_register::kMode) {
+      host_mode_ = (write.data & 1) != 0;
+    }
+  }
   std::vector<TimedImu> pending(imus_);
   std::sort(pending.begin(), pending.end(), [](const TimedImu& x, const TimedImu& y) { return x.cycle < y.cycle; });
+  std::vector<TimedCommand> host(host_commands_);
+  std::stable_sort(host.begin(), host.end(), [](const TimedCommand& x, const TimedCommand& y) { return x.cycle < y.cycle; });
   size_t next_imu = 0;
+  size_t next_host = 0;
   long free_at = 0;
+  long read_done = -1;
   long end = stream_.length() + 20000;
   const long limit = 50000000;
 
-  // run until the stream has ended and the filter has taken every input
   for (long cycle = 0; cycle <= limit; cycle += 4) {
     vision_.run_until(cycle);
-    if (cycle > end && cycle >= free_at && next_imu == pending.size() && vision_.fifo_empty()) {
+
+    // bench read-back: a read that has begun is finished even inside a stall
+    bool held = (filter_.register_read(host_register::kStatus) & 1) != 0;
+    if (held && read_done < 0 && !stalled(cycle)) {
+      read_done = cycle + timing.readback_cycles;
+    }
+    if (read_done >= 0 && cycle >= read_done) {
+      Bits entry(256);
+      for (int word = 0; word < 16; word++) {
+        entry.set(16 * word, 16, filter_.register_read(uint8_t(host_register::kReadback + word)));
+      }
+      readback_.push_back(entry);
+      read_done = -1;
+      held = false;
+    }
+
+    // run until the stream has ended and the filter has taken every input
+    bool inputs_left = next_imu < pending.size() || next_host < host.size() || !vision_.fifo_empty();
+    if (cycle > end && cycle >= free_at && !inputs_left && !held && read_done < 0) {
       finished_ = free_at;
       break;
     }
@@ -60,10 +118,12 @@ void BlockModel::run_block() {
       continue;
     }
 
-    // the IMU word goes ahead of a waiting measurement
+    // host commands, then the IMU word, ahead of a waiting measurement
+    bool host_waiting = next_host < host.size() && host[next_host].cycle + timing.command_latency <= cycle;
     bool imu_waiting = next_imu < pending.size() && pending[next_imu].cycle <= cycle;
-    bool entry_waiting = !vision_.fifo_empty() && vision_.fifo_head().cycle + kCrossing <= cycle && !stalled(cycle);
-    if (!imu_waiting && entry_waiting && next_imu < pending.size() && pending[next_imu].cycle <= cycle + kGuard) {
+    bool entry_waiting = !vision_.fifo_empty() && vision_.fifo_head().cycle + kCrossing <= cycle &&
+                         filter_takes(vision_.fifo_head());
+    if (!host_waiting && !imu_waiting && entry_waiting && next_imu < pending.size() && pending[next_imu].cycle <= cycle + kGuard) {
       char text[160];
       std::snprintf(text, sizeof text, "cycle %ld: an IMU word and a measurement reach the idle filter together", cycle);
       ambiguities_.push_back(text);
@@ -71,7 +131,13 @@ void BlockModel::run_block() {
     }
 
     uint64_t started = filter_.cycle();
-    if (imu_waiting) {
+    if (host_waiting) {
+      uint64_t entry = host[next_host].entry & kHostCommandMask;
+      filter_.register_write(host_register::kCommandLow, uint16_t(entry));
+      filter_.register_write(host_register::kCommandMiddle, uint16_t(entry >> 16));
+      filter_.register_write(host_register::kCommandHigh, uint16_t(entry >> 32));
+      next_host++;
+    } else if (imu_waiting) {
       FilterModel::ImuWord word{};
       for (int i = 0; i < 4; i++) {
         word[size_t(i)] = uint32_t(pending[next_imu].word.get(32 * i, 32));
@@ -89,6 +155,8 @@ void BlockModel::run_block() {
       continue;
     }
     free_at = cycle + fclk_to_pclk(long(filter_.cycle() - started));
+
+    // the bench holds pose_ready high, so every pose leaves the port
     while (!filter_.poses.empty()) {
       Bits pose(256);
       for (int i = 0; i < 8; i++) {
@@ -105,5 +173,8 @@ void BlockModel::run_block() {
   }
   if (next_imu < pending.size()) {
     ambiguities_.push_back("the filter did not take every IMU word before the end of the run");
+  }
+  if (next_host < host.size()) {
+    ambiguities_.push_back("the filter did not take every host command before the end of the run");
   }
 }

@@ -5,19 +5,11 @@
 #include <string>
 #include <vector>
 
-// The build defines LOBELIA_FILTER_MODEL once the filter model's sources
-// exist; until then the stand-in takes its place.
-#ifdef LOBELIA_FILTER_MODEL
 #include "filter/filter_model.h"
-constexpr bool kFilterStandIn = false;
-#else
-#include "filter_stub.h"
-constexpr bool kFilterStandIn = true;
-#endif
 #include "vision/vision_model.h"
 
 struct TimedCommand {
-  long cycle;  // pclk cycle at which the vision side takes it
+  long cycle;  // pclk cycle: at the vision core's port, or the host's first ring write
   uint64_t entry;
 };
 
@@ -31,28 +23,64 @@ struct ReaderStall {
   long to;
 };
 
+struct RingWrite {
+  long cycle;  // pclk cycle from which it is sent; setup writes go before the stream
+  bool timed;
+  int space;
+  int address;
+  uint16_t data;
+};
+
+// Ring timing as the bench sees it, which the RTL does not fix exactly.
+struct HostTiming {
+  long command_latency;  // host command's first ring write to the filter taking the command
+  long readback_cycles;  // status poll and sixteen reads of one held entry
+};
+
+// Filter registers of space 2 that the host mode uses.
+namespace host_register {
+constexpr int kCommandLow = 0x18;
+constexpr int kCommandMiddle = 0x19;
+constexpr int kCommandHigh = 0x1A;
+constexpr int kMode = 0x1B;
+constexpr int kStatus = 0x1C;
+constexpr int kReadback = 0x40;
+constexpr int kReadbackLast = 0x4F;
+}  // namespace host_register
+
 // Runs one scenario. Times are pclk cycles from the stream's first word; the
 // filter's fclk cycles are converted at 1.111 / 0.986.
 class BlockModel {
  public:
   BlockModel(const PixelStream& stream, int lanes);
 
+  // a command driven straight into the vision core's command port
   void add_command(long cycle, uint64_t entry) { commands_.push_back({cycle, entry}); }
+  // a command that the host issues through registers 0x18 to 0x1A
+  void add_host_command(long cycle, uint64_t entry) { host_commands_.push_back({cycle, entry}); }
+  void add_setup_write(int space, int address, uint16_t data) { setup_.push_back({0, false, space, address, data}); }
   void add_imu(long cycle, const Bits& word) { imus_.push_back({cycle, word}); }
   void add_stall(long from, long to) { stalls_.push_back({from, to}); }
 
   // The vision side alone, with its measurement reader ready outside the
   // stalls.
   void run_vision();
-  // The whole block, with the filter as the reader.
-  void run_block();
+  // The whole block, with the filter as the reader and the bench reading
+  // back held entries outside the stalls.
+  void run_block(const HostTiming& timing);
 
   const VisionModel& vision() const { return vision_; }
   FilterModel& filter() { return filter_; }
+  // commands as the vision core takes them
   const std::vector<TimedCommand>& commands() const { return commands_; }
+  const std::vector<TimedCommand>& host_commands() const { return host_commands_; }
   const std::vector<TimedImu>& imus() const { return imus_; }
   const std::vector<ReaderStall>& stalls() const { return stalls_; }
   const std::vector<Bits>& poses() const { return poses_; }
+  // entries that the bench reads back at 0x40 to 0x4F, in the model's order
+  const std::vector<Bits>& readback() const { return readback_; }
+  // every ring write, setup first, then the timed ones in cycle order
+  std::vector<RingWrite> ring_writes() const;
   // pclk cycle at which the filter has taken its last input and is idle
   long finished() const { return finished_; }
   const std::vector<std::string>& ambiguities() const { return ambiguities_; }
@@ -65,14 +93,19 @@ class BlockModel {
 
  private:
   bool stalled(long cycle) const;
+  bool filter_takes(const Entry& entry);
 
   const PixelStream& stream_;
   VisionModel vision_;
   FilterModel filter_;
+  bool host_mode_ = false;
+  std::vector<RingWrite> setup_;
   std::vector<TimedCommand> commands_;
+  std::vector<TimedCommand> host_commands_;
   std::vector<TimedImu> imus_;
   std::vector<ReaderStall> stalls_;
   std::vector<Bits> poses_;
+  std::vector<Bits> readback_;
   std::vector<std::string> ambiguities_;
   std::vector<size_t> imu_collisions_;
   long finished_ = 0;

@@ -21,6 +21,23 @@ namespace {
 
 constexpr long kMargin = 200;
 
+// Every camera's next line starts at least this many cycles after the end of
+// its previous line, so the plan of a line is never late.
+constexpr long kLineSpacing = 1000;
+
+// A host command is three ring writes of about 100 ns each. Commands are
+// issued this far apart so that the ring keeps up, and each one reaches the
+// vision core between these bounds after its first write is due.
+constexpr long kCommandSpacing = 500;
+constexpr long kCommandEarliest = 150;
+constexpr long kCommandLatest = 1100;
+
+// Ring timing at the nominal, fast and slow end. The outcome must not change
+// between them.
+const HostTiming kNominal = {400, 1800};
+const HostTiming kFast = {kCommandEarliest, 1000};
+const HostTiming kSlow = {1000, 4000};
+
 int read_lanes(const std::string& package) {
   std::ifstream file(package);
   std::stringstream text;
@@ -50,25 +67,26 @@ class Planner {
 
   bool has(int cam, int frame, int row) const { return stream_.find(cam, frame, row) >= 0; }
 
-  // Last cycle at which a command still reaches the plan of this line.
+  // Last cycle at which a host command still reaches the plan of this line.
   long before(int cam, int frame, int row) const {
-    return stream_.previous_eol(stream_.find(cam, frame, row)) - kMargin;
+    return stream_.previous_eol(stream_.find(cam, frame, row)) - kMargin - kCommandLatest;
   }
 
   // Row end, when the row's sums are stored.
   long stored(int cam, int frame, int row) const { return line(cam, frame, row).eol_cycle + VisionModel::kRowLatency; }
 
-  // First frame whose line top-1 starts after the cycle.
-  int window_frame(int cam, int top, long after) const {
+  // First frame whose line top-1 starts after a capture taken at the cycle.
+  int window_frame_from(int cam, int top, long taken) const {
     for (const Line& l : stream_.lines()) {
-      if (l.cam == cam && l.row == top - 1 && l.sol_cycle > after + kMargin / 2) {
+      if (l.cam == cam && l.row == top - 1 && l.sol_cycle > taken + kMargin / 2) {
         return l.frame;
       }
     }
     return -1;
   }
 
-  // First frame whose plan of row top opens after a command at this cycle.
+  // First frame whose plan of row top opens after a host command issued at
+  // this cycle has arrived.
   int patch_frame(int cam, int top, long after) const {
     for (const Line& l : stream_.lines()) {
       if (l.cam == cam && l.row == top && before(cam, l.frame, top) > after) {
@@ -101,7 +119,8 @@ struct CaptureSpec {
   int generation;
 };
 
-struct RegisterWrite {
+// A register of the ring: a setup write, or a value read at the end.
+struct RegisterAccess {
   int space;
   int address;
   uint16_t data;
@@ -109,47 +128,62 @@ struct RegisterWrite {
 
 struct Scenario {
   std::string name;
-  std::vector<RegisterWrite> writes;
+  std::vector<RegisterAccess> writes;
   StreamSpec spec;
   Scene scene;
   std::vector<TimedCommand> commands;
   std::vector<ReaderStall> stalls;
   std::vector<TimedImu> imus;
-  bool with_filter = false;
+  bool host_mode = true;
+  // driven at the vision core's port alone, faster than the ring can issue
+  bool core_only = false;
   std::vector<std::string> notes;
 };
 
-// Captures in pairs, as the filter keeps at most two outstanding; each pair
-// goes out once the previous one is complete. Returns the last completion.
-long capture_in_pairs(Scenario& scenario, const Planner& plan, const std::vector<CaptureSpec>& captures, long start) {
-  long issue = start;
+struct CaptureTimes {
+  long issued;
+  long taken;
+  long done;
+};
+
+// Captures through both engines. Each request is issued just in time to
+// reach the command FIFO before its engine frees at the end of the engine's
+// previous window, and it is taken then, so it holds the FIFO's head for a
+// short time only. Returns the last completion.
+long capture_in_pairs(Scenario& scenario, const Planner& plan, const std::vector<CaptureSpec>& captures, long start, std::vector<CaptureTimes>* times = nullptr) {
+  long engine_free[2] = {0, 0};
+  long issue = start - kCommandSpacing;
   long last_done = start;
-  for (size_t i = 0; i < captures.size(); i += 2) {
-    long pair_done = issue;
-    for (size_t j = i; j < std::min(i + 2, captures.size()); j++) {
-      const CaptureSpec& c = captures[j];
-      int frame = plan.window_frame(c.cam, c.top, issue);
-      if (frame < 0) {
-        std::fprintf(stderr, "%s: no frame left for the capture of slot %d\n", scenario.name.c_str(), c.slot);
-        std::exit(1);
-      }
-      Prediction p = prediction(c.cam, frame, c.generation, c.top, c.left);
-      scenario.commands.push_back({issue + long(j - i) * 4, make_command(kKindCapture, c.slot, p)});
-      pair_done = std::max(pair_done, plan.stored(c.cam, frame, c.top + 8));
+  for (const CaptureSpec& c : captures) {
+    int engine = engine_free[1] < engine_free[0] ? 1 : 0;
+    issue = std::max(issue + kCommandSpacing, engine_free[engine] - kCommandLatest - kMargin);
+    long accept = std::max(issue + kCommandLatest, engine_free[engine]);
+    int frame = plan.window_frame_from(c.cam, c.top, accept);
+    if (frame < 0) {
+      std::fprintf(stderr, "%s: no frame left for the capture of slot %d\n", scenario.name.c_str(), c.slot);
+      std::exit(1);
     }
-    issue = pair_done + kMargin / 2;
-    last_done = pair_done;
+    Prediction p = prediction(c.cam, frame, c.generation, c.top, c.left);
+    scenario.commands.push_back({issue, make_command(kKindCapture, c.slot, p)});
+    engine_free[engine] = plan.stored(c.cam, frame, c.top + 8);
+    last_done = std::max(last_done, engine_free[engine]);
+    if (times) {
+      times->push_back({issue, accept, engine_free[engine]});
+    }
   }
   return last_done;
 }
 
+// Short frames, with each camera's lines kLineSpacing apart.
 StreamSpec short_spec(int rows, int width, int frames, int mask) {
   StreamSpec spec;
   spec.rows = rows;
   spec.width = width;
   spec.frames = frames;
   spec.camera_mask = mask;
-  spec.line_gap = 4;
+  long cameras = __builtin_popcount(unsigned(mask));
+  long per_camera = (kLineSpacing + 3 + width + cameras - 1) / cameras;
+  spec.line_gap = int(std::max<long>(4, per_camera - 4 - width));
   spec.frame_gap = 64;
   return spec;
 }
@@ -159,36 +193,6 @@ Scene moving_texture(int dx16, int dy16) {
     int sign = (cam & 1) ? -1 : 1;
     return texture(cam, frame, row, col, sign * dx16, dy16, 7);
   };
-}
-
-// The stand-in filter predicts nothing, so the scenario plays its part: one
-// landmark in each camera (slot = 4 * landmark + camera), captured and then
-// predicted for every frame in which its previous measurement has left.
-void workload_script(Scenario& s, const Planner& plan, const int dx16[4], const int dy16[4]) {
-  const int top0[4] = {8, 10, 14, 12};
-  const int left0[4] = {24, 48, 36, 60};
-  auto top_at = [&](int cam, int frame) { return top0[cam] + int(std::lround(double(dy16[cam]) * frame / 16)); };
-  auto left_at = [&](int cam, int frame) { return left0[cam] + int(std::lround(double(dx16[cam]) * frame / 16)); };
-
-  std::vector<CaptureSpec> captures;
-  for (int cam = 0; cam < 4; cam++) {
-    captures.push_back({5 * cam, cam, top0[cam], left0[cam], 0});
-  }
-  long done = capture_in_pairs(s, plan, captures, 100);
-
-  for (int cam = 0; cam < 4; cam++) {
-    long ready = done;
-    for (int frame = 0; frame < s.spec.frames; frame++) {
-      int top = top_at(cam, frame);
-      if (plan.before(cam, frame, top) <= ready + kMargin) {
-        continue;
-      }
-      long issue = ready + kMargin;
-      s.commands.push_back({issue, make_command(kKindPredict, 5 * cam, prediction(cam, frame, 0, top, left_at(cam, frame), dx16[cam] / 4))});
-      ready = plan.stored(cam, frame, top + 7);
-    }
-  }
-  std::sort(s.commands.begin(), s.commands.end(), [](const TimedCommand& x, const TimedCommand& y) { return x.cycle < y.cycle; });
 }
 
 uint16_t half(float value, int which) {
@@ -241,20 +245,20 @@ void workload_landmarks(Scenario& s) {
 Scenario late_prediction(int) {
   Scenario s;
   s.name = "late_prediction";
-  s.spec = short_spec(28, 64, 6, 0x3);
+  s.spec = short_spec(22, 64, 6, 0x3);
   s.scene = moving_texture(8, 0);
   PixelStream stream(s.spec, s.scene);
   Planner plan(stream);
 
-  long done = capture_in_pairs(s, plan, {{8, 0, 3, 10, 0}, {10, 1, 3, 20, 0}, {9, 0, 18, 30, 0}}, 100);
+  long done = capture_in_pairs(s, plan, {{8, 0, 3, 10, 0}, {10, 1, 3, 20, 0}, {9, 0, 13, 30, 0}}, 100);
   if (plan.line(0, 1, 9).sol_cycle < done) {
     std::fprintf(stderr, "late_prediction: captures end too late\n");
     std::exit(1);
   }
 
-  // slot 8 names frame 1, row 6, and arrives as frame 1 reads row 9
+  // slot 8 names frame 1, row 6, and is issued as frame 1 reads row 9
   s.commands.push_back({plan.line(0, 1, 9).sol_cycle, make_command(kKindPredict, 8, prediction(0, 1, 0, 6, 12))});
-  // slot 9 names frame 2, row 14, and arrives as frame 1 reads row 12
+  // slot 9 names frame 2, row 14, and is issued as frame 1 reads row 12
   s.commands.push_back({plan.line(0, 1, 12).sol_cycle, make_command(kKindPredict, 9, prediction(0, 2, 0, 14, 32))});
   // slot 10 names frame 2 in good time
   s.commands.push_back({plan.line(0, 1, 20).sol_cycle, make_command(kKindPredict, 10, prediction(1, 2, 0, 8, 22, 5))});
@@ -265,44 +269,91 @@ Scenario late_prediction(int) {
 // dense_band: 48 slots of one prediction memory, every pixel of the band
 // under exactly LANES patches (DR2)
 
-Scenario band(int lanes, const std::string& name, int mask) {
+Scenario band(int lanes, const std::string& name, int mask, bool tight) {
   Scenario s;
   s.name = name;
-  s.spec = short_spec(40, 128, 14, mask);
+  s.spec = short_spec(42, 80, 40, mask);
+  long spacing = kCommandSpacing;
+  if (tight) {
+    s.spec.line_gap = 4;
+    s.core_only = true;
+    spacing = 4;
+  }
   s.scene = moving_texture(6, 2);
   PixelStream stream(s.spec, s.scene);
   Planner plan(stream);
 
   std::vector<CaptureSpec> captures;
   for (int i = 0; i < 48; i++) {
-    int top = 1 + 13 * ((i / 2) % 3);
-    captures.push_back({2 * i, 0, top, 8 + 4 * (i % 20), i & 1});
+    int top = 3 + 10 * ((i / 2) % 4);
+    captures.push_back({2 * i, 0, top, 8 + 3 * (i % 20), i & 1});
   }
-  long done = capture_in_pairs(s, plan, captures, 100);
+  std::vector<CaptureTimes> times;
+  long done = capture_in_pairs(s, plan, captures, 100, &times);
 
-  int frame = plan.patch_frame(0, 20, done + kMargin + 48 * 4);
-  if (frame < 0) {
+  if (tight) {
+    int frame = plan.patch_frame(0, 20, done + kMargin + 48 * spacing);
+    if (frame < 0) {
+      std::fprintf(stderr, "%s: no frame left for the band\n", name.c_str());
+      std::exit(1);
+    }
+    for (int i = 0; i < 48; i++) {
+      s.commands.push_back({done + kMargin + spacing * i, make_command(kKindPredict, 2 * i, prediction(0, frame, i & 1, 20, 8 + 8 * (i / lanes)))});
+    }
+    s.spec.frames = frame + 1;
+    s.notes.push_back("stacks of LANES patches side by side, so every pixel of rows 20 to 27, columns 8 on, is under LANES patches");
+    return s;
+  }
+
+  // Each prediction goes out once its slot's capture is complete, but only
+  // after row 20 of frame f-4, which has the same frame number, is planned.
+  // It keeps clear of the capture requests, so that it never waits behind one
+  // at the head of the command FIFO.
+  auto clear_of_captures = [&](long cycle) {
+    for (const auto& t : times) {
+      if (cycle > t.issued - kCommandLatest - kCommandSpacing && cycle < t.taken + kMargin) {
+        return t.taken + kMargin;
+      }
+    }
+    return cycle;
+  };
+  int frame = 4;
+  std::vector<TimedCommand> predictions;
+  for (; plan.has(0, frame, 20); frame++) {
+    predictions.clear();
+    long issue = plan.line(0, frame - 4, 20).sol_cycle + kMargin;
+    for (int i = 0; i < 48; i++) {
+      issue = std::max(issue, times[size_t(i)].done + kMargin);
+      for (long moved = clear_of_captures(issue); moved != issue; moved = clear_of_captures(issue)) {
+        issue = moved;
+      }
+      predictions.push_back({issue, make_command(kKindPredict, 2 * i, prediction(0, frame, i & 1, 20, 8 + 8 * (i / lanes)))});
+      issue += kCommandSpacing;
+    }
+    if (predictions.back().cycle < plan.before(0, frame, 20)) {
+      break;
+    }
+  }
+  if (!plan.has(0, frame, 20)) {
     std::fprintf(stderr, "%s: no frame left for the band\n", name.c_str());
     std::exit(1);
   }
-  for (int i = 0; i < 48; i++) {
-    int group = i / lanes;
-    s.commands.push_back({done + kMargin + 4 * i, make_command(kKindPredict, 2 * i, prediction(0, frame, i & 1, 20, 8 + 8 * group))});
-  }
+  s.commands.insert(s.commands.end(), predictions.begin(), predictions.end());
+  std::stable_sort(s.commands.begin(), s.commands.end(), [](const TimedCommand& x, const TimedCommand& y) { return x.cycle < y.cycle; });
   s.spec.frames = frame + 1;
   s.notes.push_back("stacks of LANES patches side by side, so every pixel of rows 20 to 27, columns 8 on, is under LANES patches");
   return s;
 }
 
 Scenario dense_band(int lanes) {
-  return band(lanes, "dense_band", 0xF);
+  return band(lanes, "dense_band", 0xF, false);
 }
 
 // back_to_back: the same band with camera 0 alone, so each line directly
 // follows the previous one and the next line is planned while one streams
 
 Scenario back_to_back(int lanes) {
-  return band(lanes, "back_to_back", 0x1);
+  return band(lanes, "back_to_back", 0x1, true);
 }
 
 // retire_queued: a retire while the slot's measurement waits in the FIFO,
@@ -316,37 +367,41 @@ Scenario retire_queued(int) {
   PixelStream stream(s.spec, s.scene);
   Planner plan(stream);
 
+  // eleven slots: the read-back buffer, the FIFO and the sender's register
+  // take ten, and the last keeps its done bit
+  const int count = 11;
+  const int last_slot = 20 + count - 1;
   std::vector<CaptureSpec> captures;
-  for (int k = 0; k < 10; k++) {
-    captures.push_back({20 + k, k % 2, 1 + 11 * ((k / 2) % 2), 10 + 7 * k, 0});
+  for (int k = 0; k < count; k++) {
+    captures.push_back({20 + k, k % 2, 3 + 10 * ((k / 2) % 2), 10 + 7 * k, 0});
   }
   long done = capture_in_pairs(s, plan, captures, 100);
 
-  int frame = plan.patch_frame(0, 2, done + kMargin + 40);
-  for (int k = 0; k < 10; k++) {
-    s.commands.push_back({done + kMargin + 4 * k, make_command(kKindPredict, 20 + k, prediction(k % 2, frame, 0, 2 + k, 8 + 8 * k))});
+  int frame = plan.patch_frame(0, 2, done + kMargin + count * kCommandSpacing);
+  for (int k = 0; k < count; k++) {
+    s.commands.push_back({done + kMargin + kCommandSpacing * k, make_command(kKindPredict, 20 + k, prediction(k % 2, frame, 0, 2 + k, 8 + 8 * k))});
   }
 
   // the reader stalls from the first completion until after the retires
   long first = plan.stored(0, frame, 9);
-  long last = plan.stored(1, frame, 18);
+  long last = plan.stored((count - 1) % 2, frame, 2 + count - 1 + 7);
   long retire = last + kMargin;
-  s.stalls.push_back({first - kMargin, retire + 400});
+  s.stalls.push_back({first - kMargin, retire + 2 * kCommandSpacing + kCommandLatest + kMargin});
   s.commands.push_back({retire, make_command(kKindRetire, 23, Prediction())});
-  s.commands.push_back({retire + 4, make_command(kKindRetire, 29, Prediction())});
+  s.commands.push_back({retire + kCommandSpacing, make_command(kKindRetire, last_slot, Prediction())});
 
   // recapture both with the other generation, then predict them
-  std::vector<CaptureSpec> again = {{23, 1, 12, 30, 1}, {29, 1, 12, 60, 1}};
-  long recaptured = capture_in_pairs(s, plan, again, retire + 8);
-  int next = plan.patch_frame(1, 5, recaptured + kMargin + 4);
+  std::vector<CaptureSpec> again = {{23, 1, 12, 30, 1}, {last_slot, 1, 12, 60, 1}};
+  long recaptured = capture_in_pairs(s, plan, again, retire + 2 * kCommandSpacing);
+  int next = plan.patch_frame(1, 5, recaptured + kMargin + kCommandSpacing);
   if (frame < 0 || next < 0) {
     std::fprintf(stderr, "retire_queued: frames %d and %d do not fit\n", frame, next);
     std::exit(1);
   }
   s.commands.push_back({recaptured + kMargin, make_command(kKindPredict, 23, prediction(1, next, 1, 5, 20))});
-  s.commands.push_back({recaptured + kMargin + 4, make_command(kKindPredict, 29, prediction(1, next, 1, 9, 50))});
+  s.commands.push_back({recaptured + kMargin + kCommandSpacing, make_command(kKindPredict, last_slot, prediction(1, next, 1, 9, 50))});
   s.spec.frames = next + 1;
-  s.notes.push_back("slot 23's generation 0 measurement is delivered, slot 29's generation 0 measurement never is");
+  s.notes.push_back("slot 23's generation 0 measurement is delivered, slot 30's generation 0 measurement never is");
   return s;
 }
 
@@ -363,14 +418,14 @@ Scenario lane_overflow(int lanes) {
 
   std::vector<CaptureSpec> captures;
   for (int i = 0; i <= lanes + 1; i++) {
-    captures.push_back({50 + i, 0, 1 + 11 * ((i / 2) % 2), 10 + 6 * i, 0});
+    captures.push_back({50 + i, 0, 3 + 10 * ((i / 2) % 2), 10 + 6 * i, 0});
   }
   long done = capture_in_pairs(s, plan, captures, 100);
 
   // frame f: LANES + 1 patches one column apart, the last finds no lane
-  int frame = plan.patch_frame(0, 10, done + kMargin + 4 * lanes);
+  int frame = plan.patch_frame(0, 10, done + kMargin + kCommandSpacing * lanes);
   for (int i = 0; i <= lanes; i++) {
-    s.commands.push_back({done + kMargin + 4 * i, make_command(kKindPredict, 50 + i, prediction(0, frame, 0, 10, 20 + i))});
+    s.commands.push_back({done + kMargin + kCommandSpacing * i, make_command(kKindPredict, 50 + i, prediction(0, frame, 0, 10, 20 + i))});
   }
 
   // frame f+1: the dropped slot is predicted again and measured
@@ -381,9 +436,9 @@ Scenario lane_overflow(int lanes) {
   // drifts to column 46 while every lane is busy
   long later = plan.stored(0, frame + 1, 17) + kMargin;
   for (int i = 0; i < lanes; i++) {
-    s.commands.push_back({later + 4 * i, make_command(kKindPredict, 50 + i, prediction(0, frame + 2, 0, 10, 40 + i))});
+    s.commands.push_back({later + kCommandSpacing * i, make_command(kKindPredict, 50 + i, prediction(0, frame + 2, 0, 10, 40 + i))});
   }
-  s.commands.push_back({later + 4 * lanes, make_command(kKindPredict, 51 + lanes, prediction(0, frame + 2, 0, 6, 20, 104))});
+  s.commands.push_back({later + kCommandSpacing * lanes, make_command(kKindPredict, 51 + lanes, prediction(0, frame + 2, 0, 6, 20, 104))});
   s.spec.frames = frame + 3;
   s.notes.push_back("two lane-overflow drops: the last of LANES + 1 patches at row 10 of frame f, the drifting patch at row 10 of frame f+2");
   return s;
@@ -409,17 +464,17 @@ Scenario zero_a_capture(int) {
 
   long start = 100;
   s.commands.push_back({start, make_command(kKindCapture, 40, prediction(1, 0, 0, 8, 10))});
-  s.commands.push_back({start + 4, make_command(kKindCapture, 41, prediction(1, 0, 0, 8, 60))});
-  s.commands.push_back({start + 8, make_command(kKindCapture, 42, prediction(0, 0, 0, 0, 30))});
-  s.commands.push_back({start + 12, make_command(kKindCapture, 43, prediction(0, 1, 0, 14, 40))});
-  s.commands.push_back({start + 16, make_command(kKindPredict, 43, prediction(0, 1, 0, 14, 40))});
+  s.commands.push_back({start + kCommandSpacing, make_command(kKindCapture, 41, prediction(1, 0, 0, 8, 60))});
+  s.commands.push_back({start + 2 * kCommandSpacing, make_command(kKindCapture, 42, prediction(0, 0, 0, 0, 30))});
+  s.commands.push_back({start + 3 * kCommandSpacing, make_command(kKindCapture, 43, prediction(0, 1, 0, 14, 40))});
+  s.commands.push_back({start + 4 * kCommandSpacing, make_command(kKindPredict, 43, prediction(0, 1, 0, 14, 40))});
 
   long done = plan.stored(0, 1, 22);
-  int frame = plan.patch_frame(1, 6, done + kMargin + 12);
+  int frame = plan.patch_frame(1, 6, done + kMargin + 3 * kCommandSpacing);
   s.commands.push_back({done + kMargin, make_command(kKindPredict, 40, prediction(1, frame, 0, 6, 12))});
-  s.commands.push_back({done + kMargin + 4, make_command(kKindPredict, 41, prediction(1, frame, 0, 6, 62))});
-  s.commands.push_back({done + kMargin + 8, make_command(kKindPredict, 42, prediction(0, frame, 0, 4, 20))});
-  s.commands.push_back({done + kMargin + 12, make_command(kKindPredict, 43, prediction(0, frame, 0, 15, 42))});
+  s.commands.push_back({done + kMargin + kCommandSpacing, make_command(kKindPredict, 41, prediction(1, frame, 0, 6, 62))});
+  s.commands.push_back({done + kMargin + 2 * kCommandSpacing, make_command(kKindPredict, 42, prediction(0, frame, 0, 4, 20))});
+  s.commands.push_back({done + kMargin + 3 * kCommandSpacing, make_command(kKindPredict, 43, prediction(0, frame, 0, 15, 42))});
   s.spec.frames = frame + 1;
   s.notes.push_back("slot 40 has a = 0 and b = 0; slot 42 has a zero template; the first prediction of slot 43 is discarded");
   return s;
@@ -431,32 +486,35 @@ Scenario zero_a_capture(int) {
 Scenario stalls(int) {
   Scenario s;
   s.name = "stalls";
-  s.spec = short_spec(24, 64, 16, 0x1);
+  s.spec = short_spec(22, 80, 16, 0x1);
   s.scene = moving_texture(4, 2);
   PixelStream stream(s.spec, s.scene);
   Planner plan(stream);
 
+  // twelve slots: one for the read-back buffer, nine for the FIFO and the
+  // sender's register, and two that keep their done bits
+  const int count = 12;
   std::vector<CaptureSpec> captures;
-  for (int k = 0; k < 10; k++) {
-    captures.push_back({60 + k, 0, 1 + 5 * (k % 2), 4 + 5 * k, 0});
+  for (int k = 0; k < count; k++) {
+    captures.push_back({60 + k, 0, 3 + 10 * ((k / 2) % 2), 4 + 5 * k, 0});
   }
   long done = capture_in_pairs(s, plan, captures, 100);
 
-  int frame = plan.patch_frame(0, 1, done + kMargin + 40);
-  for (int k = 0; k < 10; k++) {
-    s.commands.push_back({done + kMargin + 4 * k, make_command(kKindPredict, 60 + k, prediction(0, frame, 0, 1 + k, 2 + 5 * k))});
+  int frame = plan.patch_frame(0, 1, done + kMargin + count * kCommandSpacing);
+  for (int k = 0; k < count; k++) {
+    s.commands.push_back({done + kMargin + kCommandSpacing * k, make_command(kKindPredict, 60 + k, prediction(0, frame, 0, 1 + k, 2 + 5 * k))});
   }
   long first = plan.stored(0, frame, 8);
-  long resume = plan.line(0, frame + 4, 23).eol_cycle + 2 * kMargin;
+  long resume = plan.line(0, frame + 4, s.spec.rows - 1).eol_cycle + 2 * kMargin;
   s.stalls.push_back({first - kMargin, resume});
 
-  // in frame f+1: a prediction for a done slot, and one for a slot whose
-  // measurement waits in the FIFO
+  // in frame f+1: a prediction for a done slot, and one for the slot whose
+  // measurement waits in the read-back buffer
   long mid = plan.line(0, frame + 1, 4).first_cycle;
-  s.commands.push_back({mid, make_command(kKindPredict, 69, prediction(0, frame + 2, 0, 4, 30))});
-  s.commands.push_back({mid + 4, make_command(kKindPredict, 60, prediction(0, frame + 2, 0, 3, 50))});
-  s.spec.frames = frame + 6;
-  s.notes.push_back("the reader stalls through frames f to f+4; one discarded prediction in f+1 and one slot-busy drop in f+4");
+  s.commands.push_back({mid, make_command(kKindPredict, 60 + count - 1, prediction(0, frame + 2, 0, 4, 30))});
+  s.commands.push_back({mid + kCommandSpacing, make_command(kKindPredict, 60, prediction(0, frame + 2, 0, 3, 50))});
+  s.spec.frames = frame + 5;
+  s.notes.push_back("the bench reads nothing back through frames f to f+4; one discarded prediction in f+1 and slot-busy drops in f+4");
   return s;
 }
 
@@ -466,7 +524,7 @@ Scenario stalls(int) {
 Scenario workload(int) {
   Scenario s;
   s.name = "workload";
-  s.with_filter = true;
+  s.host_mode = false;
   s.spec = short_spec(32, 96, 5, 0xF);
 
   // Each frame gets one IMU word and room for four measurements, so the
@@ -485,17 +543,13 @@ Scenario workload(int) {
   PixelStream stream(s.spec, s.scene);
   Planner plan(stream);
 
-  if (kFilterStandIn) {
-    workload_script(s, plan, dx16, dy16);
-  } else {
-    workload_landmarks(s);
-  }
+  workload_landmarks(s);
 
   // one IMU word a frame, 120 Hz of camera time rather than 1 kHz, because
   // each one holds the filter for a whole propagation
   long frame_cycles = plan.line(0, 1, 0).first_cycle - plan.line(0, 0, 0).first_cycle;
   for (long k = 0; k < s.spec.frames; k++) {
-    long cycle = 300 + k * frame_cycles;
+    long cycle = 2000 + k * frame_cycles;
     Bits word(128);
     word.set(0, 16, wrap_unsigned(82 + (k % 5), 16));
     word.set(16, 16, wrap_unsigned(-41 + (k % 3), 16));
@@ -506,7 +560,7 @@ Scenario workload(int) {
     word.set(96, 32, s.spec.time_base + uint32_t(k) * s.spec.frame_time);
     s.imus.push_back({cycle, word});
   }
-  s.notes.push_back(kFilterStandIn ? "stand-in filter: the scenario's own predictions; poses carry only the IMU timestamps" : "the filter captures and predicts one landmark in four cameras");
+  s.notes.push_back("the filter captures and predicts one landmark in four cameras");
   return s;
 }
 
@@ -535,34 +589,89 @@ std::string hex(uint64_t value, int digits) {
   return text;
 }
 
+std::unique_ptr<BlockModel> block_run(const PixelStream& stream, const Scenario& s, int lanes, const HostTiming& timing) {
+  auto model = std::make_unique<BlockModel>(stream, lanes);
+  for (const auto& write : s.writes) {
+    model->add_setup_write(write.space, write.address, write.data);
+  }
+  for (const auto& c : s.commands) {
+    model->add_host_command(c.cycle, c.entry);
+  }
+  for (const auto& st : s.stalls) {
+    model->add_stall(st.from, st.to);
+  }
+  for (const auto& imu : s.imus) {
+    model->add_imu(imu.cycle, imu.word);
+  }
+  model->run_block(timing);
+  const_cast<VisionModel&>(model->vision()).finish();
+  return model;
+}
+
+// In closed loop the filter may still wait for a capture when the stream
+// ends, which the RTL does as well, so that is no error of the scenario.
+void collect_problems(const VisionModel& vision, const std::vector<std::string>& block, const std::string& run, bool closed_loop, std::vector<std::string>& problems) {
+  for (const auto& text : vision.ambiguities()) {
+    problems.push_back(run + " timing-dependent: " + text);
+  }
+  for (const auto& text : vision.errors()) {
+    if (closed_loop && text.find("capture never completes") != std::string::npos) {
+      continue;
+    }
+    problems.push_back(run + " error: " + text);
+  }
+  for (const auto& text : block) {
+    problems.push_back(run + " timing-dependent: " + text);
+  }
+}
+
+// Registers that the bench reads through the ring at the end of a run.
+std::vector<RegisterAccess> final_registers(BlockModel& model, int lanes) {
+  const Counters& c = model.vision().counters();
+  std::vector<RegisterAccess> registers;
+  int address = 0;
+  for (int value : {lanes, c.lane_drops, c.slot_busy_drops, c.discarded_predictions, c.captures, c.measurements}) {
+    registers.push_back({1, address++, uint16_t(std::min(value, 0xFFFF))});
+  }
+  for (int filter_address : {0x00, 0x01, 0x02, 0x03, 0x04, 0x05, host_register::kStatus}) {
+    registers.push_back({2, filter_address, model.filter().register_read(uint8_t(filter_address))});
+  }
+  return registers;
+}
+
+// What the pins show, for comparing runs at both ends of the ring's timing:
+// read-back entries as a set, poses in order and the final registers.
+std::string outcome(BlockModel& model, int lanes) {
+  std::vector<std::string> entries;
+  for (const auto& entry : model.readback()) {
+    entries.push_back(entry.hex());
+  }
+  std::sort(entries.begin(), entries.end());
+  std::string text;
+  for (const auto& entry : entries) {
+    text += entry + "\n";
+  }
+  for (const auto& pose : model.poses()) {
+    text += pose.hex() + "\n";
+  }
+  for (const auto& r : final_registers(model, lanes)) {
+    text += hex(uint64_t(r.space * 256 + r.address), 3) + " " + hex(r.data, 4) + "\n";
+  }
+  return text;
+}
+
 bool write_case(const std::string& root, Scenario s, int lanes) {
   PixelStream stream(s.spec, s.scene);
-  std::unique_ptr<BlockModel> model;
   std::vector<std::string> problems;
+  if (s.host_mode) {
+    s.writes.insert(s.writes.begin(), RegisterAccess{2, host_register::kMode, 1});
+  }
 
   // the IMU words move off any instant at which they would meet a
   // measurement at the idle filter
-  for (int attempt = 0; attempt < 40; attempt++) {
-    model = std::make_unique<BlockModel>(stream, lanes);
-    for (const auto& c : s.commands) {
-      model->add_command(c.cycle, c.entry);
-    }
-    for (const auto& st : s.stalls) {
-      model->add_stall(st.from, st.to);
-    }
-    for (const auto& imu : s.imus) {
-      model->add_imu(imu.cycle, imu.word);
-    }
-    for (const auto& write : s.writes) {
-      if (write.space == 2) {
-        model->filter().register_write(uint8_t(write.address), write.data);
-      }
-    }
-    if (s.with_filter) {
-      model->run_block();
-    } else {
-      model->run_vision();
-    }
+  std::unique_ptr<BlockModel> model;
+  for (int attempt = 0; attempt < 40 && !s.core_only; attempt++) {
+    model = block_run(stream, s, lanes, kNominal);
     if (model->imu_collisions().empty()) {
       break;
     }
@@ -572,18 +681,41 @@ bool write_case(const std::string& root, Scenario s, int lanes) {
       }
     }
   }
+  if (s.core_only) {
+    model = std::make_unique<BlockModel>(stream, lanes);
+    for (const auto& c : s.commands) {
+      model->add_command(c.cycle, c.entry);
+    }
+  } else {
+    collect_problems(model->vision(), model->ambiguities(), "nominal", !s.host_mode, problems);
+  }
 
-  VisionModel& vision = const_cast<VisionModel&>(model->vision());
-  vision.finish();
-  for (const auto& text : vision.ambiguities()) {
-    problems.push_back("timing-dependent: " + text);
+  // the same pins at the fast and slow end of the ring's timing
+  std::string expected = outcome(*model, lanes);
+  for (const auto& end : {std::make_pair("fast", kFast), std::make_pair("slow", kSlow)}) {
+    if (s.core_only) {
+      break;
+    }
+    auto other = block_run(stream, s, lanes, end.second);
+    collect_problems(other->vision(), other->ambiguities(), end.first, !s.host_mode, problems);
+    if (outcome(*other, lanes) != expected) {
+      problems.push_back(std::string(end.first) + " ring timing changes the outcome at the pins");
+    }
   }
-  for (const auto& text : vision.errors()) {
-    problems.push_back("error: " + text);
+
+  // the vision core alone, with the commands as they reached it
+  BlockModel core(stream, lanes);
+  for (const auto& c : model->commands()) {
+    core.add_command(c.cycle, c.entry);
   }
-  for (const auto& text : model->ambiguities()) {
-    problems.push_back("timing-dependent: " + text);
+  for (const auto& st : s.stalls) {
+    core.add_stall(st.from, st.to);
   }
+  core.run_vision();
+  const_cast<VisionModel&>(core.vision()).finish();
+  collect_problems(core.vision(), {}, "vision core", !s.host_mode, problems);
+
+  const VisionModel& vision = s.core_only ? core.vision() : model->vision();
   if (!problems.empty()) {
     // the decisions and commands help to move a command off a decision point
     if (std::getenv("GEN_TRACE")) {
@@ -601,11 +733,11 @@ bool write_case(const std::string& root, Scenario s, int lanes) {
   }
 
   std::string folder = root + "/" + s.name;
-  std::string command = "mkdir -p '" + folder + "'";
+  std::string command = "mkdir -p '" + folder + "' && rm -f '" + folder + "'/*.hex '" + folder + "'/*.txt";
   if (std::system(command.c_str()) != 0) {
     return false;
   }
-  Writer w{folder, "scenario " + s.name + ", LANES " + std::to_string(lanes) + ", filter " + (kFilterStandIn ? "stand-in" : "model")};
+  Writer w{folder, "scenario " + s.name + ", LANES " + std::to_string(lanes)};
 
   FILE* f = w.open("pixels.hex", "pixel port, one word a pclk cycle or an idle run");
   for (uint32_t word : stream.words()) {
@@ -613,34 +745,52 @@ bool write_case(const std::string& root, Scenario s, int lanes) {
   }
   std::fclose(f);
 
-  f = w.open("ring.hex", "register writes before the stream: [25:24] space, [23:16] address, [15:0] data");
-  for (const auto& write : s.writes) {
-    std::fprintf(f, "%s\n", hex((uint64_t(write.space) << 24) | (uint64_t(write.address) << 16) | write.data, 8).c_str());
+  std::vector<RingWrite> writes = model->ring_writes();
+  f = w.open("ring.hex", "ring writes: [63:32] pclk cycle, [28] timed, [25:24] space, [23:16] address, [15:0] data");
+  for (const auto& write : writes) {
+    uint64_t word = (uint64_t(write.cycle) << 32) | (uint64_t(write.timed) << 28) | (uint64_t(write.space) << 24) | (uint64_t(write.address) << 16) | write.data;
+    std::fprintf(f, "%s\n", hex(word, 16).c_str());
   }
   std::fclose(f);
 
-  f = w.open("commands.hex", "command FIFO entries: [95:64] pclk cycle, [63:0] entry");
+  f = w.open("commands.hex", "command FIFO entries at the vision core: [95:64] pclk cycle, [63:0] entry");
   for (const auto& c : model->commands()) {
     std::fprintf(f, "%s%s\n", hex(uint64_t(c.cycle), 8).c_str(), hex(c.entry, 16).c_str());
   }
   std::fclose(f);
 
-  f = w.open("stalls.hex", "measurement reader stalls: [63:32] first pclk cycle, [31:0] first cycle after");
-  for (const auto& st : model->stalls()) {
+  f = w.open("stalls.hex", "reader stalls: [63:32] first pclk cycle, [31:0] first cycle after");
+  for (const auto& st : s.stalls) {
     std::fprintf(f, "%s%s\n", hex(uint64_t(st.from), 8).c_str(), hex(uint64_t(st.to), 8).c_str());
   }
   std::fclose(f);
 
-  f = w.open("measurements.hex", "measurement FIFO entries in model order, compared as a set");
-  for (const auto& e : vision.delivered()) {
+  f = w.open("measurements.hex", "measurement FIFO entries at the vision core, in model order, compared as a set");
+  for (const auto& e : core.vision().delivered()) {
     std::fprintf(f, "%s\n", e.word.hex().c_str());
   }
   std::fclose(f);
 
-  const Counters& c = vision.counters();
-  f = w.open("counters.hex", "space 1 registers 0x00 to 0x05 at the end of the run");
+  const Counters& c = core.vision().counters();
+  f = w.open("counters.hex", "space 1 registers 0x00 to 0x05 of the vision core at the end of the run");
   for (int value : {lanes, c.lane_drops, c.slot_busy_drops, c.discarded_predictions, c.captures, c.measurements}) {
     std::fprintf(f, "%s\n", hex(uint64_t(value), 4).c_str());
+  }
+  std::fclose(f);
+
+  f = w.open("readback.hex", "entries read back at space 2 0x40 to 0x4F, in model order, compared as a set");
+  for (const auto& entry : model->readback()) {
+    std::fprintf(f, "%s\n", entry.hex().c_str());
+  }
+  std::fclose(f);
+
+  std::vector<RegisterAccess> registers;
+  if (!s.core_only) {
+    registers = final_registers(*model, lanes);
+  }
+  f = w.open("registers.hex", "registers at the end of the run: [25:24] space, [23:16] address, [15:0] value");
+  for (const auto& r : registers) {
+    std::fprintf(f, "%s\n", hex((uint64_t(r.space) << 24) | (uint64_t(r.address) << 16) | r.data, 7).c_str());
   }
   std::fclose(f);
 
@@ -656,20 +806,13 @@ bool write_case(const std::string& root, Scenario s, int lanes) {
   }
   std::fclose(f);
 
-  f = w.open("filter_status.hex", "space 2 registers 0x00 to 0x04 at the end of the run");
-  for (int address = 0; address <= 4; address++) {
-    uint16_t value = s.with_filter ? model->filter().register_read(uint8_t(address)) : 0;
-    std::fprintf(f, "%s\n", hex(value, 4).c_str());
-  }
-  std::fclose(f);
-
-  f = w.open("sizes.hex", "entries in pixels, commands, stalls, measurements, imu, poses; stream cycles; ring writes; filter idle cycle");
-  for (size_t n : {stream.words().size(), model->commands().size(), model->stalls().size(), vision.delivered().size(), model->imus().size(), model->poses().size(), size_t(stream.length()), s.writes.size(), size_t(model->finished())}) {
+  f = w.open("sizes.hex", "entries in pixels, commands, stalls, measurements, imu, poses; stream cycles; ring writes; end cycle; read-back entries; registers");
+  for (size_t n : {stream.words().size(), model->commands().size(), s.stalls.size(), core.vision().delivered().size(), model->imus().size(), model->poses().size(), size_t(stream.length()), writes.size(), size_t(std::max(model->finished(), stream.length())), model->readback().size(), registers.size()}) {
     std::fprintf(f, "%s\n", hex(uint64_t(n), 8).c_str());
   }
   std::fclose(f);
 
-  f = w.open("decisions.txt", "the model's decisions, for reading");
+  f = w.open("decisions.txt", "the model's decisions in the block, for reading");
   for (const auto& note : s.notes) {
     std::fprintf(f, "# %s\n", note.c_str());
   }
@@ -678,10 +821,9 @@ bool write_case(const std::string& root, Scenario s, int lanes) {
   }
   std::fclose(f);
 
-  if (s.with_filter) {
-    std::printf("%-16s filter idle after pclk cycle %ld\n", s.name.c_str(), model->finished());
-  }
-  std::printf("%-16s %7ld cycles %4zu commands %4zu entries  drops %d/%d  discarded %d  captures %d  measurements %d  poses %zu\n", s.name.c_str(), stream.length(), model->commands().size(), vision.delivered().size(), c.lane_drops, c.slot_busy_drops, c.discarded_predictions, c.captures, c.measurements, model->poses().size());
+  const Counters& top = vision.counters();
+  std::printf("%-16s %7ld cycles, run ends %7ld, %3zu commands, %3zu ring writes, %3zu read back, %3zu core entries, drops %d/%d, discarded %d, captures %d, measurements %d, poses %zu, updates %d\n",
+              s.name.c_str(), stream.length(), std::max(model->finished(), stream.length()), model->commands().size(), writes.size(), model->readback().size(), core.vision().delivered().size(), top.lane_drops, top.slot_busy_drops, top.discarded_predictions, top.captures, top.measurements, model->poses().size(), int(model->filter().register_read(0)));
   return true;
 }
 

@@ -82,7 +82,13 @@ enum Condition : int {
   CC_LM_INIT = 16,
   CC_LM_REMOVE = 17,
   CC_X_LT = 18,
-  CC_XY_EQ = 19
+  CC_XY_EQ = 19,
+  CC_MEAS_FRAME = 20,
+  CC_MEAS_HOLD = 21,
+  CC_MEAS_RESERVED = 22,
+  CC_HOST_COMMAND = 23,
+  CC_HOST_ALLOWED = 24,
+  CC_HOST_MODE = 25
 };
 
 // IN fields (sign-extended integers into a register)
@@ -134,7 +140,9 @@ enum Control : int {
   CTL_LM_REMOVE_DONE = 17,
   CTL_FRAME_UPDATE = 18,
   CTL_PRED_TICK = 19,
-  CTL_COUNT = 20
+  CTL_COUNT = 20,
+  CTL_HOLD = 21,
+  CTL_HOST_DROP = 22
 };
 
 // status counters
@@ -142,17 +150,27 @@ enum Counter : int {
   COUNT_UPDATES = 0,
   COUNT_STALE = 1,
   COUNT_SKIPPED = 2,
-  COUNT_DISCARDED = 3
+  COUNT_DISCARDED = 3,
+  COUNT_UNREQUESTED = 4,
+  COUNT_HOST_IGNORED = 5
 };
 
 // measurement entry fields
 constexpr int MEAS_SLOT_LSB = 244;
 constexpr int MEAS_KIND_LSB = 251;
 
-// command kinds
+// measurement entry kinds
+constexpr int MEAS_KIND_MEASUREMENT = 0;
+constexpr int MEAS_KIND_CAPTURED = 1;
+constexpr int MEAS_KIND_FRAME = 2;
+
+// command kinds, and the CMD flag that sends the host's command instead
 constexpr int CMD_PREDICT = 0;
 constexpr int CMD_CAPTURE = 1;
 constexpr int CMD_RETIRE = 2;
+constexpr uint32_t CMD_HOST = 1u << 2;
+constexpr int HOST_COMMAND_W = 45;
+constexpr int FIRST_SPARE_SLOT = 96;
 
 // stream engine passes
 enum Engine : int {
@@ -221,6 +239,10 @@ enum ConfigWord : int {
   CFG_MIN_DEPTH = 9,
   CFG_WORDS = 10
 };
+
+// configuration reset values, FP32: 0.25, 16, 1e-6, 1e-3, 9.81, 1e-3, 1e-10, 1e-8, 1e-2, 0.1
+constexpr uint32_t CONFIG_DEFAULTS[CFG_WORDS] = {0x3E800000u, 0x41800000u, 0x358637BDu, 0x3A83126Fu, 0x411CF5C3u,
+                                                 0x3A83126Fu, 0x2EDBE6FFu, 0x322BCC77u, 0x3C23D70Au, 0x3DCCCCCDu};
 
 // pose history: 64 poses of 4 words
 constexpr int POSE_SLOTS = 64;

@@ -46,7 +46,7 @@ void FilterModel::reset() {
   template_.fill(0);
   capture_.fill(0);
   wait_.fill(0);
-  frame_.fill(0);
+  frame_.fill(3);
   landmark_valid_ = 0;
   landmark_init_ = 0;
   landmark_remove_ = 0;
@@ -55,14 +55,26 @@ void FilterModel::reset() {
   pred_counter_ = 1;
   pred_due_ = false;
   imu_pending_ = false;
-  meas_pending_ = false;
+  entries_.clear();
   host_pending_ = false;
   window_address_ = 0;
   window_data_.fill(0);
   config_low_.fill(0);
+  config_value_.fill(0);
+  for (int n = 0; n < CFG_WORDS; n++) {
+    config_low_[n] = static_cast<uint16_t>(CONFIG_DEFAULTS[n]);
+    config_value_[n] = CONFIG_DEFAULTS[n];
+  }
   counters_.fill(0);
   longest_update_ = 0;
-  poses_sent_ = 0;
+  poses.clear();
+  poses_pushed_ = 0;
+  poses_dropped_ = 0;
+  host_mode_ = false;
+  host_command_pending_ = false;
+  host_command_ = 0;
+  hold_full_ = false;
+  held_.fill(0);
   link_depth_ = 0;
   pc_ = 0;
   cycle_ = 0;
@@ -95,20 +107,40 @@ void FilterModel::register_write(uint8_t address, uint16_t data) {
     }
   } else if (address == 0x16) {
     pred_period_ = std::max<int>(1, data & 0xFF);
+  } else if (address >= 0x18 && address <= 0x1A) {
+    int shift = 16 * (address - 0x18);
+    uint64_t mask = ((1ull << HOST_COMMAND_W) - 1) & (0xFFFFull << shift);
+    host_command_ = (host_command_ & ~mask) | ((static_cast<uint64_t>(data) << shift) & mask);
+    if (address == 0x1A) {
+      host_command_pending_ = true;
+    }
+  } else if (address == 0x1B) {
+    host_mode_ = (data & 1) != 0;
   } else if (address >= 0x20 && address < 0x20 + 2 * CFG_WORDS) {
     int pair = (address - 0x20) >> 1;
     if ((address & 1) == 0) {
       config_low_[pair] = data;
     } else {
+      config_value_[pair] = (static_cast<uint32_t>(data) << 16) | config_low_[pair];
       host_pending_ = true;
       host_address_ = static_cast<uint8_t>(SS_CFG + pair);
-      host_data_ = (static_cast<uint64_t>(data) << 16) | config_low_[pair];
+      host_data_ = config_value_[pair];
     }
   }
   run();
 }
 
-uint16_t FilterModel::register_read(uint8_t address) const {
+uint16_t FilterModel::register_read(uint8_t address) {
+  if (address >= 0x40 && address <= 0x4F) {
+    int lsb = 16 * (address - 0x40);
+    uint16_t word = static_cast<uint16_t>(held_[lsb / 32] >> (lsb % 32));
+    if (address == 0x4F) {
+      hold_full_ = false;
+      run();
+    }
+    return word;
+  }
+  uint64_t outstanding = poses_pushed_ - poses_dropped_ - poses.size();
   switch (address) {
     case 0x00:
       return counters_[COUNT_UPDATES];
@@ -119,7 +151,9 @@ uint16_t FilterModel::register_read(uint8_t address) const {
     case 0x03:
       return longest_update_;
     case 0x04:
-      return poses_sent_;
+      return static_cast<uint16_t>(std::min<uint64_t>(outstanding, 0xFFFF));
+    case 0x05:
+      return static_cast<uint16_t>(std::min<uint64_t>(poses_dropped_, 0xFFFF));
     case 0x06:
       return counters_[COUNT_DISCARDED];
     case 0x07:
@@ -130,14 +164,27 @@ uint16_t FilterModel::register_read(uint8_t address) const {
       return static_cast<uint16_t>(landmark_valid_ >> 16);
     case 0x10:
       return window_address_;
+    case 0x0A:
+      return counters_[COUNT_UNREQUESTED];
+    case 0x0B:
+      return counters_[COUNT_HOST_IGNORED];
     case 0x16:
       return static_cast<uint16_t>(pred_period_);
+    case 0x18:
+    case 0x19:
+    case 0x1A:
+      return static_cast<uint16_t>(host_command_ >> (16 * (address - 0x18)));
+    case 0x1B:
+      return host_mode_ ? 1 : 0;
+    case 0x1C:
+      return static_cast<uint16_t>((hold_full_ ? 1 : 0) | (host_command_pending_ ? 2 : 0));
     default:
       if (address >= 0x11 && address <= 0x14) {
         return window_data_[address - 0x11];
       }
-      if (address >= 0x20 && address < 0x20 + 2 * CFG_WORDS && (address & 1) == 0) {
-        return config_low_[(address - 0x20) >> 1];
+      if (address >= 0x20 && address < 0x20 + 2 * CFG_WORDS) {
+        uint32_t value = config_value_[(address - 0x20) >> 1];
+        return static_cast<uint16_t>((address & 1) ? value >> 16 : value);
       }
       return 0;
   }
@@ -150,8 +197,7 @@ void FilterModel::imu(const ImuWord &word) {
 }
 
 void FilterModel::measurement(const MeasurementEntry &entry) {
-  entry_ = entry;
-  meas_pending_ = true;
+  entries_.push_back(entry);
   run();
 }
 
@@ -159,14 +205,27 @@ void FilterModel::vision_reset() {
   template_.fill(0);
   capture_.fill(0);
   wait_.fill(0);
-  frame_.fill(0);
+  frame_.fill(3);
   captures_ = 0;
 }
+
+// entries for the host: everything but frame starts in host mode, and the spare slots' always
+bool FilterModel::entry_hold() const {
+  int kind = static_cast<int>(measurement_bits(MEAS_KIND_LSB, 2));
+  int slot = static_cast<int>(measurement_bits(MEAS_SLOT_LSB, 7));
+  return kind != MEAS_KIND_FRAME && (host_mode_ || slot >= FIRST_SPARE_SLOT);
+}
+
+bool FilterModel::meas_pending() const { return !entries_.empty() && !(hold_full_ && entry_hold()); }
 
 // sequencer
 void FilterModel::run() {
   for (;;) {
-    bool pending = imu_pending_ || meas_pending_ || host_pending_ || landmark_init_ || landmark_remove_;
+    if (!entries_.empty()) {
+      entry_ = entries_.front();
+    }
+    bool pending = imu_pending_ || meas_pending() || host_pending_ || host_command_pending_ || landmark_init_ ||
+                   landmark_remove_;
     if (pc_ == UCODE_IDLE && !pending) {
       return;
     }
@@ -429,7 +488,12 @@ void FilterModel::execute(uint64_t word) {
       next = t + 2;
       break;
     case OP_CMD:
-      commands.push_back(command_word(static_cast<int>(imm & 3), index_[x], reg_[a], reg_[b]));
+      if (imm & CMD_HOST) {
+        commands.push_back(host_command_);
+        host_command_pending_ = false;
+      } else {
+        commands.push_back(command_word(static_cast<int>(imm & 3), index_[x], reg_[a], reg_[b]));
+      }
       next = t + 2;
       break;
     case OP_CTL:
@@ -486,7 +550,25 @@ bool FilterModel::condition(uint64_t word) const {
       result = imu_pending_;
       break;
     case CC_MEAS:
-      result = meas_pending_;
+      result = meas_pending();
+      break;
+    case CC_MEAS_FRAME:
+      result = measurement_bits(MEAS_KIND_LSB, 2) == MEAS_KIND_FRAME;
+      break;
+    case CC_MEAS_HOLD:
+      result = entry_hold();
+      break;
+    case CC_MEAS_RESERVED:
+      result = measurement_bits(MEAS_KIND_LSB, 2) == 3;
+      break;
+    case CC_HOST_COMMAND:
+      result = host_command_pending_;
+      break;
+    case CC_HOST_ALLOWED:
+      result = host_mode_ || static_cast<int>((host_command_ >> 2) & 0x7F) >= FIRST_SPARE_SLOT;
+      break;
+    case CC_HOST_MODE:
+      result = host_mode_;
       break;
     case CC_MEAS_CAPTURE:
       result = measurement_bits(MEAS_KIND_LSB, 2) == 1;
@@ -534,7 +616,16 @@ void FilterModel::control(int op, int slot, int argument) {
       imu_pending_ = false;
       break;
     case CTL_POP_MEAS:
-      meas_pending_ = false;
+      if (!entries_.empty()) {
+        entries_.pop_front();
+      }
+      break;
+    case CTL_HOLD:
+      held_ = entry_;
+      hold_full_ = true;
+      break;
+    case CTL_HOST_DROP:
+      host_command_pending_ = false;
       break;
     case CTL_PUSH_POSE: {
       PoseWord pose;
@@ -542,7 +633,12 @@ void FilterModel::control(int op, int slot, int argument) {
         pose[2 * k] = low(pose_staging_[k]);
         pose[2 * k + 1] = high(pose_staging_[k]);
       }
+      if (poses.size() >= kPoseQueue) {
+        poses.erase(poses.begin() + kPosesInPort);
+        poses_dropped_++;
+      }
       poses.push_back(pose);
+      poses_pushed_++;
       break;
     }
     case CTL_UPDATE_START:
@@ -621,7 +717,7 @@ void FilterModel::control(int op, int slot, int argument) {
       }
       break;
     case CTL_FRAME_UPDATE:
-      frame_[slot & 3] = static_cast<uint8_t>((measurement_bits(2, 2) + 1) & 3);
+      frame_[measurement_bits(0, 2)] = static_cast<uint8_t>(measurement_bits(2, 2));
       break;
     case CTL_PRED_TICK:
       if (pred_counter_ <= 1) {
@@ -633,7 +729,7 @@ void FilterModel::control(int op, int slot, int argument) {
       }
       break;
     case CTL_COUNT:
-      if (argument < 4 && counters_[argument] != 0xFFFF) {
+      if (argument < 6 && counters_[argument] != 0xFFFF) {
         counters_[argument]++;
       }
       break;
@@ -716,7 +812,7 @@ uint64_t FilterModel::command_word(int kind, int slot, uint32_t top, uint32_t le
   uint64_t word = static_cast<uint64_t>(kind & 3) | (static_cast<uint64_t>(slot & 0x7F) << 2);
   if (kind != CMD_RETIRE && slot < VIEWS) {
     int camera = slot & 3;
-    uint64_t prediction = static_cast<uint64_t>(camera) | (static_cast<uint64_t>(frame_[camera]) << 2) |
+    uint64_t prediction = static_cast<uint64_t>(camera) | (static_cast<uint64_t>((frame_[camera] + 1) & 3) << 2) |
                           (static_cast<uint64_t>(generation_[slot]) << 4) |
                           (static_cast<uint64_t>(top & 0x3FF) << 5) | (static_cast<uint64_t>(left & 0x7FF) << 15);
     word |= prediction << 9;

@@ -3,6 +3,7 @@
 #define LOBELIA_FILTER_MODEL_H
 
 #include <array>
+#include <cstddef>
 #include <cstdint>
 #include <deque>
 #include <vector>
@@ -17,19 +18,26 @@ class FilterModel {
   FilterModel();
   void reset();
 
-  // Register port of space 2. Writes that the sequencer takes (window commits, landmark requests) are
-  // carried out before the call returns, as the sequencer does when it is idle.
+  // Register port of space 2. Writes that the sequencer takes (window commits, landmark requests, host
+  // commands) are carried out before the call returns, as the sequencer does when it is idle. Reading
+  // 0x4F releases the read-back buffer, which lets a waiting entry in.
   void register_write(uint8_t address, uint16_t data);
-  uint16_t register_read(uint8_t address) const;
+  uint16_t register_read(uint8_t address);
 
-  // One IMU word or one measurement-FIFO entry, in the order in which the filter takes them.
+  // One IMU word or one measurement-FIFO entry, in the order in which they reach the filter. Entries
+  // queue as in the FIFO, and one that waits for the read-back buffer lets IMU words pass.
   void imu(const ImuWord &word);
   void measurement(const MeasurementEntry &entry);
+  std::size_t entries_waiting() const { return entries_.size(); }
 
   // A pclk reset: every slot empties and the cameras' frame numbers restart.
   void vision_reset();
 
-  // outputs
+  // Outputs. The poses queue stands for the pose history and the port's two registers: a caller that
+  // pops it takes a pose from the port, and a pose pushed into a full queue drops the oldest pose
+  // that has not reached the port, as the RTL does.
+  static constexpr std::size_t kPoseQueue = 65;
+  static constexpr std::size_t kPosesInPort = 3;
   std::deque<PoseWord> poses;
   std::deque<uint64_t> commands;
   std::vector<uint64_t> update_cycles;
@@ -71,9 +79,9 @@ class FilterModel {
 
   // ports
   bool imu_pending_ = false;
-  bool meas_pending_ = false;
   ImuWord imu_word_{};
   MeasurementEntry entry_{};
+  std::deque<MeasurementEntry> entries_;
 
   // registers
   bool host_pending_ = false;
@@ -82,11 +90,20 @@ class FilterModel {
   uint8_t window_address_ = 0;
   std::array<uint16_t, 4> window_data_{};
   std::array<uint16_t, 16> config_low_{};
-  std::array<uint16_t, 4> counters_{};
+  std::array<uint32_t, 16> config_value_{};
+  std::array<uint16_t, 6> counters_{};
   uint16_t longest_update_ = 0;
-  uint16_t poses_sent_ = 0;
+  uint64_t poses_pushed_ = 0;
+  uint64_t poses_dropped_ = 0;
+  bool host_mode_ = false;
+  bool host_command_pending_ = false;
+  uint64_t host_command_ = 0;
+  bool hold_full_ = false;
+  MeasurementEntry held_{};
 
   void run();
+  bool entry_hold() const;
+  bool meas_pending() const;
   void execute(uint64_t word);
   bool condition(uint64_t word) const;
   void engine(int kind, int landmark, uint64_t start);

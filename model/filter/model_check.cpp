@@ -18,8 +18,10 @@ float as_float(uint32_t bits) {
 
 int main(int argc, char **argv) {
   int imu_words = argc > 1 ? std::atoi(argv[1]) : 8;
+  int stalled_imu_words = argc > 2 ? std::atoi(argv[2]) : 0;
   FilterModel model;
-  FilterScenario scenario(imu_words);
+  FilterScenario scenario(imu_words, stalled_imu_words);
+  bool stalled = false;
   std::deque<uint64_t> commands;
   int measurements = 0;
   for (;;) {
@@ -28,8 +30,12 @@ int main(int argc, char **argv) {
       break;
     }
     uint64_t before = model.cycle();
-    if (action.kind == FilterAction::REGISTER_WRITE) {
+    if (action.kind == FilterAction::REGISTER_WRITE || action.kind == FilterAction::REGISTER_WRITE_BUSY) {
       model.register_write(action.address, action.data);
+    } else if (action.kind == FilterAction::REGISTER_READ) {
+      std::printf("read %02x %04x\n", action.address, model.register_read(action.address));
+    } else if (action.kind == FilterAction::POSE_STALL) {
+      stalled = action.data != 0;
     } else if (action.kind == FilterAction::IMU_WORD) {
       model.imu(action.imu);
       std::printf("imu  cycles %llu\n", static_cast<unsigned long long>(model.cycle() - before));
@@ -56,7 +62,7 @@ int main(int argc, char **argv) {
                   static_cast<int>((command >> 14) & 0x3FF), static_cast<int>((command >> 24) & 0x7FF));
       commands.push_back(command);
     }
-    while (!model.poses.empty()) {
+    while (!stalled && !model.poses.empty()) {
       auto pose = model.poses.front();
       model.poses.pop_front();
       std::printf("pose q %.6f %.6f %.6f %.6f p %.6f %.6f %.6f t %u\n", as_float(pose[0]), as_float(pose[1]),
@@ -70,5 +76,7 @@ int main(int argc, char **argv) {
   std::printf("updates %u stale %u skipped %u discarded %u longest %u measurements %d\n", model.register_read(0),
               model.register_read(1), model.register_read(2), model.register_read(6), model.register_read(3),
               measurements);
+  std::printf("poses sent %u dropped %u unrequested captures %u ignored host commands %u\n", model.register_read(4),
+              model.register_read(5), model.register_read(0x0A), model.register_read(0x0B));
   return 0;
 }

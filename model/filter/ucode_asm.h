@@ -114,6 +114,7 @@ class Assembler {
 
   // ports, tables and engines
   void cmd(int kind, int x, int top, int left) { emit(OP_CMD, 0, top, left, 0, x, 0, static_cast<uint32_t>(kind), "cmd"); }
+  void host_cmd() { emit(OP_CMD, 0, 0, 0, 0, 0, 0, CMD_HOST, "cmd"); }
   void ctl(int op, int x = 0, int argument = 0) {
     emit(OP_CTL, 0, 0, 0, 0, x, 0, static_cast<uint32_t>(op | (argument << 8)), "ctl");
   }

@@ -82,16 +82,17 @@ void write_package(const Assembler &m, const std::string &path) {
   const char *conditions[] = {"ALWAYS", "X_EQ", "R_ZERO", "R_NEG", "R_NONPOS", "IMU", "MEAS",
                               "MEAS_CAPTURE", "MEAS_FRESH", "SLOT_TEMPLATE", "SLOT_CAPTURE", "SLOT_WAIT",
                               "LM_VALID", "CAPTURE_ROOM", "PRED_DUE", "HOST_WRITE", "LM_INIT", "LM_REMOVE",
-                              "X_LT", "XY_EQ"};
-  for (int i = 0; i < 20; i++) {
+                              "X_LT", "XY_EQ", "MEAS_FRAME", "MEAS_HOLD", "MEAS_RESERVED", "HOST_COMMAND",
+                              "HOST_ALLOWED", "HOST_MODE"};
+  for (int i = 0; i < 26; i++) {
     out << "  localparam logic [5:0] CC_" << conditions[i] << " = 6'd" << i << ";\n";
   }
   out << "\n  // control operations\n";
   const char *controls[] = {"POP_IMU", "POP_MEAS", "PUSH_POSE", "UPDATE_START", "UPDATE_STOP", "HOST_WRITE",
                             "TEMPLATE_SET", "TEMPLATE_CLEAR", "CAPTURE_SET", "CAPTURE_CLEAR", "WAIT_SET",
                             "WAIT_DECREMENT", "WAIT_CLEAR", "GEN_TOGGLE", "LM_SET", "LM_CLEAR", "LM_INIT_DONE",
-                            "LM_REMOVE_DONE", "FRAME_UPDATE", "PRED_TICK", "COUNT"};
-  for (int i = 0; i < 21; i++) {
+                            "LM_REMOVE_DONE", "FRAME_UPDATE", "PRED_TICK", "COUNT", "HOLD", "HOST_DROP"};
+  for (int i = 0; i < 23; i++) {
     out << "  localparam logic [4:0] CTL_" << controls[i] << " = 5'd" << i << ";\n";
   }
   out << "\n  // input fields\n";
@@ -131,6 +132,16 @@ void write_package(const Assembler &m, const std::string &path) {
   param("LM_STATE_BASE", LM_STATE_BASE);
   param("VIEWS", VIEWS);
   param("VIEW_WAIT_ROUNDS", VIEW_WAIT_ROUNDS);
+  param("CONFIG_WORDS", CFG_WORDS);
+  param("FIRST_SPARE_SLOT", FIRST_SPARE_SLOT);
+  out << "\n  // configuration reset values\n";
+  out << "  localparam logic [31:0] CONFIG_DEFAULTS [CONFIG_WORDS] = '{\n";
+  for (int n = 0; n < CFG_WORDS; n++) {
+    char text[24];
+    std::snprintf(text, sizeof text, "32'h%08X", CONFIG_DEFAULTS[n]);
+    out << "    " << text << (n + 1 < CFG_WORDS ? "," : "") << "\n";
+  }
+  out << "  };\n";
   out << "\nendpackage\n";
 }
 

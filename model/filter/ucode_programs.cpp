@@ -70,9 +70,8 @@ void reset_program(Assembler &m) {
   m.stw(0, SS_RMAT + 4);
 
   // configuration defaults
-  const float defaults[CFG_WORDS] = {0.25f, 16.0f, 1.0e-6f, 1.0e-3f, 9.81f, 1.0e-3f, 1.0e-10f, 1.0e-8f, 1.0e-2f, 0.1f};
   for (int n = 0; n < CFG_WORDS; n++) {
-    m.li(0, defaults[n]);
+    m.li_bits(0, CONFIG_DEFAULTS[n]);
     m.stw(0, SS_CFG + n);
   }
 
@@ -91,6 +90,7 @@ void reset_program(Assembler &m) {
 void idle_loop(Assembler &m) {
   m.label("idle");
   m.br(CC_HOST_WRITE, "host_write");
+  m.br(CC_HOST_COMMAND, "host_command");
   m.br(CC_LM_INIT, "landmark_init");
   m.br(CC_LM_REMOVE, "landmark_remove");
   m.br(CC_IMU, "imu");
@@ -99,6 +99,16 @@ void idle_loop(Assembler &m) {
 
   m.label("host_write");
   m.ctl(CTL_HOST_WRITE);
+  m.jmp("idle");
+
+  // outside host mode the host may command the spare slots only
+  m.label("host_command");
+  m.br(CC_HOST_ALLOWED, "host_send");
+  m.ctl(CTL_HOST_DROP);
+  m.ctl(CTL_COUNT, 0, COUNT_HOST_IGNORED);
+  m.jmp("idle");
+  m.label("host_send");
+  m.host_cmd();
   m.jmp("idle");
 
   m.label("landmark_remove");
@@ -230,25 +240,43 @@ void rotation_from_quaternion(Assembler &m) {
   m.ret();
 }
 
-// P(a,:) += g P(b,:) and the matching column, a = X4, b = X5, g = r20
-void elementary_factor(Assembler &m) {
-  m.label("factor");
-  m.ldp(21, 4, 5);
-  m.setx(6, 0);
-  m.label("factor_loop");
-  m.br(CC_XY_EQ, "factor_next", 6, 0, 0, false, 4);
-  m.ldp(0, 4, 6);
-  m.ldp(1, 5, 6);
-  m.fma(0, 1, 20, 0);
-  m.stp(0, 4, 6);
-  m.label("factor_next");
-  m.addx(6, 6, 1);
-  m.br(CC_X_EQ, "factor_loop", 6, 0, STATES, true);
+// P(a,:) += g P(b,:) and the matching column, a = X4, b = X5, g = r20.
+// Three elements a pass, the element (a,a) included. Element (a,a) must read P(a,b) before the pass
+// that stores it, so it takes g*P(a,b) exactly as the diagonal's first term. That holds when the
+// passes meet a before b, so factor_up serves a < b and factor_down serves a > b.
+void factor_pass(Assembler &m) {
+  for (int k = 0; k < 3; k++) {
+    m.ldp(2 * k, 4, 6, 0, k);
+    m.ldp(2 * k + 1, 5, 6, 0, k);
+  }
+  for (int k = 0; k < 3; k++) {
+    m.fma(2 * k, 2 * k + 1, 20, 2 * k);
+  }
+  for (int k = 0; k < 3; k++) {
+    m.stp(2 * k, 4, 6, 0, k);
+  }
+}
 
-  // diagonal takes g*(old + new) of the cross term
+void elementary_factor(Assembler &m) {
+  m.label("factor_up");
+  m.setx(6, 0);
+  m.label("factor_up_loop");
+  factor_pass(m);
+  m.addx(6, 6, 3);
+  m.br(CC_X_EQ, "factor_up_loop", 6, 0, STATES, true);
+  m.jmp("factor_diagonal");
+
+  m.label("factor_down");
+  m.setx(6, STATES - 3);
+  m.label("factor_down_loop");
+  factor_pass(m);
+  m.addx(6, 6, 256 - 3);
+  m.br(CC_X_EQ, "factor_down_loop", 6, 0, 256 - 3, true);
+
+  // diagonal takes its second term from the new cross element
+  m.label("factor_diagonal");
   m.ldp(0, 4, 4);
   m.ldp(1, 4, 5);
-  m.fma(0, 20, 21, 0);
   m.fma(0, 20, 1, 0);
   m.stp(0, 4, 4);
   m.ret();
@@ -394,7 +422,7 @@ void imu_program(Assembler &m) {
     }
     m.setx(4, factor.a);
     m.setx(5, factor.b);
-    m.call("factor");
+    m.call(factor.a < factor.b ? "factor_up" : "factor_down");
   }
 
   // process noise on the diagonal
@@ -412,8 +440,9 @@ void imu_program(Assembler &m) {
     }
   }
 
-  // predictions every few IMU words
+  // predictions every few IMU words, none in host mode
   m.ctl(CTL_PRED_TICK);
+  m.br(CC_HOST_MODE, "idle");
   m.br(CC_PRED_DUE, "predict");
   m.jmp("idle");
 }
@@ -611,13 +640,14 @@ void scalar_update(Assembler &m) {
 
 void measurement_program(Assembler &m) {
   m.label("measurement");
+  m.br(CC_MEAS_FRAME, "frame_start");
+  m.br(CC_MEAS_HOLD, "hold");
   m.inx(7, INX_MEAS_SLOT);
   m.inx(2, INX_MEAS_LANDMARK);
   m.inx(3, INX_MEAS_CAMERA);
+  m.br(CC_MEAS_RESERVED, "discard");
   m.br(CC_MEAS_CAPTURE, "capture_done");
-  m.br(CC_X_LT, "discard", 7, 0, VIEWS, true);
   m.br(CC_MEAS_FRESH, "stale", 0, 0, 0, true);
-  m.ctl(CTL_FRAME_UPDATE, 7);
   m.ctl(CTL_WAIT_CLEAR, 7);
   m.br(CC_LM_VALID, "discard", 2, 0, 0, true);
 
@@ -739,12 +769,34 @@ void measurement_program(Assembler &m) {
   m.ctl(CTL_POP_MEAS);
   m.jmp("idle");
 
+  // frame start: the camera's frame now being read out
+  m.label("frame_start");
+  m.ctl(CTL_FRAME_UPDATE);
+  m.ctl(CTL_POP_MEAS);
+  m.jmp("idle");
+
+  // Entries for the host wait in the read-back buffer. A capture that the filter itself requested
+  // ends there too, so that it does not count against the two outstanding captures forever.
+  m.label("hold");
+  m.ctl(CTL_HOLD);
+  m.br(CC_MEAS_CAPTURE, "hold_capture");
+  m.ctl(CTL_POP_MEAS);
+  m.jmp("idle");
+  m.label("hold_capture");
+  m.inx(7, INX_MEAS_SLOT);
+  m.ctl(CTL_CAPTURE_CLEAR, 7);
+  m.ctl(CTL_POP_MEAS);
+  m.jmp("idle");
+
   // capture complete: the template is usable unless the window left the image
   m.label("capture_done");
-  m.br(CC_X_LT, "capture_pop", 7, 0, VIEWS, true);
+  m.br(CC_SLOT_CAPTURE, "capture_requested", 7);
+  m.ctl(CTL_COUNT, 0, COUNT_UNREQUESTED);
+  m.ctl(CTL_POP_MEAS);
+  m.jmp("idle");
+  m.label("capture_requested");
   m.ctl(CTL_CAPTURE_CLEAR, 7);
   m.br(CC_MEAS_FRESH, "stale", 0, 0, 0, true);
-  m.ctl(CTL_FRAME_UPDATE, 7);
   m.in(0, IN_MOMENT_A);
   m.in(1, IN_MOMENT_C);
   m.i2f(0, 0);

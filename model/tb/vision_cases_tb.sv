@@ -17,7 +17,7 @@ module vision_cases_tb;
   logic [63:0] stalls [0:15];
   logic [255:0] expected [0:MAX_ENTRIES-1];
   logic [15:0] counters [0:5];
-  logic [31:0] sizes [0:8];
+  logic [31:0] sizes [0:10];
   string folder;
 
   initial begin
@@ -149,7 +149,8 @@ module vision_cases_tb;
     fifo_count <= fifo_count + ((meas_valid && meas_ready) ? 1 : 0) - ((reader_ready && fifo_count > 0) ? 1 : 0);
   end
 
-  // Entries are matched by slot in the model's order. A capture complete
+  // Entries are matched by slot and kind in the model's order, and frame
+  // starts, which all carry slot 0, by camera. A capture complete
   // with zero moments may come from a window outside the image, which has no
   // top row, so its timestamp field is not compared.
   logic [255:0] compare_mask;
@@ -165,7 +166,8 @@ module vision_cases_tb;
         mask[131:100] = '0;
       end
       for (int e = 0; e < sizes[3] && found < 0; e++) begin
-        if (!used[e] && expected[e][250:244] == meas_data[250:244]) begin
+        if (!used[e] && expected[e][252:244] == meas_data[252:244]
+            && (meas_data[252:251] != 2'd2 || expected[e][1:0] == meas_data[1:0])) begin
           found = e;
         end
       end

@@ -276,6 +276,23 @@ void VisionModel::accept_capture(long cycle, int slot, const Prediction& request
 void VisionModel::line_start(int index) {
   const Line& line = stream_.lines()[size_t(index)];
 
+  // frame start for the filter, at the camera's start of frame
+  if (line.row == 0) {
+    Entry& entry = frame_start_[line.cam];
+    entry = Entry();
+    entry.cycle = line.first_cycle;
+    entry.slot = 0;
+    entry.kind = kEntryFrameStart;
+    entry.word.set(kCameraLsb, 2, uint64_t(line.cam));
+    entry.word.set(kFrameLsb, 2, uint64_t(line.frame_number));
+    entry.word.set(kTimestampLsb, 32, line.timestamp);
+    entry.word.set(kEntryKindLsb, 2, kEntryFrameStart);
+    if (frame_start_waiting_[line.cam]) {
+      note(line.first_cycle, format("camera %ld: waiting frame start replaced by frame %ld", line.cam, line.frame_number));
+    }
+    frame_start_waiting_[line.cam] = true;
+  }
+
   // capture engines arm on the start of line top-1
   for (auto& engine : engines_) {
     const Prediction& r = engine.request;
@@ -448,6 +465,20 @@ void VisionModel::send(long cycle) {
       fifo_.push_back(entry);
       counters_.captures++;
       slots_[entry.slot].last_change = cycle;
+      continue;
+    }
+    int camera = -1;
+    for (int c = 0; c < 4 && camera < 0; c++) {
+      if (frame_start_waiting_[c]) {
+        camera = c;
+      }
+    }
+    if (camera >= 0) {
+      Entry entry = frame_start_[camera];
+      entry.cycle = cycle;
+      fifo_.push_back(entry);
+      frame_start_waiting_[camera] = false;
+      counters_.frame_starts++;
       continue;
     }
     int slot = -1;

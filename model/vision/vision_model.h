@@ -35,6 +35,7 @@ constexpr int kKindCapture = 1;
 constexpr int kKindRetire = 2;
 constexpr int kEntryMeasurement = 0;
 constexpr int kEntryCaptured = 1;
+constexpr int kEntryFrameStart = 2;
 }  // namespace layout
 
 // Prediction fields, slot word [35:0].
@@ -81,6 +82,7 @@ struct Counters {
   int discarded_predictions = 0;
   int captures = 0;
   int measurements = 0;
+  int frame_starts = 0;
 };
 
 // One scheduling decision, for the run log.
@@ -182,6 +184,9 @@ class VisionModel {
   Engine engines_[2];
   std::deque<uint64_t> command_queue_;
   std::deque<Entry> captured_;
+  // one frame start waits per camera while the FIFO is full; a newer one replaces it
+  bool frame_start_waiting_[4] = {};
+  Entry frame_start_[4];
   std::map<int, std::vector<RowSums>> line_rows_;
   std::deque<Entry> fifo_;
   std::vector<Entry> delivered_;

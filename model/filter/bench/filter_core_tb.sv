@@ -3,7 +3,7 @@
 
 module filter_core_tb;
 
-  import "DPI-C" function void tb_start(input int imu_words);
+  import "DPI-C" function void tb_start(input int imu_words, input int stalled_imu_words);
   import "DPI-C" function int tb_next(output int address, output int data);
   import "DPI-C" function int tb_word(input int k);
   import "DPI-C" function int tb_check_pose(input int w0, input int w1, input int w2, input int w3,
@@ -12,9 +12,13 @@ module filter_core_tb;
   import "DPI-C" function int tb_left();
   import "DPI-C" function int tb_register(input int address);
   import "DPI-C" function int tb_status_before_reset(input int address);
+  import "DPI-C" function int tb_entries_waiting();
 
-  localparam int IMU_WORDS = 12;
-  localparam logic [7:0] STATUS [7] = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h06, 8'h08, 8'h09};
+  // The stall outlasts the 65 poses that the history and the port hold, so poses are dropped.
+  localparam int IMU_WORDS = 14;
+  localparam int STALLED_IMU_WORDS = 70;
+  localparam logic [7:0] STATUS [11] = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h08, 8'h09, 8'h0A,
+                                         8'h0B};
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -40,6 +44,9 @@ module filter_core_tb;
   int           poses = 0;
   int           commands = 0;
   int           imu_stalls = 0;
+  int           reads = 0;
+  logic         pose_stall = 1'b0;
+  logic [255:0] entry_queue [$];
 
   always #0.5555 clk = !clk;
 
@@ -70,7 +77,7 @@ module filter_core_tb;
   // pose port and command FIFO, both with back-pressure
   always @(posedge clk) begin
     if (rst_n) begin
-      pose_ready <= ($urandom % 4) != 0;
+      pose_ready <= !pose_stall && ($urandom % 4) != 0;
       cmd_ready <= ($urandom % 3) != 0;
       if (pose_valid && pose_ready) begin
         poses++;
@@ -81,6 +88,17 @@ module filter_core_tb;
         commands++;
         errors += tb_check_command(cmd_data[31:0], cmd_data[63:32]);
       end
+    end
+  end
+
+  // measurement FIFO: entries go in as the core pops them, one bubble after each pop
+  always @(posedge clk) begin
+    if (meas_valid && meas_ready) begin
+      void'(entry_queue.pop_front());
+      meas_valid <= 1'b0;
+    end else if (!meas_valid && entry_queue.size() != 0) begin
+      meas_data <= entry_queue[0];
+      meas_valid <= 1'b1;
     end
   end
 
@@ -125,14 +143,17 @@ module filter_core_tb;
   endtask
 
   // Programs run in the order in which the sequencer takes them, so the bench waits for idle
-  // wherever a later request could overtake an earlier one: before register writes, resets and an
-  // IMU word that follows anything but an IMU word. Measurements go in as soon as the last one is popped.
+  // wherever a later request could overtake an earlier one: before register accesses, resets and an
+  // IMU word that follows anything but an IMU word. Measurements go in as soon as the last one is
+  // popped, or once the model shows the entry waiting for the read-back buffer. A write marked as
+  // busy arrives while the program of the IMU word before it runs.
   initial begin
     int kind;
     int previous;
     int address;
     int data;
-    tb_start(IMU_WORDS);
+    int waited;
+    tb_start(IMU_WORDS, STALLED_IMU_WORDS);
     repeat (10) @(posedge clk);
     rst_n <= 1'b1;
     wait_idle();
@@ -142,11 +163,35 @@ module filter_core_tb;
       if (kind == 3) begin
         break;
       end
-      if (kind == 0 || kind >= 4 || (kind == 1 && previous != 1)) begin
+      if (kind == 0 || (kind >= 4 && kind <= 7) || (kind == 1 && previous != 1)) begin
         wait_idle();
       end
-      if (kind == 0) begin
+      if (kind == 8 && previous == 1) begin
+        repeat (40) @(posedge clk);
+      end
+      if (kind == 0 || kind == 8) begin
         register_access(1'b1, 8'(address), 16'(data));
+
+        // the commit must find the sequencer busy and wait for it
+        if (kind == 8 && address == 8'h14) begin
+          register_access(1'b0, 8'h07, 16'd0);
+          if (reg_rdata[2] || !reg_rdata[0]) begin
+            $display("window commit did not arrive while a program ran: status %04x", reg_rdata);
+            errors++;
+          end
+        end
+      end else if (kind == 6) begin
+        register_access(1'b0, 8'(address), 16'd0);
+        reads++;
+        if (reg_rdata != 16'(data)) begin
+          $display("read %02x: got %04x, model %04x", address, reg_rdata, 16'(data));
+          errors++;
+        end
+      end else if (kind == 7) begin
+        if (data != 0) begin
+          wait_drained();
+        end
+        pose_stall <= data != 0;
       end else if (kind == 1) begin
         for (int k = 0; k < 4; k++) begin
           imu_data[32 * k +: 32] <= tb_word(k);
@@ -162,15 +207,16 @@ module filter_core_tb;
         // the word reaches the sequencer two cycles after the handshake, ahead of a later measurement
         repeat (3) @(posedge clk);
       end else if (kind == 2) begin
+        logic [255:0] entry;
         for (int k = 0; k < 8; k++) begin
-          meas_data[32 * k +: 32] <= tb_word(k);
+          entry[32 * k +: 32] = tb_word(k);
         end
-        meas_valid <= 1'b1;
-        @(posedge clk);
-        while (!meas_ready) begin
+        entry_queue.push_back(entry);
+        waited = 0;
+        while (entry_queue.size() > tb_entries_waiting() && waited < 100000) begin
           @(posedge clk);
+          waited++;
         end
-        meas_valid <= 1'b0;
       end else if (kind == 4) begin
         vision_in_reset <= 1'b1;
         repeat (5) @(posedge clk);
@@ -198,21 +244,21 @@ module filter_core_tb;
     wait_drained();
 
     // status against the model
-    register_access(1'b0, 8'h00, 16'd0);
-    if (reg_rdata != 16'(tb_register(8'h00))) begin
-      $display("updates: got %0d, model %0d", reg_rdata, tb_register(8'h00));
-      errors++;
-    end
-    register_access(1'b0, 8'h03, 16'd0);
-    if (reg_rdata != 16'(tb_register(8'h03))) begin
-      $display("longest update: got %0d, model %0d", reg_rdata, tb_register(8'h03));
-      errors++;
+    foreach (STATUS[k]) begin
+      register_access(1'b0, STATUS[k], 16'd0);
+      if (reg_rdata != 16'(tb_register(int'(STATUS[k])))) begin
+        $display("register %02x at the end: got %0d, model %0d", STATUS[k], reg_rdata, tb_register(int'(STATUS[k])));
+        errors++;
+      end
+      if (STATUS[k] == 8'h05) begin
+        $display("poses dropped in the stall %0d", reg_rdata);
+      end
     end
     if (tb_left() != 0) begin
       $display("%0d outputs of the model never came", tb_left());
       errors++;
     end
-    $display("poses %0d commands %0d IMU stall cycles %0d", poses, commands, imu_stalls);
+    $display("poses %0d commands %0d register reads %0d IMU stall cycles %0d", poses, commands, reads, imu_stalls);
     if (imu_stalls == 0) begin
       $display("the IMU port never stalled");
       errors++;
@@ -227,7 +273,7 @@ module filter_core_tb;
   end
 
   initial begin
-    #20ms;
+    #40ms;
     $error("watchdog");
     $finish;
   end
