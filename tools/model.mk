@@ -1,23 +1,12 @@
 # Reference model, scenario cases, the DR4 model test and the capture engine's unit checks
 #   make -f tools/model.mk cases | model-test | capture-test | capture-synth | capture-gates | vision-cases
 
-MODEL_DIR := build/model
+MODEL_DIR ?= build/model
 MODEL_CXX := g++
 MODEL_CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -Imodel
 
-# The filter model is linked once its sources are in; until then the stand-in
-# answers its calls.
-MODEL_FILTER := $(wildcard model/filter/filter_model.cpp)
-ifneq ($(MODEL_FILTER),)
-MODEL_FILTER_KIND := filter
-MODEL_FILTER_FLAGS := -DLOBELIA_FILTER_MODEL
 MODEL_FILTER_SOURCES := model/filter/filter_model.cpp model/fp/fp32.cpp
-else
-MODEL_FILTER_KIND := stand_in
-MODEL_FILTER_FLAGS :=
-MODEL_FILTER_SOURCES := model/filter_stub.cpp
-endif
-MODEL_GEN := $(MODEL_DIR)/gen_cases_$(MODEL_FILTER_KIND)
+MODEL_GEN := $(MODEL_DIR)/gen_cases
 
 MODEL_VISION_SOURCES := model/vision/vision_model.cpp model/vision/scene.cpp
 MODEL_HEADERS := $(wildcard model/*.h model/vision/*.h model/filter/*.h model/fp/*.h)
@@ -26,7 +15,7 @@ MODEL_HEADERS := $(wildcard model/*.h model/vision/*.h model/filter/*.h model/fp
 
 $(MODEL_GEN): model/gen_cases.cpp model/block_model.cpp $(MODEL_FILTER_SOURCES) $(MODEL_VISION_SOURCES) $(MODEL_HEADERS)
 	mkdir -p $(MODEL_DIR)
-	$(MODEL_CXX) $(MODEL_CXXFLAGS) $(MODEL_FILTER_FLAGS) -o $@ model/gen_cases.cpp model/block_model.cpp \
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) -o $@ model/gen_cases.cpp model/block_model.cpp \
 	  $(MODEL_FILTER_SOURCES) $(MODEL_VISION_SOURCES)
 
 $(MODEL_DIR)/dr4_test: model/dr4_test.cpp model/fp/fp32.cpp $(MODEL_VISION_SOURCES) $(MODEL_HEADERS)
