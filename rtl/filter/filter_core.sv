@@ -59,6 +59,11 @@ module filter_core
   logic         capture_room;
   logic         pred_due;
   logic         host_pending;
+  logic         host_mode;
+  logic         host_command_pending;
+  logic [44:0]  host_command;
+  logic         meas_pending;
+  logic         meas_hold;
   logic         landmark_init_pending;
   logic         landmark_remove_pending;
   logic [4:0]   landmark_init_index;
@@ -67,6 +72,33 @@ module filter_core
   logic         command_generation;
   logic         engine_busy;
   logic         idle;
+
+  // measurement entries for the host and the read-back buffer
+  logic       hold_full;
+  logic [1:0] meas_kind;
+  logic [6:0] meas_slot;
+  logic       meas_spare;
+  logic       meas_seen;
+  logic       meas_blocked;
+
+  assign meas_kind = meas_data[lobelia_pkg::ME_KIND_LSB +: 2];
+  assign meas_slot = meas_data[lobelia_pkg::ME_SLOT_LSB +: 7];
+  assign meas_spare = meas_slot >= 7'(FIRST_SPARE_SLOT);
+  assign meas_hold = meas_kind != lobelia_pkg::ME_KIND_FRAME && (host_mode || meas_spare);
+
+  // An entry counts as pending once it has been stable for a cycle, and not while it waits for the
+  // read-back buffer, so the filter goes on with IMU words while the host has not read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meas_seen <= 1'b0;
+      meas_blocked <= 1'b0;
+    end else begin
+      meas_seen <= meas_valid && !meas_ready;
+      meas_blocked <= hold_full && meas_hold;
+    end
+  end
+
+  assign meas_pending = meas_valid && meas_seen && !meas_blocked;
 
   filter_sequencer u_sequencer (
     .clk(clk),
@@ -90,7 +122,8 @@ module filter_core
     .imu_word(imu_word),
     .imu_pending(imu_pending),
     .meas_data(meas_data),
-    .meas_pending(meas_valid),
+    .meas_pending(meas_pending),
+    .meas_hold(meas_hold),
     .meas_fresh(meas_fresh),
     .slot_template(slot_template),
     .slot_capture(slot_capture),
@@ -99,6 +132,9 @@ module filter_core
     .capture_room(capture_room),
     .pred_due(pred_due),
     .host_pending(host_pending),
+    .host_mode(host_mode),
+    .host_command_pending(host_command_pending),
+    .host_command(host_command),
     .landmark_init_pending(landmark_init_pending),
     .landmark_remove_pending(landmark_remove_pending),
     .landmark_init_index(landmark_init_index),
@@ -118,11 +154,16 @@ module filter_core
   logic pop_imu;
   logic push_pose;
   logic host_taken;
+  logic hold_load;
+  logic host_command_done;
 
   assign control = issue && issue_op == OP_CTL;
   assign pop_imu = control && field_imm[4:0] == CTL_POP_IMU;
   assign push_pose = control && field_imm[4:0] == CTL_PUSH_POSE;
   assign host_taken = control && field_imm[4:0] == CTL_HOST_WRITE;
+  assign hold_load = control && field_imm[4:0] == CTL_HOLD;
+  assign host_command_done = (control && field_imm[4:0] == CTL_HOST_DROP)
+                             || (issue && issue_op == OP_CMD && field_imm[2]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,6 +182,8 @@ module filter_core
   logic [15:0] stale;
   logic [15:0] skipped;
   logic [15:0] discarded;
+  logic [15:0] unrequested;
+  logic [15:0] host_ignored;
   logic [15:0] longest_update;
   logic [15:0] poses_sent;
   logic [15:0] poses_dropped;
@@ -177,6 +220,8 @@ module filter_core
     .stale(stale),
     .skipped(skipped),
     .discarded(discarded),
+    .unrequested(unrequested),
+    .host_ignored(host_ignored),
     .longest_update(longest_update)
   );
 
@@ -192,6 +237,13 @@ module filter_core
     .host_address(host_address),
     .host_data(host_data),
     .host_taken(host_taken),
+    .host_mode(host_mode),
+    .host_command_pending(host_command_pending),
+    .host_command(host_command),
+    .host_command_done(host_command_done),
+    .hold_load(hold_load),
+    .meas_data(meas_data),
+    .hold_full(hold_full),
     .landmark_request(landmark_request),
     .landmark_request_data(landmark_request_data),
     .pred_period(pred_period),
@@ -202,6 +254,8 @@ module filter_core
     .poses_sent(poses_sent),
     .poses_dropped(poses_dropped),
     .discarded(discarded),
+    .unrequested(unrequested),
+    .host_ignored(host_ignored),
     .landmark_request_pending(landmark_init_pending || landmark_remove_pending),
     .idle(idle),
     .landmark_mask(landmark_mask)

@@ -60,6 +60,12 @@ package filter_isa_pkg;
   localparam logic [5:0] CC_LM_REMOVE = 6'd17;
   localparam logic [5:0] CC_X_LT = 6'd18;
   localparam logic [5:0] CC_XY_EQ = 6'd19;
+  localparam logic [5:0] CC_MEAS_FRAME = 6'd20;
+  localparam logic [5:0] CC_MEAS_HOLD = 6'd21;
+  localparam logic [5:0] CC_MEAS_RESERVED = 6'd22;
+  localparam logic [5:0] CC_HOST_COMMAND = 6'd23;
+  localparam logic [5:0] CC_HOST_ALLOWED = 6'd24;
+  localparam logic [5:0] CC_HOST_MODE = 6'd25;
 
   // control operations
   localparam logic [4:0] CTL_POP_IMU = 5'd0;
@@ -83,6 +89,8 @@ package filter_isa_pkg;
   localparam logic [4:0] CTL_FRAME_UPDATE = 5'd18;
   localparam logic [4:0] CTL_PRED_TICK = 5'd19;
   localparam logic [4:0] CTL_COUNT = 5'd20;
+  localparam logic [4:0] CTL_HOLD = 5'd21;
+  localparam logic [4:0] CTL_HOST_DROP = 5'd22;
 
   // input fields
   localparam logic [3:0] IN_GYRO_X = 4'd0;
@@ -134,5 +142,21 @@ package filter_isa_pkg;
   localparam int LM_STATE_BASE = 15;
   localparam int VIEWS = 96;
   localparam int VIEW_WAIT_ROUNDS = 3;
+  localparam int CONFIG_WORDS = 10;
+  localparam int FIRST_SPARE_SLOT = 96;
+
+  // configuration reset values
+  localparam logic [31:0] CONFIG_DEFAULTS [CONFIG_WORDS] = '{
+    32'h3E800000,
+    32'h41800000,
+    32'h358637BD,
+    32'h3A83126F,
+    32'h411CF5C3,
+    32'h3A83126F,
+    32'h2EDBE6FF,
+    32'h322BCC77,
+    32'h3C23D70A,
+    32'h3DCCCCCD
+  };
 
 endpackage

@@ -34,6 +34,7 @@ module filter_sequencer
   input  logic         imu_pending,
   input  logic [255:0] meas_data,
   input  logic         meas_pending,
+  input  logic         meas_hold,
   input  logic         meas_fresh,
   input  logic         slot_template,
   input  logic         slot_capture,
@@ -42,6 +43,9 @@ module filter_sequencer
   input  logic         capture_room,
   input  logic         pred_due,
   input  logic         host_pending,
+  input  logic         host_mode,
+  input  logic         host_command_pending,
+  input  logic [44:0]  host_command,
   input  logic         landmark_init_pending,
   input  logic         landmark_remove_pending,
   input  logic [4:0]   landmark_init_index,
@@ -278,9 +282,11 @@ module filter_sequencer
   logic taken;
   logic zero_value;
   logic [7:0] compare_value;
+  logic host_spare;
 
   assign zero_value = register_a[30:23] == 8'd0;
   assign compare_value = ir[BR_VALUE_LSB +: 8];
+  assign host_spare = host_command[lobelia_pkg::CE_SLOT_LSB +: 7] >= 7'(FIRST_SPARE_SLOT);
 
   always_comb begin
     case (condition)
@@ -304,6 +310,12 @@ module filter_sequencer
       CC_HOST_WRITE: condition_true = host_pending;
       CC_LM_INIT: condition_true = landmark_init_pending;
       CC_LM_REMOVE: condition_true = landmark_remove_pending;
+      CC_MEAS_FRAME: condition_true = meas_data[lobelia_pkg::ME_KIND_LSB +: 2] == lobelia_pkg::ME_KIND_FRAME;
+      CC_MEAS_HOLD: condition_true = meas_hold;
+      CC_MEAS_RESERVED: condition_true = meas_data[lobelia_pkg::ME_KIND_LSB +: 2] == 2'd3;
+      CC_HOST_COMMAND: condition_true = host_command_pending;
+      CC_HOST_ALLOWED: condition_true = host_mode || host_spare;
+      CC_HOST_MODE: condition_true = host_mode;
       default: condition_true = 1'b0;
     endcase
   end
@@ -330,22 +342,28 @@ module filter_sequencer
     end
   end
 
-  // commands, dropped while the vision side is in reset
+  // commands, dropped while the vision side is in reset; the host's goes out as written
   logic [1:0]  command_kind;
+  logic        command_host;
   logic [63:0] command_word;
 
   assign command_kind = field_imm[1:0];
+  assign command_host = field_imm[2];
 
   always_comb begin
     command_word = '0;
-    command_word[lobelia_pkg::CE_KIND_LSB +: 2] = command_kind;
-    command_word[lobelia_pkg::CE_SLOT_LSB +: 7] = x_value[6:0];
-    if (command_kind != lobelia_pkg::CE_KIND_RETIRE) begin
-      command_word[lobelia_pkg::CE_PRED_LSB + lobelia_pkg::SW_CAM_LSB +: 2] = x_value[1:0];
-      command_word[lobelia_pkg::CE_PRED_LSB + lobelia_pkg::SW_FRAME_LSB +: 2] = command_frame;
-      command_word[lobelia_pkg::CE_PRED_LSB + lobelia_pkg::SW_GEN_BIT] = command_generation;
-      command_word[lobelia_pkg::CE_PRED_LSB + lobelia_pkg::SW_TOP_LSB +: 10] = register_a[9:0];
-      command_word[lobelia_pkg::CE_PRED_LSB + lobelia_pkg::SW_LEFT_LSB +: 11] = register_b[10:0];
+    if (command_host) begin
+      command_word[44:0] = host_command;
+    end else begin
+      command_word[lobelia_pkg::CE_KIND_LSB +: 2] = command_kind;
+      command_word[lobelia_pkg::CE_SLOT_LSB +: 7] = x_value[6:0];
+      if (command_kind != lobelia_pkg::CE_KIND_RETIRE) begin
+        command_word[lobelia_pkg::CE_PRED_LSB + lobelia_pkg::SW_CAM_LSB +: 2] = x_value[1:0];
+        command_word[lobelia_pkg::CE_PRED_LSB + lobelia_pkg::SW_FRAME_LSB +: 2] = command_frame;
+        command_word[lobelia_pkg::CE_PRED_LSB + lobelia_pkg::SW_GEN_BIT] = command_generation;
+        command_word[lobelia_pkg::CE_PRED_LSB + lobelia_pkg::SW_TOP_LSB +: 10] = register_a[9:0];
+        command_word[lobelia_pkg::CE_PRED_LSB + lobelia_pkg::SW_LEFT_LSB +: 11] = register_b[10:0];
+      end
     end
   end
 
@@ -418,6 +436,6 @@ module filter_sequencer
   end
 
   assign idle = ir_valid && pc == 10'(IDLE_ADDRESS + 1) && !imu_pending && !meas_pending && !host_pending
-                && !landmark_init_pending && !landmark_remove_pending;
+                && !host_command_pending && !landmark_init_pending && !landmark_remove_pending;
 
 endmodule

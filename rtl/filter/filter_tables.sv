@@ -35,6 +35,8 @@ module filter_tables
   output logic [15:0]  stale,
   output logic [15:0]  skipped,
   output logic [15:0]  discarded,
+  output logic [15:0]  unrequested,
+  output logic [15:0]  host_ignored,
   output logic [15:0]  longest_update
 );
 
@@ -130,20 +132,24 @@ module filter_tables
     end
   end
 
-  // camera frame numbers, the frame after the last one seen
+  // Each camera's frame now being read out, from its frame-start entries. It starts at 3 like the
+  // vision side's count, so commands name frame 0 until the first frame start arrives.
   logic [1:0] frame [4];
+  logic [1:0] frame_camera;
+
+  assign frame_camera = meas_data[lobelia_pkg::SW_CAM_LSB +: 2];
 
   always_ff @(posedge clk) begin
     if (!rst_n || vision_in_reset) begin
       for (int c = 0; c < 4; c++) begin
-        frame[c] <= '0;
+        frame[c] <= 2'd3;
       end
     end else if (control && control_op == CTL_FRAME_UPDATE) begin
-      frame[index[1:0]] <= meas_data[lobelia_pkg::SW_FRAME_LSB +: 2] + 2'd1;
+      frame[frame_camera] <= meas_data[lobelia_pkg::SW_FRAME_LSB +: 2];
     end
   end
 
-  assign command_frame = frame[index[1:0]];
+  assign command_frame = frame[index[1:0]] + 2'd1;
 
   // landmarks and host requests
   logic [LANDMARK_COUNT-1:0] init_request;
@@ -222,9 +228,9 @@ module filter_tables
   end
 
   // saturating status counters
-  logic [1:0] counter_id;
+  logic [2:0] counter_id;
 
-  assign counter_id = control_argument[1:0];
+  assign counter_id = control_argument[2:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -232,18 +238,26 @@ module filter_tables
       stale <= '0;
       skipped <= '0;
       discarded <= '0;
+      unrequested <= '0;
+      host_ignored <= '0;
     end else if (control && control_op == CTL_COUNT) begin
-      if (counter_id == 2'd0 && updates != 16'hFFFF) begin
+      if (counter_id == 3'd0 && updates != 16'hFFFF) begin
         updates <= updates + 16'd1;
       end
-      if (counter_id == 2'd1 && stale != 16'hFFFF) begin
+      if (counter_id == 3'd1 && stale != 16'hFFFF) begin
         stale <= stale + 16'd1;
       end
-      if (counter_id == 2'd2 && skipped != 16'hFFFF) begin
+      if (counter_id == 3'd2 && skipped != 16'hFFFF) begin
         skipped <= skipped + 16'd1;
       end
-      if (counter_id == 2'd3 && discarded != 16'hFFFF) begin
+      if (counter_id == 3'd3 && discarded != 16'hFFFF) begin
         discarded <= discarded + 16'd1;
+      end
+      if (counter_id == 3'd4 && unrequested != 16'hFFFF) begin
+        unrequested <= unrequested + 16'd1;
+      end
+      if (counter_id == 3'd5 && host_ignored != 16'hFFFF) begin
+        host_ignored <= host_ignored + 16'd1;
       end
     end
   end
