@@ -12,7 +12,10 @@ FILTER_RTL := rtl/lobelia_pkg.sv rtl/filter/filter_isa_pkg.sv rtl/common/clock_g
   rtl/filter/filter_core.sv
 FILTER_SEED ?= 1
 
-.PHONY: filter-ucode filter-model sim-filter sim-filter-ports
+FILTER_SEEDS ?= 1 2 3 4 5 6
+FILTER_BENCH_C := model/filter/bench/filter_core_dpi.cpp $(FILTER_MODEL_SOURCES)
+
+.PHONY: filter-ucode filter-model sim-filter sim-filter-seeds sim-filter-verilator sim-filter-ports
 
 # microcode ROM and instruction-set package, generated and committed
 $(FILTER_BUILD)/ucode_gen: $(FILTER_UCODE_SOURCES)
@@ -34,7 +37,7 @@ $(FILTER_BUILD)/model_converge: model/filter/model_converge.cpp model/filter/fil
 	  model/fp/fp32.cpp
 
 filter-model: $(FILTER_BUILD)/model_check $(FILTER_BUILD)/model_converge
-	$(FILTER_BUILD)/model_check 12 | grep 'before the fclk reset'
+	$(FILTER_BUILD)/model_check 14 | grep 'before the fclk reset'
 	$(FILTER_BUILD)/model_converge
 
 # unit test: every pose and command of filter_core compared with the model
@@ -44,6 +47,24 @@ sim-filter: $(FILTER_RTL) model/filter/bench/filter_core_tb.sv
 	  $(FILTER_MODEL_SOURCES) --top filter_core_tb --seed $(FILTER_SEED) --threads 4 \
 	  --cache $(FILTER_BUILD)/poppy_cache > $(FILTER_BUILD)/sim.log 2>&1; status=$$?; \
 	  tail -4 $(FILTER_BUILD)/sim.log; exit $$status
+
+sim-filter-seeds:
+	for seed in $(FILTER_SEEDS); do $(MAKE) --no-print-directory sim-filter FILTER_SEED=$$seed || exit 1; done
+
+# the same bench compiled by Verilator, as the sign-off bench runs
+$(FILTER_BUILD)/verilator/filter_core_tb: $(FILTER_RTL) model/filter/bench/filter_core_tb.sv $(FILTER_BENCH_C)
+	mkdir -p $(FILTER_BUILD)/verilator
+	poppy verilate --binary --timing -j 4 --top-module filter_core_tb -Wno-fatal -Wno-lint -Wno-style \
+	  -Mdir $(FILTER_BUILD)/verilator -CFLAGS "-O1 -std=c++17" $(FILTER_RTL) model/filter/bench/filter_core_tb.sv \
+	  $(addprefix $(CURDIR)/,$(FILTER_BENCH_C)) -o filter_core_tb > $(FILTER_BUILD)/verilate.log 2>&1
+
+sim-filter-verilator: $(FILTER_BUILD)/verilator/filter_core_tb
+	for seed in $(FILTER_SEEDS); do \
+	  $(FILTER_BUILD)/verilator/filter_core_tb +verilator+seed+$$seed > $(FILTER_BUILD)/verilator_$$seed.log 2>&1 \
+	    || exit 1; \
+	  grep -q "1 passed, 0 failed" $(FILTER_BUILD)/verilator_$$seed.log || exit 1; \
+	  echo "seed $$seed: `grep passed $(FILTER_BUILD)/verilator_$$seed.log`"; \
+	done
 
 # ports alone: the IMU port and pose port under back-pressure, the pose queue's drop when full
 sim-filter-ports: rtl/filter/imu_receiver.sv rtl/filter/pose_history.sv rtl/filter/pose_transmitter.sv

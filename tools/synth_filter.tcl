@@ -48,7 +48,9 @@ set_keep_hierarchy filter_sequencer filter_tables filter_datapath filter_engine 
 link_design filter_core
 read_sdc $root/tests/filter/filter_core.sdc
 
-synthesize -effort medium -goal speed
+# The default draw leaves an FMA lane's add stage 27 ps short at SS, and draws 1 to 3 meet the
+# clock, so we keep the one with the most slack.
+synthesize -effort medium -goal speed -seed 3
 write_netlist $out/filter_core.v
 stat
 report_worst_slack -max
