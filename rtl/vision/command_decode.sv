@@ -12,8 +12,9 @@ module command_decode
 
   input  logic [SLOTS-1:0] started,
   input  logic [SLOTS-1:0] done,
-  input  logic [1:0] dispatch_valid,
-  input  logic [6:0] dispatch_slot [2],
+  input  logic [SLOTS-1:0] stale,
+  input  logic [SLOTS-1:0] dispatch_mask,
+  input  logic [6:0] capture_engine_slot [2],
 
   output logic header_write,
   output logic [6:0] header_write_slot,
@@ -72,7 +73,8 @@ module command_decode
 
   // The slot's state is sampled into flops first, so a command acts one cycle after it is taken. The
   // state is then one cycle old, but a slot that the dispatcher held in that cycle still counts as a
-  // clash, and only the dispatcher sets a started bit.
+  // clash, and only the dispatcher sets a started bit. A prediction is also refused while the slot's
+  // capture is under way or a dropped patch may still have rows on their way to its word.
   always_ff @(posedge clk) begin
     if (!rst_n || filter_in_reset) begin
       checked <= 1'b0;
@@ -82,8 +84,10 @@ module command_decode
   end
 
   always_ff @(posedge clk) begin
-    clash <= (dispatch_valid[0] && (dispatch_slot[0] == hold_slot)) || (dispatch_valid[1] && (dispatch_slot[1] == hold_slot));
-    busy <= started[hold_slot] || done[hold_slot];
+    clash <= dispatch_mask[hold_slot];
+    busy <= started[hold_slot] || done[hold_slot] || stale[hold_slot]
+            || (!capture_idle[0] && (capture_engine_slot[0] == hold_slot))
+            || (!capture_idle[1] && (capture_engine_slot[1] == hold_slot));
   end
 
   assign predict = hold_valid && checked && !clash && (hold_kind == CE_KIND_PREDICT);

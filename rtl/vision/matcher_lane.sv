@@ -13,8 +13,6 @@ module matcher_lane
   input  logic scan_en,
 
   input  logic px_valid,
-  input  logic [1:0] px_cam,
-  input  logic [ROW_W-1:0] px_row,
   input  logic [COL_W-1:0] px_col,
   input  logic [PIX_W-1:0] px_data,
   input  logic px_eol,
@@ -32,7 +30,6 @@ module matcher_lane
   output logic out_valid,
   output logic [6:0] out_slot,
   output logic [2:0] out_row,
-  output logic [2:0] out_ts_index,
   output logic signed [20:0] out_sum_rgx,
   output logic signed [20:0] out_sum_rgy,
   output logic signed [13:0] out_sum_r,
@@ -71,10 +68,8 @@ module matcher_lane
 
   logic [6:0] row_slot;
   logic [2:0] row_row;
-  logic [2:0] row_ts_index;
   logic [6:0] hand_slot;
   logic [2:0] hand_row;
-  logic [2:0] hand_ts_index;
 
   logic a_valid;
   logic a_first;
@@ -94,22 +89,24 @@ module matcher_lane
   logic c_valid;
   logic c_first;
   logic c_last;
-  logic signed [18:0] c_rgx;
-  logic signed [18:0] c_rgy;
+  logic signed [17:0] c_rgx;
+  logic signed [17:0] c_rgy;
   logic signed [10:0] c_r;
   logic [19:0] c_rr;
 
+  // Row sums at their own widths: over 8 pixels |r*gx| stays below 2^20, |r| below 2^13 and r*r
+  // below 2^23.
   logic d_last;
-  logic signed [SUM_W-1:0] acc_rgx;
-  logic signed [SUM_W-1:0] acc_rgy;
-  logic signed [SUM_W-1:0] acc_r;
-  logic [SUM_W-1:0] acc_rr;
+  logic signed [20:0] acc_rgx;
+  logic signed [20:0] acc_rgy;
+  logic signed [13:0] acc_r;
+  logic [23:0] acc_rr;
 
   logic signed [21:0] square;
-  logic signed [SUM_W-1:0] base_rgx;
-  logic signed [SUM_W-1:0] base_rgy;
-  logic signed [SUM_W-1:0] base_r;
-  logic [SUM_W-1:0] base_rr;
+  logic signed [20:0] term_rgx;
+  logic signed [20:0] term_rgy;
+  logic signed [13:0] term_r;
+  logic [23:0] term_rr;
 
   // lane clock gate
   assign gate_enable = !rst_n || load_valid || (count != 2'd0) || active || a_valid || b_valid || c_valid || d_last || out_valid;
@@ -136,7 +133,22 @@ module matcher_lane
   assign row_last = take && ((select == 3'd7) || px_eol);
   assign entry_done = row_last || empty_row;
 
-  // template queue
+  // template queue, each entry behind its own clock gate in place of a load multiplexer per bit
+  for (genvar e = 0; e < 3; e++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_gate (
+      .clk(gclk),
+      .enable(load_valid && (write_index == 2'(e))),
+      .test_enable(scan_en),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry[e] <= {load_tag, load_row, load_slot, load_start, load_data};
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       write_index <= '0;
@@ -144,7 +156,6 @@ module matcher_lane
       count <= '0;
     end else begin
       if (load_valid) begin
-        entry[write_index] <= {load_tag, load_row, load_slot, load_start, load_data};
         write_index <= (write_index == 2'd2) ? 2'd0 : write_index + 1'b1;
       end
       if (entry_done) begin
@@ -169,12 +180,10 @@ module matcher_lane
     if (fire) begin
       row_slot <= head_slot;
       row_row <= head_row;
-      row_ts_index <= {px_cam, px_row[0]};
     end
     if (row_last) begin
       hand_slot <= fire ? head_slot : row_slot;
       hand_row <= fire ? head_row : row_row;
-      hand_ts_index <= fire ? {px_cam, px_row[0]} : row_ts_index;
     end
   end
 
@@ -240,10 +249,10 @@ module matcher_lane
   end
 
   // accumulators
-  assign base_rgx = c_first ? '0 : acc_rgx;
-  assign base_rgy = c_first ? '0 : acc_rgy;
-  assign base_r = c_first ? '0 : acc_r;
-  assign base_rr = c_first ? '0 : acc_rr;
+  assign term_rgx = {{3{c_rgx[17]}}, c_rgx};
+  assign term_rgy = {{3{c_rgy[17]}}, c_rgy};
+  assign term_r = {{3{c_r[10]}}, c_r};
+  assign term_rr = {4'd0, c_rr};
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -255,10 +264,11 @@ module matcher_lane
 
   always_ff @(posedge gclk) begin
     if (c_valid) begin
-      acc_rgx <= base_rgx + {{(SUM_W-19){c_rgx[18]}}, c_rgx};
-      acc_rgy <= base_rgy + {{(SUM_W-19){c_rgy[18]}}, c_rgy};
-      acc_r <= base_r + {{(SUM_W-11){c_r[10]}}, c_r};
-      acc_rr <= base_rr + {{(SUM_W-20){1'b0}}, c_rr};
+      // the restart select comes after the adder, so it stays off the carry chain
+      acc_rgx <= c_first ? term_rgx : acc_rgx + term_rgx;
+      acc_rgy <= c_first ? term_rgy : acc_rgy + term_rgy;
+      acc_r <= c_first ? term_r : acc_r + term_r;
+      acc_rr <= c_first ? term_rr : acc_rr + term_rr;
     end
   end
 
@@ -277,15 +287,13 @@ module matcher_lane
     if (d_last) begin
       out_slot <= hand_slot;
       out_row <= hand_row;
-      out_ts_index <= hand_ts_index;
-      out_sum_rgx <= acc_rgx[20:0];
-      out_sum_rgy <= acc_rgy[20:0];
-      out_sum_r <= acc_r[13:0];
-      out_sum_rr <= acc_rr[23:0];
+      out_sum_rgx <= acc_rgx;
+      out_sum_rgy <= acc_rgy;
+      out_sum_r <= acc_r;
+      out_sum_rr <= acc_rr;
     end else if (empty_row) begin
       out_slot <= head_slot;
       out_row <= head_row;
-      out_ts_index <= {px_cam, px_row[0]};
       out_sum_rgx <= '0;
       out_sum_rgy <= '0;
       out_sum_r <= '0;

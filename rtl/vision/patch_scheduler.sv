@@ -1,10 +1,11 @@
-// Patch scheduler: slot headers, per-line plans and lane dispatch
+// Patch scheduler: slot headers, the line's hit mask and lane dispatch
 //
-// For each camera the planner compares all 128 headers with the camera's next line, reads each hit's
-// left column and drift from its slot word, and links the hits into a list ordered by start column.
-// When the line starts, the dispatcher follows the list one node a cycle, gives each patch row the
-// lowest lane that is free at its column, and sends the template fetch, LEAD cycles ahead of the
-// pixels. A row that finds no free lane drops its patch for the frame.
+// At each line start the 128 headers are compared with the line at once, giving the slots whose patch
+// starts or continues there. Each slot keeps the start column of its next row, which the sums unit
+// forwards as it stores the previous row, so a line needs no column reads. The scan then visits the
+// line in windows of eight columns and picks one hit a cycle in column order, giving it the lowest
+// lane that is free at its column, and sends the template fetch ahead of the pixels. A row that finds
+// no free lane in time drops its patch for the frame, and every drop is counted.
 module patch_scheduler
   import lobelia_pkg::*;
 #(
@@ -12,14 +13,13 @@ module patch_scheduler
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic filter_in_reset,
 
   input  logic line_start,
-  input  logic line_end,
   input  logic [1:0] line_cam,
   input  logic [1:0] line_frame,
   input  logic [ROW_W-1:0] line_row,
-  input  logic line_eof,
   input  logic [1:0] line_tag,
 
   input  logic header_write,
@@ -29,19 +29,24 @@ module patch_scheduler
   input  logic [6:0] header_clear_slot,
 
   output logic [SLOTS-1:0] started,
+  output logic [SLOTS-1:0] stale,
+  output logic [SLOTS-1:0] dispatch_mask,
   input  logic [SLOTS-1:0] done,
   input  logic [1:0] done_set,
   input  logic [6:0] done_set_slot [2],
-  output logic [1:0] dispatch_valid,
-  output logic [6:0] dispatch_slot [2],
 
   output logic [1:0] column_request,
   output logic [5:0] column_address [2],
   input  logic [1:0] column_grant,
-  input  logic [1:0] column_valid,
-  input  logic [PRED_W-1:0] column_pred [2],
+
+  input  logic [1:0] forward_valid,
+  input  logic [1:0] forward_refresh,
+  input  logic [5:0] forward_address [2],
+  input  logic [2:0] forward_row [2],
+  input  logic [PRED_W-1:0] forward_pred [2],
 
   input  logic [LANES-1:0] lane_entry_done,
+  input  logic [1:0] queue_pop,
 
   output logic fetch_valid,
   output logic [6:0] fetch_slot,
@@ -51,158 +56,83 @@ module patch_scheduler
   output logic [1:0] fetch_tag,
 
   output logic lane_overflow_drop,
-  output logic slot_busy_drop,
-  output logic edge_drop,
-  output logic unplanned_line
+  output logic slot_busy_drop
 );
 
   // a row decided while elapsed reads e is in its lane's queue at e + FETCH, counted like the pixels
   localparam int FETCH = 5;
   localparam int LAST_START = COLUMNS - TEMPLATE_PIXELS;
   localparam int WINDOWS = COLUMNS / 8;
+  localparam logic [COL_W-1:0] NO_COLUMN = '1;
 
   // slot headers
   logic [SLOTS-1:0] valid;
   logic [1:0] camera [SLOTS];
   logic [1:0] frame [SLOTS];
   logic [ROW_W-1:0] top [SLOTS];
-  logic [SLOTS-1:0] planned;
-  logic [SLOTS-1:0] in_list;
-  logic [1:0] list_cam [SLOTS];
+  logic [SLOTS-1:0] running;
 
-  // plan nodes
-  logic [COL_W-1:0] node_start [SLOTS];
-  logic [2:0] node_row [SLOTS];
-  logic [6:0] node_next [SLOTS];
+  // start column of each slot's next row
+  logic [COL_W-1:0] column [SLOTS];
+  logic [SLOTS-1:0] column_valid;
 
-  // per-camera plans
-  logic [ROW_W-1:0] target_row [CAMERAS];
-  logic [1:0] target_frame [CAMERAS];
-  logic [CAMERAS-1:0] plan_request;
-  logic [CAMERAS-1:0] plan_ready;
-  logic [ROW_W-1:0] plan_row [CAMERAS];
-  logic [1:0] plan_frame [CAMERAS];
-  logic [6:0] plan_head [CAMERAS];
-  logic [7:0] plan_count [CAMERAS];
-  logic [CAMERAS-1:0] list_discard;
-  logic [CAMERAS-1:0] list_discard_now;
-
-  // line events, registered twice so that the plan check has a cycle of its own
+  // line compare
   logic event_start;
-  logic event_eof;
   logic [1:0] event_cam;
   logic [1:0] event_frame;
   logic [ROW_W-1:0] event_row;
   logic [1:0] event_tag;
-  logic check_start;
-  logic check_eof;
-  logic check_match;
-  logic check_eof_keeps;
-  logic [1:0] check_cam;
-  logic [1:0] check_frame;
-  logic [ROW_W-1:0] check_row;
-  logic [1:0] check_tag;
-  logic [ROW_W+1:0] check_next;
-
-  // planner
-  typedef enum logic [3:0] {
-    PLAN_IDLE,
-    PLAN_COMPARE,
-    PLAN_MARK,
-    PLAN_READ,
-    PLAN_LOAD,
-    PLAN_SCAN,
-    PLAN_SUB,
-    PLAN_PICK,
-    PLAN_FINISH
-  } plan_state_t;
-
-  plan_state_t plan_state;
-  logic [1:0] plan_cam;
-  logic [1:0] plan_pointer;
-  logic [ROW_W-1:0] work_row;
-  logic [ROW_W-4:0] work_block_before;
-  logic [1:0] work_frame;
-  logic work_current;
   logic [SLOTS-1:0] hit;
-  logic [SLOTS-1:0] plan_mask;
-  logic [SLOTS-1:0] read_onehot;
-  logic read_found;
-  logic [6:0] read_first;
-  logic request_valid;
-  logic [6:0] request_slot;
-  logic request_grant;
-  logic [1:0] queued;
-  logic [6:0] queued_slot [2];
-  logic queue_room;
-  logic [1:0] flight_valid;
-  logic [6:0] flight_slot [2];
-  logic [2:0] flight_row [2];
-  logic return_valid;
-  logic [6:0] return_slot;
-  logic [2:0] return_row;
-  logic [COL_W-1:0] return_left;
-  logic signed [DRIFT_W-1:0] return_drift;
-  logic signed [13:0] return_shift;
-  logic signed [11:0] return_start;
-  logic start_valid;
-  logic [6:0] start_slot;
-  logic [COL_W-1:0] start_column;
-  logic start_in_range;
-  logic reads_idle;
-  logic [SLOTS-1:0] window_hits;
-  logic [SLOTS-1:0] sub_mask;
-  logic [SLOTS-1:0] candidate_onehot;
-  logic [7:0] window;
-  logic [7:0] sub_any;
-  logic [7:0] sub_found;
-  logic [2:0] sub;
-  logic candidate_found;
-  logic [6:0] candidate;
-  logic [6:0] list_head;
-  logic append_valid;
-  logic [6:0] append_tail;
-  logic [6:0] append_slot;
-  logic [6:0] list_tail;
-  logic [7:0] list_count;
-  logic [1:0] request_pick;
-  logic request_found;
+  logic [SLOTS-1:0] hit_mask;
+  logic [SLOTS-1:0] orphan;
+  logic hits_ready;
+  logic [1:0] hits_cam;
+  logic [1:0] hits_frame;
+  logic [2:0] hits_row;
+  logic [1:0] hits_tag;
 
-  // dispatcher
-  logic walk_active;
-  logic [1:0] walk_cam;
-  logic [1:0] walk_tag;
-  logic [6:0] walk_slot;
-  logic [7:0] walk_remaining;
+  // scan
+  logic scanning;
+  logic [2:0] scan_row;
+  logic [1:0] scan_tag;
   logic [11:0] elapsed;
-  logic pend_valid;
-  logic [1:0] pend_cam;
-  logic [1:0] pend_tag;
-  logic [6:0] pend_head;
-  logic [7:0] pend_count;
-  logic [11:0] pend_elapsed;
-  logic take_line;
-  logic unplanned;
-  logic camera_walking;
-  logic camera_planning;
-  logic walk_step;
-  logic walk_done;
-  logic line_switch;
-  logic d1_valid;
-  logic [6:0] d1_slot;
-  logic [COL_W-1:0] d1_start;
-  logic [2:0] d1_row;
-  logic [1:0] d1_tag;
-  logic d1_live;
-  logic d1_busy;
-  logic d1_late;
-  logic d1_accept;
-  logic d1_stall;
-  logic d1_overflow;
-  logic d1_advance;
-  logic d2_start;
-  logic d2_drop;
-  logic [6:0] d2_slot;
+  logic [7:0] window;
+  logic [SLOTS-1:0] remaining;
+  logic [SLOTS-1:0] window_hits;
+  logic [SLOTS-1:0] window_load;
+  logic [SLOTS-1:0] dropped;
+  logic [7:0] sub_any;
+  logic [SLOTS-1:0] candidates;
+  logic [SLOTS-1:0] pick;
+  logic pick_scan;
+  logic pick_drain;
+  logic pick_refresh;
+  logic [2:0] pick_sub;
+  logic scan_end;
+  logic window_due;
+  logic [SLOTS-1:0] abandoned;
+  logic advance;
+
+  // decision stage
+  logic d_valid;
+  logic [1:0] d_kind;
+  logic [SLOTS-1:0] d_onehot;
+  logic [COL_W-1:0] d_column;
+  logic [6:0] d_slot;
+  logic d_live;
+  logic d_first;
+  logic d_done;
+  logic [2:0] d_top;
+  logic [2:0] d_row;
+  logic d_late;
+  logic d_start_ok;
+  logic d_take;
+  logic [5:0] reserved [2];
+  logic queue_room;
+  logic d_accept;
+  logic d_overflow;
+  logic d_busy;
+  logic d_stall;
   logic [COL_W:0] lane_free_from [LANES];
   logic [1:0] lane_credit [LANES];
   logic [1:0] lane_credit_next [LANES];
@@ -212,17 +142,15 @@ module patch_scheduler
   logic lane_found;
   logic [2:0] lane_pick;
 
-  logic [SLOTS-1:0] started_clear;
+  // column refresh after a drop
+  logic refresh_pending;
+  logic [6:0] refresh_slot;
 
-  // next line after a given one
-  function automatic logic [ROW_W+1:0] next_line(input logic [ROW_W-1:0] row, input logic [1:0] frame_number);
-    if (row == ROW_W'(ROWS - 1)) begin
-      return {frame_number + 2'd1, {ROW_W{1'b0}}};
-    end
-    return {frame_number, row + 1'b1};
-  endfunction
+  localparam logic [1:0] KIND_SCAN = 2'd0;
+  localparam logic [1:0] KIND_DRAIN = 2'd1;
+  localparam logic [1:0] KIND_REFRESH = 2'd2;
 
-  // lowest set bit of a slot mask, as a one-hot mask and as a number; the prefix OR is a log-depth tree
+  // lowest set bit of a slot mask; the prefix OR is a log-depth tree
   function automatic logic [SLOTS-1:0] lowest(input logic [SLOTS-1:0] mask);
     logic [SLOTS-1:0] below;
     below = {mask[SLOTS-2:0], 1'b0};
@@ -244,19 +172,15 @@ module patch_scheduler
     return index;
   endfunction
 
-  // ---------------------------------------------------------------- line events
+  // ---------------------------------------------------------------- line compare
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_start <= 1'b0;
-      event_eof <= 1'b0;
-      check_start <= 1'b0;
-      check_eof <= 1'b0;
+      hits_ready <= 1'b0;
     end else begin
       event_start <= line_start;
-      event_eof <= line_end && line_eof;
-      check_start <= event_start;
-      check_eof <= event_eof;
+      hits_ready <= event_start;
     end
   end
 
@@ -265,437 +189,202 @@ module patch_scheduler
     event_frame <= line_frame;
     event_row <= line_row;
     event_tag <= line_tag;
-    check_cam <= event_cam;
-    check_frame <= event_frame;
-    check_row <= event_row;
-    check_tag <= event_tag;
-    check_next <= next_line(event_row, event_frame);
-    check_match <= plan_ready[event_cam] && (plan_row[event_cam] == event_row) && (plan_frame[event_cam] == event_frame);
-    check_eof_keeps <= (plan_row[event_cam] == '0) && (plan_frame[event_cam] == event_frame + 1'b1);
+    hits_cam <= event_cam;
+    hits_frame <= event_frame;
+    hits_row <= event_row[2:0];
+    hits_tag <= event_tag;
   end
 
-  // ---------------------------------------------------------------- planner
-
-  // requests served in turn
-  always_comb begin
-    request_found = 1'b0;
-    request_pick = plan_pointer;
-    for (int i = 0; i < CAMERAS; i++) begin
-      if (!request_found && plan_request[2'(plan_pointer + i)]) begin
-        request_found = 1'b1;
-        request_pick = 2'(plan_pointer + i);
-      end
-    end
-  end
-
-  // Header compare with the line being planned. The row is at most seven below the top when the
-  // upper bits match and the lower ones do not pass the line's, or when the top sits in the block of
-  // eight rows before and its lower bits lie above the line's.
+  // A running patch continues on every line of its camera and frame, because rows come in order. One
+  // whose frame has ended early has lost its rows and is dropped. The compare is registered, so a
+  // slot dropped in the same cycle can still be among the hits, and the decision stage passes it over.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      logic same_block;
-      logic block_before;
-      logic covers;
-      logic first_row;
-      same_block = top[s][ROW_W-1:3] == work_row[ROW_W-1:3];
-      block_before = top[s][ROW_W-1:3] == work_block_before;
-      covers = (same_block && (top[s][2:0] <= work_row[2:0])) || (block_before && (top[s][2:0] > work_row[2:0]));
-      first_row = same_block && (top[s][2:0] == work_row[2:0]);
-      hit[s] = valid[s] && (camera[s] == plan_cam) && (frame[s] == work_frame) && !in_list[s]
-               && covers && (first_row ? !started[s] : started[s]);
-    end
-  end
-
-  // column reads, one at a time
-  // the sub-column mask holds the hits still to be read while the columns are fetched
-  assign read_onehot = lowest(sub_mask);
-  assign read_found = (plan_state == PLAN_READ) && (sub_mask != '0);
-  assign read_first = encode(read_onehot);
-  // A two-entry queue between the pick and the macro port, so that the grant, which comes late in the
-  // cycle from the port scheduler, moves only the queue and never the slot mask.
-  assign request_valid = queued != 2'd0;
-  assign request_slot = queued_slot[0];
-  assign request_grant = request_valid && column_grant[request_slot[0]];
-  assign queue_room = queued != 2'd2;
-
-  always_comb begin
-    for (int m = 0; m < 2; m++) begin
-      column_request[m] = request_valid && (request_slot[0] == (m == 1));
-      column_address[m] = request_slot[6:1];
-    end
-  end
-
-  // the word arrives two cycles after the grant
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queued <= '0;
-      flight_valid <= '0;
-      return_valid <= 1'b0;
-      start_valid <= 1'b0;
-    end else begin
-      queued <= queued + 2'(read_found && queue_room) - 2'(request_grant);
-      flight_valid <= {flight_valid[0], request_grant};
-      return_valid <= flight_valid[1];
-      start_valid <= return_valid;
+      hit[s] = valid[s] && (camera[s] == event_cam) && (frame[s] == event_frame)
+               && (running[s] || (!started[s] && (top[s] == event_row)));
+      orphan[s] = running[s] && (camera[s] == hits_cam) && (frame[s] != hits_frame);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_grant) begin
-      queued_slot[0] <= queued_slot[1];
-    end
-    if (read_found && queue_room) begin
-      if ((queued == 2'd0) || ((queued == 2'd1) && request_grant)) begin
-        queued_slot[0] <= read_first;
-      end else begin
-        queued_slot[1] <= read_first;
-      end
-    end
-    flight_slot[0] <= request_slot;
-    flight_row[0] <= node_row[request_slot];
-    flight_slot[1] <= flight_slot[0];
-    flight_row[1] <= flight_row[0];
-    return_slot <= flight_slot[1];
-    return_row <= flight_row[1];
-    return_left <= column_pred[flight_slot[1][0]][SW_LEFT_LSB +: COL_W];
-    return_drift <= column_pred[flight_slot[1][0]][SW_DRIFT_LSB +: DRIFT_W];
-    start_slot <= return_slot;
-    start_column <= return_start[COL_W-1:0];
-    start_in_range <= (return_start >= 0) && (return_start <= LAST_START);
+    hit_mask <= hit;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (flight_valid[1] == (column_valid != 2'b00)) else $error("column read returned out of step");
-    end
-  end
+  // ---------------------------------------------------------------- scan
 
-  // start column of the hit's row
-  assign return_shift = $signed({1'b0, return_row}) * return_drift;
-  assign return_start = $signed({1'b0, return_left}) + 12'(return_shift >>> 4);
-
-  assign reads_idle = !read_found && !request_valid && (flight_valid == '0) && !return_valid && !start_valid;
-  assign edge_drop = start_valid && !start_in_range;
-
-  // sort window and sub-column
+  // Hits of the next window, and the lowest occupied column within the current one. The window's
+  // hits are loaded into flops of their own, so that the compare stays off the pick.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      window_hits[s] = plan_mask[s] && (node_start[s][COL_W-1:3] == window);
+      window_load[s] = remaining[s] && column_valid[s] && (column[s][COL_W-1:3] == window);
     end
-    sub_found = '0;
     for (int j = 0; j < 8; j++) begin
+      logic [SLOTS-1:0] at_column;
       for (int s = 0; s < SLOTS; s++) begin
-        if (window_hits[s] && (node_start[s][2:0] == j)) begin
-          sub_found[j] = 1'b1;
-        end
+        at_column[s] = window_hits[s] && (column[s][2:0] == 3'(j));
       end
+      sub_any[j] = |at_column;
     end
-    sub = '0;
+    pick_sub = '0;
     for (int j = 7; j >= 0; j--) begin
       if (sub_any[j]) begin
-        sub = 3'(j);
+        pick_sub = 3'(j);
       end
     end
   end
 
-  assign candidate_onehot = lowest(sub_mask);
-  assign candidate_found = sub_mask != '0;
-  assign candidate = encode(candidate_onehot);
-  // registered, so a target that moves in the plan's last cycle is caught by the line start's check
-  always_ff @(posedge clk) begin
-    work_current <= (target_row[plan_cam] == work_row) && (target_frame[plan_cam] == work_frame);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      plan_state <= PLAN_IDLE;
-      plan_cam <= '0;
-      plan_pointer <= '0;
-      sub_mask <= '0;
-      plan_mask <= '0;
-      window <= '0;
-      sub_any <= '0;
-      list_head <= '0;
-      list_tail <= '0;
-      list_count <= '0;
-    end else begin
-      case (plan_state)
-        PLAN_IDLE: begin
-          if (request_found) begin
-            plan_state <= PLAN_COMPARE;
-            plan_cam <= request_pick;
-            plan_pointer <= request_pick + 1'b1;
-          end
-        end
-        PLAN_COMPARE: begin
-          sub_mask <= hit;
-          plan_state <= PLAN_MARK;
-        end
-        PLAN_MARK: begin
-          plan_mask <= sub_mask;
-          plan_state <= PLAN_READ;
-        end
-        PLAN_READ: begin
-          if (queue_room) begin
-            sub_mask <= sub_mask & ~read_onehot;
-          end
-          if (edge_drop) begin
-            plan_mask[start_slot] <= 1'b0;
-          end
-          if (reads_idle) begin
-            plan_state <= PLAN_LOAD;
-            window <= '0;
-            list_count <= '0;
-          end
-        end
-        PLAN_LOAD: begin
-          sub_any <= sub_found;
-          plan_state <= PLAN_SCAN;
-        end
-        PLAN_SCAN: begin
-          if (plan_mask == '0) begin
-            plan_state <= PLAN_FINISH;
-          end else if (sub_any != '0) begin
-            plan_state <= PLAN_SUB;
-          end else if (window == 8'(WINDOWS - 1)) begin
-            plan_state <= PLAN_FINISH;
-          end else begin
-            window <= window + 1'b1;
-            plan_state <= PLAN_LOAD;
-          end
-        end
-        PLAN_SUB: begin
-          for (int s = 0; s < SLOTS; s++) begin
-            sub_mask[s] <= window_hits[s] && (node_start[s][2:0] == sub);
-          end
-          sub_any[sub] <= 1'b0;
-          plan_state <= PLAN_PICK;
-        end
-        PLAN_PICK: begin
-          if (candidate_found) begin
-            sub_mask <= sub_mask & ~candidate_onehot;
-            plan_mask <= plan_mask & ~candidate_onehot;
-            list_tail <= candidate;
-            list_count <= list_count + 1'b1;
-            if (list_count == '0) begin
-              list_head <= candidate;
-            end
-          end else if (sub_any != '0) begin
-            plan_state <= PLAN_SUB;
-          end else if (window == 8'(WINDOWS - 1)) begin
-            plan_state <= PLAN_FINISH;
-          end else begin
-            window <= window + 1'b1;
-            plan_state <= PLAN_LOAD;
-          end
-        end
-        PLAN_FINISH: begin
-          plan_state <= PLAN_IDLE;
-        end
-        default: begin
-          plan_state <= PLAN_IDLE;
-        end
-      endcase
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if ((plan_state == PLAN_IDLE) && request_found) begin
-      work_row <= target_row[request_pick];
-      work_block_before <= target_row[request_pick][ROW_W-1:3] - 1'b1;
-      work_frame <= target_frame[request_pick];
-    end
-  end
-
-  // a picked node is linked behind the list's tail a cycle later
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      append_valid <= 1'b0;
-    end else begin
-      append_valid <= (plan_state == PLAN_PICK) && candidate_found && (list_count != '0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    append_tail <= list_tail;
-    append_slot <= candidate;
-  end
-
-  // ---------------------------------------------------------------- per-camera plan state
-
-  assign take_line = check_start && check_match && !pend_valid;
-  assign unplanned = check_start && !take_line;
-  assign unplanned_line = unplanned;
-  assign camera_walking = (walk_active && (walk_cam == check_cam)) || (pend_valid && (pend_cam == check_cam));
-  assign camera_planning = (plan_state != PLAN_IDLE) && (plan_cam == check_cam);
-  assign walk_done = walk_active && (walk_remaining == '0) && !d1_valid;
-
-  // plans whose lists are given up, a camera at a time, applied a cycle later
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      list_discard <= '0;
-    end else begin
-      list_discard <= list_discard_now;
-    end
-  end
+  // One picker serves the scan, and between scans the count of dropped patches and the column refresh.
+  assign pick_scan = scanning && (window_hits != '0);
+  assign pick_drain = !scanning && !hits_ready && (dropped != '0);
+  assign pick_refresh = !scanning && !hits_ready && (dropped == '0) && !refresh_pending && (stale != '0)
+                        && !(d_valid && (d_kind == KIND_REFRESH));
 
   always_comb begin
-    list_discard_now = '0;
-    if (unplanned && !camera_walking && !camera_planning) begin
-      list_discard_now[check_cam] = 1'b1;
-    end
-    if (check_eof && plan_ready[check_cam] && !check_eof_keeps) begin
-      list_discard_now[check_cam] = 1'b1;
-    end
-    if ((plan_state == PLAN_FINISH) && !work_current) begin
-      list_discard_now[plan_cam] = 1'b1;
-    end
-    if (walk_done) begin
-      list_discard_now[walk_cam] = 1'b1;
+    for (int s = 0; s < SLOTS; s++) begin
+      candidates[s] = (window_hits[s] && (column[s][2:0] == pick_sub)) || (pick_drain && dropped[s])
+                      || (pick_refresh && stale[s]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      plan_request <= '1;
-      plan_ready <= '0;
-      for (int c = 0; c < CAMERAS; c++) begin
-        target_row[c] <= '0;
-        target_frame[c] <= '0;
+  assign pick = lowest(candidates);
+  assign advance = !d_stall;
+  // A window is taken no earlier than its pixels would reach a lane without the lead, which leaves
+  // the scan enough lead for eight picks and gives late forwarded columns the most time to arrive.
+  assign window_due = elapsed >= {1'b0, window, 3'b000};
+  assign scan_end = scanning && (window_hits == '0) && ((remaining == '0) || (window == 8'(WINDOWS)));
+
+  // hits that a new line or the scan's end leaves behind
+  always_comb begin
+    abandoned = '0;
+    if (hits_ready) begin
+      abandoned = remaining | window_hits | orphan;
+      if (d_valid && (d_kind == KIND_SCAN) && d_stall) begin
+        abandoned = abandoned | d_onehot;
       end
+    end else if (scan_end) begin
+      abandoned = remaining;
+    end
+    abandoned = abandoned & valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || filter_in_reset) begin
+      scanning <= 1'b0;
+      remaining <= '0;
+      window_hits <= '0;
+      dropped <= '0;
+      window <= '0;
+    end else if (hits_ready) begin
+      // a new line ends the last one's scan, and its hits that were not reached are dropped
+      scanning <= 1'b1;
+      window <= '0;
+      remaining <= hit_mask & valid;
+      window_hits <= '0;
+      dropped <= dropped | abandoned;
     end else begin
-      if ((plan_state == PLAN_IDLE) && request_found) begin
-        plan_request[request_pick] <= 1'b0;
+      if (pick_scan && advance) begin
+        window_hits <= window_hits & ~pick;
+      end else if (scanning && (window_hits == '0) && !scan_end && window_due) begin
+        window_hits <= window_load;
+        remaining <= remaining & ~window_load;
+        window <= window + 1'b1;
       end
-
-      // a finished plan is kept only if its line is still the next one
-      if (plan_state == PLAN_FINISH) begin
-        if (work_current) begin
-          plan_ready[plan_cam] <= 1'b1;
-        end else begin
-          plan_request[plan_cam] <= 1'b1;
-        end
-      end
-
-      // walk over, plan the camera's next line
-      if (walk_done) begin
-        plan_request[walk_cam] <= 1'b1;
-      end
-
-      // a line starts
-      if (check_start) begin
-        {target_frame[check_cam], target_row[check_cam]} <= check_next;
-        plan_ready[check_cam] <= 1'b0;
-        if (unplanned && !camera_walking && !camera_planning) begin
-          plan_request[check_cam] <= 1'b1;
-        end
-      end
-
-      // a frame ends early
-      if (check_eof) begin
-        target_row[check_cam] <= '0;
-        target_frame[check_cam] <= check_frame + 1'b1;
-        if (plan_ready[check_cam] && !check_eof_keeps) begin
-          plan_ready[check_cam] <= 1'b0;
-          plan_request[check_cam] <= 1'b1;
-        end
+      if (scan_end) begin
+        scanning <= 1'b0;
+        remaining <= '0;
+        dropped <= dropped | abandoned;
+      end else if (pick_drain && advance) begin
+        dropped <= dropped & ~pick;
       end
     end
   end
 
+  // elapsed counts the cycles since the line start reached this unit
   always_ff @(posedge clk) begin
-    if ((plan_state == PLAN_FINISH) && work_current) begin
-      plan_row[plan_cam] <= work_row;
-      plan_frame[plan_cam] <= work_frame;
-      plan_head[plan_cam] <= list_head;
-      plan_count[plan_cam] <= list_count;
-    end
-  end
-
-  // ---------------------------------------------------------------- dispatcher
-
-  assign walk_step = walk_active && (walk_remaining != '0) && (!d1_valid || d1_advance);
-  assign line_switch = (take_line && !walk_active) || (!take_line && pend_valid && (!walk_active || walk_done));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      walk_active <= 1'b0;
-      walk_remaining <= '0;
-      pend_valid <= 1'b0;
-    end else begin
-      if (walk_step) begin
-        walk_remaining <= walk_remaining - 1'b1;
-      end
-      if (walk_done) begin
-        walk_active <= 1'b0;
-      end
-      if (take_line && walk_active) begin
-        pend_valid <= 1'b1;
-      end else if (take_line) begin
-        walk_active <= 1'b1;
-        walk_remaining <= plan_count[check_cam];
-      end else if (pend_valid && (!walk_active || walk_done)) begin
-        pend_valid <= 1'b0;
-        walk_active <= 1'b1;
-        walk_remaining <= pend_count;
-      end
-    end
-  end
-
-  // elapsed reads the cycles since the line start less one; it is read only while the line's walk lasts
-  always_ff @(posedge clk) begin
-    elapsed <= elapsed + 1'b1;
-    pend_elapsed <= pend_elapsed + 1'b1;
-    if (walk_step) begin
-      walk_slot <= node_next[walk_slot];
-    end
-    if (take_line && walk_active) begin
-      pend_cam <= check_cam;
-      pend_tag <= check_tag;
-      pend_head <= plan_head[check_cam];
-      pend_count <= plan_count[check_cam];
-      pend_elapsed <= 12'd2;
-    end else if (take_line) begin
-      walk_cam <= check_cam;
-      walk_tag <= check_tag;
-      walk_slot <= plan_head[check_cam];
+    if (hits_ready) begin
       elapsed <= 12'd2;
-    end else if (pend_valid && (!walk_active || walk_done)) begin
-      walk_cam <= pend_cam;
-      walk_tag <= pend_tag;
-      walk_slot <= pend_head;
-      elapsed <= pend_elapsed + 1'b1;
+      scan_row <= hits_row;
+      scan_tag <= hits_tag;
+    end else if (elapsed != '1) begin
+      elapsed <= elapsed + 1'b1;
     end
   end
 
-  // node read, with the slot's state taken along
+  // ---------------------------------------------------------------- decision
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || filter_in_reset) begin
+      d_valid <= 1'b0;
+    end else if (hits_ready) begin
+      d_valid <= 1'b0;
+    end else if (advance) begin
+      d_valid <= pick_scan || pick_drain || pick_refresh;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      d_onehot <= pick;
+      d_column <= {window - 1'b1, pick_sub};
+      if (pick_scan) begin
+        d_kind <= KIND_SCAN;
+      end else if (pick_drain) begin
+        d_kind <= KIND_DRAIN;
+      end else begin
+        d_kind <= KIND_REFRESH;
+      end
+    end
+  end
+
+  // the slot's state, taken through its one-hot pick
+  always_comb begin
+    logic [SLOTS-1:0] live;
+    logic [SLOTS-1:0] first;
+    logic [SLOTS-1:0] busy;
+    logic [2:0] top_low;
+    for (int s = 0; s < SLOTS; s++) begin
+      live[s] = d_onehot[s] && valid[s] && (running[s] || !started[s]);
+      first[s] = d_onehot[s] && !running[s];
+      busy[s] = d_onehot[s] && done[s];
+    end
+    top_low = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      top_low = top_low | (d_onehot[s] ? top[s][2:0] : 3'd0);
+    end
+    d_slot = encode(d_onehot);
+    d_live = |live;
+    d_first = |first;
+    d_done = |busy;
+    d_top = top_low;
+  end
+
+  assign d_row = scan_row - d_top;
+
+  // A slot that is not running starts only at its top row. The hit compare is a cycle old, so a patch
+  // dropped in that cycle can still show up here, and it is passed over.
+  assign d_start_ok = !d_first || (d_row == 3'd0);
+
+  // Rows accepted for each prediction memory and not yet taken from its completion queue. Short lines of
+  // one camera can come faster than a memory stores their rows, so a row is accepted only while this
+  // count is below the queue's depth plus one row per lane (rows that wait in a lane's template queue
+  // reach the completion queue a row later), and a row that finds it full is dropped with its patch.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      d1_valid <= 1'b0;
-    end else if (d1_advance) begin
-      d1_valid <= walk_step;
+      reserved[0] <= '0;
+      reserved[1] <= '0;
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        reserved[m] <= reserved[m] + 6'(d_accept && !filter_in_reset && (d_slot[0] == (m == 1))) - 6'(queue_pop[m]);
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (d1_advance) begin
-      d1_slot <= walk_slot;
-      d1_start <= node_start[walk_slot];
-      d1_row <= node_row[walk_slot];
-      d1_tag <= walk_tag;
-      d1_live <= valid[walk_slot] && planned[walk_slot] && ((node_row[walk_slot] == 3'd0) || started[walk_slot]);
-      d1_busy <= (node_row[walk_slot] == 3'd0) && (started[walk_slot] || done[walk_slot]);
-    end
-  end
-
-  assign dispatch_valid = {d1_valid, walk_active};
-  assign dispatch_slot[0] = walk_slot;
-  assign dispatch_slot[1] = d1_slot;
+  assign queue_room = reserved[d_slot[0]] < 6'(CQ_DEPTH + LANES);
 
   // lanes free at the row's column, lowest first
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_free[l] = lane_free_from[l] <= {1'b0, d1_start};
+      lane_free[l] = lane_free_from[l] <= {1'b0, d_column};
     end
     lane_any_free = |lane_free;
     lane_found = 1'b0;
@@ -708,52 +397,57 @@ module patch_scheduler
     end
   end
 
-  // decision on the row in D1
-  assign d1_late = ({1'b0, elapsed} + 13'(FETCH)) > (13'(LEAD) + {2'b00, d1_start});
-  // while the filter is in reset every slot is retired, so rows in flight are passed over
-  assign d1_accept = d1_valid && d1_live && !d1_busy && !d1_late && lane_found && !filter_in_reset;
-  assign d1_overflow = d1_valid && d1_live && !d1_busy && (d1_late || !lane_any_free) && !filter_in_reset;
-  assign d1_stall = d1_valid && d1_live && !d1_busy && !d1_late && lane_any_free && !lane_found && !filter_in_reset;
-  assign d1_advance = !d1_stall;
+  assign d_late = ({1'b0, elapsed} + 13'(FETCH)) > (13'(LEAD) + {2'b00, d_column});
+  assign d_take = d_valid && (d_kind == KIND_SCAN) && d_live && d_start_ok;
+  assign d_busy = d_take && d_first && d_done;
+  assign d_accept = d_take && !d_busy && !d_late && lane_found && queue_room && (d_column <= COL_W'(LAST_START));
+  assign d_stall = d_take && !d_busy && !d_late && lane_any_free && !lane_found && queue_room
+                   && (d_column <= COL_W'(LAST_START));
+  assign d_overflow = d_take && !d_busy && !d_accept && !d_stall;
 
-  assign lane_overflow_drop = d1_overflow;
-  assign slot_busy_drop = d1_valid && d1_live && d1_busy;
+  assign dispatch_mask = d_valid ? d_onehot : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
-      d2_start <= 1'b0;
-      d2_drop <= 1'b0;
+      lane_overflow_drop <= 1'b0;
+      slot_busy_drop <= 1'b0;
+    end else begin
+      fetch_valid <= d_accept && !filter_in_reset;
+      lane_overflow_drop <= !filter_in_reset && (d_overflow || (d_valid && (d_kind == KIND_DRAIN)));
+      slot_busy_drop <= !filter_in_reset && d_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_slot <= d_slot;
+    fetch_row <= d_row;
+    fetch_lane <= lane_pick;
+    fetch_start <= d_column;
+    fetch_tag <= scan_tag;
+  end
+
+  // lane bookkeeping, by column; every lane is free from column 0 of a new line
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       for (int l = 0; l < LANES; l++) begin
         lane_free_from[l] <= '0;
       end
     end else begin
-      fetch_valid <= d1_accept;
-      d2_start <= d1_accept && (d1_row == 3'd0);
-      d2_drop <= d1_overflow;
       for (int l = 0; l < LANES; l++) begin
-        if (line_switch) begin
+        if (hits_ready) begin
           lane_free_from[l] <= '0;
-        end else if (d1_accept && (lane_pick == 3'(l))) begin
-          lane_free_from[l] <= {1'b0, d1_start} + 12'd8;
+        end else if (d_accept && (lane_pick == 3'(l))) begin
+          lane_free_from[l] <= {1'b0, d_column} + 12'd8;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    fetch_slot <= d1_slot;
-    fetch_row <= d1_row;
-    fetch_lane <= lane_pick;
-    fetch_start <= d1_start;
-    fetch_tag <= d1_tag;
-    d2_slot <= d1_slot;
-  end
-
   // queue credits follow the lanes, which run on through a filter reset
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_credit_next[l] = lane_credit[l] + 2'(d1_accept && (lane_pick == 3'(l))) - 2'(lane_entry_done[l]);
+      lane_credit_next[l] = lane_credit[l] + 2'(d_accept && !filter_in_reset && (lane_pick == 3'(l))) - 2'(lane_entry_done[l]);
     end
   end
 
@@ -771,29 +465,107 @@ module patch_scheduler
     end
   end
 
-  // ---------------------------------------------------------------- slot state
+  // ---------------------------------------------------------------- column refresh
+
+  // one read at a time; its return through the forward port clears the stale bit
+  always_ff @(posedge clk) begin
+    if (!rst_n || filter_in_reset) begin
+      refresh_pending <= 1'b0;
+    end else if (d_valid && (d_kind == KIND_REFRESH) && !refresh_pending) begin
+      refresh_pending <= 1'b1;
+    end else if (forward_refresh != 2'b00) begin
+      refresh_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d_valid && (d_kind == KIND_REFRESH) && !refresh_pending) begin
+      refresh_slot <= d_slot;
+    end
+  end
+
+  logic refresh_issued;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || filter_in_reset) begin
+      refresh_issued <= 1'b0;
+    end else if (d_valid && (d_kind == KIND_REFRESH) && !refresh_pending) begin
+      refresh_issued <= 1'b0;
+    end else if (column_grant != 2'b00) begin
+      refresh_issued <= 1'b1;
+    end
+  end
 
   always_comb begin
-    started_clear = '0;
-    if (d2_drop) begin
-      started_clear[d2_slot] = 1'b1;
-    end
-    if (edge_drop) begin
-      started_clear[start_slot] = 1'b1;
-    end
     for (int m = 0; m < 2; m++) begin
-      if (done_set[m]) begin
-        started_clear[done_set_slot[m]] = 1'b1;
+      column_request[m] = refresh_pending && !refresh_issued && (refresh_slot[0] == (m == 1));
+      column_address[m] = refresh_slot[6:1];
+    end
+  end
+
+  // ---------------------------------------------------------------- forwarded columns
+
+  // start column of the row after the stored one, or of row 0 when the patch is over or dropped
+  logic [1:0] next_valid;
+  logic [1:0] next_refresh;
+  logic [5:0] next_address [2];
+  logic [COL_W-1:0] next_column [2];
+
+  for (genvar m = 0; m < 2; m++) begin : g_forward
+    logic [3:0] following;
+    logic signed [13:0] shift;
+    logic signed [12:0] start;
+    logic [COL_W-1:0] left;
+    logic signed [DRIFT_W-1:0] drift;
+
+    assign left = forward_pred[m][SW_LEFT_LSB +: COL_W];
+    assign drift = forward_pred[m][SW_DRIFT_LSB +: DRIFT_W];
+    assign following = {1'b0, forward_row[m]} + 4'd1;
+    assign shift = $signed({1'b0, following}) * drift;
+    assign start = $signed({2'b00, left}) + 13'(shift >>> 4);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        next_valid[m] <= 1'b0;
+      end else begin
+        next_valid[m] <= forward_valid[m];
       end
     end
-    if (header_clear) begin
-      started_clear[header_clear_slot] = 1'b1;
-    end
-    // a line without a plan ends every patch of its camera
-    for (int s = 0; s < SLOTS; s++) begin
-      if (unplanned && (camera[s] == check_cam)) begin
-        started_clear[s] = 1'b1;
+
+    always_ff @(posedge clk) begin
+      next_refresh[m] <= forward_refresh[m];
+      next_address[m] <= forward_address[m];
+      if (forward_refresh[m] || (forward_row[m] == 3'd7) || !running[{forward_address[m], (m == 1)}]) begin
+        next_column[m] <= left;
+      end else if ((start < 0) || (start > 13'(LAST_START))) begin
+        next_column[m] <= NO_COLUMN;
+      end else begin
+        next_column[m] <= start[COL_W-1:0];
       end
+    end
+  end
+
+  // ---------------------------------------------------------------- slot state
+
+  // one decoder for each slot number that comes in
+  logic [SLOTS-1:0] write_onehot;
+  logic [SLOTS-1:0] clear_onehot;
+  logic [SLOTS-1:0] ends_onehot;
+  logic [SLOTS-1:0] forward_onehot;
+  logic [SLOTS-1:0] refresh_onehot;
+
+  always_comb begin
+    write_onehot = '0;
+    clear_onehot = '0;
+    ends_onehot = '0;
+    forward_onehot = '0;
+    refresh_onehot = '0;
+    write_onehot[header_write_slot] = header_write;
+    clear_onehot[header_clear_slot] = header_clear;
+    for (int m = 0; m < 2; m++) begin
+      ends_onehot[done_set_slot[m]] = ends_onehot[done_set_slot[m]] || done_set[m];
+      forward_onehot[{next_address[m], (m == 1)}] = next_valid[m];
+      refresh_onehot[{next_address[m], (m == 1)}] = next_valid[m] && next_refresh[m];
     end
   end
 
@@ -801,76 +573,90 @@ module patch_scheduler
     if (!rst_n || filter_in_reset) begin
       valid <= '0;
       started <= '0;
-      planned <= '0;
+      running <= '0;
+      stale <= '0;
     end else begin
-      if (d2_start) begin
-        started[d2_slot] <= 1'b1;
-      end
       for (int s = 0; s < SLOTS; s++) begin
-        if (started_clear[s]) begin
+        logic dropped_now;
+        dropped_now = (d_overflow && d_onehot[s]) || (abandoned[s] && running[s]);
+
+        if (write_onehot[s]) begin
+          valid[s] <= 1'b1;
+        end
+        if (clear_onehot[s]) begin
+          valid[s] <= 1'b0;
+        end
+
+        if (d_accept && d_onehot[s] && d_first) begin
+          started[s] <= 1'b1;
+          running[s] <= 1'b1;
+        end
+        if (d_accept && d_onehot[s] && (d_row == 3'd7)) begin
+          running[s] <= 1'b0;
+        end
+        if (ends_onehot[s]) begin
           started[s] <= 1'b0;
         end
-      end
-      if (plan_state == PLAN_MARK) begin
-        planned <= planned | sub_mask;
-      end
-      if (header_write) begin
-        valid[header_write_slot] <= 1'b1;
-        planned[header_write_slot] <= 1'b0;
-      end
-      if (header_clear) begin
-        valid[header_clear_slot] <= 1'b0;
-        planned[header_clear_slot] <= 1'b0;
+        if (dropped_now || clear_onehot[s]) begin
+          started[s] <= 1'b0;
+          running[s] <= 1'b0;
+        end
+
+        // a dropped or retired patch may still have rows on their way to the slot word
+        if (refresh_onehot[s]) begin
+          stale[s] <= 1'b0;
+        end
+        if (dropped_now || (clear_onehot[s] && (running[s] || started[s]))) begin
+          stale[s] <= 1'b1;
+        end
       end
     end
   end
 
-  // List membership outlives a filter reset: plans and walks run on, passing over the retired slots,
-  // and each list is given up in the usual way.
+  // Column registers. A forwarded column is taken only for a patch that still has rows to come, and
+  // otherwise row 0's, so a late forward of a dropped patch leaves the slot ready for its next start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_list <= '0;
+      column_valid <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (plan_state == PLAN_MARK) begin
-          in_list[s] <= sub_mask[s] || (in_list[s] && !list_discard[list_cam[s]]);
-        end else if (list_discard[list_cam[s]]) begin
-          in_list[s] <= 1'b0;
+        if (write_onehot[s] || forward_onehot[s]) begin
+          column_valid[s] <= 1'b1;
+        end else if ((d_accept || d_overflow) && d_onehot[s]) begin
+          column_valid[s] <= 1'b0;
         end
       end
     end
   end
 
-  // header fields
-  always_ff @(posedge clk) begin
-    if (header_write) begin
-      camera[header_write_slot] <= header_write_pred[SW_CAM_LSB +: 2];
-      frame[header_write_slot] <= header_write_pred[SW_FRAME_LSB +: 2];
-      top[header_write_slot] <= header_write_pred[SW_TOP_LSB +: ROW_W];
-    end
-    if (plan_state == PLAN_MARK) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (sub_mask[s]) begin
-          list_cam[s] <= plan_cam;
-        end
-      end
-    end
-  end
+  // Each slot's header fields and column have clock gates of their own, which take the place of a
+  // load multiplexer on every bit.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic header_clock;
+    logic column_clock;
 
-  // plan nodes
-  always_ff @(posedge clk) begin
-    if (plan_state == PLAN_MARK) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (sub_mask[s]) begin
-          node_row[s] <= work_row[2:0] - top[s][2:0];
-        end
-      end
+    clock_gate u_header_gate (
+      .clk(clk),
+      .enable(write_onehot[s]),
+      .test_enable(scan_en),
+      .gclk(header_clock)
+    );
+
+    clock_gate u_column_gate (
+      .clk(clk),
+      .enable(write_onehot[s] || forward_onehot[s]),
+      .test_enable(scan_en),
+      .gclk(column_clock)
+    );
+
+    always_ff @(posedge header_clock) begin
+      camera[s] <= header_write_pred[SW_CAM_LSB +: 2];
+      frame[s] <= header_write_pred[SW_FRAME_LSB +: 2];
+      top[s] <= header_write_pred[SW_TOP_LSB +: ROW_W];
     end
-    if (start_valid) begin
-      node_start[start_slot] <= start_column;
-    end
-    if (append_valid) begin
-      node_next[append_tail] <= append_slot;
+
+    always_ff @(posedge column_clock) begin
+      column[s] <= write_onehot[s] ? header_write_pred[SW_LEFT_LSB +: COL_W] : next_column[s % 2];
     end
   end
 

@@ -24,11 +24,9 @@ module pixel_input
   input  logic [CAMERAS-1:0] camera_enable,
 
   output logic line_start,
-  output logic line_end,
   output logic [1:0] line_cam,
   output logic [1:0] line_frame,
   output logic [ROW_W-1:0] line_row,
-  output logic line_eof,
   output logic [1:0] line_tag,
 
   output logic px_valid,
@@ -57,8 +55,6 @@ module pixel_input
   logic [1:0] early_frame;
   logic [ROW_W-1:0] early_row;
   logic early_sol;
-  logic early_eol;
-  logic early_eof;
   logic [1:0] early_tag;
 
   logic late_valid;
@@ -116,16 +112,14 @@ module pixel_input
     .out_col(),
     .out_data(),
     .out_sol(early_sol),
-    .out_eol(early_eol),
+    .out_eol(),
     .out_sof(),
-    .out_eof(early_eof),
+    .out_eof(),
     .out_line_ts(),
     .out_tag(early_tag)
   );
 
   assign line_start = early_valid && early_sol;
-  assign line_end = early_valid && early_eol;
-  assign line_eof = early_eof;
   assign line_cam = early_cam;
   assign line_frame = early_frame;
   assign line_row = early_row;

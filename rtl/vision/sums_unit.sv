@@ -1,38 +1,48 @@
-// Sums unit: slot words in two macros, completion queues, done mask and the measurement sender
+// Sums unit: slot words in two macros, completion queues, done mask and the measurement output
 //
 // Slot s lives in macro s%2 at address s/2, and each macro port does one access a cycle. A read-modify-
-// write reads in cycle t and writes back in t+3, so three reads and their three writes give one queue
-// entry every two cycles. The completion queue has the port first, then prediction updates, capture
-// writes, the scheduler's column reads and the sender's reads, and a read of a word whose write-back is
-// still pending waits. The sender moves done slots, lowest first, into the measurement output register.
+// write reads in cycle t, adds the row into the word as it is registered in t+1 and writes it back in
+// t+2, so two reads and their two writes give one queue entry every two cycles. The completion queue
+// has the port first, then prediction updates, capture writes, the scheduler's column reads and the
+// sender's reads, and a read of a word whose write-back is still pending waits. Every stored row
+// forwards the slot's prediction fields to the scheduler, which works out the start column of the
+// slot's next row from them. The output register takes capture completes first, then frame starts,
+// then the done slots, lowest first.
 module sums_unit
   import lobelia_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic filter_in_reset,
 
   input  logic px_valid,
   input  logic px_sol,
+  input  logic px_sof,
   input  logic [1:0] px_cam,
+  input  logic [1:0] px_frame,
   input  logic [ROW_W-1:0] px_row,
   input  logic [TS_W-1:0] px_line_ts,
 
   input  logic [LANES-1:0] lane_valid,
   input  logic [6:0] lane_slot [LANES],
   input  logic [2:0] lane_row [LANES],
-  input  logic [2:0] lane_ts_index [LANES],
   input  logic signed [20:0] lane_sum_rgx [LANES],
   input  logic signed [20:0] lane_sum_rgy [LANES],
   input  logic signed [13:0] lane_sum_r [LANES],
   input  logic [23:0] lane_sum_rr [LANES],
   output logic [LANES-1:0] lane_ready,
+  output logic [1:0] queue_pop,
 
   input  logic [1:0] column_request,
   input  logic [5:0] column_address [2],
   output logic [1:0] column_grant,
-  output logic [1:0] column_valid,
-  output logic [PRED_W-1:0] column_pred [2],
+
+  output logic [1:0] forward_valid,
+  output logic [1:0] forward_refresh,
+  output logic [5:0] forward_address [2],
+  output logic [2:0] forward_row [2],
+  output logic [PRED_W-1:0] forward_pred [2],
 
   input  logic [SLOTS-1:0] started,
   output logic [SLOTS-1:0] done,
@@ -62,8 +72,7 @@ module sums_unit
   output logic capture_sent
 );
 
-  localparam int ENTRY_W = 6 + 3 + 3 + 21 + 21 + 14 + 24;
-  localparam int RR_W = 24;
+  localparam int ENTRY_W = 6 + 3 + 21 + 21 + 14 + 24;
 
   localparam logic [1:0] OP_ADD = 2'd0;
   localparam logic [1:0] OP_PREDICT = 2'd1;
@@ -81,12 +90,14 @@ module sums_unit
 
   // shared requests
   logic predict_pending;
+  logic predict_issued;
   logic [6:0] predict_pending_slot;
   logic [PRED_W-1:0] predict_pending_fields;
   logic [1:0] predict_grant;
+  logic [1:0] predict_written;
 
   logic out_valid;
-  logic out_measurement;
+  logic [1:0] out_kind;
   logic send_busy;
   logic send_pick_valid;
   logic [6:0] send_pick;
@@ -96,17 +107,39 @@ module sums_unit
   logic [SLOT_WORD_W-1:0] send_word [2];
   logic [6:0] send_slot;
 
+  logic [1:0] capture_seen;
+  logic [1:0] capture_offer;
   logic capture_pick;
   logic capture_request_valid;
   logic [6:0] capture_request_slot;
   logic [SLOT_WORD_W-1:0] capture_word;
   logic [1:0] capture_grant;
 
+  logic [CAMERAS-1:0] frame_pending;
+  logic [1:0] frame_number [CAMERAS];
+  logic [TS_W-1:0] frame_ts [CAMERAS];
+  logic frame_take;
+  logic [1:0] frame_camera;
 
-  // capture completion, engine 0 first
-  assign capture_pick = !capture_valid[0];
-  assign capture_request_valid = (capture_valid != 2'b00) && !out_valid && !send_busy && !filter_in_reset;
-  assign capture_request_slot = capture_slot[capture_pick];
+  // Capture completion, engine 0 first. The engines' offers and the pick between them are taken a
+  // cycle late, so that the engines' state decode stays off the port arbitration, and an offer just
+  // granted is not seen twice.
+  assign capture_offer = capture_valid & ~capture_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_seen <= 2'b00;
+    end else begin
+      capture_seen <= capture_offer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_pick <= !capture_offer[0];
+    capture_request_slot <= capture_offer[0] ? capture_slot[0] : capture_slot[1];
+  end
+
+  assign capture_request_valid = (capture_seen != 2'b00) && !out_valid && !send_busy && !filter_in_reset;
 
   always_comb begin
     capture_word = '0;
@@ -143,25 +176,19 @@ module sums_unit
     logic [5:0] addr;
     logic [255:0] wdata;
     logic [255:0] rdata;
-    logic [255:0] word;
-    logic [255:0] write_word;
+    logic [SLOT_WORD_W-1:0] word;
 
     logic op1_valid;
     logic [1:0] op1_kind;
     logic [5:0] op1_addr;
-    logic [ENTRY_W-1:0] op1_entry;
-    logic [PRED_W-1:0] op1_pred;
+    logic [ENTRY_W-7:0] op1_entry;
     logic op2_valid;
     logic [1:0] op2_kind;
     logic [5:0] op2_addr;
-    logic [ENTRY_W-1:0] op2_entry;
-    logic [PRED_W-1:0] op2_pred;
-    logic op3_valid;
-    logic [5:0] op3_addr;
+    logic [2:0] op2_row;
     logic op1_update;
     logic op2_update;
 
-    logic write_back;
     logic hazard_queue;
     logic hazard_predict;
     logic hazard_capture;
@@ -174,7 +201,8 @@ module sums_unit
     logic issue_send;
 
     logic [2:0] entry_row;
-    logic [2:0] entry_ts_index;
+    logic [2:0] ts_index;
+    logic [SLOT_WORD_W-1:0] read_word;
     logic signed [SUM_W-1:0] entry_rgx;
     logic signed [SUM_W-1:0] entry_rgy;
     logic signed [SUM_W-1:0] entry_r;
@@ -183,8 +211,8 @@ module sums_unit
     logic [SUM_W-1:0] old_rgy;
     logic [SUM_W-1:0] old_r;
     logic [SUM_W-1:0] old_rr;
-    logic [255:0] add_word;
-    logic [255:0] predict_word;
+    logic [SLOT_WORD_W-1:0] add_word;
+    logic [SLOT_WORD_W-1:0] predict_word;
 
     // lane arbitration, round robin
     always_comb begin
@@ -202,8 +230,12 @@ module sums_unit
       push = found && !full;
       lane_grant = '0;
       lane_grant[chosen] = push;
-      push_entry = {lane_slot[chosen][6:1], lane_row[chosen], lane_ts_index[chosen], lane_sum_rgx[chosen],
-                    lane_sum_rgy[chosen], lane_sum_r[chosen], lane_sum_rr[chosen]};
+      push_entry = '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (int'(chosen) == l) begin
+          push_entry = {lane_slot[l][6:1], lane_row[l], lane_sum_rgx[l], lane_sum_rgy[l], lane_sum_r[l], lane_sum_rr[l]};
+        end
+      end
     end
 
     always_ff @(posedge clk) begin
@@ -220,6 +252,7 @@ module sums_unit
     ) u_queue (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .push(push),
       .push_data(push_entry),
       .full(full),
@@ -228,22 +261,16 @@ module sums_unit
       .head(head)
     );
 
-    // port schedule: a read-modify-write reads in t and writes in t+3, and no read may overtake a
+    // port schedule: a read-modify-write reads in t and writes in t+2, and no read may overtake a
     // pending write of its own word
     assign op1_update = op1_valid && ((op1_kind == OP_ADD) || (op1_kind == OP_PREDICT));
     assign op2_update = op2_valid && ((op2_kind == OP_ADD) || (op2_kind == OP_PREDICT));
-    assign write_back = op3_valid;
 
-    function automatic logic pending(input logic [5:0] address, input logic update1, input logic [5:0] address1,
-                                     input logic update2, input logic [5:0] address2);
-      return (update1 && (address1 == address)) || (update2 && (address2 == address));
-    endfunction
-
-    assign hazard_queue = pending(head[ENTRY_W-1 -: 6], op1_update, op1_addr, op2_update, op2_addr);
-    assign hazard_predict = pending(predict_pending_slot[6:1], op1_update, op1_addr, op2_update, op2_addr);
-    assign hazard_capture = pending(capture_request_slot[6:1], op1_update, op1_addr, op2_update, op2_addr);
-    assign hazard_column = pending(column_address[m], op1_update, op1_addr, op2_update, op2_addr);
-    assign hazard_send = pending(send_pick[6:1], op1_update, op1_addr, op2_update, op2_addr);
+    assign hazard_queue = op1_update && (op1_addr == head[ENTRY_W-1 -: 6]);
+    assign hazard_predict = op1_update && (op1_addr == predict_pending_slot[6:1]);
+    assign hazard_capture = op1_update && (op1_addr == capture_request_slot[6:1]);
+    assign hazard_column = op1_update && (op1_addr == column_address[m]);
+    assign hazard_send = op1_update && (op1_addr == send_pick[6:1]);
 
     always_comb begin
       issue_queue = 1'b0;
@@ -251,10 +278,10 @@ module sums_unit
       issue_capture = 1'b0;
       issue_column = 1'b0;
       issue_send = 1'b0;
-      if (!write_back) begin
+      if (!op2_update) begin
         if (!empty && !hazard_queue) begin
           issue_queue = 1'b1;
-        end else if (predict_pending && (predict_pending_slot[0] == (m == 1)) && !hazard_predict) begin
+        end else if (predict_pending && !predict_issued && (predict_pending_slot[0] == (m == 1)) && !hazard_predict) begin
           issue_predict = 1'b1;
         end else if (capture_request_valid && (capture_request_slot[0] == (m == 1)) && !hazard_capture) begin
           issue_capture = 1'b1;
@@ -267,46 +294,50 @@ module sums_unit
     end
 
     assign pop = issue_queue;
+    assign queue_pop[m] = issue_queue;
     assign predict_grant[m] = issue_predict;
     assign capture_grant[m] = issue_capture;
     assign column_grant[m] = issue_column;
     assign send_grant[m] = issue_send;
+    assign predict_written[m] = op2_valid && (op2_kind == OP_PREDICT);
 
-    // old sums of the word and the entry's row sums; row 0 replaces the sums and writes the timestamp
-    assign {entry_row, entry_ts_index} = op2_entry[ENTRY_W-7 -: 6];
-    assign entry_rgx = {{(SUM_W-21){op2_entry[79]}}, op2_entry[79:59]};
-    assign entry_rgy = {{(SUM_W-21){op2_entry[58]}}, op2_entry[58:38]};
-    assign entry_r = {{(SUM_W-14){op2_entry[37]}}, op2_entry[37:24]};
-    assign entry_rr = {{(SUM_W-RR_W){1'b0}}, op2_entry[23:0]};
-    assign old_rgx = (entry_row == 3'd0) ? '0 : word[SW_SRGX_LSB +: SUM_W];
-    assign old_rgy = (entry_row == 3'd0) ? '0 : word[SW_SRGY_LSB +: SUM_W];
-    assign old_r = (entry_row == 3'd0) ? '0 : word[SW_SR_LSB +: SUM_W];
-    assign old_rr = (entry_row == 3'd0) ? '0 : word[SW_SRR_LSB +: SUM_W];
+    // Old sums of the word and the entry's row sums. Row 0 replaces the sums and writes the timestamp
+    // of the patch's top row, found by the word's camera and the parity of its top row.
+    assign read_word = rdata[SLOT_WORD_W-1:0];
+    assign entry_row = op1_entry[ENTRY_W-7 -: 3];
+    assign ts_index = {read_word[SW_CAM_LSB +: 2], read_word[SW_TOP_LSB]};
+    assign entry_rgx = {{(SUM_W-21){op1_entry[79]}}, op1_entry[79:59]};
+    assign entry_rgy = {{(SUM_W-21){op1_entry[58]}}, op1_entry[58:38]};
+    assign entry_r = {{(SUM_W-14){op1_entry[37]}}, op1_entry[37:24]};
+    assign entry_rr = {{(SUM_W-24){1'b0}}, op1_entry[23:0]};
+    assign old_rgx = (entry_row == 3'd0) ? '0 : read_word[SW_SRGX_LSB +: SUM_W];
+    assign old_rgy = (entry_row == 3'd0) ? '0 : read_word[SW_SRGY_LSB +: SUM_W];
+    assign old_r = (entry_row == 3'd0) ? '0 : read_word[SW_SR_LSB +: SUM_W];
+    assign old_rr = (entry_row == 3'd0) ? '0 : read_word[SW_SRR_LSB +: SUM_W];
 
     // write-back words
     always_comb begin
-      add_word = word;
+      add_word = read_word;
       add_word[SW_SRGX_LSB +: SUM_W] = old_rgx + entry_rgx;
       add_word[SW_SRGY_LSB +: SUM_W] = old_rgy + entry_rgy;
       add_word[SW_SR_LSB +: SUM_W] = old_r + entry_r;
       add_word[SW_SRR_LSB +: SUM_W] = old_rr + entry_rr;
       if (entry_row == 3'd0) begin
-        add_word[SW_TS_LSB +: TS_W] = line_ts[entry_ts_index];
+        add_word[SW_TS_LSB +: TS_W] = line_ts[ts_index];
       end
-      add_word[255:SLOT_WORD_W] = '0;
-      predict_word = word;
-      predict_word[PRED_W-1:0] = op2_pred;
-      predict_word[255:SW_SRGX_LSB] = '0;
+      predict_word = read_word;
+      predict_word[PRED_W-1:0] = predict_pending_fields;
+      predict_word[SLOT_WORD_W-1:SW_SRGX_LSB] = '0;
     end
 
     // macro pins
     always_comb begin
-      ce = write_back || issue_queue || issue_predict || issue_capture || issue_column || issue_send;
-      we = write_back || issue_capture;
+      ce = op2_update || issue_queue || issue_predict || issue_capture || issue_column || issue_send;
+      we = op2_update || issue_capture;
       addr = '0;
-      wdata = write_word;
-      if (write_back) begin
-        addr = op3_addr;
+      wdata = {{(256-SLOT_WORD_W){1'b0}}, word};
+      if (op2_update) begin
+        addr = op2_addr;
       end else if (issue_queue) begin
         addr = head[ENTRY_W-1 -: 6];
       end else if (issue_predict) begin
@@ -335,19 +366,16 @@ module sums_unit
       if (!rst_n) begin
         op1_valid <= 1'b0;
         op2_valid <= 1'b0;
-        op3_valid <= 1'b0;
       end else begin
         op1_valid <= issue_queue || issue_predict || issue_column || issue_send;
         op2_valid <= op1_valid;
-        op3_valid <= op2_update;
       end
     end
 
     // read data is defined only in the cycle after a read, and only then is it used
     always_ff @(posedge clk) begin
       op1_addr <= addr;
-      op1_entry <= head;
-      op1_pred <= predict_pending_fields;
+      op1_entry <= head[ENTRY_W-7:0];
       if (issue_queue) begin
         op1_kind <= OP_ADD;
       end else if (issue_predict) begin
@@ -359,11 +387,14 @@ module sums_unit
       end
       op2_kind <= op1_kind;
       op2_addr <= op1_addr;
-      op2_entry <= op1_entry;
-      op2_pred <= op1_pred;
-      op3_addr <= op2_addr;
-      word <= rdata;
-      write_word <= (op2_kind == OP_ADD) ? add_word : predict_word;
+      op2_row <= entry_row;
+      if (op1_kind == OP_ADD) begin
+        word <= add_word;
+      end else if (op1_kind == OP_PREDICT) begin
+        word <= predict_word;
+      end else begin
+        word <= read_word;
+      end
     end
 
     // results; the done bit is set as the eighth row is written
@@ -371,7 +402,7 @@ module sums_unit
       if (!rst_n) begin
         done_set[m] <= 1'b0;
       end else begin
-        done_set[m] <= op2_valid && (op2_kind == OP_ADD) && (entry_row == 3'd7) && started[{op2_addr, (m == 1)}];
+        done_set[m] <= op2_valid && (op2_kind == OP_ADD) && (op2_row == 3'd7) && started[{op2_addr, (m == 1)}];
       end
     end
 
@@ -379,10 +410,13 @@ module sums_unit
       done_set_slot[m] <= {op2_addr, (m == 1)};
     end
 
-    assign column_valid[m] = op2_valid && (op2_kind == OP_COLUMN);
-    assign column_pred[m] = word[PRED_W-1:0];
+    assign forward_valid[m] = op2_valid && ((op2_kind == OP_ADD) || (op2_kind == OP_COLUMN));
+    assign forward_refresh[m] = op2_valid && (op2_kind == OP_COLUMN);
+    assign forward_address[m] = op2_addr;
+    assign forward_row[m] = op2_row;
+    assign forward_pred[m] = word[PRED_W-1:0];
     assign send_return[m] = op2_valid && (op2_kind == OP_SEND);
-    assign send_word[m] = word[SLOT_WORD_W-1:0];
+    assign send_word[m] = word;
   end
 
   always_comb begin
@@ -391,16 +425,23 @@ module sums_unit
     end
   end
 
-  // pending prediction update
+  // pending prediction update, held until its word is written back
   assign predict_ready = !predict_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       predict_pending <= 1'b0;
+      predict_issued <= 1'b0;
     end else if (predict_valid && !predict_pending) begin
       predict_pending <= 1'b1;
-    end else if (predict_grant != 2'b00) begin
-      predict_pending <= 1'b0;
+      predict_issued <= 1'b0;
+    end else begin
+      if (predict_grant != 2'b00) begin
+        predict_issued <= 1'b1;
+      end
+      if (predict_written != 2'b00) begin
+        predict_pending <= 1'b0;
+      end
     end
   end
 
@@ -443,7 +484,8 @@ module sums_unit
 
   always_comb begin
     send_request = 2'b00;
-    if (send_pick_valid && done[send_pick] && !send_busy && !out_valid && !capture_request_valid && !filter_in_reset) begin
+    if (send_pick_valid && done[send_pick] && !send_busy && !out_valid && !capture_request_valid && (frame_pending == '0)
+        && !filter_in_reset) begin
       send_request[send_pick[0]] = 1'b1;
     end
   end
@@ -484,18 +526,55 @@ module sums_unit
     end
   end
 
-  // measurement output register
+  // Frame starts, one waiting per camera; a newer start of the same camera replaces the waiting one.
+  assign frame_take = (frame_pending != '0) && !out_valid && !send_busy && !capture_request_valid && !filter_in_reset;
 
+  always_comb begin
+    frame_camera = '0;
+    for (int c = CAMERAS - 1; c >= 0; c--) begin
+      if (frame_pending[c]) begin
+        frame_camera = 2'(c);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_pending <= '0;
+    end else begin
+      for (int c = 0; c < CAMERAS; c++) begin
+        if (px_valid && px_sof && (px_cam == 2'(c))) begin
+          frame_pending[c] <= 1'b1;
+        end else if (frame_take && (frame_camera == 2'(c))) begin
+          frame_pending[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CAMERAS; c++) begin
+      if (px_valid && px_sof && (px_cam == 2'(c))) begin
+        frame_number[c] <= px_frame;
+        frame_ts[c] <= px_line_ts;
+      end
+    end
+  end
+
+  // measurement output register
   always_ff @(posedge clk) begin
     if (!rst_n || filter_in_reset) begin
       out_valid <= 1'b0;
-      out_measurement <= 1'b0;
+      out_kind <= ME_KIND_MEASUREMENT;
     end else if (send_return != 2'b00) begin
       out_valid <= 1'b1;
-      out_measurement <= 1'b1;
+      out_kind <= ME_KIND_MEASUREMENT;
     end else if (capture_grant != 2'b00) begin
       out_valid <= 1'b1;
-      out_measurement <= 1'b0;
+      out_kind <= ME_KIND_CAPTURED;
+    end else if (frame_take) begin
+      out_valid <= 1'b1;
+      out_kind <= ME_KIND_FRAME;
     end else if (meas_valid) begin
       out_valid <= 1'b0;
     end
@@ -506,11 +585,17 @@ module sums_unit
       meas_data <= {3'b000, ME_KIND_MEASUREMENT, send_slot, send_word[send_return[1]]};
     end else if (capture_grant != 2'b00) begin
       meas_data <= {3'b000, ME_KIND_CAPTURED, capture_request_slot, capture_word};
+    end else if (frame_take) begin
+      meas_data <= '0;
+      meas_data[SW_CAM_LSB +: 2] <= frame_camera;
+      meas_data[SW_FRAME_LSB +: 2] <= frame_number[frame_camera];
+      meas_data[SW_TS_LSB +: TS_W] <= frame_ts[frame_camera];
+      meas_data[ME_KIND_LSB +: 2] <= ME_KIND_FRAME;
     end
   end
 
   assign meas_valid = out_valid && meas_ready;
-  assign measurement_sent = meas_valid && out_measurement;
-  assign capture_sent = meas_valid && !out_measurement;
+  assign measurement_sent = meas_valid && (out_kind == ME_KIND_MEASUREMENT);
+  assign capture_sent = meas_valid && (out_kind == ME_KIND_CAPTURED);
 
 endmodule

@@ -40,11 +40,9 @@ module vision_core
   logic filter_reset;
 
   logic line_start;
-  logic line_end;
   logic [1:0] line_cam;
   logic [1:0] line_frame;
   logic [ROW_W-1:0] line_row;
-  logic line_eof;
   logic [1:0] line_tag;
 
   logic px_valid;
@@ -66,17 +64,20 @@ module vision_core
   logic header_clear;
   logic [6:0] header_clear_slot;
   logic [SLOTS-1:0] started;
+  logic [SLOTS-1:0] stale;
   logic [SLOTS-1:0] done;
   logic [1:0] done_set;
   logic [6:0] done_set_slot [2];
-  logic [1:0] dispatch_valid;
-  logic [6:0] dispatch_slot [2];
+  logic [SLOTS-1:0] dispatch_mask;
 
   logic [1:0] column_request;
   logic [5:0] column_address [2];
   logic [1:0] column_grant;
-  logic [1:0] column_valid;
-  logic [PRED_W-1:0] column_pred [2];
+  logic [1:0] forward_valid;
+  logic [1:0] forward_refresh;
+  logic [5:0] forward_address [2];
+  logic [2:0] forward_row [2];
+  logic [PRED_W-1:0] forward_pred [2];
 
   logic fetch_valid;
   logic [6:0] fetch_slot;
@@ -95,9 +96,9 @@ module vision_core
   logic [LANES-1:0] lane_entry_done;
   logic [LANES-1:0] lane_valid;
   logic [LANES-1:0] lane_ready;
+  logic [1:0] queue_pop;
   logic [6:0] lane_slot [LANES];
   logic [2:0] lane_row [LANES];
-  logic [2:0] lane_ts_index [LANES];
   logic signed [20:0] lane_sum_rgx [LANES];
   logic signed [20:0] lane_sum_rgy [LANES];
   logic signed [13:0] lane_sum_r [LANES];
@@ -128,8 +129,6 @@ module vision_core
 
   logic lane_overflow_drop;
   logic slot_busy_drop;
-  logic edge_drop;
-  logic unplanned_line;
   logic prediction_discarded;
   logic measurement_sent;
   logic capture_sent;
@@ -158,11 +157,9 @@ module vision_core
     .pix_ts(pix_ts),
     .camera_enable(camera_enable),
     .line_start(line_start),
-    .line_end(line_end),
     .line_cam(line_cam),
     .line_frame(line_frame),
     .line_row(line_row),
-    .line_eof(line_eof),
     .line_tag(line_tag),
     .px_valid(px_valid),
     .px_cam(px_cam),
@@ -187,8 +184,9 @@ module vision_core
     .cmd_ready(cmd_ready),
     .started(started),
     .done(done),
-    .dispatch_valid(dispatch_valid),
-    .dispatch_slot(dispatch_slot),
+    .stale(stale),
+    .dispatch_mask(dispatch_mask),
+    .capture_engine_slot(capture_done_slot),
     .header_write(header_write),
     .header_write_slot(header_write_slot),
     .header_write_pred(header_write_pred),
@@ -212,13 +210,12 @@ module vision_core
   ) u_scheduler (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .filter_in_reset(filter_reset),
     .line_start(line_start),
-    .line_end(line_end),
     .line_cam(line_cam),
     .line_frame(line_frame),
     .line_row(line_row),
-    .line_eof(line_eof),
     .line_tag(line_tag),
     .header_write(header_write),
     .header_write_slot(header_write_slot),
@@ -226,17 +223,21 @@ module vision_core
     .header_clear(header_clear),
     .header_clear_slot(header_clear_slot),
     .started(started),
+    .stale(stale),
+    .dispatch_mask(dispatch_mask),
     .done(done),
     .done_set(done_set),
     .done_set_slot(done_set_slot),
-    .dispatch_valid(dispatch_valid),
-    .dispatch_slot(dispatch_slot),
     .column_request(column_request),
     .column_address(column_address),
     .column_grant(column_grant),
-    .column_valid(column_valid),
-    .column_pred(column_pred),
+    .forward_valid(forward_valid),
+    .forward_refresh(forward_refresh),
+    .forward_address(forward_address),
+    .forward_row(forward_row),
+    .forward_pred(forward_pred),
     .lane_entry_done(lane_entry_done),
+    .queue_pop(queue_pop),
     .fetch_valid(fetch_valid),
     .fetch_slot(fetch_slot),
     .fetch_row(fetch_row),
@@ -244,9 +245,7 @@ module vision_core
     .fetch_start(fetch_start),
     .fetch_tag(fetch_tag),
     .lane_overflow_drop(lane_overflow_drop),
-    .slot_busy_drop(slot_busy_drop),
-    .edge_drop(edge_drop),
-    .unplanned_line(unplanned_line)
+    .slot_busy_drop(slot_busy_drop)
   );
 
   template_store u_template_store (
@@ -277,8 +276,6 @@ module vision_core
       .rst_n(rst_n),
       .scan_en(scan_en),
       .px_valid(px_valid),
-      .px_cam(px_cam),
-      .px_row(px_row),
       .px_col(px_col),
       .px_data(px_data),
       .px_eol(px_eol),
@@ -293,7 +290,6 @@ module vision_core
       .out_valid(lane_valid[l]),
       .out_slot(lane_slot[l]),
       .out_row(lane_row[l]),
-      .out_ts_index(lane_ts_index[l]),
       .out_sum_rgx(lane_sum_rgx[l]),
       .out_sum_rgy(lane_sum_rgy[l]),
       .out_sum_r(lane_sum_r[l]),
@@ -339,26 +335,32 @@ module vision_core
   sums_unit u_sums (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .filter_in_reset(filter_reset),
     .px_valid(px_valid),
     .px_sol(px_sol),
+    .px_sof(px_sof),
     .px_cam(px_cam),
+    .px_frame(px_frame),
     .px_row(px_row),
     .px_line_ts(px_line_ts),
     .lane_valid(lane_valid),
     .lane_slot(lane_slot),
     .lane_row(lane_row),
-    .lane_ts_index(lane_ts_index),
     .lane_sum_rgx(lane_sum_rgx),
     .lane_sum_rgy(lane_sum_rgy),
     .lane_sum_r(lane_sum_r),
     .lane_sum_rr(lane_sum_rr),
     .lane_ready(lane_ready),
+    .queue_pop(queue_pop),
     .column_request(column_request),
     .column_address(column_address),
     .column_grant(column_grant),
-    .column_valid(column_valid),
-    .column_pred(column_pred),
+    .forward_valid(forward_valid),
+    .forward_refresh(forward_refresh),
+    .forward_address(forward_address),
+    .forward_row(forward_row),
+    .forward_pred(forward_pred),
     .started(started),
     .done(done),
     .done_set(done_set),
@@ -395,8 +397,6 @@ module vision_core
     .prediction_discarded(prediction_discarded),
     .capture_sent(capture_sent),
     .measurement_sent(measurement_sent),
-    .edge_drop(edge_drop),
-    .unplanned_line(unplanned_line),
     .camera_enable(camera_enable)
   );
 

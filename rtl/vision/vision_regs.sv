@@ -16,13 +16,11 @@ module vision_regs
   input  logic prediction_discarded,
   input  logic capture_sent,
   input  logic measurement_sent,
-  input  logic edge_drop,
-  input  logic unplanned_line,
 
   output logic [CAMERAS-1:0] camera_enable
 );
 
-  localparam int COUNTERS = 7;
+  localparam int COUNTERS = 5;
 
   logic [REG_DATA_W-1:0] count [COUNTERS];
   logic [COUNTERS-1:0] event_seen;
@@ -32,7 +30,7 @@ module vision_regs
     if (!rst_n) begin
       event_seen <= '0;
     end else begin
-      event_seen <= {unplanned_line, edge_drop, measurement_sent, capture_sent, prediction_discarded, slot_busy_drop, lane_overflow_drop};
+      event_seen <= {measurement_sent, capture_sent, prediction_discarded, slot_busy_drop, lane_overflow_drop};
     end
   end
 
@@ -72,8 +70,6 @@ module vision_regs
         8'h03: reg_rdata <= count[2];
         8'h04: reg_rdata <= count[3];
         8'h05: reg_rdata <= count[4];
-        8'h06: reg_rdata <= count[5];
-        8'h07: reg_rdata <= count[6];
         8'h10: reg_rdata <= {{(REG_DATA_W-CAMERAS){1'b0}}, reg_write ? reg_wdata[CAMERAS-1:0] : camera_enable};
         default: reg_rdata <= '0;
       endcase

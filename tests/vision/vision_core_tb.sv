@@ -258,13 +258,36 @@ module vision_core_tb;
       $error("push into a full measurement FIFO");
       errors++;
     end
-    if (meas_valid) begin
+    if (meas_valid && (meas_data[ME_KIND_LSB +: 2] == ME_KIND_FRAME)) begin
+      check_frame_start(meas_data);
+    end else if (meas_valid) begin
       received.push_back(meas_data);
       if (meas_data[ME_KIND_LSB +: 2] == ME_KIND_CAPTURED) begin
         captures_seen <= captures_seen + 1;
       end
     end
   end
+
+  // frame starts come in each camera's frame order, with row 0's timestamp
+  int frame_starts = 0;
+  int next_frame [2] = '{0, 0};
+
+  task automatic check_frame_start(logic [MEAS_W-1:0] entry);
+    logic [MEAS_W-1:0] want;
+    int camera;
+    camera = int'(entry[SW_CAM_LSB +: 2]);
+    want = '0;
+    want[SW_CAM_LSB +: 2] = entry[SW_CAM_LSB +: 2];
+    want[SW_FRAME_LSB +: 2] = 2'(next_frame[camera & 1]);
+    want[SW_TS_LSB +: TS_W] = line_time(camera, next_frame[camera & 1], 0);
+    want[ME_KIND_LSB +: 2] = ME_KIND_FRAME;
+    if ((camera > 1) || (entry !== want)) begin
+      $error("frame start %h, expected %h", entry, want);
+      errors++;
+    end
+    next_frame[camera & 1]++;
+    frame_starts++;
+  endtask
 
   task automatic send_command(logic [1:0] kind, int slot, logic [PRED_W-1:0] fields);
     @(posedge clk);
@@ -442,8 +465,11 @@ module vision_core_tb;
     read_register(8'h03, 1, "discarded predictions");
     read_register(8'h04, TRACKED, "capture completes");
     read_register(8'h05, ((LANES < 7) ? LANES : 7) + 26, "measurements sent");
-    read_register(8'h06, 0, "edge drops");
-    read_register(8'h07, 0, "unplanned lines");
+    read_register(8'h06, 0, "unlisted address");
+    if (frame_starts != 2 * FRAMES) begin
+      $error("%0d frame starts, expected %0d", frame_starts, 2 * FRAMES);
+      errors++;
+    end
     read_register(8'h10, 15, "camera enable");
 
     if (errors == 0) begin
