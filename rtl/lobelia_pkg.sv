@@ -2,7 +2,7 @@
 package lobelia_pkg;
 
   // sizing
-  localparam int LANES = 6;
+  localparam int LANES = 4;
   localparam int SLOTS = 128;
   localparam int CAMERAS = 4;
   localparam int CQ_DEPTH = 64 - 256 / LANES + LANES + 1;
@@ -49,6 +49,7 @@ package lobelia_pkg;
   localparam int ME_KIND_LSB = 251;
   localparam logic [1:0] ME_KIND_MEASUREMENT = 2'd0;
   localparam logic [1:0] ME_KIND_CAPTURED = 2'd1;
+  localparam logic [1:0] ME_KIND_FRAME = 2'd2;
 
   // command FIFO entry
   localparam int CMD_W = 64;
