@@ -158,3 +158,67 @@ Second review
      - Depth ``64 - 256/LANES + LANES + 1`` (29 at six lanes), and the queue has priority over every other access to
        its SRAM.
      - ``dense_band``
+
+Changes after the plan
+======================
+
+These changes to the architecture came after the reviews, from the first RTL, its testbench and the first synthesis.
+They are listed in the same form, each with the case that called for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 27 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The directed runs need commands of their own choosing and must see every measurement, but commands came only from
+       the filter's own programs and the measurement FIFO reaches no pin. A prediction that arrives after its top row, a
+       dense band of 48 slots or a retire with a measurement queued could not be set up from the pins at all.
+     - serious
+     - Host commands at space 2 registers 0x18 to 0x1A, host mode at 0x1B, and a one-entry read-back buffer at 0x40 to
+       0x4F with its status at 0x1C. Outside host mode the host may command the candidate slots 96 to 127 only, and
+       ignored commands and unrequested capture completes are counted.
+     - ``late_prediction``, ``dense_band``, ``retire_queued``, ``lane_overflow``, ``stalls``, ``zero_a_capture``,
+       ``ring``
+   * - C2
+     - The filter had no way to learn a camera's frame number, which is kept on ``pclk``. A prediction that names frame
+       k for camera 0 and arrives after frame k has passed its top row waits four frames, 33 ms at 120 fps, for the
+       frame number to come round.
+     - moderate
+     - A frame-start entry (kind 2) at each camera's ``pix_sof``, with the new frame number and the timestamp of row 0.
+       Capture completes go into the FIFO first, then frame starts, then measurements, and a newer frame start of a
+       camera replaces a waiting one. The filter names the camera's next frame, so a command waits at most about one
+       frame.
+     - vision core bench (frame starts in order, with row 0's timestamp), ``late_prediction``, ``workload``
+   * - C3
+     - The plan gated only lanes, capture engines, FMA lanes, the reciprocal and the pose transmitter. Every flop of the
+       scheduler's 128 headers and next-row columns (3,840 flops), of the completion-queue entries and of the lanes'
+       template queues then holds its value through a load multiplexer, in a vision core that synthesized to 86,076
+       cells at six lanes.
+     - moderate
+     - A clock gate for each slot's header, one for each slot's next-row column, one for each completion-queue entry and
+       three for each lane's template queue, 278 at four lanes, with the test enable on ``scan_en``. With planning from
+       forwarded columns, the vision core fell to 67,501 cells at six lanes.
+     - vision core bench at ``LANES`` 4, 6 and 8, scan shift simulation, clock-gating checks at sign-off
+   * - C4
+     - The first whole synthesis gave 97,044 cells at four lanes and 110,061 at six, against 52,000 planned. No allowed
+       value comes near the plan, and six lanes would exceed the sign-off ceiling of 104,000.
+     - serious
+     - ``LANES`` = 4, the allowed value nearest the plan, with completion queues of 5 entries. The planned size is
+       corrected to about 97,000 cells at synthesis, and nothing is padded or cut.
+     - first synthesis record in the run records, ``dense_band`` (every pixel under exactly four patches),
+       ``lane_overflow``
+   * - C5
+     - Lines of one camera 8 cycles apart. The plan assumed that a camera's next line is planned while other cameras'
+       lines stream, but here the 48 hits of row 20 of a dense band must be planned while row 19 streams, before row
+       19's sums are stored, and rows come faster than a prediction memory stores one every two cycles. Patches would be
+       lost without a count, or the completion queue would overflow.
+     - serious
+     - A row is accepted only while the rows accepted and not yet stored for its memory stay below ``CQ_DEPTH + LANES``.
+       A row that cannot be planned in time, whose column is not yet known, or that the guard refuses is dropped with
+       its patch and counted at space 1 register 0x01. Lines need no minimum spacing.
+     - ``back_to_back`` (vision core only), ``lane_overflow``

@@ -282,10 +282,10 @@ Each camera's line comes as one unbroken run of its own words in consecutive cyc
    first pixel of row 0 also carries ``pix_sof``, and the last pixel of row 1023 also ``pix_eof``.
 
 Cycles with ``pix_valid`` low come only between lines. Lines of the four cameras may come in any order, and a line may
-directly follow another. In operation each line takes a slot of 1,625 cycles, but the block does not rely on the line
-length, the frame height or the blanking, so a test may use short lines and frames (such as 64 columns, 12 rows
-and 4 blank cycles after each line). For example, a line of camera 2 with timestamp 0x0012D687 starts with the words
-0x087, 0x0D6, 0x012 and 0x000, each with ``pix_cam`` = 2 and ``pix_ts`` high.
+directly follow another, also one of the same camera. In operation each line takes a slot of 1,625 cycles, but the block
+does not rely on the line length, the frame height or the blanking, so a test may use short lines and frames (such as 64
+columns, 12 rows and 4 blank cycles after each line). For example, a line of camera 2 with timestamp 0x0012D687 starts
+with the words 0x087, 0x0D6, 0x012 and 0x000, each with ``pix_cam`` = 2 and ``pix_ts`` high.
 
 Rows count from ``pix_sof`` (0 to 1023) and columns from ``pix_sol`` (0 to 1279). Each camera has a 2-bit frame
 number, which is 3 after a ``pclk`` reset and steps at each of that camera's ``pix_sof``, so the first frame after
@@ -295,14 +295,32 @@ never inferred from its timestamp.
 
 Timestamps are 32 bits at 1 us per LSB, in pixel lines, IMU words and poses alike.
 
+Lines need no minimum spacing for correct results, but a line that comes before its plan is ready loses the patches
+that could not be planned, and each is counted as a lane-overflow drop (space 1, 0x01). The scheduler sees each word
+20 ``pclk`` cycles before the lanes do and picks one patch row a cycle in column order, in windows of eight columns.
+A row is planned in time when all of the following hold.
+
+- It is picked no later than 15 cycles after its start column has passed the scheduler, so a line loses rows where
+  more rows start at or left of a column than the scan can pick by then.
+- For rows 1 to 7, the patch's previous row has been stored in its prediction memory before the scan reaches the
+  row's window.
+- The next line of any camera has not started before the scan reaches it, and the patch's camera has not started a
+  new frame.
+- A lane is free at its column, and fewer than ``CQ_DEPTH + LANES`` rows (9 at four lanes) accepted for its
+  prediction memory are still waiting to be stored there. A memory stores one row every two cycles, so a line of ``L`` cycles stores at most ``L / 2`` rows
+  in each of the two memories.
+
+A test that sends lines of one camera back to back, or many patches within a few columns, must expect these drops.
+
 IMU port
 ========
 
 A word is transferred at a rising edge of ``fclk`` at which ``imu_valid`` and ``imu_ready`` are both high. Once
 ``imu_valid`` is high, the sender keeps it high and ``imu_data`` unchanged until the transfer. ``imu_ready`` does not
-depend on ``imu_valid`` in the same cycle, and it is low while the filter cannot take a word, for example while the
-pose port is stalled. The link carries 1,000 words a second in operation, and a test may send them faster, since
-``imu_ready`` paces them.
+depend on ``imu_valid`` in the same cycle. The block holds two IMU words, and ``imu_ready`` is low while both are
+waiting for the filter, which spends 33,721 ``fclk`` cycles on each word (up to 36,400 with a prediction round) and may
+first finish an update. A stall on the pose port never holds back ``imu_ready``. The link carries 1,000 words a second
+in operation, and a test may send them faster, since ``imu_ready`` paces them.
 
 .. list-table::
    :header-rows: 1
@@ -337,10 +355,11 @@ Pose port
 =========
 
 A pose is transferred at a rising edge of ``fclk`` at which ``pose_valid`` and ``pose_ready`` are both high. Once
-``pose_valid`` is high, it stays high and ``pose_data`` stays unchanged until the transfer. The block sends exactly one
-pose for every IMU word it takes, in the order of the IMU words, unless an ``fclk`` reset cuts it off. A pose held by
-a low ``pose_ready`` stops the filter from taking further IMU words, so a stall on this port backs up into
-``imu_ready`` and never drops a pose or an IMU word. ``pose_data`` is undefined while ``pose_valid`` is low.
+``pose_valid`` is high, it stays high and ``pose_data`` stays unchanged until the transfer. The filter makes one pose
+for every IMU word it takes and never waits for ``pose_ready``. Poses are sent in the order of the IMU words, and up
+to 62 of them wait in a queue behind the one that is offered. When a pose is made while 62 are waiting, the oldest
+waiting pose is dropped and counted (space 2, 0x05), so every IMU word's pose is either sent or counted, unless an
+``fclk`` reset cuts it off. ``pose_data`` is undefined while ``pose_valid`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -466,12 +485,13 @@ Space 1, vision (``pclk``)
      - Register
    * - 0x00
      - RO
-     - ``LANES``
-     - number of matcher lanes (6 as planned)
+     - 0x0004
+     - number of matcher lanes (``LANES``)
    * - 0x01
      - RO
      - 0x0000
-     - lane-overflow drops: patches dropped for the frame because a row found no free lane
+     - lane-overflow drops: patches dropped for the frame because a row could not be planned in time, found no free
+       lane or found its prediction memory's queue full (see `Pixel port`_)
    * - 0x02
      - RO
      - 0x0000
@@ -492,6 +512,8 @@ Space 1, vision (``pclk``)
      - RW
      - 0x000F
      - camera enable mask, bit n for camera n (bits 15:4 read 0)
+
+Addresses 0x06 to 0x0F read 0x0000.
 
 A camera's enable bit is sampled at each of its ``pix_sof``. Through a frame that starts with the bit low, none of that
 camera's patches starts, and a capture whose window lies in that frame completes at once with a zero template and zero
@@ -516,7 +538,7 @@ Space 2, filter (``fclk``)
    * - 0x01
      - RO
      - 0x0000
-     - measurements discarded as stale
+     - measurements and capture completes discarded as stale, because their generation differs from the view's
    * - 0x02
      - RO
      - 0x0000
@@ -529,24 +551,280 @@ Space 2, filter (``fclk``)
      - RO
      - 0x0000
      - poses sent
-   * - 0x20 to 0x3F
-     - RW
+   * - 0x05
+     - RO
+     - 0x0000
+     - poses dropped from the full pose queue
+   * - 0x06
+     - RO
+     - 0x0000
+     - measurements discarded because their landmark is not initialized or lies nearer than the minimum depth, and
+       entries of kind 3
+   * - 0x07
+     - RO
      -
+     - bit 0: a state-store write is waiting for the filter. Bit 1: a landmark request is waiting. Bit 2: the filter
+       is in its idle loop.
+   * - 0x08
+     - RO
+     - 0x0000
+     - initialized landmarks 0 to 15, bit n for landmark n
+   * - 0x09
+     - RO
+     - 0x0000
+     - initialized landmarks 16 to 23, in bits 7:0
+   * - 0x0A
+     - RO
+     - 0x0000
+     - capture completes that the filter did not request
+   * - 0x0B
+     - RO
+     - 0x0000
+     - host commands ignored outside host mode
+   * - 0x10
+     - RW
+     - 0x0000
+     - state-store window address, bits 7:0
+   * - 0x11 to 0x14
+     - RW
+     - 0x0000
+     - state-store window data, bits [15:0] at 0x11 to bits [63:48] at 0x14. A write to 0x14 commits the word.
+   * - 0x15
+     - WO
+     -
+     - landmark request: bits 4:0 the landmark, bit 15 set to initialize it and clear to remove it. Reads 0x0000.
+   * - 0x16
+     - RW
+     - 0x0008
+     - prediction period, in IMU words between prediction rounds, bits 7:0 (a write of 0 is taken as 1)
+   * - 0x18 to 0x1A
+     - RW
+     - 0x0000
+     - host command, bits [15:0] at 0x18, [31:16] at 0x19 and [44:32] at 0x1A bits 12:0. A write to 0x1A queues it.
+   * - 0x1B
+     - RW
+     - 0x0000
+     - bit 0: host mode
+   * - 0x1C
+     - RO
+     - 0x0000
+     - bit 0: an entry is held for read-back. Bit 1: a host command is waiting to be sent.
+   * - 0x20 to 0x33
+     - RW
+     - see below
      - configuration values, FP32, as pairs of registers
+   * - 0x40 to 0x4F
+     - RO
+     - 0x0000
+     - read-back buffer, bits [15:0] of the held entry at 0x40 to bits [255:240] at 0x4F. A read of 0x4F releases the
+       entry.
 
-Addresses 0x05 to 0x0F are kept for further status and read 0x0000.
+Every other address reads 0x0000. Register 0x07 shows the filter's state and has no reset value of its own. Bit 2
+reads 1 only while the filter is idle with no work waiting.
 
-Configuration value n (n = 0 to 15) occupies address 0x20 + 2n for its low half and 0x21 + 2n for its high half. Each
+Configuration value n (n = 0 to 9) occupies address 0x20 + 2n for its low half and 0x21 + 2n for its high half. Each
 value has its own staging register for the low half. A write to the low address loads the staging register, and a
 write to the high address commits the high half together with the staged low half in one edge. A read of either
-address returns the committed value's half, never the staged one. The filter samples its configuration at the start of
-every program, so no program sees a half-written value. A value is written low half first, then high half. Writing
-only the high half commits it with whatever low half was staged last, which after an ``fclk`` reset is the low half
-of the reset value.
+address returns the committed value's half, never the staged one. A value is written low half first, then high half.
+Writing only the high half commits it with whatever low half was staged last, which after an ``fclk`` reset is the low
+half of the reset value.
 
-The configuration values themselves are not yet defined. They will cover the measurement variance, the near-zero
-threshold of the measurement decorrelation, the gyro and accelerometer noise, gravity and the camera intrinsics (fx, fy,
-cx, cy), and their order, reset values and units will be given with them.
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 50 30
+
+   * - n
+     - Addresses
+     - Value
+     - Reset value
+   * - 0
+     - 0x20, 0x21
+     - measurement variance ``s2`` of the decorrelated updates
+     - 0x3E800000 (0.25)
+   * - 1
+     - 0x22, 0x23
+     - near-zero threshold of the decorrelation
+     - 0x41800000 (16.0)
+   * - 2
+     - 0x24, 0x25
+     - gyro noise, added times ``dt`` to each attitude variance (rad^2/s)
+     - 0x358637BD (1e-6)
+   * - 3
+     - 0x26, 0x27
+     - accelerometer noise, added times ``dt`` to each velocity variance (m^2/s^3)
+     - 0x3A83126F (1e-3)
+   * - 4
+     - 0x28, 0x29
+     - gravity (m/s^2)
+     - 0x411CF5C3 (9.81)
+   * - 5
+     - 0x2A, 0x2B
+     - ``dt``, the time step of one IMU word (s)
+     - 0x3A83126F (1e-3)
+   * - 6
+     - 0x2C, 0x2D
+     - gyro bias random walk, added times ``dt`` to each gyro bias variance
+     - 0x2EDBE6FF (1e-10)
+   * - 7
+     - 0x2E, 0x2F
+     - accelerometer bias random walk, added times ``dt`` to each accelerometer bias variance
+     - 0x322BCC77 (1e-8)
+   * - 8
+     - 0x30, 0x31
+     - initial variance of a landmark's position (m^2)
+     - 0x3C23D70A (0.01)
+   * - 9
+     - 0x32, 0x33
+     - minimum depth of a landmark in front of a camera (m)
+     - 0x3DCCCCCD (0.1)
+
+A commit is passed to the filter as a state-store write of the value into configuration word n, and the filter takes
+it between programs. A program therefore uses the values committed before it started.
+
+State store
+-----------
+
+The filter keeps its state, calibration and configuration in a store of 256 words of 64 bits, each holding two FP32
+values, the first in bits [31:0]. The host writes a word by setting the window address (0x10) and the four data
+registers (0x11 to 0x14), and the write to 0x14 commits it. The filter takes a committed write in its idle loop,
+which can be up to one IMU program later, and 0x07 bit 0 reads 1 until then. A configuration commit uses the same
+path. A second commit, of either kind, before the first is taken replaces it, so the host must see 0x07 bit 0 read 0
+before it commits again. The window registers read back what was written to them, not the store.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Words
+     - Contents
+   * - 0 to 43
+     - P*H' of the update under way
+   * - 44 to 88
+     - gains of the update under way
+   * - 89 to 132
+     - nominal state. Error-state index e is in word 89 + e/2, half e%2: position 3 to 5, velocity 6 to 8, gyro bias
+       9 to 11, accelerometer bias 12 to 14, and landmark l at 15 + 3l to 17 + 3l (metres, world frame)
+   * - 134, 135
+     - attitude quaternion (qw, qx) and (qy, qz), body to world
+   * - 136 to 140
+     - rotation matrix of the attitude, row by row
+   * - 144 to 175
+     - camera calibration, eight words for camera c from word 144 + 8c
+   * - 176 to 185
+     - configuration value n in the low half of word 176 + n
+   * - 192, 193
+     - landmark staging position: (x, y) in word 192 and z in the low half of word 193 (metres, world frame)
+   * - 200 to 231
+     - scratch of the programs
+   * - 232 to 236, 240 to 244
+     - measurement rows of the column and row offsets
+
+Other words are not used. The host normally writes only the calibration and the staging words. Configuration words
+should be written through 0x20 to 0x33, because a window write changes the value that the programs use but not what
+those registers read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Word
+     - Bits [31:0]
+     - Bits [63:32]
+   * - 144 + 8c
+     - fx (pixels)
+     - fy (pixels)
+   * - 145 + 8c
+     - cx (pixels)
+     - cy (pixels)
+   * - 146 + 8c
+     - R00
+     - R01
+   * - 147 + 8c
+     - R02
+     - R10
+   * - 148 + 8c
+     - R11
+     - R12
+   * - 149 + 8c
+     - R20
+     - R21
+   * - 150 + 8c
+     - R22
+     - ox (metres)
+   * - 151 + 8c
+     - oy (metres)
+     - oz (metres)
+
+R rotates a vector from the body frame into camera c's frame, and o is the camera's origin in the body frame. A
+landmark at L in the world, with the body at position p and attitude R_b, is at ``x = R (R_b' (L - p) - o)`` in the
+camera, and appears at column ``u = fx x0/x2 + cx`` and row ``v = fy x1/x2 + cy``. The calibration is zero after an
+``fclk`` reset.
+
+To initialize landmark l (0 to 23), the host writes its position to words 192 and 193, waits for 0x07 bit 0 to read
+0, and writes ``0x8000 | l`` to 0x15. The filter then sets the landmark's states, clears its covariance rows and
+gives them the configured initial variance, toggles the generation of its four views (slots 4l to 4l + 3) and starts
+capturing them. A write of ``l`` alone removes the landmark, and its views are retired in the next prediction round.
+Landmark numbers 24 to 31 are ignored. 0x07 bit 1 reads 1 until the filter has carried out the request, and 0x08 and
+0x09 show the result.
+
+Host commands and read-back
+---------------------------
+
+The host issues a command by writing bits [44:0] of a command FIFO entry (see `FIFO entries`_) to 0x18, 0x19 and
+0x1A. The write to 0x1A queues it, 0x1C bit 1 reads 1, and the filter pushes it into the command FIFO in its idle
+loop. Writes to 0x18 to 0x1A while bit 1 is set change the waiting command, so the host must wait for bit 1 to read 0
+before it writes the next one. Outside host mode only commands for the candidate slots 96 to 127 are sent, and any
+other is dropped and counted (0x0B).
+
+Host mode is set by writing 1 to 0x1B. In host mode the filter makes no prediction or update of its own. It still
+takes IMU words and sends poses, and it still consumes frame-start entries to follow each camera's frame number.
+Every other measurement FIFO entry is held for read-back. Outside host mode only the entries of slots 96 to 127 are
+held. A capture complete for a capture that the filter requested ends that capture when it is held.
+
+The read-back buffer holds one entry. While it is full, 0x1C bit 0 reads 1, and an entry to be held waits at the head
+of the measurement FIFO, which then fills behind it. The host reads the entry at 0x40 to 0x4F in any order, and the
+read of 0x4F releases it. A frame start or an entry that the filter applies can pass the filter only when it is at
+the head of the FIFO, so a full buffer also holds them back. Meanwhile the filter goes on with IMU words.
+
+FIFO entries
+------------
+
+The read-back buffer shows measurement FIFO entries as the vision side sends them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bits
+     - Field
+   * - ``[243:0]``
+     - the slot word (see the Lobelia-VIO specification, section Slots). A capture complete carries the new moments,
+       the top row's timestamp and zero sums. A frame start carries only the camera in ``[1:0]``, the new frame number
+       in ``[3:2]`` and the timestamp of that frame's row 0 in ``[131:100]``.
+   * - ``[250:244]``
+     - slot (0 for a frame start)
+   * - ``[252:251]``
+     - kind: 0 measurement, 1 capture complete, 2 frame start
+   * - ``[255:253]``
+     - zero
+
+A host command uses the lower 45 bits of a command FIFO entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bits
+     - Field
+   * - ``[1:0]``
+     - kind: 0 prediction, 1 capture request, 2 retire
+   * - ``[8:2]``
+     - slot
+   * - ``[44:9]``
+     - prediction fields, equal to slot word ``[35:0]``: camera, frame, generation, top row, left column and drift.
+       A retire ignores them.
+
+A capture request names the window's camera, frame, top row and left column, and the new template's generation.
 
 Reset of one domain
 ===================
@@ -570,13 +848,16 @@ synchronized changes.
      - Every slot is emptied, the done mask, completion queues and captures are cleared, lanes go idle, frame numbers
        return to 3 and the space 1 counters to 0. The camera enable mask returns to 0x000F. Pixel words are ignored
        until the release.
-     - The filter sees no measurement and cannot send commands while the reset lasts. Entries of both FIFOs are lost.
-       Told through a synchronized flag, the filter takes every capture as lost and captures and predicts its slots
-       again after the release. IMU words and poses keep flowing. A ring request to space 1 waits (see below).
+     - The filter sees no measurement while the reset lasts, and every command that it or the host issues then is
+       lost. Entries of both FIFOs are lost. Told through a synchronized flag, the filter takes every capture as lost,
+       forgets every view's template and returns each camera's frame number to 3, and its prediction rounds after the
+       release capture and predict the views again. IMU words and poses keep flowing. A ring request to space 1 waits
+       (see below).
    * - ``frst_n``
-     - The filter returns to its initial state and covariance, the space 2 counters and configuration to their reset
-       values. ``imu_ready`` and ``pose_valid`` fall with the pin, and a pose that was offered is withdrawn and never
-       sent.
+     - The filter returns to its initial state and covariance, and every space 2 register to its reset value, so
+       host mode is off. The calibration and the landmarks are cleared, and the host must write them again. Poses in
+       the queue, a held read-back entry, a waiting host command and a waiting state-store write are lost.
+       ``imu_ready`` and ``pose_valid`` fall with the pin, and a pose that was offered is withdrawn and never sent.
      - The vision side retires every slot, abandons captures under way and sends nothing to the filter while the flag
        is high, and takes no command. Its counters and the camera enable mask are kept. A ring request to space 2
        waits.
@@ -614,38 +895,49 @@ ports.
        the template of a retired slot, whose patch has ended, so the wait changes no data.
      - ``dense_band``, ``zero_a_capture``
    * - Two lane reads on one template bank
-     - The scheduler places each lane's template read ahead of the lane's first pixel, so a bank serves at most one
-       read a cycle and no patch is dropped for a bank.
+     - The scheduler sends at most one template fetch a cycle, so a bank serves at most one lane read a cycle and no
+       patch is dropped for a bank.
      - ``dense_band``
    * - Two capture writes on one template bank
      - The capture engine with the lower number goes first.
      - ``zero_a_capture``
    * - A prediction write and a completion queue store on one slot word
-     - The queue store goes first, because the completion queue has priority over every other access to its
-       prediction memory. A slot with stored rows still queued is accumulating, so the prediction is discarded and
-       counted (space 1, 0x03), and the word keeps its sums.
+     - The queue store goes first, because the completion queue has priority over every other access to its prediction
+       memory. A slot with stored rows still queued is accumulating, so the prediction is discarded and counted (space
+       1, 0x03), and the word keeps its sums.
      - ``late_prediction``, ``stalls``
    * - A prediction and a slot whose done bit is set
-     - The prediction is discarded and counted (space 1, 0x03). The header and the slot word stay as they were, and
-       the sums are sent as measured.
+     - The prediction is discarded and counted (space 1, 0x03). The header and the slot word stay as they were, and the
+       sums are sent as measured.
      - ``stalls``
    * - A prediction and a capture under way on the same slot
      - The prediction is discarded and counted (space 1, 0x03).
      - ``zero_a_capture``
-   * - Other accesses to one prediction memory (scheduler column reads, the sender's reads, capture moment writes,
-       prediction writes)
-     - Each waits while the completion queue uses the port. Their order among each other is free. A prediction takes
-       effect in the slot header and the slot word together, so a line is never planned from half of it.
+   * - Other accesses to one prediction memory (prediction writes, capture word writes, the scheduler's column refresh
+       reads, the sender's reads)
+     - Each waits while the completion queue uses the port, and among each other they go in the order listed. A read of
+       a word whose write-back is still pending waits for it. A prediction takes effect in the slot header and the slot
+       word together, so a line is never planned from half of it.
      - ``workload``, ``dense_band``
    * - A ring write and the filter's use of a configuration register
-     - A program uses the values committed before its start. A commit at the very edge at which a program starts is
-       used from the next program on.
+     - The commit reaches the filter as a state-store write, which it takes in its idle loop. A program uses the values
+       taken before its start.
      - ``ring``
+   * - Two state-store commits (window or configuration) before the filter takes the first
+     - The second replaces the first, and the first is never written. The host waits for 0x07 bit 0 to read 0.
+     - ``ring``
+   * - A host command waiting and a write to 0x18 to 0x1A
+     - The write changes the waiting command. The host waits for 0x1C bit 1 to read 0.
+     - ``ring``
+   * - A host command and the filter's own commands
+     - The host command is sent from the idle loop, between programs, so it never falls inside a prediction round.
+       Commands enter the command FIFO in the order they are sent.
+     - ``late_prediction``, ``retire_queued``
    * - A covariance read and write in one bank
-     - They do not meet. The sequencer steps the covariance words one address a cycle, interleaved over eight banks,
-       and its read-to-write latency is not a multiple of eight, so the read and write of one cycle use different
-       banks. If a stall would bring them together, the write goes first and the read waits one cycle. Every program
-       drains its writes before the next one reads.
+     - They do not meet. The sequencer steps the covariance words one address a cycle, interleaved over eight banks, and
+       its read-to-write latency is not a multiple of eight, so the read and write of one cycle use different banks. If
+       a stall would bring them together, the write goes first and the read waits one cycle. Every program drains its
+       writes before the next one reads.
      - ``workload``
    * - A retire and a queued measurement of the same slot
      - The retire clears the slot's done bit, so a measurement still waiting for the sender is never sent. One that the
@@ -663,10 +955,15 @@ ports.
      - It waits at the head of the command FIFO, and the commands behind it wait too. The filter keeps at most two
        captures outstanding, so this does not happen in operation.
      - ``zero_a_capture``
-   * - The sender and a capture complete on the measurement FIFO
-     - The capture complete goes first and the sender waits. Its done slots stay in the done mask, so nothing is lost.
-       With the FIFO full, both wait.
+   * - Capture completes, frame starts and the sender on the measurement FIFO
+     - Capture completes go first, then frame starts, then the sender. Done slots stay in the done mask, so nothing is
+       lost. One frame start waits per camera, and a newer one of the same camera replaces it, so the filter always
+       learns the camera's latest frame. With the FIFO full, all wait.
      - ``zero_a_capture``, ``stalls``
+   * - An entry to be held and a full read-back buffer
+     - The entry waits at the head of the measurement FIFO until the host reads 0x4F, and the entries behind it wait
+       too.
+     - ``stalls``
    * - Two capture completes on the measurement FIFO
      - The capture engine with the lower number goes first.
      - ``zero_a_capture``
@@ -676,14 +973,19 @@ ports.
    * - A patch that starts while its slot's previous measurement is still waiting
      - The new patch is not started and is counted (space 1, 0x02).
      - ``stalls``
-   * - A patch row and a full set of busy lanes
+   * - A patch row and a full set of busy lanes, or a row that cannot be planned in time or stored (see `Pixel port`_)
      - The patch is dropped for the frame and counted once (space 1, 0x01). Its rows already queued are stored, and no
        measurement of it is sent. The slot can be predicted again once those rows are stored.
-     - ``lane_overflow``
-   * - An IMU word and a measurement both waiting at the filter
-     - The filter finishes the program under way, then takes the IMU word first, so the pose is not delayed by an
-       update.
+     - ``lane_overflow``, ``back_to_back`` (vision core only)
+   * - Work waiting at the filter (state-store write, host command, landmark initialization, landmark removal, IMU word,
+       measurement FIFO entry)
+     - The filter finishes the program under way and then takes the waiting work in the order listed, so an IMU word
+       waits for at most the one program under way, and a landmark is initialized before a measurement that waits with
+       it.
      - ``workload``
+   * - A pose made while 62 poses wait
+     - The oldest waiting pose is dropped and counted (space 2, 0x05).
+     - ``stalls``
    * - A camera enable write and that camera's ``pix_sof`` at one edge
      - The frame uses the old mask.
      - ``ring``
@@ -700,14 +1002,16 @@ number and row equal the prediction's camera, frame and top row. A prediction th
 in the named frame therefore waits until that frame number comes round again. A prediction stays in force until a new
 prediction or a retire replaces it, so the patch is measured again each time its frame number comes round. A capture
 uses the window of the first line ``top - 1`` of the named camera and frame after the request is taken, and the same
-rule applies.
+rule applies. The filter names the camera's next frame, the one after the latest frame start it has consumed, so its
+commands wait at most about one frame. Host commands may name any frame.
 
-The filter only predicts patches that lie wholly in the active image, that is with a top row of at most 1016 and with
-every row's first column between 0 and 1272. A capture window that leaves the image (rows ``top - 1`` to ``top + 8``,
-columns ``left - 1`` to ``left + 8``) completes at once with a zero template and zero moments. The block always takes
-the active image as 1280 by 1024, so a test that sends shorter lines or frames must keep its patches and capture
-windows inside what it sends, or they never complete.
+The filter's own predictions carry zero drift. It only predicts and captures patches whose centre lies within columns
+4.5 to 1274.5 and rows 4.5 to 1018.5, so the top row is 1 to 1015 and the left column 1 to 1271, and the capture window
+(rows ``top - 1`` to ``top + 8``, columns ``left - 1`` to ``left + 8``) lies inside the image. A capture window that
+leaves the image completes at once with a zero template and zero moments. The block always takes the active image as
+1280 by 1024, so a test that sends shorter lines or frames must keep its patches and capture windows inside what it
+sends, or they never complete.
 
-The filter discards a measurement whose generation differs from the slot's present generation, or whose slot it has
-retired, and counts it (space 2, 0x01). It keeps at most two captures outstanding, and a capture complete ends each of
-them.
+The filter discards a measurement whose generation differs from the view's present generation (space 2, 0x01), and one
+whose landmark is not initialized (space 2, 0x06). It keeps at most two captures outstanding, and a capture complete
+ends each of them. A capture complete that it did not request is counted (space 2, 0x0A) and ignored.

@@ -8,7 +8,9 @@ residual-times-gradient sums over each 8x8 patch at its row's predicted position
 filter on ``fclk`` (900 MHz), which runs an 87-state error-state Kalman filter (15 IMU states and 24 landmarks of 3),
 predicts where each patch will appear in the next frames, and streams the pose to display reprojection. A register
 ring on ``rclk`` configures and observes the block, and each fast domain has its own on-chip clock controller (OCC)
-for scan test. The block is flat, in ASAP7, with about 52,000 instances and 21 SRAMs.
+for scan test. The block is flat, in ASAP7, with 21 SRAMs. The requirements estimate about 52,000 instances, but
+with four matcher lanes the block synthesizes to about 97,000 cells, and that is now its planned size (see `Size and
+lanes`_).
 
 The pins, protocols, registers and the outcome of every collision are given in the Lobelia-VIO interface. This
 document gives how the block is built and the budgets it is built to.
@@ -37,112 +39,169 @@ Units and pipeline
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 18 50 8 16
+   :widths: 7 16 45 6 12 14
 
    * - Domain
      - Unit
      - Job
      - SRAMs
-     - Cells (estimate)
+     - Cells, plan
+     - Cells, synthesized
    * - pclk
      - pixel input
      - registers the bus at the pins, counts lines, columns and frames for each camera, collects timestamps and
        broadcasts pixels through a two-stage fan-out
      -
      - 1,500
+     - 1,760
    * - pclk
      - patch scheduler
-     - holds the 128 slot headers in flops, compares all of them with each camera's next line, reads each hit's column
-       and drift, orders the hits by column, assigns lanes and places their template reads
+     - holds the 128 slot headers and each slot's next-row column in flops, compares all headers with each line,
+       picks the hits in column order, assigns lanes and sends their template fetches
      -
      - 5,000
+     - 24,042
    * - pclk
-     - matcher lanes (``LANES``)
+     - matcher lanes (``LANES`` = 4)
      - per pixel, the residual and its four products, accumulated over one patch row
      -
      - 2,500 each
+     - 2,674 each
    * - pclk
      - template store
      - four banks of one 256x128 and one 256x64 read together as a 192-bit patch row, with output registers at each
        bank and a bank select in the next cycle
      - 8
      - 1,500
+     - 2,780
    * - pclk
      - template capture (two)
      - takes a 10x10 window of one camera, computes gradients and gradient moments, writes the 8 template rows
      -
      - 1,000 each
+     - 2,100 each
    * - pclk
      - sums unit
-     - one completion queue per prediction SRAM, read-modify-write of the slot words, done mask, measurement sender
+     - one completion queue per prediction SRAM, read-modify-write of the slot words, done mask, frame starts and
+       the measurement sender
      - 2
      - 4,000
+     - 10,670
    * - fclk
      - filter sequencer
      - microcoded programs for gyro preintegration, covariance propagation, measurement decorrelation, scalar update,
-       patch prediction and pose output, with loop counters and upper-triangle addressing
+       patch prediction, landmark initialization and pose output, with its tables, register file and stream engine
      -
      - 4,000
+     - 15,805
    * - fclk
      - FMA lanes (two)
      - pipelined FP32 fused multiply-add, five stages
      -
      - 4,000 each
+     - 4,432 to 4,585 each
    * - fclk
      - reciprocal
      - FP32 reciprocal from a table seed and two Newton steps, pipelined
      -
      - 2,000
+     - 4,375
    * - fclk
      - covariance store
      - eight banks of FP32 pairs aligned to even columns, interleaved by word address
      - 8
      - 1,500
+     -
    * - fclk
      - state store and pose history
-     - nominal state, landmarks, P*H', gains and calibration, and 42 poses at the IMU rate
+     - nominal state, landmarks, P*H', gains, calibration and configuration, and a queue of 62 poses
      - 3
      - 800
+     -
    * - fclk
      - IMU receiver, pose transmitter
      - valid and ready with registered skid buffers at the pins
      -
      - 1,500
+     -
+   * - fclk
+     - filter registers
+     - ring space 2: status, state-store window, configuration, host commands and read-back
+     -
+     - (in the ring node)
+     - 3,040
    * - both
      - crossings
      - measurement FIFO, command FIFO, register bridges, reset synchronizers
      -
      - 3,500
+     -
    * - rclk
      - ring node
      - packet decode and register requests into ``pclk`` and ``fclk``
      -
      - 2,000
+     -
    * - all
      - OCCs and clock gates
      - see `Clocks and test`_
      -
      - 300
+     -
 
-The estimates add up to about 52,000 at six lanes. The number of lanes is the package parameter ``LANES``, planned at
-6 and allowed from 4 to 8. After the first synthesis it is set, within that range, to the value whose instance count
-comes nearest 52,000. If the count is still far off at that value, the planned size is corrected, and nothing is
-padded or cut.
+The synthesized figures are for each unit synthesized alone at SS. The filter core as a whole gives 41,402 cells.
+
+Size and lanes
+--------------
+
+The number of lanes is the package parameter ``LANES``, allowed from 4 to 8. The plan set it at 6, with unit
+estimates that added up to about 52,000 instances, and chose to set it after the first synthesis to the value whose
+cell count comes nearest 52,000, correcting the planned size if even that value is far off.
+
+The first whole synthesis gave these counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - ``LANES``
+     - Cells
+     - Registers
+     - Cell and macro area
+   * - 4
+     - 97,044
+     - 24,394
+     - 31,557 um2
+   * - 6
+     - 110,061
+     - 30,684
+     - 34,014 um2
+
+Both are far over 52,000, so ``LANES`` is 4, the allowed value nearest the plan, and the planned size is corrected to
+about 97,000 cells at synthesis. Nothing was padded or cut. Most of the difference is in the scheduler, which keeps
+30 bits of header and next-row column for each of the 128 slots, the sums unit and the filter's datapath with its
+32-entry FP32 register file. Every ASAP7 flop has an inverted output only, so most registers also cost an inverter.
+The sign-off ceiling stays at 104,000 cells.
+
+With four lanes a pixel under more than four patches drops the extra patches, which the requirements allow.
 
 Vision path
 ===========
 
-The pixel input registers the bus at the pins and keeps, for each camera, its row, column and 2-bit frame number and
-the timestamp of its current line. It broadcasts each pixel with these to the scheduler, the lanes and both capture
-engines through a two-stage fan-out.
+The pixel input registers the bus at the pins and decodes it twice. An early view tells the scheduler which line has
+started, and the same words pass through a delay line before the second decode, which keeps each camera's row,
+column, 2-bit frame number and line timestamp and broadcasts every pixel to the lanes and both capture engines through
+a two-stage fan-out. The lanes therefore see each pixel 20 cycles (``LEAD``) after the scheduler does, and the
+scheduler spends that lead fetching template rows.
 
 Slots
 -----
 
-The block tracks 128 slots, the views of 24 landmarks and candidates. Each slot has a header in flops (valid,
-generation, camera, frame, top row and its state) and one 256-bit word in a prediction SRAM. Slot ``s`` lives in SRAM
-``s % 2`` at address ``s / 2``. The word holds the prediction, the template's gradient moments, the timestamp of the
-patch's top row and the running sums.
+The block tracks 128 slots. Slots 0 to 95 are the views of the 24 landmarks, slot ``4l + c`` being landmark ``l``
+seen by camera ``c``, and slots 96 to 127 are candidates, which only the host commands. Each slot has a header in
+flops (valid, generation, camera, frame, top row and its state) and one 256-bit word in a prediction SRAM. Slot ``s``
+lives in SRAM ``s % 2`` at address ``s / 2``. The word holds the prediction, the template's gradient moments, the
+timestamp of the patch's top row and the running sums.
 
 .. list-table::
    :header-rows: 1
@@ -196,8 +255,9 @@ A slot goes through these states.
      - A prediction is in force. The patch starts at the line whose camera, frame number and row equal the
        prediction's camera, frame and top row. A new prediction replaces the old one.
    * - accumulating
-     - From the moment the top row is planned until the eighth row's sums are stored, then done. A lane overflow
-       abandons the patch and returns the slot to waiting once its queued rows are stored.
+     - From the moment the top row is planned until the eighth row's sums are stored, then done. A dropped row
+       (see `Scheduler and lanes`_) abandons the patch and returns the slot to waiting once its queued rows are
+       stored.
    * - done
      - The slot's bit is set in the 128-bit done mask. When the sender has moved the word into the measurement FIFO,
        the slot is waiting again on the same prediction.
@@ -210,20 +270,49 @@ as they were. Without this rule a prediction could clear sums that the sender ha
 apply a zero-residual measurement. A prediction stays in force until it is replaced or the slot is retired, so a slot
 that gets no new prediction is measured again when its frame number comes round, four frames later. If its previous
 measurement has not left by then, the new patch is not started and is counted. A retire clears the header's valid
-bit and abandons the patch and the done bit.
+bit and abandons the patch and the done bit. A capture request retires the slot in the same way before its capture
+starts, because the capture replaces the template that the running patch is measured against.
 
 Scheduler and lanes
 -------------------
 
-The scheduler prepares each camera's next line while the other cameras' lines stream, so a line's lane plan is ready
-before its first pixel whatever order the cameras come in. The parallel compare uses only the header flops. The left
-column and drift of each hit are read from the slot word while planning, in port cycles that the completion queues
-leave free. The hits are ordered by the column at which their row starts, and lanes are assigned greedily in that
-order. A lane is busy for the 8 pixels of one patch row, then takes the next patch. A patch row that finds no free lane
-drops the patch for the frame, and a counter records it. No other resource drops a measurement.
+At each line start the scheduler compares the 128 headers with the line at once. A slot hits when it is valid, its
+camera and frame are the line's, and either its patch is running or the line is its top row. The compare uses header
+flops only. Each slot also keeps the start column of its next row in flops. For row 0 it is the prediction's left
+column, and for every later row the sums unit forwards the slot's prediction fields as it stores the previous row,
+from which the scheduler works out ``left + ((k * drift) >>> 4)``. A line therefore needs no column reads. The only
+reads of a slot word for the scheduler refresh a slot's column after a dropped patch.
 
-The scheduler also places each lane's template read ahead of the lane's first pixel, so that no bank gets two reads in
-one cycle. A capture write waits for a cycle in which its bank has no lane read.
+The scan then visits the line in windows of eight columns. It takes a window no earlier than the window's pixels reach
+the scheduler's early view, and picks one hit a cycle in column order. Each picked row gets the lowest lane that is
+free at its column, and its template fetch is sent at once. A lane is busy for the 8 pixels of one patch row and is
+free again from the column after it. The fetch takes 5 cycles to reach the lane, so a row must be decided no later
+than 15 cycles (``LEAD`` less the fetch) after its start column has passed the early view.
+
+A row is dropped, with its patch for the frame, in each of these cases:
+
+- no lane is free at its column,
+- it is decided too late for its lead, because more hits lay ahead of it in the scan than the lead covers,
+- its start column has not been forwarded when the scan passes its window, which happens when a camera's next line
+  comes before the previous row of the patch has been stored, and the hit is left over when the scan ends,
+- the next line of any camera starts before the scan has reached it,
+- its camera starts a new frame before the patch's last row,
+- the completion-queue guard below is full.
+
+Every dropped patch is counted once at the lane-overflow counter (space 1, 0x01), and its rows already accepted are
+stored but never sent. No pixel line pattern loses a patch without a count, and no minimum spacing between lines of
+one camera is needed for correct results. Lines that come closer than the plan needs only cost patches.
+
+The completion-queue guard counts, for each prediction SRAM, the rows that have been accepted but not yet taken
+from its completion queue. A row is accepted only while that count is below ``CQ_DEPTH + LANES`` (9 at four lanes),
+because a row can wait in its lane's template queue and reach the completion queue one row later. The guard matters
+only on short lines of one camera that come faster than a memory can store their rows. The queue stores one row
+every 2 cycles, so a line of ``L`` cycles stores at most ``L / 2`` rows in each prediction SRAM, and rows beyond that
+are dropped and counted.
+
+Fetches leave the scheduler at most one a cycle, so a template bank never gets two lane reads in one cycle. A
+capture write waits for a cycle in which its bank has no lane read. Each lane keeps the fetched rows in a queue of
+three, each row tagged with its line and start column, and the head row starts on its column.
 
 A lane takes 8 pixels of one row. For each pixel it forms the residual ``r = pixel - {T, 2'b00}`` (signed 11 bits) and
 the products ``r*gx``, ``r*gy``, ``r`` and ``r*r``, which are registered. The next stage adds them into four
@@ -266,25 +355,50 @@ zero template and zero moments, so every capture returns a capture complete.
 Sums unit
 ---------
 
-Each prediction SRAM has a completion queue. The queue drains one entry every two cycles, reading the slot word and
-writing it back with the row sums added. It has priority over every other access to its SRAM (prediction writes,
-scheduler column reads, capture word writes and the sender's reads). Its depth is ``64 - 256/LANES + LANES + 1``
-entries, 29 at six lanes, derived in `Budgets`_. Row 0's entry writes its sums and the top row's timestamp in place
-of adding them, so a patch never starts from an earlier patch's sums.
+Each prediction SRAM has a completion queue. The queue drains one entry every two cycles by read-modify-write. The
+word is read in one cycle, the row sums are added as it is registered in the next, and it is written back in the
+third. It has priority over every other access to its SRAM, which come in this order: prediction writes, capture
+word writes, the scheduler's column refresh reads and the sender's reads. A read of a word whose write-back is still
+pending waits. The depth is ``CQ_DEPTH = 64 - 256/LANES + LANES + 1`` entries, 5 at four lanes, derived in
+`Budgets`_. Row 0's entry writes its sums and the top row's timestamp in place of adding them, so a patch never
+starts from an earlier patch's sums. Each stored row forwards the slot's prediction fields to the scheduler for the
+next row's column.
 
 After the eighth row is stored, the slot's bit is set in the done mask. The sender moves done slots into the
-measurement FIFO as room allows, reading the slot word and clearing the bit. A capture complete goes into the FIFO
-ahead of the sender.
+measurement FIFO, lowest slot first, reading the slot word and clearing the bit.
+
+At each camera's ``pix_sof`` the sums unit also queues a frame-start entry, which carries the camera, its new frame
+number and the timestamp of that frame's row 0. One frame start waits per camera, and a newer one of the same camera
+replaces a waiting one. The measurement FIFO's input takes capture completes first, then frame starts, then the
+sender's measurements, so no frame start waits behind a backlog of measurements.
 
 Filter path
 ===========
 
 The filter is an error-state Kalman filter of 87 states, 15 for the IMU (orientation, position, velocity and the gyro
 and accelerometer biases) and 3 for each of 24 landmarks. Its sequencer runs microcoded programs on two FP32 FMA lanes
-and a reciprocal unit. IMU words drive gyro preintegration and covariance propagation, and each produces one pose.
-Measurements drive the updates, and after them the filter predicts the next patch positions and sends them as
-commands. Updates are strictly sequential. Propagation and predictions run between updates, and a waiting IMU word
-goes ahead of a waiting measurement at each program boundary.
+and a reciprocal unit, and between programs it waits in an idle loop. The loop takes the next piece of work in this
+order: a state-store write from the host, a host command, a landmark initialization, a landmark removal, an IMU word,
+and then an entry of the measurement FIFO. A program always runs to its end, so updates are strictly sequential and
+an IMU word that arrives during an update waits for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Program
+     - Length in ``fclk`` cycles
+   * - IMU word: gyro preintegration, covariance propagation, pose
+     - 33,721
+   * - IMU word that ends with a prediction round
+     - 35,900 to 36,400
+   * - Measurement, for each scalar update
+     - 2,675 to 2,778
+
+At 1 kHz an IMU word comes every 900,000 ``fclk`` cycles, so propagation takes about 4% of the filter's time and
+leaves room for about 300 scalar updates between IMU words. Propagation applies the transition as elementary
+factors, three covariance elements a pass. The time step is the configured ``dt``, not the difference of the IMU
+timestamps, and the timestamp of the IMU word is copied into its pose.
 
 Arithmetic
 ----------
@@ -319,8 +433,11 @@ Here ``s2`` is the configured measurement variance. Without the second case a te
 (horizontal stripes, or a window outside the image) would divide by zero and fill the covariance with infinities.
 Each skipped update is counted. H keeps its 9 non-zeros in both updates.
 
-A measurement whose generation differs from the slot's present generation, or whose slot the filter has retired, is
-discarded and counted. The filter samples its configuration registers at the start of each program.
+Before the updates the filter checks the entry. A measurement whose generation differs from the view's present
+generation is discarded as stale. A measurement of a view whose landmark is not initialized, and a landmark that
+projects behind the camera (nearer than the configured minimum depth), are discarded too. Each update projects the
+landmark again, so the second update is linearized after the first has been applied. The counters are listed in the
+Lobelia-VIO interface, section Register map.
 
 Update budget
 -------------
@@ -358,13 +475,88 @@ densest packing.
      -
      - about 2,610
 
-The margin is about 390 cycles, 13% of the limit. The rank-1 step reads one covariance word and writes one back every
-cycle. The row operand ``(P*H')_i`` is held in a register, and because pairs are aligned to even columns, the two
+This estimate left a margin of about 390 cycles. In the filter's unit bench a scalar update takes 2,675 to 2,778 cycles,
+so the measured margin is 222 cycles, 7% of the limit. The rank-1 step reads one covariance word and writes one back
+every cycle. The row operand ``(P*H')_i`` is held in a register, and because pairs are aligned to even columns, the two
 column gains of a word come from one word of the state store. With the densest packing, 967 of the 1,914 words would
 straddle two gain words, and the update would take about 3,450 cycles. Covariance words are interleaved over the eight
-banks by address, and the read-to-write latency is not a multiple of eight, so the read and the write of one cycle
-never meet in one single-port bank. The testbench prints ``FIGURE update_cycles N`` for the longest update of its
-workload run, and the limit is 3,000.
+banks by address, and the read-to-write latency is not a multiple of eight, so the read and the write of one cycle never
+meet in one single-port bank. The testbench prints ``FIGURE update_cycles N`` for the longest update of its workload
+run, and the limit is 3,000.
+
+Views and predictions
+---------------------
+
+The first IMU word after reset, and then every 8th (the prediction period, space 2 register 0x16), ends with a
+prediction round over the 96 views. For view ``v`` (landmark ``v / 4``, camera ``v % 4``) the round does the
+following.
+
+- If the landmark is not initialized and the view has a template, the view is retired.
+- If the view's capture is outstanding, it is left alone.
+- If the view was predicted in one of the last three rounds and its measurement has not come back, it is left alone,
+  so a lost measurement costs at most three rounds.
+- Otherwise the landmark is projected into the camera with the camera's calibration. A landmark nearer than the
+  minimum depth, or whose patch centre lies outside columns 4.5 to 1274.5 or rows 4.5 to 1018.5, is skipped, so that
+  the patch and its capture window stay inside the image.
+- A view with a usable template gets a prediction. A view without one gets a capture request, but only while fewer
+  than two captures are outstanding.
+
+Every command names the view's generation and the camera's next frame, which the filter knows from the frame-start
+entries. A command therefore waits at most about one frame for its patch. A capture complete makes the template
+usable unless its moments a and c are both zero, which is what a window outside the image returns, and the view is
+then captured again in a later round.
+
+Landmarks
+---------
+
+Landmarks are initialized by the host. It writes the landmark's position to the landmark staging words of the state
+store through the state-store window, and then writes the landmark's number with bit 15 set to space 2 register 0x15.
+The filter copies the position into the landmark's three states, clears the landmark's rows and columns of the
+covariance, and sets their diagonal to the configured landmark variance. It also toggles the generation of the
+landmark's four views and marks them as having no template, so the views are captured afresh and measurements from
+the landmark's previous use are discarded as stale. A write of the number with bit 15 clear removes the landmark,
+and the next prediction round retires its views.
+
+State store
+-----------
+
+The state store is two 128x64 SRAMs, interleaved by address bit 0. A word holds two FP32 values, the first in bits
+[31:0]. The host reaches every word through the state-store window of space 2, and the word map is given in the
+Lobelia-VIO interface, section State store. Host writes are taken by the sequencer only in its idle loop, so a program
+never sees a value change under it. Configuration writes go the same way, into the configuration words of the state
+store, and a program uses the values committed before it starts.
+
+Pose queue
+----------
+
+Each IMU program writes its pose into the pose history SRAM, a queue of 64 slots of four words, and a reader hands
+the oldest pose to the pose port. Up to 62 poses wait in the queue besides the one offered at the port. When a pose is
+pushed with 62 waiting, the oldest waiting pose is dropped and counted (space 2, 0x05). The filter therefore never
+waits for ``pose_ready``, and a stalled receiver delays neither the IMU port nor the updates.
+
+Host mode
+---------
+
+The host can issue commands and read the measurement FIFO's entries through space 2. Host mode (register 0x1B bit 0)
+stops the filter's own predictions and updates, so that a test can drive every command from the ring. In host mode
+the filter still consumes frame-start entries, and every other entry is held in a one-entry read-back buffer until
+the host has read it. Outside host mode the host may only command the candidate slots 96 to 127, and their entries
+are held for read-back in the same way. The registers and their rules are given in the Lobelia-VIO interface, section
+Host commands and read-back.
+
+Resets in the filter
+--------------------
+
+A ``pclk`` reset raises the vision-in-reset flag in the filter. While it is high the filter sends no command, and the
+commands of a prediction round are lost. The filter clears the template, capture and wait flags of every view, takes
+both captures as ended and returns every camera's frame number to 3. After the release, the next prediction rounds
+capture every view of an initialized landmark again.
+
+An ``fclk`` reset runs the reset program once the synchronized reset is released. It clears the state store, which
+includes the calibration and the landmark positions, sets the attitude to identity and the covariance to zero except
+the initial variances of the IMU states, and writes the configuration defaults. No landmark is initialized, the pose
+queue is empty, and the space 2 registers return to their reset values, with host mode off. The host must write the
+calibration and initialize the landmarks again.
 
 Crossings and resets
 ====================
@@ -398,10 +590,13 @@ period would let them do so once launch skew is counted. Every crossing keeps it
 -ignore_clock_latency`` bound, with the hold side false, in every mode.
 
 Measurement FIFO entries carry ``[243:0]`` the slot word fields, ``[250:244]`` the slot, ``[252:251]`` the kind (0
-measurement, 1 capture complete) and ``[255:253]`` zero. Command FIFO entries carry ``[1:0]`` the kind (0
-prediction, 1 capture request, 2 retire), ``[8:2]`` the slot, ``[44:9]`` the prediction fields (slot word ``[35:0]``)
-and ``[63:45]`` zero. Predictions, capture requests and measurements carry the slot's generation and the camera's
-frame number, and a measurement carries the whole slot word, so the filter gets the top row's timestamp with the sums.
+measurement, 1 capture complete, 2 frame start) and ``[255:253]`` zero. A frame start carries only the camera, the
+new frame number and the timestamp of that frame's row 0, in the slot word's fields, with slot 0. Command FIFO
+entries carry ``[1:0]`` the kind (0 prediction, 1 capture request, 2 retire), ``[8:2]`` the slot, ``[44:9]`` the
+prediction fields (slot word ``[35:0]``) and ``[63:45]`` zero. Predictions, capture requests and measurements carry
+the slot's generation and the camera's frame number, and a measurement carries the whole slot word, so the filter
+gets the top row's timestamp with the sums. Both formats can be seen from the ring in host mode, and the Lobelia-VIO
+interface gives them in full.
 
 Reset of one domain
 -------------------
@@ -427,11 +622,11 @@ A freeze asserted asynchronously in the live domain was rejected. It can reach t
 increment by different paths within one cycle, so that a pop moves the pointer without taking the data and skips an
 entry. The handshake takes about ten cycles of the two fast clocks, well inside the 40 ns that every reset pin is held.
 
-A ``pclk`` reset empties every slot, and the filter, told through a synchronized flag, captures and predicts again. An
-``fclk`` reset restores the initial state and covariance and retires every slot on the vision side through the same
-kind of flag. An ``rclk`` reset ends a register request cleanly, because the destination drops its acknowledge when
-the request falls. Configuration registers live in the domain that uses them, so a ring reset does not disturb
-tracking.
+A ``pclk`` reset empties every slot, and the filter, told through a synchronized flag, captures and predicts again (see
+`Resets in the filter`_). An ``fclk`` reset restores the initial state and covariance and retires every slot on the
+vision side through the same kind of flag. An ``rclk`` reset ends a register request cleanly, because the destination
+drops its acknowledge when the request falls. Configuration registers live in the domain that uses them, so a ring reset
+does not disturb tracking.
 
 Memories
 ========
@@ -465,12 +660,12 @@ Memories
      - 8
      - 16.72 x 42.0
      - fclk
-   * - State, landmarks, P*H', gains, calibration (about 170 of 256 words)
+   * - State, landmarks, P*H', gains, calibration, configuration (words 0 to 244 of 256)
      - fakeram7_128x64
      - 2
      - 16.72 x 21.6
      - fclk
-   * - Pose history, 42 poses of 6 words
+   * - Pose history, 64 poses of 4 words
      - fakeram_256x64
      - 1
      - 16.72 x 42.0
@@ -517,8 +712,11 @@ when ``test_domain`` selects it.
      - 5% early and late, 10% on the SRAMs
      - constraints, sign-off
 
-Clock gates sit on each lane, each capture engine, each FMA lane, the reciprocal and the pose transmitter, with their
-test enable on ``scan_en``. LVT is the base flavor for flops and clock buffers, and SLVT cells make at most 35% of all
+Clock gates sit on each lane, each capture engine, each FMA lane, the reciprocal and the pose transmitter. Storage
+arrays have clock gates of their own, which take the place of a load multiplexer on every bit: one for each slot's
+header fields and one for its next-row column in the scheduler, one for each completion-queue entry, and three for
+each lane's template queue. At four lanes that is 278 gates on storage arrays. Every gate has its test enable on
+``scan_en``. LVT is the base flavor for flops and clock buffers, and SLVT cells make at most 35% of all
 cells.
 
 Modes
@@ -669,18 +867,22 @@ in the read-modify-write while they do. The depth is therefore ``64 - 256/LANES 
      - 36
      - 41
 
-A slot's next row comes at least one line later, long after its entry has drained, so one slot never has two
-entries in a queue.
+At four lanes the rows arrive no faster than the queue drains, so the even-flow term is zero and the depth is ``LANES +
+1``, 5 entries. With lines of full length a slot's next row comes at least one line later, long after its entry has
+drained, so one slot never has two entries in a queue. Short lines of one camera can bring rows faster than an SRAM
+stores them, and the completion-queue guard of `Scheduler and lanes`_ then drops rows, counted, rather than let the
+queue overflow.
 
 Area and outline
 ----------------
 
-The cells take about 10,800 um2 at six lanes and the macros 18,582 um2, 29,382 um2 together. At the starting
-utilization of 53% the core needs about 55,400 um2. The outline is an L, a bounding box of width W and height H with a
-notch of 0.4 W by 0.45 H, so the core is 0.82 W H. For a square box, W = sqrt(55,400 / 0.82), about 260 um, and the
-notch is about 104 um by 117 um. The box is set at RTL freeze from the synthesized area at 53%.
+At four lanes synthesis gives 31,557 um2 of cells and macros, of which the 21 macros take 18,582 um2. At the
+starting utilization of 53% the core needs about 59,500 um2. The outline is an L, a bounding box of width W and height
+H with a notch of 0.4 W by 0.45 H, so the core is 0.82 W H. For a square box, W = sqrt(59,500 / 0.82), about 270 um,
+and the notch is about 108 um by 121 um. The plan's estimate of 10,800 um2 of cells gave about 260 um. The box is
+fixed at RTL freeze from the synthesized area at 53%.
 
-The planned size is 52,000 instances, and the sign-off ceiling is 104,000.
+The planned size is about 97,000 cells at synthesis (see `Size and lanes`_), and the sign-off ceiling is 104,000.
 
 Power grid and IR drop
 ----------------------
@@ -697,7 +899,7 @@ that rests on them.
 Floorplan
 =========
 
-The outline is an L whose bounding box is about 260 um square. The notch at the upper right, 40% of the width and 45%
+The outline is an L whose bounding box is about 270 um square. The notch at the upper right, 40% of the width and 45%
 of the height, is taken by the aggregator and is blocked for placement and routing. Every coordinate is derived from
 the bounding box in the floorplan script, and objects are found by query.
 
@@ -771,14 +973,15 @@ Known risks
    * - Lane accumulate in one cycle
      - products registered first, the accumulator and its restart select alone in their stage
    * - Scalar updates cannot overlap
-     - sequential updates within the 2,610-cycle budget above, measured by the testbench
+     - sequential updates of 2,675 to 2,778 cycles against the limit of 3,000, measured by the testbench
 
 Verification
 ============
 
 The reference model comes before the RTL, and the self-checking testbench is written from this specification and the
-Lobelia-VIO interface, independently of the RTL. It drives the block only through its pins. Each run is chosen by
-name.
+Lobelia-VIO interface, independently of the RTL. It drives the block only through its pins. The directed runs put
+the filter into host mode, issue every command through the ring and read the measurement entries back, and the
+``workload`` runs with host mode off. Each run is chosen by name.
 
 .. list-table::
    :header-rows: 1
@@ -802,13 +1005,19 @@ name.
    * - ``lane_overflow``
      - More patches over a pixel than lanes. The extra patches are dropped and counted.
    * - ``stalls``
-     - Backpressure on the pose port and a full measurement FIFO. Nothing is lost, and predictions over unsent sums are
-       discarded and counted.
+     - Backpressure on the pose port, and a read-back stall that fills the measurement FIFO. Predictions over unsent
+       sums are discarded and counted, and a pose dropped from a full pose queue is counted.
    * - ``ring``
-     - Every register through the ring, reads and writes, 32-bit configuration values and the scratch register.
+     - Every register through the ring, reads and writes, 32-bit configuration values, host commands, the read-back
+       buffer and the scratch register.
    * - ``zero_a_capture``
      - A template with no horizontal gradient and a window outside the image. The first update is skipped and the
        second matches the model.
+
+The same scenarios also run at the vision core's boundary in a bench of the vision core alone, together with
+``back_to_back``. That scenario sends the dense band on one camera with 8 cycles between lines, so a line's hits must
+be planned while the previous line streams. The vision core's bench runs at ``LANES`` 4, 6 and 8, and the filter core's
+bench compares poses and commands with the model bit for bit.
 
 The model's own test ``dr4`` applies a diagonal-edge template and shows that the decorrelated updates leave the
 covariance along the edge unchanged.
