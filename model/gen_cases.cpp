@@ -22,7 +22,8 @@ namespace {
 constexpr long kMargin = 200;
 
 // Every camera's next line starts at least this many cycles after the end of
-// its previous line, so the plan of a line is never late.
+// its previous line, unless a scenario asks for less. A scenario's spacing is
+// the shortest at which all three ring timings still give one outcome.
 constexpr long kLineSpacing = 1000;
 
 // A host command is three ring writes of about 100 ns each. Commands are
@@ -174,15 +175,15 @@ long capture_in_pairs(Scenario& scenario, const Planner& plan, const std::vector
   return last_done;
 }
 
-// Short frames, with each camera's lines kLineSpacing apart.
-StreamSpec short_spec(int rows, int width, int frames, int mask) {
+// Short frames, with each camera's lines at least the spacing apart.
+StreamSpec short_spec(int rows, int width, int frames, int mask, long spacing = kLineSpacing) {
   StreamSpec spec;
   spec.rows = rows;
   spec.width = width;
   spec.frames = frames;
   spec.camera_mask = mask;
   long cameras = __builtin_popcount(unsigned(mask));
-  long per_camera = (kLineSpacing + 3 + width + cameras - 1) / cameras;
+  long per_camera = (spacing + 3 + width + cameras - 1) / cameras;
   spec.line_gap = int(std::max<long>(4, per_camera - 4 - width));
   spec.frame_gap = 64;
   return spec;
@@ -245,7 +246,7 @@ void workload_landmarks(Scenario& s) {
 Scenario late_prediction(int) {
   Scenario s;
   s.name = "late_prediction";
-  s.spec = short_spec(22, 64, 6, 0x3);
+  s.spec = short_spec(22, 64, 6, 0x3, 700);
   s.scene = moving_texture(8, 0);
   PixelStream stream(s.spec, s.scene);
   Planner plan(stream);
@@ -269,13 +270,26 @@ Scenario late_prediction(int) {
 // dense_band: 48 slots of one prediction memory, every pixel of the band
 // under exactly LANES patches (DR2)
 
+constexpr int kBandSlots = 48;
+
+// Lines wide enough for the band's stacks and 8 columns on either side, and
+// for the captures' windows.
+int band_width(int lanes) {
+  int stacks = (kBandSlots + lanes - 1) / lanes;
+  return std::max(80, 16 + 8 * stacks);
+}
+
 Scenario band(int lanes, const std::string& name, int mask, bool tight) {
   Scenario s;
   s.name = name;
-  s.spec = short_spec(42, 80, 40, mask);
+  s.spec = short_spec(42, band_width(lanes), 40, mask, 600);
   long spacing = kCommandSpacing;
   if (tight) {
+    // Back-to-back lines must still leave two port cycles for every row that
+    // the band stores in its one prediction memory, so narrow bands get
+    // wider lines.
     s.spec.line_gap = 4;
+    s.spec.width = std::max(s.spec.width, 2 * kBandSlots - 4 - s.spec.line_gap);
     s.core_only = true;
     spacing = 4;
   }
@@ -284,7 +298,7 @@ Scenario band(int lanes, const std::string& name, int mask, bool tight) {
   Planner plan(stream);
 
   std::vector<CaptureSpec> captures;
-  for (int i = 0; i < 48; i++) {
+  for (int i = 0; i < kBandSlots; i++) {
     int top = 3 + 10 * ((i / 2) % 4);
     captures.push_back({2 * i, 0, top, 8 + 3 * (i % 20), i & 1});
   }
@@ -292,12 +306,12 @@ Scenario band(int lanes, const std::string& name, int mask, bool tight) {
   long done = capture_in_pairs(s, plan, captures, 100, &times);
 
   if (tight) {
-    int frame = plan.patch_frame(0, 20, done + kMargin + 48 * spacing);
+    int frame = plan.patch_frame(0, 20, done + kMargin + kBandSlots * spacing);
     if (frame < 0) {
       std::fprintf(stderr, "%s: no frame left for the band\n", name.c_str());
       std::exit(1);
     }
-    for (int i = 0; i < 48; i++) {
+    for (int i = 0; i < kBandSlots; i++) {
       s.commands.push_back({done + kMargin + spacing * i, make_command(kKindPredict, 2 * i, prediction(0, frame, i & 1, 20, 8 + 8 * (i / lanes)))});
     }
     s.spec.frames = frame + 1;
@@ -322,7 +336,7 @@ Scenario band(int lanes, const std::string& name, int mask, bool tight) {
   for (; plan.has(0, frame, 20); frame++) {
     predictions.clear();
     long issue = plan.line(0, frame - 4, 20).sol_cycle + kMargin;
-    for (int i = 0; i < 48; i++) {
+    for (int i = 0; i < kBandSlots; i++) {
       issue = std::max(issue, times[size_t(i)].done + kMargin);
       for (long moved = clear_of_captures(issue); moved != issue; moved = clear_of_captures(issue)) {
         issue = moved;
@@ -362,7 +376,7 @@ Scenario back_to_back(int lanes) {
 Scenario retire_queued(int) {
   Scenario s;
   s.name = "retire_queued";
-  s.spec = short_spec(24, 96, 12, 0x3);
+  s.spec = short_spec(24, 96, 12, 0x3, 300);
   s.scene = moving_texture(4, 4);
   PixelStream stream(s.spec, s.scene);
   Planner plan(stream);
@@ -411,7 +425,7 @@ Scenario retire_queued(int) {
 Scenario lane_overflow(int lanes) {
   Scenario s;
   s.name = "lane_overflow";
-  s.spec = short_spec(24, 96, 10, 0x1);
+  s.spec = short_spec(24, 96, 10, 0x1, 200);
   s.scene = moving_texture(8, 4);
   PixelStream stream(s.spec, s.scene);
   Planner plan(stream);
@@ -451,7 +465,7 @@ Scenario lane_overflow(int lanes) {
 Scenario zero_a_capture(int) {
   Scenario s;
   s.name = "zero_a_capture";
-  s.spec = short_spec(24, 96, 4, 0x3);
+  s.spec = short_spec(24, 96, 4, 0x3, 200);
   Scene texture_scene = moving_texture(6, 0);
   s.scene = [texture_scene](int cam, int frame, int row, int col) {
     if (cam == 1 && col < 48) {
@@ -486,7 +500,7 @@ Scenario zero_a_capture(int) {
 Scenario stalls(int) {
   Scenario s;
   s.name = "stalls";
-  s.spec = short_spec(22, 80, 16, 0x1);
+  s.spec = short_spec(22, 80, 16, 0x1, 300);
   s.scene = moving_texture(4, 2);
   PixelStream stream(s.spec, s.scene);
   Planner plan(stream);
@@ -527,13 +541,14 @@ Scenario workload(int) {
   s.host_mode = false;
   s.spec = short_spec(32, 96, 5, 0xF);
 
-  // Each frame gets one IMU word and room for four measurements, so the
-  // frame's length follows the filter's own cycle counts.
+  // Each frame gets one IMU word and room for two measurements, the most
+  // that the filter takes in one frame here, so the frame's length follows
+  // the filter's own cycle counts.
   FilterModel probe;
   uint64_t before = probe.cycle();
   probe.imu(FilterModel::ImuWord{});
   long imu_cycles = long(probe.cycle() - before);
-  long busy = (imu_cycles + 4 * 6000) * 1111 / 986;
+  long busy = (imu_cycles + 2 * 6000) * 1111 / 986;
   long active = long(s.spec.rows) * 4 * (4 + s.spec.width + s.spec.line_gap);
   s.spec.frame_gap = std::max<long>(2000, busy * 5 / 4 - active);
 

@@ -210,6 +210,13 @@ module vision_cases_tb;
       $display("MISMATCH %0d entries received, %0d expected", received, sizes[3]);
       errors = errors + 1;
     end
+
+    // expected entries that never came
+    for (int e = 0; e < sizes[3]; e++) begin
+      if (!used[e]) begin
+        $display("MISMATCH missing entry of slot %0d kind %0d", expected[e][250:244], expected[e][252:251]);
+      end
+    end
     if (errors == 0) begin
       $display("%s: %0d entries, BENCH PASS", folder, received);
     end else begin

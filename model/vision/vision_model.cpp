@@ -400,6 +400,19 @@ void VisionModel::line_start(int index) {
     done_rows.push_back(sums);
   }
   line_rows_[index] = done_rows;
+
+  // Every stored row takes a read and a write of its single-port prediction
+  // memory, so one line can store at most half its length in cycles there.
+  long length = (size_t(index) + 1 < stream_.lines().size() ? stream_.lines()[size_t(index) + 1].first_cycle : stream_.length()) - line.first_cycle;
+  int stored[2] = {0, 0};
+  for (const RowSums& row : done_rows) {
+    stored[row.slot % 2]++;
+  }
+  for (int memory = 0; memory < 2; memory++) {
+    if (2 * long(stored[memory]) > length) {
+      errors_.push_back(format("camera %ld row %ld: %ld rows stored in prediction memory %ld, more than half the line's %ld cycles", line.cam, line.row, stored[memory], memory, length));
+    }
+  }
 }
 
 void VisionModel::line_end(int index) {
