@@ -2,6 +2,7 @@
 #   make -f tools/model.mk cases | model-test | capture-test | capture-synth | capture-gates | vision-cases
 
 MODEL_DIR ?= build/model
+CASES_DIR ?= tests/cases
 MODEL_CXX := g++
 MODEL_CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -Imodel
 
@@ -26,9 +27,9 @@ $(MODEL_DIR)/capture_vectors: model/vision/capture_vectors.cpp $(MODEL_VISION_SO
 	mkdir -p $(MODEL_DIR)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) -o $@ model/vision/capture_vectors.cpp $(MODEL_VISION_SOURCES)
 
-# scenario files for the benches, written into tests/cases
+# scenario files for the benches, written into tests/cases unless CASES_DIR names another folder
 cases: $(MODEL_GEN)
-	$(MODEL_GEN) rtl/lobelia_pkg.sv tests/cases
+	$(MODEL_GEN) rtl/lobelia_pkg.sv $(CASES_DIR)
 
 model-test: $(MODEL_DIR)/dr4_test
 	$(MODEL_DIR)/dr4_test
@@ -70,7 +71,7 @@ vision-cases: $(VISION_CASES_RTL) model/tb/vision_cases_tb.sv
 	passed=0; failed=0; \
 	for name in $(VISION_CASES); do \
 	  poppy sim --top vision_cases_tb --threads 4 $(VISION_CASES_RTL) model/tb/vision_cases_tb.sv \
-	    +case=tests/cases/$$name > $(MODEL_DIR)/vision_cases/$$name.log 2>&1; \
+	    +case=$(CASES_DIR)/$$name > $(MODEL_DIR)/vision_cases/$$name.log 2>&1; \
 	  tail -1 $(MODEL_DIR)/vision_cases/$$name.log; \
 	  if grep -q 'BENCH PASS' $(MODEL_DIR)/vision_cases/$$name.log; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
