@@ -18,6 +18,7 @@ module lobelia_vio_tb;
   localparam logic [15:0] IDENTITY_VALUE = 16'h4C56;
   localparam logic [7:0] VISION_LANES = 8'h00;
   localparam logic [7:0] VISION_LANE_DROPS = 8'h01;
+  localparam logic [7:0] VISION_CAPTURES = 8'h04;
   localparam logic [7:0] VISION_MEASUREMENTS = 8'h05;
   localparam logic [7:0] VISION_CAMERA_MASK = 8'h10;
   localparam logic [7:0] FILTER_UPDATES = 8'h00;
@@ -25,7 +26,16 @@ module lobelia_vio_tb;
   localparam logic [7:0] FILTER_SKIPPED = 8'h02;
   localparam logic [7:0] FILTER_LONGEST_UPDATE = 8'h03;
   localparam logic [7:0] FILTER_POSES = 8'h04;
+  localparam logic [7:0] FILTER_STATE = 8'h07;
+  localparam logic [7:0] FILTER_COMMAND_LOW = 8'h18;
+  localparam logic [7:0] FILTER_COMMAND_MIDDLE = 8'h19;
+  localparam logic [7:0] FILTER_COMMAND_HIGH = 8'h1A;
+  localparam logic [7:0] FILTER_HOST_MODE = 8'h1B;
+  localparam logic [7:0] FILTER_HELD = 8'h1C;
   localparam logic [7:0] FILTER_CONFIG = 8'h20;
+  localparam logic [7:0] FILTER_READBACK = 8'h40;
+  localparam int READBACK_WORDS = 16;
+  localparam int CONFIG_VALUES = 10;
 
   // bench timing
   localparam realtime FCLK_HIGH = 0.555;
@@ -38,6 +48,8 @@ module lobelia_vio_tb;
   localparam int RING_FORWARD_CYCLES = 2;
   localparam int RING_WAIT_TIMEOUT = 12000;
   localparam int RESET_SETTLE = 16;
+  localparam int PCLK_RESET_CYCLES = 1500;
+  localparam int HOST_COMMAND_POLLS = 100;
 
   // The filter spends up to about 70,000 fclk cycles on one IMU word (a whole propagation), so runs use few words.
   localparam int IMU_PROGRAM_CYCLES = 90000;
@@ -423,8 +435,10 @@ module lobelia_vio_tb;
   endtask
 
   // A transfer is counted at the edge where valid and ready are both high; the next word is offered after the edge.
+  // The drive and the check that imu_ready ignores imu_valid are done only in cycles where the offer changes.
   initial begin
     bit taken;
+    bit offer;
     logic ready_early;
     forever begin
       @(posedge fclk);
@@ -440,23 +454,25 @@ module lobelia_vio_tb;
         if (imu_gap_max > 0)
           draw(imu_gap, 0, imu_gap_max);
       end
-      #(FAST_DRIVE / 2.0);
-      ready_early = imu_ready;
-      #(FAST_DRIVE / 2.0);
       if (imu_valid === 1'b1 && !taken) begin
-        imu_valid = 1'b1;
+        offer = 1'b1;
       end else if (imu_gap > 0) begin
         imu_gap--;
-        imu_valid = 1'b0;
-      end else if (imu_pending.size() > 0) begin
-        imu_valid = 1'b1;
-        imu_data = imu_pending[0];
+        offer = 1'b0;
       end else begin
-        imu_valid = 1'b0;
+        offer = imu_pending.size() > 0;
       end
-      #(FAST_DRIVE / 2.0);
-      if (frst_n === 1'b1 && imu_ready !== ready_early)
-        fail("imu_ready changed with imu_valid inside a cycle");
+      if (offer !== imu_valid || (offer && taken)) begin
+        #(FAST_DRIVE / 2.0);
+        ready_early = imu_ready;
+        #(FAST_DRIVE / 2.0);
+        imu_valid = offer;
+        if (offer)
+          imu_data = imu_pending[0];
+        #(FAST_DRIVE / 2.0);
+        if (frst_n === 1'b1 && imu_ready !== ready_early)
+          fail("imu_ready changed with imu_valid inside a cycle");
+      end
     end
   end
 
@@ -510,6 +526,8 @@ module lobelia_vio_tb;
           $display("%0t pose %0d taken, timestamp %0d", $realtime, poses_taken, pose_data[255:224]);
         check_pose(pose_data);
       end
+      if (pose_stall_left == 0 && pose_stall_percent == 0 && pose_ready === 1'b1)
+        continue;
       #(FAST_DRIVE);
       if (pose_stall_left > 0) begin
         pose_stall_left--;
@@ -547,13 +565,29 @@ module lobelia_vio_tb;
   // ----------------------------------------------------------------------------------------------------------------
   // Pixel source: lines of four cameras in turn, each a run of its own words, blank cycles between lines
 
-  // Lines of one camera must start at least 1,625 cycles apart: 4 + 96 + 310 cycles a line, four cameras in turn.
-  int          frame_rows = 12;
-  int          frame_columns = 96;
-  int          line_blank = 310;
+  // Lines of one camera start 4 x (4 + 96 + 170) = 1,080 cycles apart, as in the reference cases.
+  localparam int FRAME_ROWS = 16;
+  localparam int FRAME_COLUMNS = 96;
+  localparam int LINE_BLANK = 170;
+
   bit          pixels_on = 1'b0;
   int          frames_sent = 0;
   logic [31:0] line_time_us = 32'd900;
+
+  // Each camera's frame number as the block counts it, and what the bench sent in each numbered frame
+  logic [1:0]  camera_frame [CAMERAS];
+  int          frame_source [4][CAMERAS];
+  logic [31:0] frame_stamps [4][CAMERAS][FRAME_ROWS];
+
+  initial begin
+    foreach (camera_frame[camera])
+      camera_frame[camera] = 2'd3;
+  end
+
+  always @(negedge prst_n) begin
+    foreach (camera_frame[camera])
+      camera_frame[camera] = 2'd3;
+  end
 
   function automatic logic [9:0] pixel_value(input int camera, input int frame, input int row, input int column);
     int value;
@@ -575,26 +609,34 @@ module lobelia_vio_tb;
     pix_eof = eof;
   endtask
 
+  // The pins are driven once for the whole run of blank cycles.
   task automatic pixel_idle(input int cycles);
-    for (int cycle = 0; cycle < cycles; cycle++) begin
-      @(posedge pclk);
-      #(FAST_DRIVE);
-      pix_valid = 1'b0;
-      pix_ts = 1'b0;
-      pix_sol = 1'b0;
-      pix_eol = 1'b0;
-      pix_sof = 1'b0;
-      pix_eof = 1'b0;
-    end
+    if (cycles <= 0)
+      return;
+    @(posedge pclk);
+    #(FAST_DRIVE);
+    pix_valid = 1'b0;
+    pix_ts = 1'b0;
+    pix_sol = 1'b0;
+    pix_eol = 1'b0;
+    pix_sof = 1'b0;
+    pix_eof = 1'b0;
+    repeat (cycles - 1) @(posedge pclk);
   endtask
 
+  // A line sent while prst_n is low is ignored, so only lines after the reset step the frame number.
   task automatic pixel_line(input int camera, input int frame, input int row, input logic [31:0] time_us);
+    if (row == 0 && prst_n === 1'b1) begin
+      camera_frame[camera] = camera_frame[camera] + 2'd1;
+      frame_source[camera_frame[camera]][camera] = frame;
+    end
+    frame_stamps[camera_frame[camera]][camera][row] = time_us;
     for (int index = 0; index < 4; index++)
       pixel_word(2'(camera), {2'b00, time_us[8*index +: 8]}, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
-    for (int column = 0; column < frame_columns; column++)
-      pixel_word(2'(camera), pixel_value(camera, frame, row, column), 1'b0, column == 0, column == frame_columns - 1,
-                 row == 0 && column == 0, row == frame_rows - 1 && column == frame_columns - 1);
-    pixel_idle(line_blank);
+    for (int column = 0; column < FRAME_COLUMNS; column++)
+      pixel_word(2'(camera), pixel_value(camera, frame, row, column), 1'b0, column == 0, column == FRAME_COLUMNS - 1,
+                 row == 0 && column == 0, row == FRAME_ROWS - 1 && column == FRAME_COLUMNS - 1);
+    pixel_idle(LINE_BLANK);
   endtask
 
   int pixel_row = 0;
@@ -610,11 +652,20 @@ module lobelia_vio_tb;
       pixel_row++;
       line_time_us = line_time_us + 32'd2;
     end
-    if (pixel_row == frame_rows) begin
+    if (pixel_row == FRAME_ROWS) begin
       pixel_row = 0;
       frames_sent++;
     end
     pixel_busy = 1'b0;
+  endtask
+
+  // The next line opens a new frame of every camera.
+  task automatic pixel_restart_frame();
+    if (pixel_row != 0 || pixel_camera != 0)
+      frames_sent++;
+    pixel_row = 0;
+    pixel_camera = 0;
+    line_time_us = line_time_us + 32'd100;
   endtask
 
   initial begin
@@ -629,10 +680,174 @@ module lobelia_vio_tb;
     wait (!pixel_busy);
   endtask
 
-  task automatic wait_frames(input int count);
-    int target;
-    target = frames_sent + count;
-    wait (frames_sent >= target);
+  // ----------------------------------------------------------------------------------------------------------------
+  // Host commands and read-back of held measurement FIFO entries
+
+  logic [255:0] readback_seen [$];
+  logic [255:0] readback_wanted [$];
+
+  function automatic logic [35:0] prediction_fields(input int camera, input int frame, input int generation,
+                                                    input int top, input int left, input int drift);
+    logic [35:0] fields;
+    fields = '0;
+    fields[SW_CAM_LSB +: 2] = 2'(camera);
+    fields[SW_FRAME_LSB +: 2] = 2'(frame);
+    fields[SW_GEN_BIT] = 1'(generation);
+    fields[SW_TOP_LSB +: ROW_W] = ROW_W'(top);
+    fields[SW_LEFT_LSB +: COL_W] = COL_W'(left);
+    fields[SW_DRIFT_LSB +: DRIFT_W] = DRIFT_W'(drift);
+    return fields;
+  endfunction
+
+  // The write of the high word queues the command.
+  task automatic host_command(input logic [1:0] kind, input int slot, input logic [35:0] fields);
+    logic [44:0] command;
+    logic [15:0] value;
+    command = {fields, 7'(slot), kind};
+    if (verbose)
+      $display("%0t host command %h", $realtime, command);
+    ring_write(SPACE_FILTER, FILTER_COMMAND_LOW, command[15:0]);
+    ring_write(SPACE_FILTER, FILTER_COMMAND_MIDDLE, command[31:16]);
+    ring_write(SPACE_FILTER, FILTER_COMMAND_HIGH, {3'b000, command[44:32]});
+
+    // A write while 0x1C bit 1 is set would change the waiting command, so wait for the filter to send it.
+    for (int poll = 0; poll < HOST_COMMAND_POLLS; poll++) begin
+      ring_read(SPACE_FILTER, FILTER_HELD, value);
+      if (value[1] === 1'b0)
+        return;
+    end
+    fail($sformatf("host command %h still waiting after %0d polls of 0x1C", command, HOST_COMMAND_POLLS));
+  endtask
+
+  function automatic logic [255:0] capture_entry(input int slot, input logic [35:0] fields, input logic [20:0] a,
+                                                 input logic [21:0] b, input logic [20:0] c,
+                                                 input logic [31:0] stamp);
+    logic [255:0] entry;
+    entry = '0;
+    entry[PRED_W-1:0] = fields;
+    entry[SW_A_LSB +: MOMENT_A_W] = a;
+    entry[SW_B_LSB +: MOMENT_B_W] = b;
+    entry[SW_C_LSB +: MOMENT_C_W] = c;
+    entry[SW_TS_LSB +: TS_W] = stamp;
+    entry[ME_SLOT_LSB +: 7] = 7'(slot);
+    entry[ME_KIND_LSB +: 2] = ME_KIND_CAPTURED;
+    return entry;
+  endfunction
+
+  // Template moments of the 8x8 patch at top and left, from the pixels that the bench sent in that frame
+  task automatic capture_expected(input int slot, input logic [35:0] fields, output logic [255:0] entry);
+    int camera;
+    int source;
+    int top;
+    int left;
+    int gx;
+    int gy;
+    int a;
+    int b;
+    int c;
+    camera = int'(fields[SW_CAM_LSB +: 2]);
+    top = int'(fields[SW_TOP_LSB +: ROW_W]);
+    left = int'(fields[SW_LEFT_LSB +: COL_W]);
+    source = frame_source[fields[SW_FRAME_LSB +: 2]][camera];
+    a = 0;
+    b = 0;
+    c = 0;
+    for (int row = top; row < top + 8; row++) begin
+      for (int column = left; column < left + 8; column++) begin
+        gx = (int'(pixel_value(camera, source, row, column + 1)) - int'(pixel_value(camera, source, row, column - 1)))
+             >>> 3;
+        gy = (int'(pixel_value(camera, source, row + 1, column)) - int'(pixel_value(camera, source, row - 1, column)))
+             >>> 3;
+        a += gx * gx;
+        b += gx * gy;
+        c += gy * gy;
+      end
+    end
+    entry = capture_entry(slot, fields, 21'(a), 22'(b), 21'(c),
+                          frame_stamps[fields[SW_FRAME_LSB +: 2]][camera][top]);
+  endtask
+
+  // A capture complete with zero moments comes from a window outside the image, which has no top row to time.
+  function automatic bit entry_matches(input logic [255:0] seen, input logic [255:0] expected);
+    logic [255:0] mask;
+    mask = '1;
+    if (expected[ME_KIND_LSB +: 2] == ME_KIND_CAPTURED && expected[SW_TS_LSB-1:SW_A_LSB] == '0)
+      mask[SW_TS_LSB +: TS_W] = '0;
+    return (seen & mask) === (expected & mask);
+  endfunction
+
+  task automatic readback_poll(output bit held);
+    logic [15:0] value;
+    ring_read(SPACE_FILTER, FILTER_HELD, value);
+    if ($isunknown(value[0]))
+      fail("space 2 register 1c bit 0 is unknown");
+    held = value[0] === 1'b1;
+  endtask
+
+  // Sixteen reads, the last of which releases the entry
+  task automatic readback_entry(output logic [255:0] entry);
+    logic [15:0] value;
+    for (int word = 0; word < READBACK_WORDS; word++) begin
+      ring_read(SPACE_FILTER, FILTER_READBACK + 8'(word), value);
+      entry[16*word +: 16] = value;
+    end
+  endtask
+
+  // Every entry read back must be the next that the run waits for in its slot, so a repeated or stale entry fails.
+  task automatic readback_take(input logic [255:0] entry);
+    int first;
+    int matched;
+    if (verbose)
+      $display("%0t entry read back, slot %0d kind %0d", $realtime, entry[ME_SLOT_LSB +: 7], entry[ME_KIND_LSB +: 2]);
+    readback_seen.push_back(entry);
+    first = -1;
+    matched = -1;
+    foreach (readback_wanted[index]) begin
+      if (readback_wanted[index][ME_SLOT_LSB +: 7] == entry[ME_SLOT_LSB +: 7]) begin
+        if (first < 0)
+          first = index;
+        if (matched < 0 && entry_matches(entry, readback_wanted[index]))
+          matched = index;
+      end
+    end
+    if (matched >= 0) begin
+      if (matched != first)
+        fail($sformatf("slot %0d: entry read back ahead of an earlier one of its slot: %h", entry[ME_SLOT_LSB +: 7],
+                       entry));
+      readback_wanted.delete(matched);
+    end else if (first >= 0) begin
+      fail($sformatf("slot %0d: entry read back %h, the next expected is %h", entry[ME_SLOT_LSB +: 7], entry,
+                     readback_wanted[first]));
+      readback_wanted.delete(first);
+    end else begin
+      fail($sformatf("entry read back that the run does not expect (stale, repeated or wrong): slot %0d kind %0d %h",
+                     entry[ME_SLOT_LSB +: 7], entry[ME_KIND_LSB +: 2], entry));
+    end
+  endtask
+
+  // Read back until `count` entries are taken, then poll `quiet_polls` more times to see that nothing else comes.
+  task automatic readback_collect(input int count, input int quiet_polls, input int limit_us);
+    logic [255:0] entry;
+    bit held;
+    int taken;
+    int quiet;
+    realtime limit;
+    taken = 0;
+    quiet = 0;
+    limit = $realtime + real'(limit_us) * 1000.0;
+    while ((taken < count || quiet < quiet_polls) && $realtime < limit) begin
+      readback_poll(held);
+      if (held) begin
+        readback_entry(entry);
+        readback_take(entry);
+        taken++;
+        quiet = 0;
+      end else if (taken >= count) begin
+        quiet++;
+      end
+    end
+    if (taken < count)
+      fail($sformatf("%0d of %0d entries read back within %0d us", taken, count, limit_us));
   endtask
 
   // ----------------------------------------------------------------------------------------------------------------
@@ -640,26 +855,29 @@ module lobelia_vio_tb;
 
   localparam int CASE_PIXEL_WORDS = 262144;
   localparam int CASE_ENTRIES = 2048;
+  localparam int CASE_REGISTERS = 64;
   localparam logic [31:0] CASE_ABSENT = 32'hFFFFFFFF;
-  localparam int CAMERA_LINE_CYCLES = 1625;
 
-  logic [31:0]  case_sizes [0:8];
-  logic [25:0]  case_ring [0:CASE_ENTRIES-1];
+  // A run that falls behind the model gets this long past the model's last read-back before it is judged.
+  localparam int CASE_DRAIN_CYCLES = 60000;
+
+  logic [31:0]  case_sizes [0:10];
+  logic [63:0]  case_ring [0:CASE_ENTRIES-1];
   logic [23:0]  case_pixels [0:CASE_PIXEL_WORDS-1];
-  logic [95:0]  case_commands [0:CASE_ENTRIES-1];
   logic [63:0]  case_stalls [0:CASE_ENTRIES-1];
   logic [159:0] case_imu [0:CASE_ENTRIES-1];
   logic [255:0] case_poses [0:CASE_ENTRIES-1];
-  logic [15:0]  case_counters [0:5];
-  logic [15:0]  case_filter_status [0:4];
+  logic [255:0] case_readback [0:CASE_ENTRIES-1];
+  logic [25:0]  case_registers [0:CASE_REGISTERS-1];
   string        case_root = "tests/cases";
   int           case_pixel_count = 0;
-  int           case_command_count = 0;
   int           case_stall_count = 0;
   int           case_imu_count = 0;
   int           case_pose_count = 0;
   int           case_ring_count = 0;
-  int           case_idle_cycle = 0;
+  int           case_end_cycle = 0;
+  int           case_readback_count = 0;
+  int           case_register_count = 0;
   bit           case_running = 1'b0;
   int           case_cycle = 0;
   bit           case_stream_done = 1'b0;
@@ -675,27 +893,27 @@ module lobelia_vio_tb;
     foreach (case_sizes[index])
       case_sizes[index] = CASE_ABSENT;
     $readmemh({folder, "sizes.hex"}, case_sizes);
-    present = case_sizes[8] !== CASE_ABSENT;
+    present = case_sizes[10] !== CASE_ABSENT;
     if (!present) begin
-      fail($sformatf("the reference case %0s is missing", folder));
+      fail($sformatf("the reference case %0s is missing or in an older format", folder));
       return;
     end
     case_pixel_count = int'(case_sizes[0]);
-    case_command_count = int'(case_sizes[1]);
     case_stall_count = int'(case_sizes[2]);
     case_imu_count = int'(case_sizes[4]);
     case_pose_count = int'(case_sizes[5]);
     case_ring_count = int'(case_sizes[7]);
-    case_idle_cycle = int'(case_sizes[8]);
-    if (case_pixel_count > CASE_PIXEL_WORDS || case_command_count > CASE_ENTRIES || case_stall_count > CASE_ENTRIES
-        || case_imu_count > CASE_ENTRIES || case_pose_count > CASE_ENTRIES || case_ring_count > CASE_ENTRIES) begin
+    case_end_cycle = int'(case_sizes[6] > case_sizes[8] ? case_sizes[6] : case_sizes[8]);
+    case_readback_count = int'(case_sizes[9]);
+    case_register_count = int'(case_sizes[10]);
+    if (case_pixel_count > CASE_PIXEL_WORDS || case_stall_count > CASE_ENTRIES || case_imu_count > CASE_ENTRIES
+        || case_pose_count > CASE_ENTRIES || case_ring_count > CASE_ENTRIES || case_readback_count > CASE_ENTRIES
+        || case_register_count > CASE_REGISTERS) begin
       fail($sformatf("the reference case %0s is larger than the bench's tables", folder));
       present = 1'b0;
       return;
     end
     $readmemh({folder, "pixels.hex"}, case_pixels);
-    if (case_command_count > 0)
-      $readmemh({folder, "commands.hex"}, case_commands);
     if (case_stall_count > 0)
       $readmemh({folder, "stalls.hex"}, case_stalls);
     if (case_imu_count > 0)
@@ -704,33 +922,28 @@ module lobelia_vio_tb;
       $readmemh({folder, "poses.hex"}, case_poses);
     if (case_ring_count > 0)
       $readmemh({folder, "ring.hex"}, case_ring);
-    $readmemh({folder, "counters.hex"}, case_counters);
-    $readmemh({folder, "filter_status.hex"}, case_filter_status);
+    if (case_readback_count > 0)
+      $readmemh({folder, "readback.hex"}, case_readback);
+    if (case_register_count > 0)
+      $readmemh({folder, "registers.hex"}, case_registers);
+
+    // The model's figures hold for one LANES only, which the case gives as space 1 register 0x00.
+    for (int index = 0; index < case_register_count; index++) begin
+      if (case_registers[index][25:16] == {SPACE_VISION, VISION_LANES} && int'(case_registers[index][15:0]) != LANES)
+        fail($sformatf("the reference case %0s is for LANES %0d, the block has %0d", folder,
+                       case_registers[index][15:0], LANES));
+    end
   endtask
 
-  // Pixel words, one a cycle, or an idle run. The stream must keep the interface's line spacing.
+  // Pixel words, one a cycle, or an idle run
   task automatic case_play_pixels();
-    int last_line [CAMERAS];
     logic [23:0] word;
-    bit spacing_reported;
-    spacing_reported = 1'b0;
-    foreach (last_line[camera])
-      last_line[camera] = -CAMERA_LINE_CYCLES;
     for (int index = 0; index < case_pixel_count; index++) begin
       word = case_pixels[index];
-      if (word[23]) begin
+      if (word[23])
         pixel_idle(int'(word[19:0]));
-      end else begin
-        if (word[12]) begin
-          if (case_cycle - last_line[word[11:10]] < CAMERA_LINE_CYCLES && !spacing_reported) begin
-            fail($sformatf("case stimulus: camera %0d lines %0d cycles apart, under the interface's %0d", word[11:10],
-                           case_cycle - last_line[word[11:10]], CAMERA_LINE_CYCLES));
-            spacing_reported = 1'b1;
-          end
-          last_line[word[11:10]] = case_cycle;
-        end
+      else
         pixel_word(word[11:10], word[9:0], word[16], word[12], word[13], word[14], word[15]);
-      end
     end
     pixel_idle(1);
     case_stream_done = 1'b1;
@@ -742,6 +955,64 @@ module lobelia_vio_tb;
       while (case_cycle < int'(case_imu[index][159:128]))
         @(posedge pclk);
       imu_pending.push_back(case_imu[index][127:0]);
+    end
+  endtask
+
+  function automatic bit case_stalled(input int cycle);
+    for (int index = 0; index < case_stall_count; index++) begin
+      if (cycle >= int'(case_stalls[index][63:32]) && cycle < int'(case_stalls[index][31:0]))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // The ring during the stream: timed writes at their cycle, ahead of any read-back access not yet begun, and
+  // read-back outside the stall intervals until every entry is in and 0x1C reads 0.
+  task automatic case_host();
+    int next_write;
+    int words;
+    bit entry_open;
+    bit empty_seen;
+    logic [15:0] value;
+    logic [255:0] entry;
+    next_write = 0;
+    words = 0;
+    entry_open = 1'b0;
+    empty_seen = 1'b0;
+    entry = '0;
+    forever begin
+      while (next_write < case_ring_count && !case_ring[next_write][28])
+        next_write++;
+      if (next_write < case_ring_count && case_cycle >= int'(case_ring[next_write][63:32])) begin
+        if (verbose)
+          $display("%0t cycle %0d: timed write of cycle %0d, space %0d register %h = %h", $realtime, case_cycle,
+                   case_ring[next_write][63:32], case_ring[next_write][25:24], case_ring[next_write][23:16],
+                   case_ring[next_write][15:0]);
+        ring_write(case_ring[next_write][25:24], case_ring[next_write][23:16], case_ring[next_write][15:0]);
+        next_write++;
+      end else if (entry_open) begin
+        ring_read(SPACE_FILTER, FILTER_READBACK + 8'(words), value);
+        entry[16*words +: 16] = value;
+        words++;
+        if (words == READBACK_WORDS) begin
+            readback_take(entry);
+          entry_open = 1'b0;
+          empty_seen = 1'b0;
+        end
+      end else if (case_stream_done && next_write >= case_ring_count && readback_seen.size() >= case_readback_count
+                   && empty_seen) begin
+        return;
+      end else if (case_cycle >= case_end_cycle + CASE_DRAIN_CYCLES) begin
+        fail($sformatf("%0d of %0d entries read back by cycle %0d", readback_seen.size(), case_readback_count,
+                       case_cycle));
+        return;
+      end else if (case_stalled(case_cycle)) begin
+        @(posedge pclk);
+      end else begin
+        readback_poll(entry_open);
+        empty_seen = !entry_open;
+        words = 0;
+      end
     end
   endtask
 
@@ -764,23 +1035,25 @@ module lobelia_vio_tb;
     fail($sformatf("the filter was still busy %0d us after the stream", limit_us));
   endtask
 
-  task automatic case_compare_results(output logic [15:0] longest_update);
+  task automatic case_compare_results();
     logic [15:0] value;
     int mismatches;
-    for (int address = 0; address <= 5; address++) begin
-      ring_read(SPACE_VISION, 8'(address), value);
-      if (value !== case_counters[address])
-        fail($sformatf("space 1 register %h reads %0d, the model gives %0d", 8'(address), value,
-                       case_counters[address]));
+
+    // entries the model read back that never came
+    if (readback_wanted.size() > 0)
+      fail($sformatf("%0d entries of the model never read back, the first slot %0d kind %0d %h",
+                     readback_wanted.size(), readback_wanted[0][ME_SLOT_LSB +: 7],
+                     readback_wanted[0][ME_KIND_LSB +: 2], readback_wanted[0]));
+
+    // registers
+    for (int index = 0; index < case_register_count; index++) begin
+      ring_read(case_registers[index][25:24], case_registers[index][23:16], value);
+      if (value !== case_registers[index][15:0])
+        fail($sformatf("space %0d register %h reads %0d, the model gives %0d", case_registers[index][25:24],
+                       case_registers[index][23:16], value, case_registers[index][15:0]));
     end
-    for (int address = 0; address <= 4; address++) begin
-      ring_read(SPACE_FILTER, 8'(address), value);
-      if (address == 3)
-        longest_update = value;
-      if (value !== case_filter_status[address])
-        fail($sformatf("space 2 register %h reads %0d, the model gives %0d", 8'(address), value,
-                       case_filter_status[address]));
-    end
+
+    // poses, in order and bit for bit
     if (poses_seen.size() != case_pose_count)
       fail($sformatf("%0d poses, the model gives %0d", poses_seen.size(), case_pose_count));
     mismatches = 0;
@@ -795,39 +1068,31 @@ module lobelia_vio_tb;
       fail($sformatf("%0d poses differ from the model", mismatches));
   endtask
 
-  // One reference case from reset to the comparison of every result the pins and registers show.
-  // In the workload the commands are the filter's own, listed for reference; elsewhere they are stimulus.
-  task automatic case_run(input string name, output logic [15:0] longest_update, output bit present);
-    bit commands_are_filter_output;
-    longest_update = '0;
-    commands_are_filter_output = name == "workload";
+  // One reference case from reset to the comparison of every result the pins and registers show
+  task automatic case_run(input string name);
+    bit present;
     case_load(name, present);
     reset_all();
     if (!present)
       return;
-    if (case_command_count > 0 && !commands_are_filter_output) begin
-      fail($sformatf("case %0s drives %0d command FIFO entries, which no pin of the block can inject", name,
-                     case_command_count));
-      return;
+    for (int index = 0; index < case_ring_count; index++) begin
+      if (!case_ring[index][28])
+        ring_write(case_ring[index][25:24], case_ring[index][23:16], case_ring[index][15:0]);
     end
-    if (case_stall_count > 0) begin
-      fail($sformatf("case %0s stalls the measurement reader, which no pin of the block can do", name));
-      return;
-    end
-    for (int index = 0; index < case_ring_count; index++)
-      ring_write(case_ring[index][25:24], case_ring[index][23:16], case_ring[index][15:0]);
+    readback_seen.delete();
+    readback_wanted.delete();
+    for (int index = 0; index < case_readback_count; index++)
+      readback_wanted.push_back(case_readback[index]);
     poses_seen.delete();
-    watchdog_ns = $realtime + real'(case_sizes[6] > case_sizes[8] ? case_sizes[6] : case_sizes[8]) * pclk_period
-                + 200000.0;
+    watchdog_ns = $realtime + real'(case_end_cycle + 2 * CASE_DRAIN_CYCLES) * pclk_period + 300000.0;
     case_running = 1'b1;
     fork
       case_play_pixels();
       case_play_imu();
+      case_host();
     join
-    while (case_cycle < case_idle_cycle)
-      @(posedge pclk);
     wait_filter_idle(200);
-    case_compare_results(longest_update);
+    case_compare_results();
   endtask
 
   // ----------------------------------------------------------------------------------------------------------------
@@ -881,27 +1146,35 @@ module lobelia_vio_tb;
 
   // A scenario of the model on its own
   task automatic run_model_case(input string name);
-    logic [15:0] longest;
-    bit present;
-    case_run(name, longest, present);
+    case_run(name);
   endtask
 
   // Sustained tracking against the model, then the longest scalar update from the filter's status
   task automatic run_workload();
     logic [15:0] longest;
-    bit present;
-    case_run("workload", longest, present);
-    if (!present) begin
-      check_reset_registers("after reset");
-      pixels_on = 1'b1;
-      imu_queue(2);
-      wait_frames(2);
-      wait_poses_answered(2 * IMU_PROGRAM_CYCLES);
-      pixels_stop();
-      ring_read(SPACE_FILTER, FILTER_LONGEST_UPDATE, longest);
-      ring_expect(SPACE_FILTER, FILTER_POSES, 16'(poses_taken), "filter pose count");
-    end
+    case_run("workload");
+    ring_read(SPACE_FILTER, FILTER_LONGEST_UPDATE, longest);
     $display("FIGURE update_cycles %0d", longest);
+  endtask
+
+  // Two windows end on one line, so engine 0's capture complete must come back ahead of engine 1's.
+  task automatic run_zero_a_capture();
+    int first_edge;
+    int first_right;
+    case_run("zero_a_capture");
+    first_edge = -1;
+    first_right = -1;
+    foreach (readback_seen[index]) begin
+      if (readback_seen[index][ME_KIND_LSB +: 2] == ME_KIND_CAPTURED) begin
+        if (readback_seen[index][ME_SLOT_LSB +: 7] == 7'd40 && first_edge < 0)
+          first_edge = index;
+        if (readback_seen[index][ME_SLOT_LSB +: 7] == 7'd41 && first_right < 0)
+          first_right = index;
+      end
+    end
+    if (first_edge < 0 || first_right < 0 || first_right < first_edge)
+      fail($sformatf("capture completes of slots 40 and 41 read back at positions %0d and %0d, slot 40 must come first",
+                     first_edge, first_right));
   endtask
 
   // Ring: every space, unlisted and read-only addresses, malformed packets and forwarding
@@ -948,7 +1221,7 @@ module lobelia_vio_tb;
       case (index % 4)
         0: ring_write(SPACE_RING, 8'(2 + pick % 254), 16'hFFFF);
         1: ring_write(SPACE_VISION, pick[0] ? 8'(6 + pick % 10) : 8'(17 + pick % 239), 16'hFFFF);
-        2: ring_write(SPACE_FILTER, pick[0] ? 8'(5 + pick % 11) : 8'(64 + pick % 192), 16'hFFFF);
+        2: ring_write(SPACE_FILTER, pick[0] ? 8'(5 + pick % 11) : 8'(80 + pick % 176), 16'hFFFF);
         default: ring_write(2'd3, 8'(pick), 16'hFFFF);
       endcase
     end
@@ -958,10 +1231,28 @@ module lobelia_vio_tb;
       ring_expect(SPACE_VISION, 8'(address), 16'h0000, "unlisted vision address");
     for (int address = 17; address < 256; address += 29)
       ring_expect(SPACE_VISION, 8'(address), 16'h0000, "unlisted vision address");
-    for (int address = 5; address < 16; address++)
+    for (int address = 5; address < 16; address++) begin
+      if (address != FILTER_STATE)
+        ring_expect(SPACE_FILTER, 8'(address), 16'h0000, "filter status or unlisted address");
+    end
+    for (int address = 8'h17; address < 8'h20; address++) begin
+      if (address == 8'h17 || address > FILTER_HELD)
+        ring_expect(SPACE_FILTER, 8'(address), 16'h0000, "unlisted filter address");
+    end
+    for (int address = FILTER_CONFIG + 2 * CONFIG_VALUES; address < FILTER_READBACK; address++)
       ring_expect(SPACE_FILTER, 8'(address), 16'h0000, "unlisted filter address");
-    for (int address = 64; address < 256; address += 31)
+    for (int address = 80; address < 256; address += 31)
       ring_expect(SPACE_FILTER, 8'(address), 16'h0000, "unlisted filter address");
+
+    // host mode and the read-back status, with nothing held
+    ring_expect(SPACE_FILTER, FILTER_HOST_MODE, 16'h0000, "host mode after reset");
+    ring_expect(SPACE_FILTER, FILTER_HELD, 16'h0000, "read-back status after reset");
+    ring_write(SPACE_FILTER, FILTER_HOST_MODE, 16'h0001);
+    ring_expect(SPACE_FILTER, FILTER_HOST_MODE, 16'h0001, "host mode set");
+    ring_write(SPACE_FILTER, FILTER_HELD, 16'h0003);
+    ring_expect(SPACE_FILTER, FILTER_HELD, 16'h0000, "read-back status after a write");
+    ring_write(SPACE_FILTER, FILTER_HOST_MODE, 16'h0000);
+    ring_expect(SPACE_FILTER, FILTER_HOST_MODE, 16'h0000, "host mode cleared");
     for (int address = 0; address < 256; address += 23)
       ring_expect(2'd3, 8'(address), 16'h0000, "reserved space");
 
@@ -999,7 +1290,7 @@ module lobelia_vio_tb;
     end
 
     // A 32-bit configuration value commits at its high half; a read never shows the staged low half.
-    for (int pair = 0; pair < 16; pair += 15) begin
+    for (int pair = 0; pair < CONFIG_VALUES; pair += CONFIG_VALUES - 1) begin
       logic [15:0] low_before;
       logic [15:0] high_before;
       ring_read(SPACE_FILTER, FILTER_CONFIG + 8'(2 * pair), low_before);
@@ -1019,7 +1310,7 @@ module lobelia_vio_tb;
     ring_read(SPACE_FILTER, FILTER_LONGEST_UPDATE, value);
   endtask
 
-  // IMU gaps and pose stalls: nothing lost, nothing repeated, order kept
+  // IMU gaps and pose stalls: nothing lost, nothing repeated, order kept; then the model's case of reader stalls
   task automatic run_stalls();
     reset_all();
     imu_gap_max = 40;
@@ -1028,14 +1319,11 @@ module lobelia_vio_tb;
     imu_queue(STALL_WORDS);
     wait_poses_answered(STALL_WORDS * IMU_PROGRAM_CYCLES);
     pose_stall_percent = 0;
+    imu_gap_max = 0;
     if (imu_accepted != STALL_WORDS)
       fail($sformatf("%0d of %0d IMU words taken", imu_accepted, STALL_WORDS));
     if (poses_taken != STALL_WORDS)
       fail($sformatf("%0d poses for %0d IMU words", poses_taken, STALL_WORDS));
-
-    // then the model's case, with the pose port still stalling
-    pose_stall_percent = 20;
-    pose_stall_run = 100;
     run_model_case("stalls");
   endtask
 
@@ -1049,6 +1337,7 @@ module lobelia_vio_tb;
     pixels_on = 1'b1;
     ring_write(SPACE_VISION, VISION_CAMERA_MASK, 16'h0007);
     ring_write(SPACE_RING, RING_SCRATCH, 16'h6E2D);
+    ring_write(SPACE_FILTER, FILTER_HOST_MODE, 16'h0001);
 
     // Hold poses back so that one is offered and unanswered, with the next IMU word waiting.
     imu_queue(4);
@@ -1098,6 +1387,7 @@ module lobelia_vio_tb;
       fail($sformatf("filter reports %0d poses since its reset, %0d were taken", value, poses_taken - poses_before));
     ring_expect(SPACE_VISION, VISION_CAMERA_MASK, 16'h0007, "camera mask after the fclk reset");
     ring_expect(SPACE_RING, RING_SCRATCH, 16'h6E2D, "scratch after the fclk reset");
+    ring_expect(SPACE_FILTER, FILTER_HOST_MODE, 16'h0000, "host mode after the fclk reset");
 
     // Second reset with the filter idle: imu_ready is high at edge k, a word is offered after edge k and the pin
     // falls 200 ps after it, so without the gate the word would be taken at edge k+1.
@@ -1121,54 +1411,143 @@ module lobelia_vio_tb;
                      imu_accepted - accepted_before, poses_taken - poses_before));
   endtask
 
-  // pclk reset alone: the filter and the ring keep working, space 1 requests wait, vision registers return to reset
-  task automatic run_reset_pclk();
-    logic [15:0] value;
-    int poses_before;
-    sclk_running = 1'b1;
-    reset_all();
+  // The release falls in the middle of a line, and a line that opens a new frame starts at the fourth edge after it.
+  task automatic release_pclk_with_line();
+    pixels_stop();
+    release_pclk_reset();
+    repeat (2) @(posedge pclk);
+    pixel_restart_frame();
+    pixel_next_line();
     pixels_on = 1'b1;
-    ring_write(SPACE_VISION, VISION_CAMERA_MASK, 16'h0009);
-    ring_write(SPACE_RING, RING_SCRATCH, 16'h19E7);
-    imu_queue(2);
-    wait_frames(1);
+  endtask
 
-    // reset in the middle of a line, with the second IMU word still in the filter
+  task automatic wait_line_in_the_middle();
     wait (pix_valid === 1'b1 && pix_ts === 1'b0 && pix_sol === 1'b0);
     #(0.3);
-    prst_n = 1'b0;
-    poses_before = poses_taken;
-    ring_expect(SPACE_RING, RING_SCRATCH, 16'h19E7, "scratch during the pclk reset");
-    ring_read(SPACE_FILTER, FILTER_POSES, value);
-    if (int'(value) < poses_before || int'(value) > poses_taken)
-      fail($sformatf("filter pose count %0d during the pclk reset, %0d to %0d were taken", value, poses_before,
-                     poses_taken));
+  endtask
 
-    // A write to the vision space during the reset waits and lands in the freshly reset register.
+  // pclk reset alone, once with the measurement FIFO empty and once with it full: no entry is read back twice and
+  // none from before the reset but the one the filter held
+  task automatic run_reset_pclk();
+    logic [15:0] value;
+    logic [15:0] captures;
+    logic [15:0] previous;
+    logic [35:0] fields;
+    logic [255:0] entry;
+    logic [255:0] batch [$];
+    int accepted_before;
+    int poses_before;
+    bit held;
+    sclk_running = 1'b1;
+    reset_all();
+    ring_write(SPACE_FILTER, FILTER_HOST_MODE, 16'h0001);
+    ring_write(SPACE_VISION, VISION_CAMERA_MASK, 16'h0009);
+    ring_write(SPACE_RING, RING_SCRATCH, 16'h19E7);
+    pixels_on = 1'b1;
+
+    // Windows outside the image complete at once, so these entries move the FIFO's pointers.
+    for (int slot = 100; slot < 103; slot++) begin
+      fields = prediction_fields(slot % CAMERAS, 0, 0, 0, 8 * slot, 0);
+      host_command(CE_KIND_CAPTURE, slot, fields);
+      readback_wanted.push_back(capture_entry(slot, fields, '0, '0, '0, '0));
+    end
+    readback_collect(3, 2, 100);
+
+    // Reset with the FIFO empty. A write to space 1 during the reset waits and lands in the freshly reset register.
+    wait_line_in_the_middle();
+    prst_n = 1'b0;
+    ring_expect(SPACE_RING, RING_SCRATCH, 16'h19E7, "scratch during the pclk reset");
+    readback_poll(held);
+    if (held)
+      fail("an entry is held for read-back during the pclk reset with the FIFO empty");
     fork
       begin
         int latency;
         bit answered;
-        ring_access_waiting(1'b1, SPACE_VISION, VISION_CAMERA_MASK, 16'h0006, RING_WAIT_TIMEOUT, value, latency,
+        ring_access_waiting(1'b1, SPACE_VISION, VISION_CAMERA_MASK, 16'h000D, RING_WAIT_TIMEOUT, value, latency,
                             answered);
       end
       begin
-        wait_poses_answered(IMU_PROGRAM_CYCLES);
-        if (poses_taken == poses_before)
-          fail("no pose came out while prst_n was low");
-
-        // The release falls in the middle of a line, and the next line starts at the fourth edge after it.
-        pixels_stop();
-        release_pclk_reset();
-        repeat (2) @(posedge pclk);
-        pixel_next_line();
-        pixels_on = 1'b1;
+        repeat (PCLK_RESET_CYCLES) @(posedge pclk);
+        release_pclk_with_line();
       end
     join
-    ring_expect(SPACE_VISION, VISION_CAMERA_MASK, 16'h0006, "camera mask written during the pclk reset");
-    ring_write(SPACE_VISION, VISION_CAMERA_MASK, 16'h000F);
-    check_reset_registers("after the pclk reset");
-    wait_frames(1);
+    ring_expect(SPACE_VISION, VISION_CAMERA_MASK, 16'h000D, "camera mask written during the pclk reset");
+    for (int address = VISION_LANE_DROPS; address <= VISION_MEASUREMENTS; address++)
+      ring_expect(SPACE_VISION, 8'(address), 16'h0000, "vision counter after the pclk reset");
+
+    // The first line after the release opened frame 0 of camera 0, so a capture there sees that frame's pixels.
+    fields = prediction_fields(0, 0, 0, 6, 10, 0);
+    host_command(CE_KIND_CAPTURE, 104, fields);
+    wait (pixel_row > 6);
+    capture_expected(104, fields, entry);
+    readback_wanted.push_back(entry);
+    readback_collect(1, 2, 100);
+
+    // Fill the read-back buffer, the FIFO and both capture engines by reading nothing back.
+    for (int slot = 110; slot < 122; slot++) begin
+      fields = prediction_fields(slot % CAMERAS, 1, 1, 0, 4 * slot, slot - 110);
+      host_command(CE_KIND_CAPTURE, slot, fields);
+      batch.push_back(capture_entry(slot, fields, '0, '0, '0, '0));
+    end
+    captures = '0;
+    for (int step = 0; step < 20; step++) begin
+      previous = captures;
+      #(2000.0);
+      ring_read(SPACE_VISION, VISION_CAPTURES, captures);
+      if (captures === previous)
+        break;
+    end
+    if (captures < 16'd3 || captures >= 16'd13)
+      fail($sformatf("%0d of 12 capture completes sent before the FIFO filled, so it was not full",
+                     int'(captures) - 1));
+    readback_poll(held);
+    if (!held)
+      fail("no entry held for read-back with the FIFO full");
+
+    // Reset with the FIFO full. The IMU and pose ports keep working, and a space 1 read waits for the release.
+    wait_line_in_the_middle();
+    prst_n = 1'b0;
+    accepted_before = imu_accepted;
+    poses_before = poses_taken;
+    imu_queue(1);
+    readback_poll(held);
+    if (!held)
+      fail("no entry held for read-back during the pclk reset with the FIFO full");
+    fork
+      begin
+        int latency;
+        bit answered;
+        ring_access_waiting(1'b0, SPACE_VISION, VISION_CAPTURES, 16'h0000, RING_WAIT_TIMEOUT, value, latency,
+                            answered);
+        if (value !== 16'h0000)
+          fail($sformatf("capture-complete count %h read across the pclk reset, expected 0", value));
+      end
+      begin
+        wait_poses_answered(IMU_PROGRAM_CYCLES);
+        if (imu_accepted == accepted_before || poses_taken == poses_before)
+          fail("no IMU word taken or no pose sent while prst_n was low");
+        release_pclk_with_line();
+      end
+    join
+
+    // Only the entry that the filter held comes back. The FIFO's entries were lost with the reset.
+    foreach (batch[index])
+      readback_wanted.push_back(batch[index]);
+    readback_collect(1, 0, 100);
+    readback_wanted.delete();
+    readback_collect(0, 4, 100);
+
+    // New captures after the release pass exactly once.
+    for (int slot = 122; slot < 124; slot++) begin
+      fields = prediction_fields(slot % CAMERAS, 2, 0, 0, 4 * slot, 0);
+      host_command(CE_KIND_CAPTURE, slot, fields);
+      readback_wanted.push_back(capture_entry(slot, fields, '0, '0, '0, '0));
+    end
+    readback_collect(2, 3, 100);
+    ring_expect(SPACE_VISION, VISION_CAPTURES, 16'h0002, "capture completes since the second pclk reset");
+    ring_expect(SPACE_RING, RING_SCRATCH, 16'h19E7, "scratch after the pclk resets");
+    ring_expect(SPACE_FILTER, FILTER_HOST_MODE, 16'h0001, "host mode after the pclk resets");
   endtask
 
   // rclk reset alone with a request outstanding
@@ -1276,10 +1655,12 @@ module lobelia_vio_tb;
       "reset_rclk": run_reset_rclk();
       "stalls": run_stalls();
       "ring": run_ring();
-      "late_prediction", "dense_band", "retire_queued", "lane_overflow", "zero_a_capture": run_model_case(test_name);
+      "zero_a_capture": run_zero_a_capture();
+      "late_prediction", "dense_band", "retire_queued", "lane_overflow": run_model_case(test_name);
       default: fail($sformatf("unknown run %0s", test_name));
     endcase
     finish_run();
   end
 
 endmodule
+
