@@ -5,7 +5,7 @@
 #   make tb-poppy        every run in Poppy
 #   make tb-run TB_RUN=ring TB_SIM=poppy    one run
 
-TB_BUILD := build/tb
+TB_BUILD ?= build/tb
 TB_TOP := lobelia_vio_tb
 TB_RUNS := workload reset_pclk reset_fclk reset_rclk late_prediction dense_band retire_queued lane_overflow stalls ring zero_a_capture
 TB_PERIOD := +period_ns=0.986
@@ -42,13 +42,16 @@ endef
 tb: tb-verilator tb-poppy
 
 tb-verilator: $(TB_BUILD)/verilator/V$(TB_TOP)
-	@pass=0; fail=0; start=$$(date +%s); \
+	@rm -f $(TB_BUILD)/verilator/times.txt
+	@pass=0; fail=0; start=$$(date +%s.%N); \
 	for run in $(TB_RUNS); do \
 	  log=$(TB_BUILD)/verilator/$$run.log; \
+	  run_start=$$(date +%s.%N); \
 	  $(TB_BUILD)/verilator/V$(TB_TOP) +verilator+quiet +test=$$run $(TB_PERIOD) > $$log 2>&1; \
+	  printf '%-16s %6.1f s\n' $$run $$(echo "$$(date +%s.%N) - $$run_start" | bc) >> $(TB_BUILD)/verilator/times.txt; \
 	  $(call tb_judge,$$log,verilator); \
 	done; \
-	echo "verilator: $$pass passed, $$fail failed in $$(( $$(date +%s) - start )) s"
+	echo "verilator: $$pass passed, $$fail failed in $$(echo "$$(date +%s.%N) - $$start" | bc | cut -d. -f1) s"
 
 tb-poppy: $(TB_BUILD)/files.f
 	@mkdir -p $(TB_BUILD)/poppy
