@@ -18,7 +18,22 @@ module reset_sync #(
     end
   end
 
-  // The tester drives the reset directly in test_mode, so the pin bypasses the chain.
-  assign rst_n_out = test_mode ? arst_n : stage[STAGES-1];
+  // test bypass
+  // The tester drives the reset directly in test_mode. The select is built from kit cells so that synthesis keeps
+  // test_mode in front of the raw pin; a merged gate had a consensus term that let the pin through in func.
+  logic functional_select;
+
+  INVx2_ASAP7_75t_L u_bypass_inverter (
+    .Y(functional_select),
+    .A(test_mode)
+  );
+
+  AO22x2_ASAP7_75t_L u_bypass_mux (
+    .Y(rst_n_out),
+    .A1(stage[STAGES-1]),
+    .A2(functional_select),
+    .B1(arst_n),
+    .B2(test_mode)
+  );
 
 endmodule
