@@ -4,9 +4,9 @@ XING_SIM_DIR := build/xing/sim
 XING_POPPY := poppy sim --timescale 1ps/1ps --threads 1
 XING_MODELS := rtl/macros/ICGx2_ASAP7_75t_L.sv rtl/macros/AO22x2_ASAP7_75t_L.sv rtl/macros/INVx2_ASAP7_75t_L.sv
 
-XING_FIFO_FILES := rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/crossing/fifo_reset_control.sv \
+XING_FIFO_FILES := $(XING_MODELS) rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/crossing/fifo_reset_control.sv \
   rtl/crossing/async_fifo.sv tests/xing/fifo_reset_tb.sv
-XING_RING_FILES := rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/crossing/reg_bridge.sv rtl/ring/ring_regs.sv \
+XING_RING_FILES := $(XING_MODELS) rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/crossing/reg_bridge.sv rtl/ring/ring_regs.sv \
   rtl/ring/ring_node.sv tests/xing/ring_node_tb.sv
 XING_OCC_FILES := rtl/lobelia_pkg.sv rtl/common/sync_bit.sv rtl/common/clock_gate.sv rtl/common/clock_mux.sv \
   $(XING_MODELS) rtl/clock/occ.sv rtl/clock/test_clock_mux.sv tests/xing/occ_tb.sv
