@@ -34,6 +34,7 @@ module command_decode
   output logic [6:0] capture_slot,
   output logic [PRED_W-1:0] capture_pred,
   input  logic [1:0] capture_idle,
+  input  logic [1:0] capture_stored,
 
   output logic prediction_discarded
 );
@@ -74,7 +75,8 @@ module command_decode
   // The slot's state is sampled into flops first, so a command acts one cycle after it is taken. The
   // state is then one cycle old, but a slot that the dispatcher held in that cycle still counts as a
   // clash, and only the dispatcher sets a started bit. A prediction is also refused while the slot's
-  // capture is under way or a dropped patch may still have rows on their way to its word.
+  // capture is under way or a dropped patch may still have rows on their way to its word. A capture
+  // whose slot word is written is over, even while its engine waits to send the capture complete.
   always_ff @(posedge clk) begin
     if (!rst_n || filter_in_reset) begin
       checked <= 1'b0;
@@ -86,8 +88,8 @@ module command_decode
   always_ff @(posedge clk) begin
     clash <= dispatch_mask[hold_slot];
     busy <= started[hold_slot] || done[hold_slot] || stale[hold_slot]
-            || (!capture_idle[0] && (capture_engine_slot[0] == hold_slot))
-            || (!capture_idle[1] && (capture_engine_slot[1] == hold_slot));
+            || (!capture_idle[0] && !capture_stored[0] && (capture_engine_slot[0] == hold_slot))
+            || (!capture_idle[1] && !capture_stored[1] && (capture_engine_slot[1] == hold_slot));
   end
 
   assign predict = hold_valid && checked && !clash && (hold_kind == CE_KIND_PREDICT);

@@ -127,7 +127,7 @@ module patch_scheduler
   logic d_late;
   logic d_start_ok;
   logic d_take;
-  logic [5:0] reserved [2];
+  logic [6:0] reserved [2];
   logic queue_room;
   logic d_accept;
   logic d_overflow;
@@ -366,20 +366,21 @@ module patch_scheduler
 
   // Rows accepted for each prediction memory and not yet taken from its completion queue. Short lines of
   // one camera can come faster than a memory stores their rows, so a row is accepted only while this
-  // count is below the queue's depth plus one row per lane (rows that wait in a lane's template queue
-  // reach the completion queue a row later), and a row that finds it full is dropped with its patch.
+  // count is below what the path can hold: three rows in each lane's template queue, one in each lane's
+  // output register and the queue's depth. A row that finds it full is dropped with its patch. An evenly
+  // loaded band at four lanes peaks at 17, so a bound of one row per lane would drop its rows.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved[0] <= '0;
       reserved[1] <= '0;
     end else begin
       for (int m = 0; m < 2; m++) begin
-        reserved[m] <= reserved[m] + 6'(d_accept && !filter_in_reset && (d_slot[0] == (m == 1))) - 6'(queue_pop[m]);
+        reserved[m] <= reserved[m] + 7'(d_accept && !filter_in_reset && (d_slot[0] == (m == 1))) - 7'(queue_pop[m]);
       end
     end
   end
 
-  assign queue_room = reserved[d_slot[0]] < 6'(CQ_DEPTH + LANES);
+  assign queue_room = reserved[d_slot[0]] < 7'(CQ_DEPTH + 4 * LANES);
 
   // lanes free at the row's column, lowest first
   always_comb begin

@@ -6,8 +6,9 @@
 // has the port first, then prediction updates, capture writes, the scheduler's column reads and the
 // sender's reads, and a read of a word whose write-back is still pending waits. Every stored row
 // forwards the slot's prediction fields to the scheduler, which works out the start column of the
-// slot's next row from them. The output register takes capture completes first, then frame starts,
-// then the done slots, lowest first.
+// slot's next row from them. A finished capture writes its slot word at once and keeps its engine
+// until its capture complete is sent. The output register takes capture completes first, then frame
+// starts, then the done slots, lowest first.
 module sums_unit
   import lobelia_pkg::*;
 (
@@ -63,6 +64,7 @@ module sums_unit
   input  logic [63:0] capture_moments [2],
   input  logic [TS_W-1:0] capture_timestamp [2],
   output logic [1:0] capture_ready,
+  output logic [1:0] capture_stored,
 
   output logic meas_valid,
   output logic [MEAS_W-1:0] meas_data,
@@ -114,6 +116,10 @@ module sums_unit
   logic [6:0] capture_request_slot;
   logic [SLOT_WORD_W-1:0] capture_word;
   logic [1:0] capture_grant;
+  logic [1:0] capture_granted;
+  logic capture_send_valid;
+  logic capture_send_pick;
+  logic [SLOT_WORD_W-1:0] capture_send_word;
 
   logic [CAMERAS-1:0] frame_pending;
   logic [1:0] frame_number [CAMERAS];
@@ -121,10 +127,18 @@ module sums_unit
   logic frame_take;
   logic [1:0] frame_camera;
 
-  // Capture completion, engine 0 first. The engines' offers and the pick between them are taken a
+  // Capture word writes, engine 0 first. The engines' offers and the pick between them are taken a
   // cycle late, so that the engines' state decode stays off the port arbitration, and an offer just
-  // granted is not seen twice.
-  assign capture_offer = capture_valid & ~capture_ready;
+  // granted is not seen twice. The write does not wait for the measurement FIFO, so a prediction
+  // that follows a finished capture finds its moments in the slot word even while the FIFO is full.
+  always_comb begin
+    capture_granted = 2'b00;
+    if (capture_grant != 2'b00) begin
+      capture_granted[capture_pick] = 1'b1;
+    end
+  end
+
+  assign capture_offer = capture_valid & ~capture_stored & ~capture_granted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -139,7 +153,7 @@ module sums_unit
     capture_request_slot <= capture_offer[0] ? capture_slot[0] : capture_slot[1];
   end
 
-  assign capture_request_valid = (capture_seen != 2'b00) && !out_valid && !send_busy && !filter_in_reset;
+  assign capture_request_valid = (capture_seen != 2'b00) && !filter_in_reset;
 
   always_comb begin
     capture_word = '0;
@@ -148,12 +162,31 @@ module sums_unit
     capture_word[SW_TS_LSB +: TS_W] = capture_timestamp[capture_pick];
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n || filter_in_reset) begin
+      capture_stored <= 2'b00;
+    end else begin
+      capture_stored <= (capture_stored | capture_granted) & ~capture_ready;
+    end
+  end
+
+  // capture complete into the output register, engine 0 first
+  assign capture_send_valid = (capture_stored != 2'b00) && !out_valid && !send_busy && !filter_in_reset;
+  assign capture_send_pick = !capture_stored[0];
+
+  always_comb begin
+    capture_send_word = '0;
+    capture_send_word[PRED_W-1:0] = capture_pred[capture_send_pick];
+    capture_send_word[SW_A_LSB +: 64] = capture_moments[capture_send_pick];
+    capture_send_word[SW_TS_LSB +: TS_W] = capture_timestamp[capture_send_pick];
+  end
+
   always_comb begin
     capture_ready = 2'b00;
     if (filter_in_reset) begin
       capture_ready = capture_valid;
-    end else if (capture_grant != 2'b00) begin
-      capture_ready[capture_pick] = 1'b1;
+    end else if (capture_send_valid) begin
+      capture_ready[capture_send_pick] = 1'b1;
     end
   end
 
@@ -484,8 +517,8 @@ module sums_unit
 
   always_comb begin
     send_request = 2'b00;
-    if (send_pick_valid && done[send_pick] && !send_busy && !out_valid && !capture_request_valid && (frame_pending == '0)
-        && !filter_in_reset) begin
+    if (send_pick_valid && done[send_pick] && !send_busy && !out_valid && !capture_request_valid
+        && (capture_stored == 2'b00) && (frame_pending == '0) && !filter_in_reset) begin
       send_request[send_pick[0]] = 1'b1;
     end
   end
@@ -527,7 +560,8 @@ module sums_unit
   end
 
   // Frame starts, one waiting per camera; a newer start of the same camera replaces the waiting one.
-  assign frame_take = (frame_pending != '0) && !out_valid && !send_busy && !capture_request_valid && !filter_in_reset;
+  assign frame_take = (frame_pending != '0) && !out_valid && !send_busy && !capture_request_valid
+                      && (capture_stored == 2'b00) && !filter_in_reset;
 
   always_comb begin
     frame_camera = '0;
@@ -569,7 +603,7 @@ module sums_unit
     end else if (send_return != 2'b00) begin
       out_valid <= 1'b1;
       out_kind <= ME_KIND_MEASUREMENT;
-    end else if (capture_grant != 2'b00) begin
+    end else if (capture_send_valid) begin
       out_valid <= 1'b1;
       out_kind <= ME_KIND_CAPTURED;
     end else if (frame_take) begin
@@ -583,8 +617,8 @@ module sums_unit
   always_ff @(posedge clk) begin
     if (send_return != 2'b00) begin
       meas_data <= {3'b000, ME_KIND_MEASUREMENT, send_slot, send_word[send_return[1]]};
-    end else if (capture_grant != 2'b00) begin
-      meas_data <= {3'b000, ME_KIND_CAPTURED, capture_request_slot, capture_word};
+    end else if (capture_send_valid) begin
+      meas_data <= {3'b000, ME_KIND_CAPTURED, capture_slot[capture_send_pick], capture_send_word};
     end else if (frame_take) begin
       meas_data <= '0;
       meas_data[SW_CAM_LSB +: 2] <= frame_camera;

@@ -126,6 +126,7 @@ module vision_core
   logic [63:0] capture_done_moments [2];
   logic [TS_W-1:0] capture_done_timestamp [2];
   logic [1:0] capture_done_ready;
+  logic [1:0] capture_stored;
 
   logic lane_overflow_drop;
   logic slot_busy_drop;
@@ -202,6 +203,7 @@ module vision_core
     .capture_slot(capture_request_slot),
     .capture_pred(capture_request_pred),
     .capture_idle(capture_idle),
+    .capture_stored(capture_stored),
     .prediction_discarded(prediction_discarded)
   );
 
@@ -377,6 +379,7 @@ module vision_core
     .capture_moments(capture_done_moments),
     .capture_timestamp(capture_done_timestamp),
     .capture_ready(capture_done_ready),
+    .capture_stored(capture_stored),
     .meas_valid(meas_valid),
     .meas_data(meas_data),
     .meas_ready(meas_ready),
