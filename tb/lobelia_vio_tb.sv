@@ -208,9 +208,14 @@ module lobelia_vio_tb;
   end
 
   // sclk is a functional no-op with test_mode low; some runs toggle it so that every clock is exercised.
+  // A stopped sclk waits for its flag instead of ticking, because every tick costs a time step.
   initial begin
     #2.9;
     forever begin
+      if (!sclk_running) begin
+        sclk = 1'b0;
+        wait (sclk_running);
+      end
       #(SLOW_HALF);
       if (sclk_running)
         sclk = ~sclk;
@@ -218,6 +223,23 @@ module lobelia_vio_tb;
         sclk = 1'b0;
     end
   end
+
+  // Drive points for occasional changes, shortly after the next rising edge. The bench waits on no falling edge,
+  // because a falling-edge trigger adds a further evaluation pass to every time step of the simulation.
+  task automatic pclk_drive_point();
+    @(posedge pclk);
+    #(FAST_DRIVE);
+  endtask
+
+  task automatic fclk_drive_point();
+    @(posedge fclk);
+    #(FAST_DRIVE);
+  endtask
+
+  task automatic rclk_drive_point();
+    @(posedge rclk);
+    #(SLOW_DRIVE);
+  endtask
 
   // scan outputs are gated by test_mode
   always @(posedge rclk) begin
@@ -294,16 +316,13 @@ module lobelia_vio_tb;
 
   // Words are driven after an edge and taken at the next; ring_data_edge is the edge that takes the data word.
   task automatic ring_send(input logic [15:0] header, input logic [15:0] data);
-    @(posedge rclk);
-    #(SLOW_DRIVE);
+    rclk_drive_point();
     ring_in_valid = 1'b1;
     ring_in_data = header;
-    @(posedge rclk);
-    #(SLOW_DRIVE);
+    rclk_drive_point();
     ring_in_data = data;
     ring_data_edge = rclk_edges + 1;
-    @(posedge rclk);
-    #(SLOW_DRIVE);
+    rclk_drive_point();
     ring_in_valid = 1'b0;
     ring_in_data = '0;
   endtask
@@ -316,8 +335,7 @@ module lobelia_vio_tb;
     latency = 0;
     for (int cycle = 0; cycle < timeout && !arrived; cycle++) begin
       if (ring_received.size() == 0) begin
-        @(posedge rclk);
-        #(SLOW_DRIVE);
+        rclk_drive_point();
       end
       if (ring_received.size() > 0) begin
         packet = ring_received.pop_front();
@@ -435,13 +453,21 @@ module lobelia_vio_tb;
   endtask
 
   // A transfer is counted at the edge where valid and ready are both high; the next word is offered after the edge.
-  // The drive and the check that imu_ready ignores imu_valid are done only in cycles where the offer changes.
+  // imu_ready is sampled before the offer changes and again at the next edge, which shows any path from imu_valid to
+  // imu_ready. The source sleeps while it has nothing to offer.
   initial begin
     bit taken;
     bit offer;
+    bit check_ready;
     logic ready_early;
+    check_ready = 1'b0;
     forever begin
+      if (imu_valid !== 1'b1 && imu_gap == 0 && !check_ready)
+        wait (imu_pending.size() > 0);
       @(posedge fclk);
+      if (check_ready && frst_n === 1'b1 && imu_ready !== ready_early)
+        fail("imu_ready changed with imu_valid inside a cycle");
+      check_ready = 1'b0;
       taken = imu_valid === 1'b1 && imu_ready === 1'b1;
       if (taken) begin
         if (frst_n !== 1'b1)
@@ -463,15 +489,12 @@ module lobelia_vio_tb;
         offer = imu_pending.size() > 0;
       end
       if (offer !== imu_valid || (offer && taken)) begin
-        #(FAST_DRIVE / 2.0);
+        #(FAST_DRIVE);
         ready_early = imu_ready;
-        #(FAST_DRIVE / 2.0);
         imu_valid = offer;
         if (offer)
           imu_data = imu_pending[0];
-        #(FAST_DRIVE / 2.0);
-        if (frst_n === 1'b1 && imu_ready !== ready_early)
-          fail("imu_ready changed with imu_valid inside a cycle");
+        check_ready = frst_n === 1'b1;
       end
     end
   end
@@ -516,34 +539,29 @@ module lobelia_vio_tb;
       fail($sformatf("pose quaternion is not a unit quaternion (norm squared %f)", norm));
   endtask
 
-  initial begin
-    forever begin
-      @(posedge fclk);
-      if (pose_valid === 1'b1 && pose_ready === 1'b1 && frst_n === 1'b1) begin
-        poses_taken++;
-        poses_seen.push_back(pose_data);
-        if (verbose)
-          $display("%0t pose %0d taken, timestamp %0d", $realtime, poses_taken, pose_data[255:224]);
-        check_pose(pose_data);
-      end
-      if (pose_stall_left == 0 && pose_stall_percent == 0 && pose_ready === 1'b1)
-        continue;
-      #(FAST_DRIVE);
-      if (pose_stall_left > 0) begin
-        pose_stall_left--;
-        pose_ready = 1'b0;
-      end else if (pose_stall_percent > 0) begin
-        int roll;
-        draw(roll, 0, 99);
-        if (roll < pose_stall_percent) begin
-          draw(pose_stall_left, 0, pose_stall_run);
-          pose_ready = 1'b0;
-        end else begin
-          pose_ready = 1'b1;
-        end
+  // Each rising edge takes a pose and sets the next cycle's pose_ready.
+  always @(posedge fclk) begin
+    if (pose_valid === 1'b1 && pose_ready === 1'b1 && frst_n === 1'b1) begin
+      poses_taken++;
+      poses_seen.push_back(pose_data);
+      if (verbose)
+        $display("%0t pose %0d taken, timestamp %0d", $realtime, poses_taken, pose_data[255:224]);
+      check_pose(pose_data);
+    end
+    if (pose_stall_left > 0) begin
+      pose_stall_left--;
+      pose_ready <= 1'b0;
+    end else if (pose_stall_percent > 0) begin
+      int roll;
+      draw(roll, 0, 99);
+      if (roll < pose_stall_percent) begin
+        draw(pose_stall_left, 0, pose_stall_run);
+        pose_ready <= 1'b0;
       end else begin
-        pose_ready = 1'b1;
+        pose_ready <= 1'b1;
       end
+    end else begin
+      pose_ready <= 1'b1;
     end
   end
 
@@ -595,18 +613,19 @@ module lobelia_vio_tb;
     return 10'(value);
   endfunction
 
+  // The pixel pins change at a rising edge through nonblocking assignments, as from a register of the aggregator, so
+  // the block takes each word at the next edge. Driving them after a delay would add a time step for every word.
   task automatic pixel_word(input logic [1:0] camera, input logic [9:0] data, input logic timestamp,
                             input logic sol, input logic eol, input logic sof, input logic eof);
     @(posedge pclk);
-    #(FAST_DRIVE);
-    pix_valid = 1'b1;
-    pix_cam = camera;
-    pix_data = data;
-    pix_ts = timestamp;
-    pix_sol = sol;
-    pix_eol = eol;
-    pix_sof = sof;
-    pix_eof = eof;
+    pix_valid <= 1'b1;
+    pix_cam <= camera;
+    pix_data <= data;
+    pix_ts <= timestamp;
+    pix_sol <= sol;
+    pix_eol <= eol;
+    pix_sof <= sof;
+    pix_eof <= eof;
   endtask
 
   // The pins are driven once for the whole run of blank cycles.
@@ -614,13 +633,12 @@ module lobelia_vio_tb;
     if (cycles <= 0)
       return;
     @(posedge pclk);
-    #(FAST_DRIVE);
-    pix_valid = 1'b0;
-    pix_ts = 1'b0;
-    pix_sol = 1'b0;
-    pix_eol = 1'b0;
-    pix_sof = 1'b0;
-    pix_eof = 1'b0;
+    pix_valid <= 1'b0;
+    pix_ts <= 1'b0;
+    pix_sol <= 1'b0;
+    pix_eol <= 1'b0;
+    pix_sof <= 1'b0;
+    pix_eof <= 1'b0;
     repeat (cycles - 1) @(posedge pclk);
   endtask
 
@@ -1099,20 +1117,17 @@ module lobelia_vio_tb;
   // Resets
 
   task automatic release_pclk_reset();
-    @(posedge pclk);
-    #(FAST_DRIVE);
+    pclk_drive_point();
     prst_n = 1'b1;
   endtask
 
   task automatic release_fclk_reset();
-    @(posedge fclk);
-    #(FAST_DRIVE);
+    fclk_drive_point();
     frst_n = 1'b1;
   endtask
 
   task automatic release_rclk_reset();
-    @(posedge rclk);
-    #(SLOW_DRIVE);
+    rclk_drive_point();
     rrst_n = 1'b1;
   endtask
 
@@ -1257,12 +1272,10 @@ module lobelia_vio_tb;
       ring_expect(2'd3, 8'(address), 16'h0000, "reserved space");
 
     // A header with no data word behind it is dropped without a response.
-    @(posedge rclk);
-    #(SLOW_DRIVE);
+    rclk_drive_point();
     ring_in_valid = 1'b1;
     ring_in_data = ring_request(4'd0, 1'b1, SPACE_RING, RING_SCRATCH);
-    @(posedge rclk);
-    #(SLOW_DRIVE);
+    rclk_drive_point();
     ring_in_valid = 1'b0;
     ring_in_data = 16'h0BAD;
     repeat (RING_RESPONSE_CYCLES + 4) @(posedge rclk);
@@ -1590,23 +1603,18 @@ module lobelia_vio_tb;
       fail("no IMU word was taken during the rclk reset");
 
     // A stray word at the second edge after the release is ignored, and a request at the third is answered.
-    @(posedge rclk);
-    #(SLOW_DRIVE);
+    rclk_drive_point();
     rrst_n = 1'b1;
-    @(posedge rclk);
-    #(SLOW_DRIVE);
+    rclk_drive_point();
     ring_in_valid = 1'b1;
     ring_in_data = ring_request(4'd0, 1'b1, SPACE_RING, RING_SCRATCH);
-    @(posedge rclk);
-    #(SLOW_DRIVE);
+    rclk_drive_point();
     header = ring_request(4'd0, 1'b0, SPACE_VISION, VISION_CAMERA_MASK);
     ring_in_data = header;
-    @(posedge rclk);
-    #(SLOW_DRIVE);
+    rclk_drive_point();
     ring_in_data = 16'h0000;
     ring_data_edge = rclk_edges + 1;
-    @(posedge rclk);
-    #(SLOW_DRIVE);
+    rclk_drive_point();
     ring_in_valid = 1'b0;
     ring_wait_packet(RING_TIMEOUT, packet, latency, answered);
     if (!answered)

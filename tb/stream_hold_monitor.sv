@@ -33,7 +33,8 @@ module stream_hold_monitor (
         $display("%0t ERROR pose_data unknown while pose_valid is high", $realtime);
       end
       waiting <= valid === 1'b1 && ready !== 1'b1;
-      held <= data;
+      if (valid === 1'b1)
+        held <= data;
     end
   end
 
