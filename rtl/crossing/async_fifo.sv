@@ -1,7 +1,8 @@
 // Dual-clock FIFO with Gray pointers and a reset handshake between its ends
 //
-// Entries sit in flops written on the write clock, and the reader takes an entry
-// once the synchronized write pointer shows it. A reset of either end holds that
+// Entries sit in flops written on the write clock, and the reader moves an entry
+// into its head register once the synchronized write pointer shows it, so the
+// crossing ends on that register. A reset of either end holds that
 // end's pointer until the live end has frozen (reader empty, writer full) and
 // cleared its own pointer, and only then clears it. The frozen end keeps its copy
 // of the peer pointer at zero, so the jump never reaches its compare.
@@ -55,6 +56,9 @@ module async_fifo #(
   logic read_sync_rst_n;
   logic read_empty;
   logic pop;
+  logic fetch;
+  logic head_valid;
+  logic [WIDTH-1:0] head_data;
 
   // handshake bits between the ends
   sync_bit #(.STAGES(SYNC_STAGES)) u_sync_read_request (
@@ -153,16 +157,36 @@ module async_fifo #(
   end
 
   assign read_empty = read_gray == read_write_gray;
-  assign read_valid = ~read_blocked & ~read_empty;
-  assign pop = read_valid & read_ready;
   assign read_binary_next = read_binary + 1'b1;
-  assign read_data = storage[read_binary[ADDR_W-1:0]];
+
+  // Head register. The storage word crosses into this register alone, so the
+  // crossing bound ends here and the reader's logic starts from a read-clock flop.
+  assign read_valid = head_valid & ~read_blocked;
+  assign read_data = head_data;
+  assign pop = read_valid & read_ready;
+  assign fetch = ~read_blocked & ~read_empty & (~head_valid | read_ready);
+
+  always_ff @(posedge read_clk) begin
+    if (read_blocked) begin
+      head_valid <= 1'b0;
+    end else if (fetch) begin
+      head_valid <= 1'b1;
+    end else if (pop) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (fetch) begin
+      head_data <= storage[read_binary[ADDR_W-1:0]];
+    end
+  end
 
   always_ff @(posedge read_clk) begin
     if (read_clear) begin
       read_binary <= '0;
       read_gray <= '0;
-    end else if (pop) begin
+    end else if (fetch) begin
       read_binary <= read_binary_next;
       read_gray <= read_binary_next ^ (read_binary_next >> 1);
     end

@@ -1,9 +1,10 @@
 // Register request bridge from the ring clock into one destination domain
 //
 // A request raises a four-phase handshake with address, write flag and data held
-// in ring-clock flops until it ends. The destination makes one reg_valid pulse on
-// the synchronized rising request, captures the read data in the next cycle and
-// then acknowledges. It drops the acknowledge when the request falls, so a ring
+// in ring-clock flops until it ends. The destination copies them into its own
+// flops on the synchronized rising request and makes one reg_valid pulse in the
+// next cycle, captures the read data in the cycle after that and then
+// acknowledges. It drops the acknowledge when the request falls, so a ring
 // reset, which clears the request, ends the handshake cleanly.
 module reg_bridge #(
   parameter int ADDR_W = 8,
@@ -39,6 +40,10 @@ module reg_bridge #(
 
   logic dest_request;
   logic dest_request_seen;
+  logic dest_load;
+  logic [ADDR_W-1:0] dest_addr;
+  logic [DATA_W-1:0] dest_wdata;
+  logic dest_write;
   logic capture;
   logic [DATA_W-1:0] dest_rdata;
 
@@ -101,10 +106,29 @@ module reg_bridge #(
     end
   end
 
-  assign reg_valid = dest_request & ~dest_request_seen;
-  assign reg_write = held_write;
-  assign reg_addr = held_addr;
-  assign reg_wdata = held_wdata;
+  // The held fields cross into these flops alone, so the destination's register
+  // decode starts from its own clock.
+  assign dest_load = dest_request & ~dest_request_seen;
+
+  always_ff @(posedge dest_clk) begin
+    if (dest_load) begin
+      dest_addr <= held_addr;
+      dest_wdata <= held_wdata;
+      dest_write <= held_write;
+    end
+  end
+
+  always_ff @(posedge dest_clk) begin
+    if (!dest_rst_n) begin
+      reg_valid <= 1'b0;
+    end else begin
+      reg_valid <= dest_load;
+    end
+  end
+
+  assign reg_write = dest_write;
+  assign reg_addr = dest_addr;
+  assign reg_wdata = dest_wdata;
 
   always_ff @(posedge dest_clk) begin
     if (!dest_rst_n) begin

@@ -86,6 +86,21 @@ module filter_engine
   assign next_column = column_of(column_index + 4'd1, first_state);
   assign next_pair = next_column[6:1];
 
+  // Row bases of the first column and of the next one, registered so that the triangle arithmetic
+  // stays off the address update. The next column is registered ahead of its multiplier, so its base
+  // settles two cycles after a column change, and a row lasts far longer. The first strip takes at
+  // least fourteen cycles, which covers the first column's base. Every later column's row address is
+  // set at the end of the row before it.
+  logic [6:0] next_column_held;
+  logic [10:0] first_base;
+  logic [10:0] next_base;
+
+  always_ff @(posedge clk) begin
+    next_column_held <= next_column;
+    first_base <= row_base(first_state);
+    next_base <= row_base(next_column_held);
+  end
+
   // write schedule, age k holds the step whose last read was k cycles ago
   logic        pipe_valid [1:9];
   logic        pipe_cov [1:9];
@@ -226,7 +241,6 @@ module filter_engine
       if (kind == ENG_PHT) begin
         phase <= PHASE_STRIP;
         strip_address <= 11'(start_pair);
-        row_address <= row_base(start_state);
       end else if (kind == ENG_RANK1) begin
         phase <= PHASE_PREFETCH;
       end else begin
@@ -246,6 +260,9 @@ module filter_engine
             q <= q + 6'd1;
             if (q + 6'd1 == pair) begin
               phase <= PHASE_ROW;
+              if (column_index == 4'd0) begin
+                row_address <= first_base;
+              end
             end
           end
         end
@@ -262,7 +279,7 @@ module filter_engine
                   column_index <= column_index + 4'd1;
                   q <= '0;
                   strip_address <= 11'(next_pair);
-                  row_address <= row_base(next_column);
+                  row_address <= next_base;
                   if (column_index == 4'd8) begin
                     phase <= PHASE_IDLE;
                   end else if (next_pair != 6'd0) begin

@@ -198,8 +198,22 @@ module filter_memory
     end
   end
 
-  assign row = (raw_1 || index_i_1 <= index_j_1) ? index_i_1[6:0] : index_j_1[6:0];
-  assign column = (raw_1 || index_i_1 <= index_j_1) ? index_j_1[6:0] : index_i_1[6:0];
+  logic        i_is_row;
+  logic [10:0] base_i;
+  logic [10:0] base_j;
+  logic [10:0] address_by_i;
+  logic [10:0] address_by_j;
+
+  assign i_is_row = raw_1 || index_i_1 <= index_j_1;
+  assign row = i_is_row ? index_i_1[6:0] : index_j_1[6:0];
+  assign column = i_is_row ? index_j_1[6:0] : index_i_1[6:0];
+
+  // Both orders of the triangle address are formed in parallel and the index compare only selects
+  // one, to keep the compare out of the multiplier's path.
+  assign base_i = row_base(index_i_1[6:0]);
+  assign base_j = row_base(index_j_1[6:0]);
+  assign address_by_i = base_i + 11'(index_j_1[6:1]) - 11'(index_i_1[6:1]);
+  assign address_by_j = base_j + 11'(index_i_1[6:1]) - 11'(index_j_1[6:1]);
 
   logic        cov_valid_2;
   logic [1:0]  cov_kind_2;
@@ -220,10 +234,16 @@ module filter_memory
 
   always_ff @(posedge clk) begin
     cov_kind_2 <= cov_kind_1;
-    cov_address_2 <= cov_kind_1 == COV_WORD ? word_cov_1 : row_base(row) + 11'(column >> 1) - 11'(row >> 1);
+    if (cov_kind_1 == COV_WORD) begin
+      cov_address_2 <= word_cov_1;
+    end else if (i_is_row) begin
+      cov_address_2 <= address_by_i;
+    end else begin
+      cov_address_2 <= address_by_j;
+    end
     cov_half_2 <= column[0];
     duplicate_2 <= !raw_1 && !row[0] && column == row + 7'd1;
-    duplicate_address_2 <= row_base(column);
+    duplicate_address_2 <= i_is_row ? base_j : base_i;
     cov_dest_2 <= cov_dest_1;
     cov_data_2 <= cov_data_1;
   end

@@ -42,6 +42,7 @@ module command_decode
   logic hold_valid;
   logic [1:0] hold_kind;
   logic [6:0] hold_slot;
+  logic [SLOTS-1:0] hold_select;
   logic [PRED_W-1:0] hold_pred;
   logic checked;
   logic clash;
@@ -68,6 +69,7 @@ module command_decode
     if (cmd_valid && cmd_ready) begin
       hold_kind <= cmd_data[CE_KIND_LSB +: 2];
       hold_slot <= cmd_data[CE_SLOT_LSB +: 7];
+      hold_select <= SLOTS'(1) << cmd_data[CE_SLOT_LSB +: 7];
       hold_pred <= cmd_data[CE_PRED_LSB +: PRED_W];
     end
   end
@@ -85,9 +87,10 @@ module command_decode
     end
   end
 
+  // The slot is held decoded as well, so the state lookups are AND-OR trees rather than 128-way selects.
   always_ff @(posedge clk) begin
-    clash <= dispatch_mask[hold_slot];
-    busy <= started[hold_slot] || done[hold_slot] || stale[hold_slot]
+    clash <= |(hold_select & dispatch_mask);
+    busy <= |(hold_select & (started | done | stale))
             || (!capture_idle[0] && !capture_stored[0] && (capture_engine_slot[0] == hold_slot))
             || (!capture_idle[1] && !capture_stored[1] && (capture_engine_slot[1] == hold_slot));
   end

@@ -2,9 +2,10 @@
 //
 // Template rows arrive ahead of time in a three-entry queue, each tagged with its line and start
 // column. The head entry fires on its column of its line and the lane then takes eight pixels.
-// Products are registered before the accumulators, so the add and its restart select are all that
-// the accumulate stage holds. A head entry whose column has already passed, or whose line has ended,
-// leaves as an empty row so that the patch still sees eight row hand-offs.
+// Products are formed over two stages and registered before the accumulators, so the add and its
+// restart select are all that the accumulate stage holds. A head entry whose column has already
+// passed, or whose line has ended, leaves as an empty row so that the patch still sees eight row
+// hand-offs.
 module matcher_lane
   import lobelia_pkg::*;
 (
@@ -43,6 +44,7 @@ module matcher_lane
   logic gate_enable;
 
   logic [ENTRY_W-1:0] entry [3];
+  logic [ENTRY_W-1:0] head_entry;
   logic [1:0] write_index;
   logic [1:0] read_index;
   logic [1:0] count;
@@ -86,6 +88,16 @@ module matcher_lane
   logic signed [7:0] b_gx;
   logic signed [7:0] b_gy;
 
+  logic p_valid;
+  logic p_first;
+  logic p_last;
+  logic signed [15:0] p_rgx_low;
+  logic signed [14:0] p_rgx_high;
+  logic signed [15:0] p_rgy_low;
+  logic signed [14:0] p_rgy_high;
+  logic signed [10:0] p_r;
+  logic [19:0] p_rr;
+
   logic c_valid;
   logic c_first;
   logic c_last;
@@ -109,7 +121,8 @@ module matcher_lane
   logic [23:0] term_rr;
 
   // lane clock gate
-  assign gate_enable = !rst_n || load_valid || (count != 2'd0) || active || a_valid || b_valid || c_valid || d_last || out_valid;
+  assign gate_enable = !rst_n || load_valid || (count != 2'd0) || active || a_valid || b_valid || p_valid
+                       || c_valid || d_last || out_valid;
 
   clock_gate u_gate (
     .clk(clk),
@@ -119,13 +132,24 @@ module matcher_lane
   );
 
   // head of the template queue
-  assign {head_tag, head_row, head_slot, head_start, head_data} = entry[read_index];
+  // head entry, selected without indexing past the third
+  always_comb begin
+    head_entry = entry[0];
+    if (read_index == 2'd1) begin
+      head_entry = entry[1];
+    end
+    if (read_index == 2'd2) begin
+      head_entry = entry[2];
+    end
+  end
+
+  assign {head_tag, head_row, head_slot, head_start, head_data} = head_entry;
   assign tag_age = px_line_tag - head_tag;
   assign head_current = (count != 2'd0) && (tag_age == 2'd0);
   assign head_stale = (count != 2'd0) && ((tag_age == 2'd1) || (tag_age == 2'd2));
   assign fire = !active && head_current && px_valid && (px_col == head_start);
   assign missed = !active && head_current && px_valid && (px_col > head_start);
-  assign pipeline_last = a_last || b_last || c_last || d_last;
+  assign pipeline_last = a_last || b_last || p_last || c_last || d_last;
   assign empty_row = !active && (head_stale || missed) && !pipeline_last && !out_valid;
 
   assign take = px_valid && (fire || active);
@@ -226,26 +250,50 @@ module matcher_lane
     b_gy <= a_gy;
   end
 
-  // products
+  // Partial products. Each gradient is split into its signed high nibble and its unsigned low
+  // nibble, and the two products are added in the next stage, because the whole 11 by 8 bit product
+  // does not fit one pclk stage with margin.
   assign square = b_residual * b_residual;
 
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      p_valid <= 1'b0;
+      p_first <= 1'b0;
+      p_last <= 1'b0;
+    end else begin
+      p_valid <= b_valid;
+      p_first <= b_first;
+      p_last <= b_last;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    p_rgx_low <= b_residual * $signed({1'b0, b_gx[3:0]});
+    p_rgx_high <= b_residual * $signed(b_gx[7:4]);
+    p_rgy_low <= b_residual * $signed({1'b0, b_gy[3:0]});
+    p_rgy_high <= b_residual * $signed(b_gy[7:4]);
+    p_r <= b_residual;
+    p_rr <= square[19:0];
+  end
+
+  // products
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       c_valid <= 1'b0;
       c_first <= 1'b0;
       c_last <= 1'b0;
     end else begin
-      c_valid <= b_valid;
-      c_first <= b_first;
-      c_last <= b_last;
+      c_valid <= p_valid;
+      c_first <= p_first;
+      c_last <= p_last;
     end
   end
 
   always_ff @(posedge gclk) begin
-    c_rgx <= b_residual * b_gx;
-    c_rgy <= b_residual * b_gy;
-    c_r <= b_residual;
-    c_rr <= square[19:0];
+    c_rgx <= ({{3{p_rgx_high[14]}}, p_rgx_high} << 4) + {{2{p_rgx_low[15]}}, p_rgx_low};
+    c_rgy <= ({{3{p_rgy_high[14]}}, p_rgy_high} << 4) + {{2{p_rgy_low[15]}}, p_rgy_low};
+    c_r <= p_r;
+    c_rr <= p_rr;
   end
 
   // accumulators

@@ -102,7 +102,11 @@ module patch_scheduler
   logic [SLOTS-1:0] window_load;
   logic [SLOTS-1:0] dropped;
   logic [7:0] sub_any;
-  logic [SLOTS-1:0] candidates;
+  logic [7:0] sub_below;
+  logic [SLOTS-1:0] scan_candidates;
+  logic [SLOTS-1:0] other_candidates;
+  logic [SLOTS-1:0] scan_pick;
+  logic [SLOTS-1:0] other_pick;
   logic [SLOTS-1:0] pick;
   logic pick_scan;
   logic pick_drain;
@@ -128,6 +132,10 @@ module patch_scheduler
   logic d_start_ok;
   logic d_take;
   logic [6:0] reserved [2];
+  logic [6:0] reserved_same [2];
+  logic [6:0] reserved_plus [2];
+  logic [1:0] accept_to;
+  logic [1:0] memory_room;
   logic queue_room;
   logic d_accept;
   logic d_overflow;
@@ -137,6 +145,7 @@ module patch_scheduler
   logic [1:0] lane_credit [LANES];
   logic [1:0] lane_credit_next [LANES];
   logic [LANES-1:0] lane_room;
+  logic [LANES-1:0] lane_room_next;
   logic [LANES-1:0] lane_free;
   logic lane_any_free;
   logic lane_found;
@@ -231,6 +240,10 @@ module patch_scheduler
         pick_sub = 3'(j);
       end
     end
+    sub_below[0] = 1'b0;
+    for (int j = 1; j < 8; j++) begin
+      sub_below[j] = sub_below[j - 1] || sub_any[j - 1];
+    end
   end
 
   // One picker serves the scan, and between scans the count of dropped patches and the column refresh.
@@ -239,14 +252,20 @@ module patch_scheduler
   assign pick_refresh = !scanning && !hits_ready && (dropped == '0) && !refresh_pending && (stale != '0)
                         && !(d_valid && (d_kind == KIND_REFRESH));
 
+  // The scan and the picks between scans have pickers of their own. Window hits exist only while a
+  // scan runs, and the other two pick only between scans, so at most one picker has a candidate and
+  // the drop and refresh state stays off the scan's compare. A hit is a scan candidate when no hit
+  // lies in a column to its left, which is the lowest occupied column without encoding it first.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      candidates[s] = (window_hits[s] && (column[s][2:0] == pick_sub)) || (pick_drain && dropped[s])
-                      || (pick_refresh && stale[s]);
+      scan_candidates[s] = window_hits[s] && !sub_below[column[s][2:0]];
+      other_candidates[s] = (pick_drain && dropped[s]) || (pick_refresh && stale[s]);
     end
   end
 
-  assign pick = lowest(candidates);
+  assign scan_pick = lowest(scan_candidates);
+  assign other_pick = lowest(other_candidates);
+  assign pick = scan_pick | other_pick;
   assign advance = !d_stall;
   // A window is taken no earlier than its pixels would reach a lane without the lead, which leaves
   // the scan enough lead for eight picks and gives late forwarded columns the most time to arrive.
@@ -283,7 +302,7 @@ module patch_scheduler
       dropped <= dropped | abandoned;
     end else begin
       if (pick_scan && advance) begin
-        window_hits <= window_hits & ~pick;
+        window_hits <= window_hits & ~scan_pick;
       end else if (scanning && (window_hits == '0) && !scan_end && window_due) begin
         window_hits <= window_load;
         remaining <= remaining & ~window_load;
@@ -294,7 +313,7 @@ module patch_scheduler
         remaining <= '0;
         dropped <= dropped | abandoned;
       end else if (pick_drain && advance) begin
-        dropped <= dropped & ~pick;
+        dropped <= dropped & ~other_pick;
       end
     end
   end
@@ -369,18 +388,36 @@ module patch_scheduler
   // count is below what the path can hold: three rows in each lane's template queue, one in each lane's
   // output register and the queue's depth. A row that finds it full is dropped with its patch. An evenly
   // loaded band at four lanes peaks at 17, so a bound of one row per lane would drop its rows.
+  // Both outcomes of the decision, the count with and without the accepted row and their room compares,
+  // are formed from flops, and the decision only selects one. The room is registered with the count, so
+  // neither adder nor compare sits on the dispatch path.
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      reserved_same[m] = reserved[m] - 7'(queue_pop[m]);
+      reserved_plus[m] = reserved_same[m] + 7'd1;
+      accept_to[m] = d_accept && !filter_in_reset && (d_slot[0] == (m == 1));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved[0] <= '0;
       reserved[1] <= '0;
+      memory_room <= 2'b11;
     end else begin
       for (int m = 0; m < 2; m++) begin
-        reserved[m] <= reserved[m] + 7'(d_accept && !filter_in_reset && (d_slot[0] == (m == 1))) - 7'(queue_pop[m]);
+        if (accept_to[m]) begin
+          reserved[m] <= reserved_plus[m];
+          memory_room[m] <= reserved_plus[m] < 7'(CQ_DEPTH + 4 * LANES);
+        end else begin
+          reserved[m] <= reserved_same[m];
+          memory_room[m] <= reserved_same[m] < 7'(CQ_DEPTH + 4 * LANES);
+        end
       end
     end
   end
 
-  assign queue_room = reserved[d_slot[0]] < 7'(CQ_DEPTH + 4 * LANES);
+  assign queue_room = memory_room[d_slot[0]];
 
   // lanes free at the row's column, lowest first
   always_comb begin
@@ -445,10 +482,22 @@ module patch_scheduler
     end
   end
 
-  // queue credits follow the lanes, which run on through a filter reset
+  // Queue credits follow the lanes, which run on through a filter reset. The dispatch decision and the
+  // lane's row end both come late, so they only select among counts prepared from the flops.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_credit_next[l] = lane_credit[l] + 2'(d_accept && !filter_in_reset && (lane_pick == 3'(l))) - 2'(lane_entry_done[l]);
+      logic credit_add;
+      credit_add = d_accept && !filter_in_reset && (lane_pick == 3'(l));
+      if (credit_add && !lane_entry_done[l]) begin
+        lane_credit_next[l] = lane_credit[l] + 2'd1;
+        lane_room_next[l] = lane_credit[l] != 2'd2;
+      end else if (!credit_add && lane_entry_done[l]) begin
+        lane_credit_next[l] = lane_credit[l] - 2'd1;
+        lane_room_next[l] = lane_credit[l] != 2'd0;
+      end else begin
+        lane_credit_next[l] = lane_credit[l];
+        lane_room_next[l] = lane_credit[l] != 2'd3;
+      end
     end
   end
 
@@ -461,7 +510,7 @@ module patch_scheduler
     end else begin
       for (int l = 0; l < LANES; l++) begin
         lane_credit[l] <= lane_credit_next[l];
-        lane_room[l] <= lane_credit_next[l] != 2'd3;
+        lane_room[l] <= lane_room_next[l];
       end
     end
   end
@@ -511,6 +560,9 @@ module patch_scheduler
   logic [1:0] next_refresh;
   logic [5:0] next_address [2];
   logic [COL_W-1:0] next_column [2];
+  logic [1:0] next_restart;
+  logic [COL_W-1:0] next_left [2];
+  logic [COL_W-1:0] next_start [2];
 
   for (genvar m = 0; m < 2; m++) begin : g_forward
     logic [3:0] following;
@@ -536,14 +588,19 @@ module patch_scheduler
     always_ff @(posedge clk) begin
       next_refresh[m] <= forward_refresh[m];
       next_address[m] <= forward_address[m];
-      if (forward_refresh[m] || (forward_row[m] == 3'd7) || !running[{forward_address[m], (m == 1)}]) begin
-        next_column[m] <= left;
-      end else if ((start < 0) || (start > 13'(LAST_START))) begin
-        next_column[m] <= NO_COLUMN;
+      next_restart[m] <= forward_refresh[m] || (forward_row[m] == 3'd7)
+                         || !running[{forward_address[m], (m == 1)}];
+      next_left[m] <= left;
+      if ((start < 0) || (start > 13'(LAST_START))) begin
+        next_start[m] <= NO_COLUMN;
       end else begin
-        next_column[m] <= start[COL_W-1:0];
+        next_start[m] <= start[COL_W-1:0];
       end
     end
+
+    // The choice between row 0's column and the next row's is registered apart, to keep the slot's
+    // running bit and the drift product in separate paths.
+    assign next_column[m] = next_restart[m] ? next_left[m] : next_start[m];
   end
 
   // ---------------------------------------------------------------- slot state

@@ -1,14 +1,14 @@
 // Sums unit: slot words in two macros, completion queues, done mask and the measurement output
 //
 // Slot s lives in macro s%2 at address s/2, and each macro port does one access a cycle. A read-modify-
-// write reads in cycle t, adds the row into the word as it is registered in t+1 and writes it back in
-// t+2, so two reads and their two writes give one queue entry every two cycles. The completion queue
-// has the port first, then prediction updates, capture writes, the scheduler's column reads and the
-// sender's reads, and a read of a word whose write-back is still pending waits. Every stored row
-// forwards the slot's prediction fields to the scheduler, which works out the start column of the
-// slot's next row from them. A finished capture writes its slot word at once and keeps its engine
-// until its capture complete is sent. The output register takes capture completes first, then frame
-// starts, then the done slots, lowest first.
+// write reads in cycle t, registers the macro's output in t+1, adds the row into the word in t+2 and
+// writes it back in t+3, so three reads and their three writes give one queue entry every two cycles.
+// The completion queue has the port first, then prediction updates, capture writes, the scheduler's
+// column reads and the sender's reads, and a read of a word whose write-back is still pending waits.
+// Every stored row forwards the slot's prediction fields to the scheduler, which works out the start
+// column of the slot's next row from them. A finished capture writes its slot word at once and keeps
+// its engine until its capture complete is sent. The output register takes capture completes first,
+// then frame starts, then the done slots, lowest first.
 module sums_unit
   import lobelia_pkg::*;
 (
@@ -80,6 +80,18 @@ module sums_unit
   localparam logic [1:0] OP_PREDICT = 2'd1;
   localparam logic [1:0] OP_COLUMN = 2'd2;
   localparam logic [1:0] OP_SEND = 2'd3;
+
+  // Carry-select add for the slot sums. The upper half is formed for both carries, so the write-back
+  // word does not wait on a 28-bit carry chain behind the macro's output register.
+  function automatic logic [SUM_W-1:0] sum_add(input logic [SUM_W-1:0] x, input logic [SUM_W-1:0] y);
+    logic [SUM_W/2:0] low;
+    logic [SUM_W-SUM_W/2-1:0] high;
+    logic [SUM_W-SUM_W/2-1:0] high_carry;
+    low = {1'b0, x[SUM_W/2-1:0]} + {1'b0, y[SUM_W/2-1:0]};
+    high = x[SUM_W-1:SUM_W/2] + y[SUM_W-1:SUM_W/2];
+    high_carry = x[SUM_W-1:SUM_W/2] + y[SUM_W-1:SUM_W/2] + 1'b1;
+    return {low[SUM_W/2] ? high_carry : high, low[SUM_W/2-1:0]};
+  endfunction
 
   // line timestamps by camera and row parity
   logic [TS_W-1:0] line_ts [8];
@@ -209,6 +221,7 @@ module sums_unit
     logic [5:0] addr;
     logic [255:0] wdata;
     logic [255:0] rdata;
+    logic [SLOT_WORD_W-1:0] read_word;
     logic [SLOT_WORD_W-1:0] word;
 
     logic op1_valid;
@@ -218,9 +231,14 @@ module sums_unit
     logic op2_valid;
     logic [1:0] op2_kind;
     logic [5:0] op2_addr;
-    logic [2:0] op2_row;
+    logic [ENTRY_W-7:0] op2_entry;
+    logic op3_valid;
+    logic [1:0] op3_kind;
+    logic [5:0] op3_addr;
+    logic [2:0] op3_row;
     logic op1_update;
     logic op2_update;
+    logic op3_update;
 
     logic hazard_queue;
     logic hazard_predict;
@@ -235,7 +253,6 @@ module sums_unit
 
     logic [2:0] entry_row;
     logic [2:0] ts_index;
-    logic [SLOT_WORD_W-1:0] read_word;
     logic signed [SUM_W-1:0] entry_rgx;
     logic signed [SUM_W-1:0] entry_rgy;
     logic signed [SUM_W-1:0] entry_r;
@@ -254,15 +271,22 @@ module sums_unit
       end
       found = 1'b0;
       chosen = pointer;
-      for (int i = 0; i < LANES; i++) begin
-        if (!found && lane_request[(int'(pointer) + i) % LANES]) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (!found && lane_request[l] && (l >= int'(pointer))) begin
           found = 1'b1;
-          chosen = ($clog2(LANES))'((int'(pointer) + i) % LANES);
+          chosen = ($clog2(LANES))'(l);
+        end
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (!found && lane_request[l]) begin
+          found = 1'b1;
+          chosen = ($clog2(LANES))'(l);
         end
       end
       push = found && !full;
-      lane_grant = '0;
-      lane_grant[chosen] = push;
+      for (int l = 0; l < LANES; l++) begin
+        lane_grant[l] = push && (int'(chosen) == l);
+      end
       push_entry = '0;
       for (int l = 0; l < LANES; l++) begin
         if (int'(chosen) == l) begin
@@ -294,16 +318,23 @@ module sums_unit
       .head(head)
     );
 
-    // port schedule: a read-modify-write reads in t and writes in t+2, and no read may overtake a
-    // pending write of its own word
+    // Port schedule: a read-modify-write reads in t and writes in t+3, and no access may overtake a
+    // pending write of its own word. A slot's next row comes a line later, so at full line length the
+    // queue never waits here; only short test lines can stall it.
     assign op1_update = op1_valid && ((op1_kind == OP_ADD) || (op1_kind == OP_PREDICT));
     assign op2_update = op2_valid && ((op2_kind == OP_ADD) || (op2_kind == OP_PREDICT));
+    assign op3_update = op3_valid && ((op3_kind == OP_ADD) || (op3_kind == OP_PREDICT));
 
-    assign hazard_queue = op1_update && (op1_addr == head[ENTRY_W-1 -: 6]);
-    assign hazard_predict = op1_update && (op1_addr == predict_pending_slot[6:1]);
-    assign hazard_capture = op1_update && (op1_addr == capture_request_slot[6:1]);
-    assign hazard_column = op1_update && (op1_addr == column_address[m]);
-    assign hazard_send = op1_update && (op1_addr == send_pick[6:1]);
+    assign hazard_queue = (op1_update && (op1_addr == head[ENTRY_W-1 -: 6]))
+                          || (op2_update && (op2_addr == head[ENTRY_W-1 -: 6]));
+    assign hazard_predict = (op1_update && (op1_addr == predict_pending_slot[6:1]))
+                            || (op2_update && (op2_addr == predict_pending_slot[6:1]));
+    assign hazard_capture = (op1_update && (op1_addr == capture_request_slot[6:1]))
+                            || (op2_update && (op2_addr == capture_request_slot[6:1]));
+    assign hazard_column = (op1_update && (op1_addr == column_address[m]))
+                           || (op2_update && (op2_addr == column_address[m]));
+    assign hazard_send = (op1_update && (op1_addr == send_pick[6:1]))
+                         || (op2_update && (op2_addr == send_pick[6:1]));
 
     always_comb begin
       issue_queue = 1'b0;
@@ -311,7 +342,7 @@ module sums_unit
       issue_capture = 1'b0;
       issue_column = 1'b0;
       issue_send = 1'b0;
-      if (!op2_update) begin
+      if (!op3_update) begin
         if (!empty && !hazard_queue) begin
           issue_queue = 1'b1;
         end else if (predict_pending && !predict_issued && (predict_pending_slot[0] == (m == 1)) && !hazard_predict) begin
@@ -332,29 +363,28 @@ module sums_unit
     assign capture_grant[m] = issue_capture;
     assign column_grant[m] = issue_column;
     assign send_grant[m] = issue_send;
-    assign predict_written[m] = op2_valid && (op2_kind == OP_PREDICT);
+    assign predict_written[m] = op3_valid && (op3_kind == OP_PREDICT);
 
     // Old sums of the word and the entry's row sums. Row 0 replaces the sums and writes the timestamp
     // of the patch's top row, found by the word's camera and the parity of its top row.
-    assign read_word = rdata[SLOT_WORD_W-1:0];
-    assign entry_row = op1_entry[ENTRY_W-7 -: 3];
+    assign entry_row = op2_entry[ENTRY_W-7 -: 3];
     assign ts_index = {read_word[SW_CAM_LSB +: 2], read_word[SW_TOP_LSB]};
-    assign entry_rgx = {{(SUM_W-21){op1_entry[79]}}, op1_entry[79:59]};
-    assign entry_rgy = {{(SUM_W-21){op1_entry[58]}}, op1_entry[58:38]};
-    assign entry_r = {{(SUM_W-14){op1_entry[37]}}, op1_entry[37:24]};
-    assign entry_rr = {{(SUM_W-24){1'b0}}, op1_entry[23:0]};
-    assign old_rgx = (entry_row == 3'd0) ? '0 : read_word[SW_SRGX_LSB +: SUM_W];
-    assign old_rgy = (entry_row == 3'd0) ? '0 : read_word[SW_SRGY_LSB +: SUM_W];
-    assign old_r = (entry_row == 3'd0) ? '0 : read_word[SW_SR_LSB +: SUM_W];
-    assign old_rr = (entry_row == 3'd0) ? '0 : read_word[SW_SRR_LSB +: SUM_W];
+    assign entry_rgx = {{(SUM_W-21){op2_entry[79]}}, op2_entry[79:59]};
+    assign entry_rgy = {{(SUM_W-21){op2_entry[58]}}, op2_entry[58:38]};
+    assign entry_r = {{(SUM_W-14){op2_entry[37]}}, op2_entry[37:24]};
+    assign entry_rr = {{(SUM_W-24){1'b0}}, op2_entry[23:0]};
+    assign old_rgx = read_word[SW_SRGX_LSB +: SUM_W];
+    assign old_rgy = read_word[SW_SRGY_LSB +: SUM_W];
+    assign old_r = read_word[SW_SR_LSB +: SUM_W];
+    assign old_rr = read_word[SW_SRR_LSB +: SUM_W];
 
     // write-back words
     always_comb begin
       add_word = read_word;
-      add_word[SW_SRGX_LSB +: SUM_W] = old_rgx + entry_rgx;
-      add_word[SW_SRGY_LSB +: SUM_W] = old_rgy + entry_rgy;
-      add_word[SW_SR_LSB +: SUM_W] = old_r + entry_r;
-      add_word[SW_SRR_LSB +: SUM_W] = old_rr + entry_rr;
+      add_word[SW_SRGX_LSB +: SUM_W] = sum_add(old_rgx, entry_rgx);
+      add_word[SW_SRGY_LSB +: SUM_W] = sum_add(old_rgy, entry_rgy);
+      add_word[SW_SR_LSB +: SUM_W] = sum_add(old_r, entry_r);
+      add_word[SW_SRR_LSB +: SUM_W] = sum_add(old_rr, entry_rr);
       if (entry_row == 3'd0) begin
         add_word[SW_TS_LSB +: TS_W] = line_ts[ts_index];
       end
@@ -365,12 +395,12 @@ module sums_unit
 
     // macro pins
     always_comb begin
-      ce = op2_update || issue_queue || issue_predict || issue_capture || issue_column || issue_send;
-      we = op2_update || issue_capture;
+      ce = op3_update || issue_queue || issue_predict || issue_capture || issue_column || issue_send;
+      we = op3_update || issue_capture;
       addr = '0;
       wdata = {{(256-SLOT_WORD_W){1'b0}}, word};
-      if (op2_update) begin
-        addr = op2_addr;
+      if (op3_update) begin
+        addr = op3_addr;
       end else if (issue_queue) begin
         addr = head[ENTRY_W-1 -: 6];
       end else if (issue_predict) begin
@@ -399,13 +429,28 @@ module sums_unit
       if (!rst_n) begin
         op1_valid <= 1'b0;
         op2_valid <= 1'b0;
+        op3_valid <= 1'b0;
       end else begin
         op1_valid <= issue_queue || issue_predict || issue_column || issue_send;
         op2_valid <= op1_valid;
+        op3_valid <= op2_valid;
       end
     end
 
-    // read data is defined only in the cycle after a read, and only then is it used
+    // Macro output register. Read data is defined only in the cycle after a read, so it is taken only then.
+    // The sums that a row 0 replaces are cleared here, which keeps the restart select off the adders.
+    always_ff @(posedge clk) begin
+      if (op1_valid) begin
+        read_word <= rdata[SLOT_WORD_W-1:0];
+        if ((op1_kind == OP_ADD) && (op1_entry[ENTRY_W-7 -: 3] == 3'd0)) begin
+          read_word[SW_SRGX_LSB +: SUM_W] <= '0;
+          read_word[SW_SRGY_LSB +: SUM_W] <= '0;
+          read_word[SW_SR_LSB +: SUM_W] <= '0;
+          read_word[SW_SRR_LSB +: SUM_W] <= '0;
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
       op1_addr <= addr;
       op1_entry <= head[ENTRY_W-7:0];
@@ -420,10 +465,13 @@ module sums_unit
       end
       op2_kind <= op1_kind;
       op2_addr <= op1_addr;
-      op2_row <= entry_row;
-      if (op1_kind == OP_ADD) begin
+      op2_entry <= op1_entry;
+      op3_kind <= op2_kind;
+      op3_addr <= op2_addr;
+      op3_row <= entry_row;
+      if (op2_kind == OP_ADD) begin
         word <= add_word;
-      end else if (op1_kind == OP_PREDICT) begin
+      end else if (op2_kind == OP_PREDICT) begin
         word <= predict_word;
       end else begin
         word <= read_word;
@@ -435,20 +483,20 @@ module sums_unit
       if (!rst_n) begin
         done_set[m] <= 1'b0;
       end else begin
-        done_set[m] <= op2_valid && (op2_kind == OP_ADD) && (op2_row == 3'd7) && started[{op2_addr, (m == 1)}];
+        done_set[m] <= op3_valid && (op3_kind == OP_ADD) && (op3_row == 3'd7) && started[{op3_addr, (m == 1)}];
       end
     end
 
     always_ff @(posedge clk) begin
-      done_set_slot[m] <= {op2_addr, (m == 1)};
+      done_set_slot[m] <= {op3_addr, (m == 1)};
     end
 
-    assign forward_valid[m] = op2_valid && ((op2_kind == OP_ADD) || (op2_kind == OP_COLUMN));
-    assign forward_refresh[m] = op2_valid && (op2_kind == OP_COLUMN);
-    assign forward_address[m] = op2_addr;
-    assign forward_row[m] = op2_row;
+    assign forward_valid[m] = op3_valid && ((op3_kind == OP_ADD) || (op3_kind == OP_COLUMN));
+    assign forward_refresh[m] = op3_valid && (op3_kind == OP_COLUMN);
+    assign forward_address[m] = op3_addr;
+    assign forward_row[m] = op3_row;
     assign forward_pred[m] = word[PRED_W-1:0];
-    assign send_return[m] = op2_valid && (op2_kind == OP_SEND);
+    assign send_return[m] = op3_valid && (op3_kind == OP_SEND);
     assign send_word[m] = word;
   end
 
