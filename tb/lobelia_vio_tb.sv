@@ -49,7 +49,7 @@ module lobelia_vio_tb;
   localparam int RING_WAIT_TIMEOUT = 12000;
   localparam int RESET_SETTLE = 16;
   localparam int PCLK_RESET_CYCLES = 1500;
-  localparam int HOST_COMMAND_POLLS = 100;
+  localparam int HOST_COMMAND_POLLS = 400;
 
   // The filter spends up to about 70,000 fclk cycles on one IMU word (a whole propagation), so runs use few words.
   localparam int IMU_PROGRAM_CYCLES = 90000;
@@ -1034,6 +1034,18 @@ module lobelia_vio_tb;
     end
   endtask
 
+  // The filter's program loop reports idle in space 2 register 0x07 bit 2. The model applies the set-up writes to an
+  // idle filter, so the bench waits for it after reset and again after the set-up writes.
+  task automatic wait_filter_program_idle(input int limit_polls);
+    logic [15:0] state;
+    for (int poll = 0; poll < limit_polls; poll++) begin
+      ring_read(SPACE_FILTER, FILTER_STATE, state);
+      if (state[2])
+        return;
+    end
+    fail($sformatf("space 2 register 0x07 never showed the filter idle in %0d polls", limit_polls));
+  endtask
+
   // The filter is idle once its counts stop moving and every IMU word is answered.
   task automatic wait_filter_idle(input int limit_us);
     logic [15:0] updates;
@@ -1093,10 +1105,12 @@ module lobelia_vio_tb;
     reset_all();
     if (!present)
       return;
+    wait_filter_program_idle(2000);
     for (int index = 0; index < case_ring_count; index++) begin
       if (!case_ring[index][28])
         ring_write(case_ring[index][25:24], case_ring[index][23:16], case_ring[index][15:0]);
     end
+    wait_filter_program_idle(2000);
     readback_seen.delete();
     readback_wanted.delete();
     for (int index = 0; index < case_readback_count; index++)
