@@ -1,8 +1,9 @@
 // FP32 fused multiply-add lane, result = a*b + c with one rounding to nearest even.
-// The product is formed as two partial products and added to the aligned addend in a 77-bit window
-// anchored at the product, so only one carry-propagate add sits between the multiplier and the
-// normalizer. Subnormal inputs and results are flushed to zero with their sign, and any NaN gives the
-// canonical quiet NaN. Latency is five cycles with one new operation every cycle.
+// The first stage aligns the addend and reduces the 24 partial products to four rows. The second
+// compresses the rows and the addend to a carry-save pair and adds the low half of the window, passing
+// the low carries on. The third finishes the add and counts leading zeros, the fourth normalizes and the
+// fifth rounds. Subnormal inputs and results are flushed to zero with their sign, and any NaN gives the
+// canonical quiet NaN.
 module fma_lane #(
   parameter int TAG_W = 8
 ) (
@@ -81,8 +82,11 @@ module fma_lane #(
   assign nan_a = exp_a == 8'hFF && a[22:0] != 23'd0;
   assign nan_b = exp_b == 8'hFF && b[22:0] != 23'd0;
   assign nan_c = exp_c == 8'hFF && c[22:0] != 23'd0;
-  assign mant_a = zero_a ? 24'd0 : {1'b1, a[22:0]};
-  assign mant_b = zero_b ? 24'd0 : {1'b1, b[22:0]};
+
+  // The hidden bits of a and b are set even for a zero exponent, to keep the zero test out of the
+  // multiplier. A zero product is cleared in stage 2 instead.
+  assign mant_a = {1'b1, a[22:0]};
+  assign mant_b = {1'b1, b[22:0]};
   assign mant_c = zero_c ? 24'd0 : {1'b1, c[22:0]};
 
   // result kind
@@ -153,22 +157,69 @@ module fma_lane #(
   // below the final rounding point, so the final rounding is the same as that of the exact sum.
   logic [99:0]         addend_shifted;
   logic [WINDOW_W-1:0] addend_window;
+  logic [WINDOW_W:0]   addend_term;
 
   assign addend_shifted = {mant_c, 76'd0} >> shift_c;
   assign addend_window = {1'b0, addend_shifted[99:25], addend_shifted[24] | (|addend_shifted[23:0])};
 
-  // partial products
-  logic [35:0] partial_low;
-  logic [35:0] partial_high;
+  // The sum is formed one bit wider than the window in two's complement. For a subtraction the addend is
+  // inverted, so the terms add up to product - addend - 1, and the same terms plus one give product - addend.
+  assign addend_term = (sign_product ^ sign_c) ? ~{1'b0, addend_window} : {1'b0, addend_window};
 
-  assign partial_low = mant_a * mant_b[11:0];
-  assign partial_high = mant_a * mant_b[23:12];
+  // partial product tree
+  // Every row is non-negative and the rows add up to less than 2^48, so no carry ever leaves bit 47 and
+  // the rows left after the tree add up to the exact product.
+  localparam int ROWS = 24;
+  localparam int LEVELS = 5;
+  localparam int PRODUCT_ROWS = 4;
+
+  function automatic int rows_at_level(input int level);
+    int rows;
+    rows = ROWS;
+    for (int i = 0; i < level; i++) begin
+      rows = rows - rows / 3;
+    end
+    return rows;
+  endfunction
+
+  // Each level has its own row array, so that no array feeds itself.
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
+    localparam int LEVEL_ROWS = rows_at_level(level);
+
+    wire [47:0] rows [LEVEL_ROWS];
+
+    if (level == 0) begin : g_partial
+      for (genvar row = 0; row < ROWS; row++) begin : g_row
+        assign rows[row] = {24'd0, mant_a & {24{mant_b[row]}}} << row;
+      end
+    end else begin : g_reduce
+      localparam int ROWS_IN = rows_at_level(level - 1);
+      localparam int GROUPS = ROWS_IN / 3;
+
+      for (genvar group = 0; group < GROUPS; group++) begin : g_compress
+        wire [47:0] first;
+        wire [47:0] second;
+        wire [47:0] third;
+        wire [47:0] majority;
+
+        assign first = g_level[level - 1].rows[3 * group];
+        assign second = g_level[level - 1].rows[3 * group + 1];
+        assign third = g_level[level - 1].rows[3 * group + 2];
+        assign majority = (first & second) | (first & third) | (second & third);
+        assign rows[2 * group] = first ^ second ^ third;
+        assign rows[2 * group + 1] = {majority[46:0], 1'b0};
+      end
+
+      for (genvar row = 3 * GROUPS; row < ROWS_IN; row++) begin : g_pass
+        assign rows[row - GROUPS] = g_level[level - 1].rows[row];
+      end
+    end
+  end
 
   // stage 1
   logic [TAG_W-1:0]    tag_1;
-  logic [35:0]         partial_low_1;
-  logic [35:0]         partial_high_1;
-  logic [WINDOW_W-1:0] addend_1;
+  logic [WINDOW_W-2:0] addend_term_1;
+  logic                zero_product_1;
   logic                subtract_1;
   logic                sign_product_1;
   logic                sign_c_1;
@@ -186,9 +237,8 @@ module fma_lane #(
 
   always_ff @(posedge gclk) begin
     tag_1 <= in_tag;
-    partial_low_1 <= partial_low;
-    partial_high_1 <= partial_high;
-    addend_1 <= addend_window;
+    addend_term_1 <= addend_term[WINDOW_W-2:0];
+    zero_product_1 <= zero_product;
     subtract_1 <= sign_product ^ sign_c;
     sign_product_1 <= sign_product;
     sign_c_1 <= sign_c;
@@ -197,41 +247,97 @@ module fma_lane #(
     kind_sign_1 <= kind_sign;
   end
 
-  // product and addend summed in both orders
-  logic [47:0]         product;
-  logic [WINDOW_W-1:0] product_window;
-  logic [WINDOW_W-1:0] sum_add;
-  logic [WINDOW_W:0]   sum_product_first;
-  logic [WINDOW_W-1:0] sum_addend_first;
-  logic [WINDOW_W-1:0] magnitude;
-  logic                sign_sum;
+  // product rows, registered and placed in the window
+  // Only the bits that the tree can set are registered. The ranges follow from the tree's wiring above.
+  localparam int ROW_LOW [PRODUCT_ROWS] = '{0, 6, 15, 22};
+  localparam int ROW_HIGH [PRODUCT_ROWS] = '{46, 38, 46, 45};
 
-  assign product = {12'd0, partial_low_1} + {partial_high_1, 12'd0};
-  assign product_window = {27'd0, product, 2'd0};
-  assign sum_add = product_window + addend_1;
-  assign sum_product_first = {1'b0, product_window} - {1'b0, addend_1};
-  assign sum_addend_first = addend_1 - product_window;
+  logic [WINDOW_W:0] row_window [PRODUCT_ROWS];
 
-  always_comb begin
-    if (!subtract_1) begin
-      magnitude = sum_add;
-      sign_sum = sign_product_1;
-    end else if (sum_product_first[WINDOW_W]) begin
-      magnitude = sum_addend_first;
-      sign_sum = sign_c_1;
-    end else begin
-      magnitude = sum_product_first[WINDOW_W-1:0];
-      sign_sum = sign_product_1;
+  for (genvar row = 0; row < PRODUCT_ROWS; row++) begin : g_row
+    logic [ROW_HIGH[row]:ROW_LOW[row]] product_row_1;
+
+    always_ff @(posedge gclk) begin
+      product_row_1 <= g_level[LEVELS].rows[row][ROW_HIGH[row]:ROW_LOW[row]];
     end
+
+    assign row_window[row] = zero_product_1 ? '0 : (WINDOW_W + 1)'(product_row_1) << (ROW_LOW[row] + 2);
   end
 
+  // four rows and the addend compressed to two
+  // The top two bits of the addend term are both the subtract flag, because the window's top bit is zero.
+  logic [WINDOW_W:0] addend_full;
+  logic [WINDOW_W:0] first_sum;
+  logic [WINDOW_W:0] first_majority;
+  logic [WINDOW_W:0] second_sum;
+  logic [WINDOW_W:0] second_majority;
+  logic [WINDOW_W:0] compressed_sum;
+  logic [WINDOW_W:0] compressed_majority;
+  logic [WINDOW_W:0] compressed_carry;
+
+  assign addend_full = {subtract_1, subtract_1, addend_term_1};
+  assign first_sum = row_window[0] ^ row_window[1] ^ row_window[2];
+  assign first_majority = (row_window[0] & row_window[1]) | (row_window[0] & row_window[2]) | (row_window[1] & row_window[2]);
+  assign second_sum = first_sum ^ {first_majority[WINDOW_W-1:0], 1'b0} ^ row_window[3];
+  assign second_majority = (first_sum & {first_majority[WINDOW_W-1:0], 1'b0}) | (first_sum & row_window[3]) | ({first_majority[WINDOW_W-1:0], 1'b0} & row_window[3]);
+  assign compressed_sum = second_sum ^ {second_majority[WINDOW_W-1:0], 1'b0} ^ addend_full;
+  assign compressed_majority = (second_sum & {second_majority[WINDOW_W-1:0], 1'b0}) | (second_sum & addend_full) | ({second_majority[WINDOW_W-1:0], 1'b0} & addend_full);
+  assign compressed_carry = {compressed_majority[WINDOW_W-1:0], 1'b0};
+
+  // low half of the add, with and without a carry in
+  localparam int LOW_W = 36;
+  localparam int HIGH_W = WINDOW_W + 1 - LOW_W;
+  // The product rows end at bit 49 of the window, so no carry above bit 50 is ever set.
+  localparam int CARRY_TOP = 50;
+
+  // Both halves use an explicit prefix adder. A plain + was built as a ripple whenever synthesis relaxed
+  // the block's clock, and the FMA then set the block's worst path.
+  localparam int ADDER_W = HIGH_W;
+
+  function automatic logic [2*ADDER_W-1:0] compound_add(input logic [ADDER_W-1:0] x, input logic [ADDER_W-1:0] y);
+    logic [ADDER_W-1:0] half_sum;
+    logic [ADDER_W-1:0] carry_generate;
+    logic [ADDER_W-1:0] carry_propagate;
+    logic [ADDER_W-1:0] sum;
+    logic [ADDER_W-1:0] sum_plus_one;
+
+    half_sum = x ^ y;
+    carry_generate = x & y;
+    carry_propagate = half_sum;
+    for (int distance = 1; distance < ADDER_W; distance = 2 * distance) begin
+      for (int i = ADDER_W - 1; i >= distance; i--) begin
+        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - distance]);
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - distance];
+      end
+    end
+
+    sum = half_sum ^ {carry_generate[ADDER_W-2:0], 1'b0};
+    sum_plus_one = half_sum ^ {carry_generate[ADDER_W-2:0] | carry_propagate[ADDER_W-2:0], 1'b1};
+    return {sum_plus_one, sum};
+  endfunction
+
+  logic [2*ADDER_W-1:0] low_sums;
+  logic [LOW_W:0]       low_sum;
+  logic [LOW_W:0]       low_sum_plus_one;
+
+  assign low_sums = compound_add(ADDER_W'(compressed_sum[LOW_W-1:0]), ADDER_W'(compressed_carry[LOW_W-1:0]));
+  assign low_sum = low_sums[LOW_W:0];
+  assign low_sum_plus_one = low_sums[ADDER_W+LOW_W:ADDER_W];
+
   // stage 2
-  logic [TAG_W-1:0]    tag_2;
-  logic [WINDOW_W-1:0] magnitude_2;
-  logic                sign_2;
-  logic signed [10:0]  exp_anchor_2;
-  kind_t               kind_2;
-  logic                kind_sign_2;
+  logic [TAG_W-1:0]       tag_2;
+  logic [LOW_W-1:0]       low_sum_2;
+  logic [LOW_W-1:0]       low_sum_plus_one_2;
+  logic                   low_carry_2;
+  logic                   low_carry_plus_one_2;
+  logic [HIGH_W-1:0]      high_sum_2;
+  logic [CARRY_TOP:LOW_W] high_carry_2;
+  logic                   subtract_2;
+  logic                   sign_product_2;
+  logic                   sign_c_2;
+  logic signed [10:0]     exp_anchor_2;
+  kind_t                  kind_2;
+  logic                   kind_sign_2;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -243,27 +349,75 @@ module fma_lane #(
 
   always_ff @(posedge gclk) begin
     tag_2 <= tag_1;
-    magnitude_2 <= magnitude;
-    sign_2 <= sign_sum;
+    low_sum_2 <= low_sum[LOW_W-1:0];
+    low_sum_plus_one_2 <= low_sum_plus_one[LOW_W-1:0];
+    low_carry_2 <= low_sum[LOW_W];
+    low_carry_plus_one_2 <= low_sum_plus_one[LOW_W];
+    high_sum_2 <= compressed_sum[WINDOW_W:LOW_W];
+    high_carry_2 <= compressed_carry[CARRY_TOP:LOW_W];
+    subtract_2 <= subtract_1;
+    sign_product_2 <= sign_product_1;
+    sign_c_2 <= sign_c_1;
     exp_anchor_2 <= exp_anchor_1;
     kind_2 <= kind_1;
     kind_sign_2 <= kind_sign_1;
   end
 
-  // leading zero count
-  logic [6:0] leading_zeros;
-  logic       exact_zero;
+  // high half of the add and the magnitude
+  // When product - addend is negative, the magnitude addend - product is the complement of the sum
+  // without the carry in.
+  logic [2*ADDER_W-1:0] high_sums;
+  logic [HIGH_W-1:0]    high_sum;
+  logic [HIGH_W-1:0]    high_sum_plus_one;
+  logic                 negative;
+  logic [WINDOW_W-1:0]  magnitude;
+  logic                 sign_sum;
+
+  assign high_sums = compound_add(high_sum_2, HIGH_W'(high_carry_2));
+  assign high_sum = low_carry_2 ? high_sums[2*ADDER_W-1:ADDER_W] : high_sums[ADDER_W-1:0];
+  assign high_sum_plus_one = low_carry_plus_one_2 ? high_sums[2*ADDER_W-1:ADDER_W] : high_sums[ADDER_W-1:0];
+  assign negative = subtract_2 & high_sum_plus_one[HIGH_W-1];
 
   always_comb begin
-    leading_zeros = 7'd77;
-    for (int i = 0; i < WINDOW_W; i++) begin
-      if (magnitude_2[i]) begin
-        leading_zeros = 7'(WINDOW_W - 1 - i);
-      end
+    if (!subtract_2) begin
+      magnitude = {high_sum[HIGH_W-2:0], low_sum_2};
+      sign_sum = sign_product_2;
+    end else if (negative) begin
+      magnitude = ~{high_sum[HIGH_W-2:0], low_sum_2};
+      sign_sum = sign_c_2;
+    end else begin
+      magnitude = {high_sum_plus_one[HIGH_W-2:0], low_sum_plus_one_2};
+      sign_sum = sign_product_2;
     end
   end
 
-  assign exact_zero = magnitude_2 == '0;
+  // leading zero count
+  // A tree over 128 bits, with a one placed just below the window so that a zero magnitude counts 77.
+  // It is written out for the same reason as the adders.
+  function automatic logic [6:0] leading_zero_count(input logic [WINDOW_W-1:0] value);
+    logic [127:0] padded;
+    logic [127:0] block_valid;
+    logic [6:0]   block_count [128];
+
+    padded = {value, 1'b1, 50'd0};
+    for (int i = 0; i < 128; i++) begin
+      block_valid[i] = padded[127 - i];
+      block_count[i] = 7'd0;
+    end
+    for (int level = 0; level < 7; level++) begin
+      for (int i = 0; i < (64 >> level); i++) begin
+        block_count[i] = block_valid[2 * i] ? block_count[2 * i] : block_count[2 * i + 1] | 7'(1 << level);
+        block_valid[i] = block_valid[2 * i] | block_valid[2 * i + 1];
+      end
+    end
+    return block_count[0];
+  endfunction
+
+  logic [6:0] leading_zeros;
+  logic       exact_zero;
+
+  assign leading_zeros = leading_zero_count(magnitude);
+  assign exact_zero = magnitude == '0;
 
   // stage 3
   logic [TAG_W-1:0]    tag_3;
@@ -285,10 +439,10 @@ module fma_lane #(
 
   always_ff @(posedge gclk) begin
     tag_3 <= tag_2;
-    magnitude_3 <= magnitude_2;
+    magnitude_3 <= magnitude;
     leading_zeros_3 <= leading_zeros;
     exact_zero_3 <= exact_zero;
-    sign_3 <= sign_2;
+    sign_3 <= sign_sum;
     exp_anchor_3 <= exp_anchor_2;
     kind_3 <= kind_2;
     kind_sign_3 <= kind_sign_2;
