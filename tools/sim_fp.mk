@@ -1,6 +1,6 @@
 # Unit tests of the FP32 units: reciprocal sweep in C++, then the Poppy testbench against the C++ reference (make fp-test)
 
-FP_SIM_DIR := build/fp/sim
+FP_SIM_DIR ?= build/fptiming/sim
 FP_SIM_SEEDS := 1 2
 FP_RTL := rtl/common/clock_gate.sv rtl/filter/fma_lane.sv rtl/filter/fp_recip.sv rtl/filter/fp_from_int.sv rtl/filter/fp_to_int.sv
 FP_BENCH := tests/fp/icg_model.sv tests/fp/fp_units_tb.sv

@@ -1,17 +1,19 @@
 # Unit synthesis of the FP32 units with gatesyn at the SS corner, timed with OpenSTA (make fp-synth)
+# Libraries, cell exclusions and register rules follow tools/synth.tcl, so that a unit is built as in the block.
 
-FP_SYNTH_DIR := build/fp/synth
+FP_SYNTH_DIR ?= build/fptiming/synth
 FP_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-FP_LIBS := $(foreach flavour,LVT RVT,\
+FP_LIBS := $(foreach flavour,LVT RVT SLVT,\
   $(FP_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib \
   $(FP_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
   $(FP_LIB_DIR)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
   $(FP_LIB_DIR)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz \
   $(FP_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz)
+FP_DONT_USE := *DFFHQx4_* *DFFLQ* SDF* ICG* DHL* DLL* BUF*_SL INV*_SL CKINV*_SL HB*_SL DFF*_SL TIE*_SL
 FP_UNITS := fma_lane fp_recip fp_from_int fp_to_int
 
-# Built for 930 ps so that the unplaced netlist keeps about 150 ps of the 1,111 ps period for placement and wires.
-FP_BUILD_PERIOD_PS := 930
+# Extra synthesis flags, such as --goal speed to see how far a unit's structure reaches
+FP_SYNTH_FLAGS ?=
 
 .PHONY: fp-synth
 .SECONDARY:
@@ -20,8 +22,8 @@ fp-synth: $(foreach unit,$(FP_UNITS),$(FP_SYNTH_DIR)/$(unit).slack)
 
 $(FP_SYNTH_DIR)/%.v: rtl/filter/%.sv rtl/common/clock_gate.sv tests/fp/fp_unit.sdc
 	mkdir -p $(FP_SYNTH_DIR)
-	gatesyn --top $* $(foreach lib,$(FP_LIBS),--lib $(lib)) --sdc tests/fp/fp_unit.sdc --period $(FP_BUILD_PERIOD_PS) \
-	  --dont-use 'SDF*' --dont-use 'DHL*' --dont-use 'DLL*' --same-polarity --threads 4 \
+	gatesyn --top $* $(foreach lib,$(FP_LIBS),--lib $(lib)) --sdc tests/fp/fp_unit.sdc \
+	  $(foreach pattern,$(FP_DONT_USE),--dont-use '$(pattern)') --registers keep --same-polarity --threads 4 $(FP_SYNTH_FLAGS) \
 	  -o $@ rtl/common/clock_gate.sv $< > $(FP_SYNTH_DIR)/$*.log 2>&1
 	grep -o 'FLOW-040\] [0-9]* cells, [0-9]* of them registers, area [0-9.]*' $(FP_SYNTH_DIR)/$*.log | sed 's/FLOW-040\] //' > $(FP_SYNTH_DIR)/$*.cells
 
