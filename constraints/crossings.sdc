@@ -1,0 +1,75 @@
+# Clock-domain crossings and asynchronous inputs
+# Each bound ignores clock latency and drops the hold check, because the receiving synchronizer takes the phase.
+# In capture only one domain pulses in a pattern (specification, Clocks and test), so between domains these
+# bounds are the only checks there too.
+
+# A bound whose ends match nothing is an error, so that a renamed register cannot drop its crossing silently.
+proc bound_crossing {limit args} {
+  foreach {option objects} $args {
+    if {[llength $objects] == 0} {
+      error "crossing bound of $limit ps: $option matches nothing"
+    }
+  }
+  set_max_delay -ignore_clock_latency $limit {*}$args
+  set_false_path -hold {*}$args
+}
+
+# Measurement FIFO (pclk to fclk) and command FIFO (fclk to pclk)
+# Gray pointers: 0.85 ns, the source period less skew and uncertainty, so that two pointer bits never pass
+# each other on their way to the synchronizers.
+foreach fifo {u_measurement_fifo u_command_fifo} {
+  bound_crossing 850 -from [get_cells $fifo.write_gray*] -to [get_cells $fifo.g_write_pointer_sync*.stage[0]*]
+  bound_crossing 850 -from [get_cells $fifo.read_gray*] -to [get_cells $fifo.g_read_pointer_sync*.stage[0]*]
+}
+
+# FIFO words are read through the synchronized pointer, two read cycles after they were written at the least,
+# so one pclk period bounds them. In shift every tree runs on sclk, and these paths, the scan links among them,
+# keep their ordinary checks within that clock.
+if {$sdc_mode ne "shift"} {
+  foreach fifo {u_measurement_fifo u_command_fifo} {
+    bound_crossing 986 -from [get_cells $fifo.storage*]
+  }
+}
+
+# FIFO reset handshakes, request and acknowledge in each direction
+foreach fifo {u_measurement_fifo u_command_fifo} {
+  bound_crossing 986 -to [get_cells $fifo.u_sync_*.stage[0]*]
+}
+
+# Register bridges (rclk to pclk and fclk): request and acknowledge, and the address, data and read data that
+# are held while the request is up
+foreach bridge {u_vision_bridge u_filter_bridge} {
+  bound_crossing 986 -to [get_cells $bridge.u_sync_*.stage[0]*]
+  if {$sdc_mode ne "shift"} {
+    bound_crossing 986 -from [get_cells $bridge.held_*]
+    bound_crossing 986 -from [get_cells $bridge.dest_rdata*]
+  }
+}
+
+# Each core's view of the other's reset
+bound_crossing 1000 -to [get_cells {u_sync_vision_running.stage[0]* u_sync_filter_running.stage[0]*}]
+
+# Reset pins into their synchronizers, 1.0 ns
+if {$sdc_mode eq "func"} {
+  bound_crossing 1000 -from [get_ports {prst_n frst_n rrst_n}] -to [get_cells u_*_reset.stage*]
+}
+
+# In capture the reset synchronizers are bypassed and the pins reach every domain directly. The tester moves
+# them only while sclk shifts, and sclk stays low through the fast pulses: one domain pulses in each pattern
+# (specification, Clocks and test). They are bounded as asynchronous inputs, into registers and clock gates.
+if {$sdc_mode eq "capture"} {
+  set reset_ports [get_ports {prst_n frst_n rrst_n}]
+  bound_crossing 1000 -from $reset_ports -to [all_registers]
+  bound_crossing 1000 -from $reset_ports -to [get_pins */ENA]
+}
+
+# test_domain is set while sclk shifts and held through the capture, and each controller reads it on its own
+# clock, so it is an asynchronous input in every mode. In capture this rests on one domain pulsing in each pattern
+# (specification, Clocks and test).
+bound_crossing 1000 -from [get_ports {test_domain[*]}]
+
+# scan_en in shift: its fall reaches every scan-enable and clock-gate test pin, and each controller's
+# synchronizer, within 1.0 ns, well inside one sclk period. In func and capture it is held.
+if {$sdc_mode eq "shift"} {
+  bound_crossing 1000 -from [get_ports scan_en]
+}

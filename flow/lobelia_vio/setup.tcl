@@ -1,0 +1,52 @@
+# Lobelia-VIO block settings, by stage of the flow
+
+set design_top lobelia_vio
+set design_sdc constraints/func.sdc
+
+# Floorplan: an L-shaped core at the starting utilization, the notch taken by the aggregator at the upper right
+set core_utilization 0.53
+set notch_width_share 0.40
+set notch_height_share 0.45
+set die_margin 1.08
+set region_filter_share 0.31
+
+# Macros by use, found by instance name and master
+set macro_covariance {*cov* fakeram_256x64}
+set macro_pose_history {*pose* fakeram_256x64}
+set macro_state {* fakeram7_128x64}
+set macro_template_intensity {* fakeram_256x128}
+set macro_template_gradient {*u_gy* fakeram_256x64}
+set macro_slots {* fakeram7_64x256}
+
+# Room around macros: the channel in front of the pins takes the bank registers and five hold buffers an input
+set macro_pin_channel 10.0
+set macro_halo 2.0
+set covariance_channel 24.0
+
+# Pins by edge, and their layers
+set pins_left {fclk frst_n imu_valid imu_data[*] imu_ready pose_valid pose_data[*] pose_ready}
+set pins_notch {pclk prst_n pix_valid pix_data[*] pix_cam[*] pix_sol pix_eol pix_sof pix_eof pix_ts}
+set pins_bottom {rclk rrst_n ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*] sclk scan_en scan_in[*] scan_out[*] test_mode test_domain[*]}
+set layers_left {M4 M6}
+set layers_bottom {M5 M7}
+
+# Power grid: M1 and M2 rails, M5 and M6 straps, an M8 and M9 mesh fed at bump points 40 um apart
+set grid_strap_pitch 10.8
+set grid_mesh_pitch 40.0
+
+# Taps and routing
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Scan: chains, cells and the flops that stay out of them
+set scan_chains 16
+set scan_lockup_cell DLLx1_ASAP7_75t_L
+set scan_output_gate AND2x2_ASAP7_75t_L
+# The controllers' own flops run on the functional clocks, which are stopped in shift, and synchronizer stages
+# stay out so that no chain starts or ends on one.
+set scan_excluded {*_occ.* *u_sync*.stage*}
+
+# Placement
+set place_density 0.62
