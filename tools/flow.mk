@@ -1,0 +1,4 @@
+# Tool commands of the flow: synthesis by gatesyn, layout by laypnr, which runs the OpenROAD scripts in flow/
+
+SYNTHESIS = gatesyn tools/synth.tcl
+LAYOUT = laypnr -threads $(THREADS) -exit
