@@ -8,6 +8,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export BUILD_DIR = $(BUILD)
 
 .PHONY: all
+.DEFAULT_GOAL := all
 all: place
 
 include tools/flow.mk
@@ -68,3 +69,9 @@ early: $(BUILD)/place.def
 # The RTL list in design.json against the tree
 check-design-files:
 	python3 flow/design_files.py --check
+
+# Continuous integration: the bench and constraints, the flow through placement, equivalence, early sign-off and the
+# project's own checks (the test command that .ci/run calls)
+.PHONY: ci
+ci:
+	tests/run_ci.sh
