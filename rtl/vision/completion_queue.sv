@@ -2,15 +2,13 @@
 //
 // A pushed entry is registered once before it is written, and the head entry sits in its own register
 // so that the port scheduler sees it straight from a flop. The other DEPTH-1 entries are a ring of
-// flops behind it, and full counts the entry in the input register. Each ring entry has its own clock
-// gate, which takes the place of a load multiplexer on every bit.
+// flops behind it, and full counts the entry in the input register.
 module completion_queue #(
   parameter int WIDTH = 92,
   parameter int DEPTH = 29
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_en,
 
   input  logic push,
   input  logic [WIDTH-1:0] push_data,
@@ -37,18 +35,9 @@ module completion_queue #(
   assign empty = !head_valid;
   assign refill = (!head_valid || pop) && (count != 0);
 
-  for (genvar e = 0; e < RING; e++) begin : g_entry
-    logic entry_clock;
-
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(input_valid && (int'(write_index) == e)),
-      .test_enable(scan_en),
-      .gclk(entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
-      entry[e] <= input_data;
+  always_ff @(posedge clk) begin
+    if (input_valid) begin
+      entry[write_index] <= input_data;
     end
   end
 

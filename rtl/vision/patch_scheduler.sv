@@ -13,7 +13,6 @@ module patch_scheduler
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_en,
   input  logic filter_in_reset,
 
   input  logic line_start,
@@ -65,15 +64,17 @@ module patch_scheduler
   localparam int WINDOWS = COLUMNS / 8;
   localparam logic [COL_W-1:0] NO_COLUMN = '1;
 
-  // slot headers
+  // Header fields and next-row columns are kept as bit planes, one SLOTS-wide vector per field bit.
+  // The flops are the same, but every compare over all slots becomes a few wide operations, which
+  // keeps the simulator's cost per cycle low.
   logic [SLOTS-1:0] valid;
-  logic [1:0] camera [SLOTS];
-  logic [1:0] frame [SLOTS];
-  logic [ROW_W-1:0] top [SLOTS];
+  logic [SLOTS-1:0] camera_plane [2];
+  logic [SLOTS-1:0] frame_plane [2];
+  logic [SLOTS-1:0] top_plane [ROW_W];
   logic [SLOTS-1:0] running;
 
   // start column of each slot's next row
-  logic [COL_W-1:0] column [SLOTS];
+  logic [SLOTS-1:0] column_plane [COL_W];
   logic [SLOTS-1:0] column_valid;
 
   // line compare
@@ -159,7 +160,8 @@ module patch_scheduler
   localparam logic [1:0] KIND_DRAIN = 2'd1;
   localparam logic [1:0] KIND_REFRESH = 2'd2;
 
-  // lowest set bit of a slot mask; the prefix OR is a log-depth tree
+  // Lowest set bit of a slot mask, through a log-depth prefix OR. The shorter mask & (~mask + 1)
+  // synthesizes as a carry chain that costs the drain pick about 25 ps, so it is not used.
   function automatic logic [SLOTS-1:0] lowest(input logic [SLOTS-1:0] mask);
     logic [SLOTS-1:0] below;
     below = {mask[SLOTS-2:0], 1'b0};
@@ -169,14 +171,23 @@ module patch_scheduler
     return mask & ~below;
   endfunction
 
+  // slots whose number has bit b set, for the encoder
+  function automatic logic [6:0][SLOTS-1:0] index_masks();
+    logic [6:0][SLOTS-1:0] masks;
+    for (int b = 0; b < 7; b++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        masks[b][s] = ((s >> b) & 1) == 1;
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [6:0][SLOTS-1:0] INDEX_MASK = index_masks();
+
   function automatic logic [6:0] encode(input logic [SLOTS-1:0] onehot);
     logic [6:0] index;
     for (int b = 0; b < 7; b++) begin
-      logic [SLOTS-1:0] select;
-      for (int s = 0; s < SLOTS; s++) begin
-        select[s] = onehot[s] && ((s >> b) & 1) == 1;
-      end
-      index[b] = |select;
+      index[b] = |(onehot & INDEX_MASK[b]);
     end
     return index;
   endfunction
@@ -208,11 +219,30 @@ module patch_scheduler
   // whose frame has ended early has lost its rows and is dropped. The compare is registered, so a
   // slot dropped in the same cycle can still be among the hits, and the decision stage passes it over.
   always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      hit[s] = valid[s] && (camera[s] == event_cam) && (frame[s] == event_frame)
-               && (running[s] || (!started[s] && (top[s] == event_row)));
-      orphan[s] = running[s] && (camera[s] == hits_cam) && (frame[s] != hits_frame);
+    logic [SLOTS-1:0] event_camera_match;
+    logic [SLOTS-1:0] event_frame_match;
+    logic [SLOTS-1:0] top_match;
+    logic [SLOTS-1:0] hits_camera_match;
+    logic [SLOTS-1:0] hits_frame_match;
+
+    event_camera_match = '1;
+    event_frame_match = '1;
+    hits_camera_match = '1;
+    hits_frame_match = '1;
+    for (int b = 0; b < 2; b++) begin
+      event_camera_match = event_camera_match & ~(camera_plane[b] ^ {SLOTS{event_cam[b]}});
+      event_frame_match = event_frame_match & ~(frame_plane[b] ^ {SLOTS{event_frame[b]}});
+      hits_camera_match = hits_camera_match & ~(camera_plane[b] ^ {SLOTS{hits_cam[b]}});
+      hits_frame_match = hits_frame_match & ~(frame_plane[b] ^ {SLOTS{hits_frame[b]}});
     end
+
+    top_match = '1;
+    for (int b = 0; b < ROW_W; b++) begin
+      top_match = top_match & ~(top_plane[b] ^ {SLOTS{event_row[b]}});
+    end
+
+    hit = valid & event_camera_match & event_frame_match & (running | (~started & top_match));
+    orphan = running & hits_camera_match & ~hits_frame_match;
   end
 
   always_ff @(posedge clk) begin
@@ -223,23 +253,29 @@ module patch_scheduler
 
   // Hits of the next window, and the lowest occupied column within the current one. The window's
   // hits are loaded into flops of their own, so that the compare stays off the pick.
+  logic [SLOTS-1:0] at_sub [8];
+
   always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      window_load[s] = remaining[s] && column_valid[s] && (column[s][COL_W-1:3] == window);
+    window_load = remaining & column_valid;
+    for (int b = 0; b < COL_W - 3; b++) begin
+      window_load = window_load & ~(column_plane[b + 3] ^ {SLOTS{window[b]}});
     end
+
     for (int j = 0; j < 8; j++) begin
-      logic [SLOTS-1:0] at_column;
-      for (int s = 0; s < SLOTS; s++) begin
-        at_column[s] = window_hits[s] && (column[s][2:0] == 3'(j));
+      at_sub[j] = window_hits;
+      for (int b = 0; b < 3; b++) begin
+        at_sub[j] = at_sub[j] & (((j >> b) & 1) == 1 ? column_plane[b] : ~column_plane[b]);
       end
-      sub_any[j] = |at_column;
+      sub_any[j] = |at_sub[j];
     end
+
     pick_sub = '0;
     for (int j = 7; j >= 0; j--) begin
       if (sub_any[j]) begin
         pick_sub = 3'(j);
       end
     end
+
     sub_below[0] = 1'b0;
     for (int j = 1; j < 8; j++) begin
       sub_below[j] = sub_below[j - 1] || sub_any[j - 1];
@@ -257,10 +293,13 @@ module patch_scheduler
   // the drop and refresh state stays off the scan's compare. A hit is a scan candidate when no hit
   // lies in a column to its left, which is the lowest occupied column without encoding it first.
   always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      scan_candidates[s] = window_hits[s] && !sub_below[column[s][2:0]];
-      other_candidates[s] = (pick_drain && dropped[s]) || (pick_refresh && stale[s]);
+    scan_candidates = '0;
+    for (int j = 0; j < 8; j++) begin
+      if (!sub_below[j]) begin
+        scan_candidates = scan_candidates | at_sub[j];
+      end
     end
+    other_candidates = ({SLOTS{pick_drain}} & dropped) | ({SLOTS{pick_refresh}} & stale);
   end
 
   assign scan_pick = lowest(scan_candidates);
@@ -357,24 +396,13 @@ module patch_scheduler
 
   // the slot's state, taken through its one-hot pick
   always_comb begin
-    logic [SLOTS-1:0] live;
-    logic [SLOTS-1:0] first;
-    logic [SLOTS-1:0] busy;
-    logic [2:0] top_low;
-    for (int s = 0; s < SLOTS; s++) begin
-      live[s] = d_onehot[s] && valid[s] && (running[s] || !started[s]);
-      first[s] = d_onehot[s] && !running[s];
-      busy[s] = d_onehot[s] && done[s];
-    end
-    top_low = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      top_low = top_low | (d_onehot[s] ? top[s][2:0] : 3'd0);
-    end
     d_slot = encode(d_onehot);
-    d_live = |live;
-    d_first = |first;
-    d_done = |busy;
-    d_top = top_low;
+    d_live = |(d_onehot & valid & (running | ~started));
+    d_first = |(d_onehot & ~running);
+    d_done = |(d_onehot & done);
+    for (int b = 0; b < 3; b++) begin
+      d_top[b] = |(d_onehot & top_plane[b]);
+    end
   end
 
   assign d_row = scan_row - d_top;
@@ -612,6 +640,11 @@ module patch_scheduler
   logic [SLOTS-1:0] forward_onehot;
   logic [SLOTS-1:0] refresh_onehot;
 
+  logic [SLOTS-1:0] accept_first;
+  logic [SLOTS-1:0] accept_last;
+  logic [SLOTS-1:0] dropped_now;
+  logic [SLOTS-1:0] decided;
+
   always_comb begin
     write_onehot = '0;
     clear_onehot = '0;
@@ -625,6 +658,10 @@ module patch_scheduler
       forward_onehot[{next_address[m], (m == 1)}] = next_valid[m];
       refresh_onehot[{next_address[m], (m == 1)}] = next_valid[m] && next_refresh[m];
     end
+    accept_first = (d_accept && d_first) ? d_onehot : '0;
+    accept_last = (d_accept && (d_row == 3'd7)) ? d_onehot : '0;
+    dropped_now = (d_overflow ? d_onehot : '0) | (abandoned & running);
+    decided = (d_accept || d_overflow) ? d_onehot : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -634,87 +671,46 @@ module patch_scheduler
       running <= '0;
       stale <= '0;
     end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        logic dropped_now;
-        dropped_now = (d_overflow && d_onehot[s]) || (abandoned[s] && running[s]);
-
-        if (write_onehot[s]) begin
-          valid[s] <= 1'b1;
-        end
-        if (clear_onehot[s]) begin
-          valid[s] <= 1'b0;
-        end
-
-        if (d_accept && d_onehot[s] && d_first) begin
-          started[s] <= 1'b1;
-          running[s] <= 1'b1;
-        end
-        if (d_accept && d_onehot[s] && (d_row == 3'd7)) begin
-          running[s] <= 1'b0;
-        end
-        if (ends_onehot[s]) begin
-          started[s] <= 1'b0;
-        end
-        if (dropped_now || clear_onehot[s]) begin
-          started[s] <= 1'b0;
-          running[s] <= 1'b0;
-        end
-
-        // a dropped or retired patch may still have rows on their way to the slot word
-        if (refresh_onehot[s]) begin
-          stale[s] <= 1'b0;
-        end
-        if (dropped_now || (clear_onehot[s] && (running[s] || started[s]))) begin
-          stale[s] <= 1'b1;
-        end
-      end
+      valid <= (valid | write_onehot) & ~clear_onehot;
+      started <= (started | accept_first) & ~ends_onehot & ~dropped_now & ~clear_onehot;
+      running <= (running | accept_first) & ~accept_last & ~dropped_now & ~clear_onehot;
+      // a dropped or retired patch may still have rows on their way to the slot word
+      stale <= (stale & ~refresh_onehot) | dropped_now | (clear_onehot & (running | started));
     end
   end
 
-  // Column registers. A forwarded column is taken only for a patch that still has rows to come, and
-  // otherwise row 0's, so a late forward of a dropped patch leaves the slot ready for its next start.
+  // A forwarded column is taken only for a patch that still has rows to come, and otherwise row 0's,
+  // so a late forward of a dropped patch leaves the slot ready for its next start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       column_valid <= '0;
     end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (write_onehot[s] || forward_onehot[s]) begin
-          column_valid[s] <= 1'b1;
-        end else if ((d_accept || d_overflow) && d_onehot[s]) begin
-          column_valid[s] <= 1'b0;
-        end
-      end
+      column_valid <= (column_valid & ~decided) | write_onehot | forward_onehot;
     end
   end
 
-  // Each slot's header fields and column have clock gates of their own, which take the place of a
-  // load multiplexer on every bit.
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic header_clock;
-    logic column_clock;
-
-    clock_gate u_header_gate (
-      .clk(clk),
-      .enable(write_onehot[s]),
-      .test_enable(scan_en),
-      .gclk(header_clock)
-    );
-
-    clock_gate u_column_gate (
-      .clk(clk),
-      .enable(write_onehot[s] || forward_onehot[s]),
-      .test_enable(scan_en),
-      .gclk(column_clock)
-    );
-
-    always_ff @(posedge header_clock) begin
-      camera[s] <= header_write_pred[SW_CAM_LSB +: 2];
-      frame[s] <= header_write_pred[SW_FRAME_LSB +: 2];
-      top[s] <= header_write_pred[SW_TOP_LSB +: ROW_W];
+  // Header fields and columns load through enables. A prediction's left column wins over a forward
+  // to the same slot in the same cycle.
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      if (next_valid[m]) begin
+        for (int b = 0; b < COL_W; b++) begin
+          column_plane[b][{next_address[m], m == 1}] <= next_column[m][b];
+        end
+      end
     end
 
-    always_ff @(posedge column_clock) begin
-      column[s] <= write_onehot[s] ? header_write_pred[SW_LEFT_LSB +: COL_W] : next_column[s % 2];
+    if (header_write) begin
+      for (int b = 0; b < 2; b++) begin
+        camera_plane[b][header_write_slot] <= header_write_pred[SW_CAM_LSB + b];
+        frame_plane[b][header_write_slot] <= header_write_pred[SW_FRAME_LSB + b];
+      end
+      for (int b = 0; b < ROW_W; b++) begin
+        top_plane[b][header_write_slot] <= header_write_pred[SW_TOP_LSB + b];
+      end
+      for (int b = 0; b < COL_W; b++) begin
+        column_plane[b][header_write_slot] <= header_write_pred[SW_LEFT_LSB + b];
+      end
     end
   end
 

@@ -14,7 +14,6 @@ module sums_unit
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_en,
   input  logic filter_in_reset,
 
   input  logic px_valid,
@@ -309,7 +308,6 @@ module sums_unit
     ) u_queue (
       .clk(clk),
       .rst_n(rst_n),
-      .scan_en(scan_en),
       .push(push),
       .push_data(push_entry),
       .full(full),
@@ -534,6 +532,18 @@ module sums_unit
   end
 
   // sender pick, lowest done slot first, through a log-depth prefix OR
+  function automatic logic [6:0][SLOTS-1:0] index_masks();
+    logic [6:0][SLOTS-1:0] masks;
+    for (int b = 0; b < 7; b++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        masks[b][s] = ((s >> b) & 1) == 1;
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [6:0][SLOTS-1:0] INDEX_MASK = index_masks();
+
   logic [SLOTS-1:0] done_below;
   logic [SLOTS-1:0] done_lowest;
   logic [6:0] done_index;
@@ -545,11 +555,7 @@ module sums_unit
     end
     done_lowest = done & ~done_below;
     for (int b = 0; b < 7; b++) begin
-      logic [SLOTS-1:0] select;
-      for (int s = 0; s < SLOTS; s++) begin
-        select[s] = done_lowest[s] && ((s >> b) & 1) == 1;
-      end
-      done_index[b] = |select;
+      done_index[b] = |(done_lowest & INDEX_MASK[b]);
     end
   end
 

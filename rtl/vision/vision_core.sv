@@ -212,7 +212,6 @@ module vision_core
   ) u_scheduler (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .filter_in_reset(filter_reset),
     .line_start(line_start),
     .line_cam(line_cam),
@@ -337,7 +336,6 @@ module vision_core
   sums_unit u_sums (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .filter_in_reset(filter_reset),
     .px_valid(px_valid),
     .px_sol(px_sol),

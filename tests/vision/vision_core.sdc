@@ -11,7 +11,7 @@ set_input_delay 395 -clock pclk [get_ports {pix_*}]
 set_input_delay 120 -clock pclk [get_ports {cmd_valid cmd_data* meas_ready filter_in_reset reg_*}]
 set_output_delay 150 -clock pclk [get_ports {cmd_ready meas_valid meas_data* reg_rdata*}]
 
-# scan_en reaches only the lanes' clock-gate test pins and is timed in shift mode
+# scan_en reaches only the clock-gate test pins of the lanes and capture engines, and is timed in shift mode
 set_false_path -from [get_ports scan_en]
 
 # On-chip variation, with twice the derate on the typical-only SRAM views
