@@ -381,9 +381,9 @@ Scenario retire_queued(int) {
   PixelStream stream(s.spec, s.scene);
   Planner plan(stream);
 
-  // eleven slots: the read-back buffer, the FIFO and the sender's register
-  // take ten, and the last keeps its done bit
-  const int count = 11;
+  // one slot for the read-back buffer, one for each FIFO entry and the
+  // sender's register, and a last one that keeps its done bit
+  const int count = 1 + int(VisionModel::kEntriesInFlight) + 1;
   const int last_slot = 20 + count - 1;
   std::vector<CaptureSpec> captures;
   for (int k = 0; k < count; k++) {
@@ -393,7 +393,7 @@ Scenario retire_queued(int) {
 
   int frame = plan.patch_frame(0, 2, done + kMargin + count * kCommandSpacing);
   for (int k = 0; k < count; k++) {
-    s.commands.push_back({done + kMargin + kCommandSpacing * k, make_command(kKindPredict, 20 + k, prediction(k % 2, frame, 0, 2 + k, 8 + 8 * k))});
+    s.commands.push_back({done + kMargin + kCommandSpacing * k, make_command(kKindPredict, 20 + k, prediction(k % 2, frame, 0, 2 + k, 8 + 7 * k))});
   }
 
   // the reader stalls from the first completion until after the retires
@@ -415,7 +415,7 @@ Scenario retire_queued(int) {
   s.commands.push_back({recaptured + kMargin, make_command(kKindPredict, 23, prediction(1, next, 1, 5, 20))});
   s.commands.push_back({recaptured + kMargin + kCommandSpacing, make_command(kKindPredict, last_slot, prediction(1, next, 1, 9, 50))});
   s.spec.frames = next + 1;
-  s.notes.push_back("slot 23's generation 0 measurement is delivered, slot 30's generation 0 measurement never is");
+  s.notes.push_back("slot 23's generation 0 measurement is delivered, slot " + std::to_string(last_slot) + "'s generation 0 measurement never is");
   return s;
 }
 
@@ -505,9 +505,9 @@ Scenario stalls(int) {
   PixelStream stream(s.spec, s.scene);
   Planner plan(stream);
 
-  // twelve slots: one for the read-back buffer, nine for the FIFO and the
+  // one slot for the read-back buffer, one for each FIFO entry and the
   // sender's register, and two that keep their done bits
-  const int count = 12;
+  const int count = 1 + int(VisionModel::kEntriesInFlight) + 2;
   std::vector<CaptureSpec> captures;
   for (int k = 0; k < count; k++) {
     captures.push_back({60 + k, 0, 3 + 10 * ((k / 2) % 2), 4 + 5 * k, 0});

@@ -129,12 +129,15 @@ module vision_cases_tb;
     end
   end
 
-  // The measurement FIFO (eight entries) sits between the vision core and the
-  // reader, so the reader's stalls fill it before they hold the core.
+  // The measurement FIFO (eight entries and the head register) sits between
+  // the vision core and the reader, so the reader's stalls fill it before they
+  // hold the core.
+  localparam int FIFO_ENTRIES = 9;
+
   int fifo_count = 0;
   logic reader_ready;
 
-  assign meas_ready = rst_n && (fifo_count < 8);
+  assign meas_ready = rst_n && (fifo_count < FIFO_ENTRIES);
 
   always_comb begin
     reader_ready = 1'b1;

@@ -9,11 +9,6 @@ using namespace layout;
 
 namespace {
 
-// The measurement FIFO holds eight entries, and the sender's output register
-// holds one more while the FIFO is full; a slot's measurement has left once it
-// is in either.
-constexpr size_t kFifoDepth = 9;
-
 std::string format(const char* pattern, long a, long b = 0, long c = 0, long d = 0, long e = 0) {
   char text[256];
   std::snprintf(text, sizeof text, pattern, a, b, c, d, e);
@@ -125,8 +120,8 @@ void VisionModel::run_until(long cycle) {
     switch (event.kind) {
       case Kind::Command:
         command_queue_.push_back(commands_[size_t(event.index)]);
-        if (command_queue_.size() > 8) {
-          errors_.push_back(format("cycle %ld: more than eight commands wait, beyond the command FIFO", when));
+        if (command_queue_.size() > kFifoEntries) {
+          errors_.push_back(format("cycle %ld: more than %ld commands wait, beyond the command FIFO", when, long(kFifoEntries)));
         }
         drain_commands(when);
         break;
@@ -470,7 +465,7 @@ void VisionModel::line_end(int index) {
 }
 
 void VisionModel::send(long cycle) {
-  while (fifo_.size() < kFifoDepth) {
+  while (fifo_.size() < kEntriesInFlight) {
     if (!captured_.empty()) {
       Entry entry = captured_.front();
       captured_.pop_front();

@@ -123,6 +123,13 @@ class VisionModel {
   // Row end to slot word update, through the completion queue.
   static constexpr long kRowLatency = 80;
 
+  // Both FIFOs hold eight entries in their storage and one in a head register
+  // on the read side. A slot's measurement has left once it is in the FIFO or
+  // in the sender's output register, which waits there while the FIFO is full.
+  static constexpr size_t kFifoStorage = 8;
+  static constexpr size_t kFifoEntries = kFifoStorage + 1;
+  static constexpr size_t kEntriesInFlight = kFifoEntries + 1;
+
  private:
   enum class Kind { Command, LineStart, LineEnd };
   struct Event {
