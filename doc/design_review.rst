@@ -162,7 +162,8 @@ Second review
 Changes after the plan
 ======================
 
-These changes to the architecture came after the reviews, from the first RTL, its testbench and the first synthesis.
+These changes to the architecture came after the reviews, from the first RTL, its testbench, the first synthesis and
+the first placements.
 They are listed in the same form, each with the case that called for it.
 
 .. list-table::
@@ -200,16 +201,22 @@ They are listed in the same form, each with the case that called for it.
        template queues then holds its value through a load multiplexer, in a vision core that synthesized to 86,076
        cells at six lanes.
      - moderate
-     - A clock gate for each slot's header, one for each slot's next-row column, one for each completion-queue entry and
-       three for each lane's template queue, 278 at four lanes, with the test enable on ``scan_en``. With planning from
-       forwarded columns, the vision core fell to 67,501 cells at six lanes.
-     - vision core bench at ``LANES`` 4, 6 and 8, scan shift simulation, clock-gating checks at sign-off
+     - Clock gates on the storage arrays were tried and removed. A gate for each slot's header and next-row column and
+       for each completion-queue entry took the vision core to 282 gates in all, and a profile of the top-level bench
+       put most of its run time into the scheduler's gates (commit 24abe84). Commit d389ea0 replaced them by load
+       enables, with the slot state held as bit planes, and kept the plan's gate sites and three gates for each lane's
+       template queue, 18 in the vision core. That spares the clock tree 264 coarsely balanced branches, and the
+       top-level bench fell from 46 s to 13 s with identical logs, at a cost of 3,731 cells (vision core 58,497 to
+       62,228 at SS).
+     - vision core bench at ``LANES`` 4, 6 and 8, top-level bench logs before and after commit d389ea0, scan shift
+       simulation, clock-gating checks at sign-off
    * - C4
      - The first whole synthesis gave 97,044 cells at four lanes and 110,061 at six, against 52,000 planned. No allowed
-       value comes near the plan, and six lanes would exceed the sign-off ceiling of 104,000.
+       value comes near the plan, and six lanes would exceed the 104,000 cells of the limits.
      - serious
      - ``LANES`` = 4, the allowed value nearest the plan, with completion queues of 5 entries. The planned size is
-       corrected to about 97,000 cells at synthesis, and nothing is padded or cut.
+       corrected to about 97,000 cells at synthesis, and nothing is padded or cut. After the pipelining of C6 the CI
+       flow run of commit 0ad212f gave 105,045 cells.
      - first synthesis record in the run records, ``dense_band`` (every pixel under exactly four patches),
        ``lane_overflow``
    * - C5
@@ -218,7 +225,29 @@ They are listed in the same form, each with the case that called for it.
        19's sums are stored, and rows come faster than a prediction memory stores one every two cycles. Patches would be
        lost without a count, or the completion queue would overflow.
      - serious
-     - A row is accepted only while the rows accepted and not yet stored for its memory stay below ``CQ_DEPTH + LANES``.
-       A row that cannot be planned in time, whose column is not yet known, or that the guard refuses is dropped with
-       its patch and counted at space 1 register 0x01. Lines need no minimum spacing.
+     - A row is accepted only while the rows accepted and not yet stored for its memory stay below
+       ``CQ_DEPTH + 4*LANES`` (21 at four lanes), which counts the rows waiting in the lanes' template queues and
+       output registers (commit 9f9aec2). A row that cannot be planned in time, whose column is not yet known, or that
+       the guard refuses is dropped with its patch and counted at space 1 register 0x01. Lines need no minimum
+       spacing.
      - ``back_to_back`` (vision core only), ``lane_overflow``
+   * - C6
+     - Placement at SS on ideal clocks missed by 277 ps in ``pclk``, where the sums unit added the row into the SRAM's
+       output in the read cycle, and by 78 ps on the measurement FIFO's bound, where the word was read deep into the
+       filter. The FMA lane's product add, a 77-bit ripple of full-adder cells, missed by 453 ps and drew synthesis
+       into relaxing the whole block (figures of commits 6675b96 and 2dbd16b).
+     - serious
+     - The sums SRAM's output is registered before the add and written back at t+3, at the same drain rate. Each FIFO
+       has a head register in the read domain, and the register bridge copies address and data into destination
+       flops. The lanes split their products over two stages (commit 6675b96). The FMA lane reduces the products to
+       carry-save rows and splits the carry-propagate add over stages 2 and 3, still in five stages (commit 2dbd16b).
+       Setup then met at placement (``pclk`` +2.15 ps, ``fclk`` +0.54 ps in flow run place_05).
+     - unit benches, the seven vision-core cases, 200,000 FMA vectors on each of two seeds, flow run place_05
+   * - C7
+     - The head register of C6 adds one entry to the measurement FIFO, so ten measurements can leave their slots on
+       the vision side (nine in the FIFO and one in the sender's register) instead of nine. In ``retire_queued`` and
+       ``stalls`` the model expected a done bit that the RTL had already cleared.
+     - moderate
+     - The reference model counts the FIFO's nine entries and the sender's register, and both scenarios were
+       regenerated with one more slot each (commit f01d6f4). The interface gives the capacity.
+     - ``retire_queued``, ``stalls``

@@ -4,9 +4,9 @@ Lobelia-VIO integration notes
 
 Lobelia-VIO is the headset SoC's visual-inertial pose tracker. It sits beside the camera aggregator, takes its pixel
 stream and the IMU link, and sends poses to display reprojection. It is a flat ASAP7 block with an L-shaped outline,
-about 97,000 cells at synthesis and 21 SRAMs. The ports, protocols and registers are given in the Lobelia-VIO interface,
-and the design and its budgets in the Lobelia-VIO specification. These notes give what the SoC has to provide and what
-it gets.
+105,045 cells at synthesis (CI flow run of commit 0ad212f) and 21 SRAMs. The ports, protocols and registers are given in
+the Lobelia-VIO interface, and the design and its budgets in the Lobelia-VIO specification. These notes give what the
+SoC has to provide and what it gets.
 
 Clocks
 ======
@@ -136,8 +136,9 @@ Pins by edge
      - 73
      - M5, M7
 
-The bounding box is about 270 um square. The aggregator takes the notch at the upper right, 40% of the width and 45%
-of the height, about 108 um by 121 um, and the block keeps no cells or wires there. The outline is fixed at RTL freeze.
+The bounding box is 277.56 um square (flow run place_05). The aggregator takes the notch at the upper right, 40% of
+the width and 45% of the height, about 110 um by 124 um after rounding to whole rows, and the block keeps no cells or
+wires there. The outline is fixed at RTL freeze.
 
 Driver set-up
 =============
@@ -145,10 +146,12 @@ Driver set-up
 After the resets the filter holds no calibration and no landmark, and it tracks nothing until the driver has set
 them up through the register ring (space 2). The registers and word layouts are given in the Lobelia-VIO interface.
 
-1. Write the eight calibration words of each camera through the state-store window, waiting after each commit until
+1. Wait until register 0x07 bit 2 reads 1. The filter runs its reset program for about 3.6 us after ``frst_n``
+   is released, and a write taken during it can be replaced by a later one.
+2. Write the eight calibration words of each camera through the state-store window, waiting after each commit until
    register 0x07 bit 0 reads 0.
-2. Write any configuration value that differs from its reset value, low half first.
-3. Initialize each landmark by writing its position to the staging words and its number with bit 15 set to 0x15.
+3. Write any configuration value that differs from its reset value, low half first.
+4. Initialize each landmark by writing its position to the staging words and its number with bit 15 set to 0x15.
 
 The filter then captures templates for the landmarks' views and tracks them on its own. Host mode (0x1B) stays off in
 operation. The driver may use the candidate slots 96 to 127 for its own patches, with commands at 0x18 to 0x1A and
@@ -220,6 +223,6 @@ them is therefore an estimate.
 Status
 ======
 
-Every figure in these notes is a target of the specification or an estimate, except the cell count, which comes from
-the first synthesis, and the outline derived from it. The measured results, and whether the block is signed off, are
-given in the README's table of targets and in the run records.
+Every figure in these notes is a target of the specification or an estimate, except the cell count, which comes from the
+CI flow run of commit 0ad212f, and the outline of flow run place_05 derived from it. The measured results, and whether
+the block is signed off, are given in the README's table of targets and in the run records.

@@ -306,9 +306,9 @@ A row is planned in time when all of the following hold.
   row's window.
 - The next line of any camera has not started before the scan reaches it, and the patch's camera has not started a
   new frame.
-- A lane is free at its column, and fewer than ``CQ_DEPTH + LANES`` rows (9 at four lanes) accepted for its
-  prediction memory are still waiting to be stored there. A memory stores one row every two cycles, so a line of ``L`` cycles stores at most ``L / 2`` rows
-  in each of the two memories.
+- A lane is free at its column, and fewer than ``CQ_DEPTH + 4*LANES`` rows (21 at four lanes) accepted for its
+  prediction memory are still waiting to be stored there. A memory stores one row every two cycles, so a line of
+  ``L`` cycles stores at most ``L / 2`` rows in each of the two memories.
 
 A test that sends lines of one camera back to back, or many patches within a few columns, must expect these drops.
 
@@ -781,10 +781,14 @@ takes IMU words and sends poses, and it still consumes frame-start entries to fo
 Every other measurement FIFO entry is held for read-back. Outside host mode only the entries of slots 96 to 127 are
 held. A capture complete for a capture that the filter requested ends that capture when it is held.
 
-The read-back buffer holds one entry. While it is full, 0x1C bit 0 reads 1, and an entry to be held waits at the head
-of the measurement FIFO, which then fills behind it. The host reads the entry at 0x40 to 0x4F in any order, and the
-read of 0x4F releases it. A frame start or an entry that the filter applies can pass the filter only when it is at
-the head of the FIFO, so a full buffer also holds them back. Meanwhile the filter goes on with IMU words.
+The read-back buffer holds one entry. While it is full, 0x1C bit 0 reads 1, and an entry to be held waits at the head of
+the measurement FIFO, which then fills behind it. The FIFO holds nine entries and the vision side's sender one more, so
+with the buffer full up to eleven entries can have left their slots. A slot that finishes after that keeps its done bit
+until there is room. For example, when twelve measurements complete while the host reads nothing and no frame start
+comes between them, the first is held, the next ten wait in the FIFO and the sender, and the twelfth slot keeps its done
+bit. The host reads the entry at 0x40 to 0x4F in any order, and the read of 0x4F releases it. A frame start or an entry
+that the filter applies can pass the filter only when it is at the head of the FIFO, so a full buffer also holds them
+back. Meanwhile the filter goes on with IMU words.
 
 FIFO entries
 ------------
@@ -856,7 +860,8 @@ synchronized changes.
    * - ``frst_n``
      - The filter returns to its initial state and covariance, and every space 2 register to its reset value, so
        host mode is off. The calibration and the landmarks are cleared, and the host must write them again. Poses in
-       the queue, a held read-back entry, a waiting host command and a waiting state-store write are lost.
+       the queue, a held read-back entry, a waiting host command, a waiting state-store write and the entries of
+       both FIFOs are lost.
        ``imu_ready`` and ``pose_valid`` fall with the pin, and a pose that was offered is withdrawn and never sent.
      - The vision side retires every slot, abandons captures under way and sends nothing to the filter while the flag
        is high, and takes no command. Its counters and the camera enable mask are kept. A ring request to space 2
@@ -941,9 +946,9 @@ ports.
      - ``workload``
    * - A retire and a queued measurement of the same slot
      - The retire clears the slot's done bit, so a measurement still waiting for the sender is never sent. One that the
-       sender is moving in the same cycle may go either way, and one already in the measurement FIFO is delivered. The
-       filter discards both of these as stale, because it has retired the slot. Rows of the slot still in a completion
-       queue are stored and never sent.
+       sender is moving in the same cycle may go either way, and one already in the sender's register or the measurement
+       FIFO is delivered. The filter discards both of these as stale, because it has retired the slot. Rows of the slot
+       still in a completion queue are stored and never sent.
      - ``retire_queued``
    * - A retire and a capture under way on the same slot
      - The capture goes on and returns its capture complete.
@@ -985,7 +990,7 @@ ports.
      - ``workload``
    * - A pose made while 62 poses wait
      - The oldest waiting pose is dropped and counted (space 2, 0x05).
-     - ``stalls``
+     - the pose queue's unit bench
    * - A camera enable write and that camera's ``pix_sof`` at one edge
      - The frame uses the old mask.
      - ``ring``

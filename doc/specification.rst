@@ -9,7 +9,7 @@ filter on ``fclk`` (900 MHz), which runs an 87-state error-state Kalman filter (
 predicts where each patch will appear in the next frames, and streams the pose to display reprojection. A register
 ring on ``rclk`` configures and observes the block, and each fast domain has its own on-chip clock controller (OCC)
 for scan test. The block is flat, in ASAP7, with 21 SRAMs. The requirements estimate about 52,000 instances, but
-with four matcher lanes the block synthesizes to about 97,000 cells, and that is now its planned size (see `Size and
+with four matcher lanes the block synthesizes to 105,045 cells in the CI flow run of commit 0ad212f (see `Size and
 lanes`_).
 
 The pins, protocols, registers and the outcome of every collision are given in the Lobelia-VIO interface. This
@@ -149,7 +149,9 @@ Units and pipeline
      - 300
      -
 
-The synthesized figures are for each unit synthesized alone at SS. The filter core as a whole gives 41,402 cells.
+The synthesized figures come from the first synthesis (run record synth_01), with each unit synthesized alone at
+SS, and the filter core as a whole gave 41,402 cells there. They predate the pipelining of commits 6675b96 and
+2dbd16b and the load enables of commit d389ea0, which took the vision core from 58,497 to 62,228 cells.
 
 Size and lanes
 --------------
@@ -158,7 +160,7 @@ The number of lanes is the package parameter ``LANES``, allowed from 4 to 8. The
 estimates that added up to about 52,000 instances, and chose to set it after the first synthesis to the value whose
 cell count comes nearest 52,000, correcting the planned size if even that value is far off.
 
-The first whole synthesis gave these counts.
+The first whole synthesis (run record synth_01) gave these counts.
 
 .. list-table::
    :header-rows: 1
@@ -177,11 +179,16 @@ The first whole synthesis gave these counts.
      - 30,684
      - 34,014 um2
 
-Both are far over 52,000, so ``LANES`` is 4, the allowed value nearest the plan, and the planned size is corrected to
+Both are far over 52,000, so ``LANES`` is 4, the allowed value nearest the plan, and the planned size was corrected to
 about 97,000 cells at synthesis. Nothing was padded or cut. Most of the difference is in the scheduler, which keeps
 30 bits of header and next-row column for each of the 128 slots, the sums unit and the filter's datapath with its
 32-entry FP32 register file. Every ASAP7 flop has an inverted output only, so most registers also cost an inverter.
-The sign-off ceiling stays at 104,000 cells.
+
+The paths that placement found too long were then pipelined (commits 6675b96 and 2dbd16b). The CI flow run of commit
+0ad212f synthesized the block to 105,045 cells, 26,211 of them registers, and 32,528 um2 with the SRAMs. The load
+enables of commit d389ea0 came after that run and add about 3,700 cells to the vision core, and the whole block has
+not been synthesized since. The limits plan 104,000 cells, and the sign-off check allows synthesis up to 1.5 times
+that, 156,000 cells.
 
 With four lanes a pixel under more than four patches drops the extra patches, which the requirements allow.
 
@@ -303,20 +310,23 @@ Every dropped patch is counted once at the lane-overflow counter (space 1, 0x01)
 stored but never sent. No pixel line pattern loses a patch without a count, and no minimum spacing between lines of
 one camera is needed for correct results. Lines that come closer than the plan needs only cost patches.
 
-The completion-queue guard counts, for each prediction SRAM, the rows that have been accepted but not yet taken
-from its completion queue. A row is accepted only while that count is below ``CQ_DEPTH + LANES`` (9 at four lanes),
-because a row can wait in its lane's template queue and reach the completion queue one row later. The guard matters
-only on short lines of one camera that come faster than a memory can store their rows. The queue stores one row
-every 2 cycles, so a line of ``L`` cycles stores at most ``L / 2`` rows in each prediction SRAM, and rows beyond that
-are dropped and counted.
+The completion-queue guard counts, for each prediction SRAM, the rows that have been accepted but not yet taken from its
+completion queue. A row is accepted only while that count is below ``CQ_DEPTH + 4*LANES`` (21 at four lanes), because
+every lane can hold three accepted rows in its template queue and one more in its output register besides the queue
+itself. An evenly loaded band at four lanes peaks at 17 rows (commit 9f9aec2), so a bound of one row per lane would drop
+rows of it. The guard matters only on short lines of one camera that come faster than a memory can store their rows. The
+queue stores one row every 2 cycles, so a line of ``L`` cycles stores at most ``L / 2`` rows in each prediction SRAM,
+and rows beyond that are dropped and counted.
 
 Fetches leave the scheduler at most one a cycle, so a template bank never gets two lane reads in one cycle. A
 capture write waits for a cycle in which its bank has no lane read. Each lane keeps the fetched rows in a queue of
 three, each row tagged with its line and start column, and the head row starts on its column.
 
 A lane takes 8 pixels of one row. For each pixel it forms the residual ``r = pixel - {T, 2'b00}`` (signed 11 bits) and
-the products ``r*gx``, ``r*gy``, ``r`` and ``r*r``, which are registered. The next stage adds them into four
-accumulators, with a select that restarts them on the row's first pixel, and nothing else is in that stage. At the
+the products ``r*gx``, ``r*gy``, ``r`` and ``r*r`` over two stages. The first multiplies the residual by the signed
+high nibble and the unsigned low nibble of each gradient, and the second adds the two halves and registers the
+products. The next stage adds them into four accumulators, with a select that restarts them on the row's first
+pixel, and nothing else is in that stage. At the
 row's end the lane hands the four row sums, the slot and the row number to its SRAM's completion queue. The sums are
 28 bits wide, which holds 64 pixels of the largest products (``|r*gx|`` below 2^17, ``r*r`` below 2^20) with room
 to spare.
@@ -355,17 +365,19 @@ zero template and zero moments, so every capture returns a capture complete.
 Sums unit
 ---------
 
-Each prediction SRAM has a completion queue. The queue drains one entry every two cycles by read-modify-write. The
-word is read in one cycle, the row sums are added as it is registered in the next, and it is written back in the
-third. It has priority over every other access to its SRAM, which come in this order: prediction writes, capture
-word writes, the scheduler's column refresh reads and the sender's reads. A read of a word whose write-back is still
-pending waits. The depth is ``CQ_DEPTH = 64 - 256/LANES + LANES + 1`` entries, 5 at four lanes, derived in
-`Budgets`_. Row 0's entry writes its sums and the top row's timestamp in place of adding them, so a patch never
-starts from an earlier patch's sums. Each stored row forwards the slot's prediction fields to the scheduler for the
-next row's column.
+Each prediction SRAM has a completion queue. The queue drains one entry every two cycles by read-modify-write. The word
+is read in cycle t, the SRAM's output is registered in t+1, the row sums are added in t+2 and the word is written back
+in t+3, so three reads and their three writes overlap and keep the drain rate. The queue has priority over every other
+access to its SRAM, which come in this order: prediction writes, capture word writes, the scheduler's column refresh
+reads and the sender's reads. A read of a word whose write-back is still pending waits for it. This never happens at
+full line length, because a slot's next row comes a line later. The depth is ``CQ_DEPTH = 64 - 256/LANES + LANES + 1``
+entries, 5 at four lanes, derived in `Budgets`_. Row 0's entry writes its sums and the top row's timestamp in place of
+adding them, so a patch never starts from an earlier patch's sums. Each stored row forwards the slot's prediction fields
+to the scheduler for the next row's column.
 
-After the eighth row is stored, the slot's bit is set in the done mask. The sender moves done slots into the
-measurement FIFO, lowest slot first, reading the slot word and clearing the bit.
+After the eighth row is stored, the slot's bit is set in the done mask. The sender takes done slots lowest first,
+reads the slot word into its output register, clears the bit and pushes the register into the measurement FIFO.
+One measurement can therefore wait in the sender's register while the FIFO is full.
 
 At each camera's ``pix_sof`` the sums unit also queues a frame-start entry, which carries the camera, its new frame
 number and the timestamp of that frame's row 0. One frame start waits per camera, and a newer one of the same camera
@@ -568,14 +580,15 @@ Crossings and resets
    * - Crossing
      - Scheme
      - Bound
-   * - Measurement FIFO, ``pclk`` to ``fclk``, 8 x 256 bits
-     - Gray pointers through 3-flop synchronizers, data read by the synchronized pointer
+   * - Measurement FIFO, ``pclk`` to ``fclk``, 8 x 256 bits and a head register
+     - Gray pointers through 3-flop synchronizers, the entry moved into the head register by the synchronized
+       pointer
      - 0.85 ns
-   * - Command FIFO, ``fclk`` to ``pclk``, 8 x 64 bits
+   * - Command FIFO, ``fclk`` to ``pclk``, 8 x 64 bits and a head register
      - same
      - 0.85 ns
    * - Register requests, ``rclk`` to ``pclk`` and ``fclk``, and their replies
-     - 4-phase request and acknowledge, data held while the request is up
+     - 4-phase request and acknowledge, data held while the request is up and copied into destination flops
      - 0.986 ns
    * - Resets
      - 3-flop synchronizers into ``pclk`` and ``fclk``, 2 into ``rclk``
@@ -588,6 +601,15 @@ The pointer bound is the shorter source period (``pclk``) less the 80 ps skew an
 down to 0.85 ns for both FIFOs, so that no two bits of one Gray pointer can pass each other. A bound equal to the
 period would let them do so once launch skew is counted. Every crossing keeps its ``set_max_delay
 -ignore_clock_latency`` bound, with the hold side false, in every mode.
+
+Each FIFO holds 8 entries in flops on the write clock and one more in a head register on the read clock, 9 in all.
+The reader moves the oldest entry into the head register once the synchronized write pointer shows it, so the
+crossing ends on that register and an entry reaches the reader one read-clock cycle later. A frozen or resetting
+reader drops the head entry and sees the FIFO empty. With the sender's register, up to ten measurements can have
+left their slots on the vision side while the filter takes none, and the read-back buffer holds one more at the
+pins. In the same way the register bridge copies the held address and data into flops of the destination domain on
+the synchronized request, so ``reg_valid`` comes one destination cycle later and no crossing path ends deep in the
+destination's logic.
 
 Measurement FIFO entries carry ``[243:0]`` the slot word fields, ``[250:244]`` the slot, ``[252:251]`` the kind (0
 measurement, 1 capture complete, 2 frame start) and ``[255:253]`` zero. A frame start carries only the camera, the
@@ -712,11 +734,11 @@ when ``test_domain`` selects it.
      - 5% early and late, 10% on the SRAMs
      - constraints, sign-off
 
-Clock gates sit on each lane, each capture engine, each FMA lane, the reciprocal and the pose transmitter. Storage
-arrays have clock gates of their own, which take the place of a load multiplexer on every bit: one for each slot's
-header fields and one for its next-row column in the scheduler, one for each completion-queue entry, and three for
-each lane's template queue. At four lanes that is 278 gates on storage arrays. Every gate has its test enable on
-``scan_en``. LVT is the base flavor for flops and clock buffers, and SLVT cells make at most 35% of all
+Clock gates sit on each lane, each capture engine, each FMA lane, the reciprocal and the pose transmitter, which are
+the plan's gate sites. Each lane also gates the three entries of its template queue. The vision core therefore has
+18 gates at four lanes: one for each lane, twelve for the template queues and one for each capture engine. The
+scheduler's slot state and the completion-queue entries load through enables (commit d389ea0). Every gate has its
+test enable on ``scan_en``. LVT is the base flavor for flops and clock buffers, and SLVT cells make at most 35% of all
 cells.
 
 Modes
@@ -829,7 +851,10 @@ Stage budgets
      - The products are registered first. The 28-bit add with its restart select then fits in one cycle, under 300 ps
        at SS.
    * - FMA
-     - five stages at 1,111 ps
+     - Five stages at 1,111 ps. Stage 1 reduces the partial products to four carry-save rows with the addend aligned.
+       Stage 2 compresses them and adds the low 36 bits with and without a carry in. Stage 3 adds the high bits,
+       selects the magnitude and counts the leading zeros. Stages 4 and 5 normalize and round. Placed slack of both
+       lanes at SS on ideal clocks is +74 ps (commit 2dbd16b).
    * - Pose and IMU ports
      - 1,111 ps less 555 ps output delay and 33 ps uncertainty leaves 523 ps. Counted from the clock pin, 350 ps of it
        is insertion delay and about 85 ps clock-to-output, so under 100 ps remain from flop to pin, and the output and
@@ -876,13 +901,12 @@ queue overflow.
 Area and outline
 ----------------
 
-At four lanes synthesis gives 31,557 um2 of cells and macros, of which the 21 macros take 18,582 um2. At the
-starting utilization of 53% the core needs about 59,500 um2. The outline is an L, a bounding box of width W and height
-H with a notch of 0.4 W by 0.45 H, so the core is 0.82 W H. For a square box, W = sqrt(59,500 / 0.82), about 270 um,
-and the notch is about 108 um by 121 um. The plan's estimate of 10,800 um2 of cells gave about 260 um. The box is
-fixed at RTL freeze from the synthesized area at 53%.
-
-The planned size is about 97,000 cells at synthesis (see `Size and lanes`_), and the sign-off ceiling is 104,000.
+In the CI flow run of commit 0ad212f synthesis gives 32,528 um2 of cells and macros, of which the 21 macros take
+18,582 um2. At the starting utilization of 53% the core needs about 61,400 um2. The outline is an L, a bounding box
+of width W and height H with a notch of 0.4 W by 0.45 H, so the core is 0.82 W H. For a square box,
+W = sqrt(61,400 / 0.82), about 274 um. The floorplan script adds a margin of 1.08 um on each side and rounds up to
+whole rows, and in flow run place_05 it gave a box of 277.56 um with a notch of about 110 um by 124 um. The plan's
+estimate of 10,800 um2 of cells gave about 260 um. The box is fixed at RTL freeze from the synthesized area at 53%.
 
 Power grid and IR drop
 ----------------------
@@ -899,9 +923,9 @@ that rests on them.
 Floorplan
 =========
 
-The outline is an L whose bounding box is about 270 um square. The notch at the upper right, 40% of the width and 45%
-of the height, is taken by the aggregator and is blocked for placement and routing. Every coordinate is derived from
-the bounding box in the floorplan script, and objects are found by query.
+The outline is an L whose bounding box is 277.56 um square in flow run place_05. The notch at the upper right, 40% of
+the width and 45% of the height, is taken by the aggregator and is blocked for placement and routing. Every coordinate
+is derived from the bounding box in the floorplan script, and objects are found by query.
 
 .. list-table::
    :header-rows: 1
@@ -981,7 +1005,9 @@ Verification
 The reference model comes before the RTL, and the self-checking testbench is written from this specification and the
 Lobelia-VIO interface, independently of the RTL. It drives the block only through its pins. The directed runs put
 the filter into host mode, issue every command through the ring and read the measurement entries back, and the
-``workload`` runs with host mode off. Each run is chosen by name.
+``workload`` runs with host mode off. Each run is chosen by name. A run starts its stream only when space 2 register
+0x07 bit 2 shows the filter idle, once after reset and again after the set-up writes, because the reference model
+applies those writes to an idle filter.
 
 .. list-table::
    :header-rows: 1
@@ -1001,12 +1027,16 @@ the filter into host mode, issue every command through the ring and read the mea
      - 48 slots of one prediction SRAM in one band, every pixel under exactly ``LANES`` patches. No drop, and every sum
        equals the model's.
    * - ``retire_queued``
-     - A slot retired and captured again while its measurement is queued. The stale measurement is discarded.
+     - Slots 20 to 31 fill the read-back buffer, the measurement FIFO and the sender's register, and slot 31 keeps
+       its done bit. Slot 23, queued in the FIFO, and slot 31 are retired and captured again. Slot 23's old
+       measurement is delivered as stale, and slot 31's is never sent.
    * - ``lane_overflow``
      - More patches over a pixel than lanes. The extra patches are dropped and counted.
    * - ``stalls``
-     - Backpressure on the pose port, and a read-back stall that fills the measurement FIFO. Predictions over unsent
-       sums are discarded and counted, and a pose dropped from a full pose queue is counted.
+     - Backpressure on the pose port, and a read-back stall that fills the measurement FIFO with slots 60 to 72.
+       Slots 71 and 72 keep their done bits, so a prediction over unsent sums is discarded and counted, and when
+       their frame number comes round they are not started and are counted. Poses under ``pose_ready`` stalls
+       are neither lost nor repeated. The drop from a full pose queue is shown by the pose queue's own unit bench.
    * - ``ring``
      - Every register through the ring, reads and writes, 32-bit configuration values, host commands, the read-back
        buffer and the scratch register.
