@@ -90,8 +90,18 @@ module pose_history (
       claimed_slot <= read_slot;
     end
     done_word <= read_word;
+  end
+
+  // Load each output word under its own decode, because a part select with a variable base on
+  // the left side reads back from synthesis as an out-of-range select that the simulator mishandles.
+  always_ff @(posedge clk) begin
     if (read_done) begin
-      out_data[64 * done_word +: 64] <= macro_data;
+      case (done_word)
+        2'd0: out_data[63:0] <= macro_data;
+        2'd1: out_data[127:64] <= macro_data;
+        2'd2: out_data[191:128] <= macro_data;
+        default: out_data[255:192] <= macro_data;
+      endcase
     end
   end
 
