@@ -3,9 +3,10 @@
 // Template rows arrive ahead of time in a three-entry queue, each tagged with its line and start
 // column. The head entry fires on its column of its line and the lane then takes eight pixels.
 // Products are formed over two stages and registered before the accumulators, so the add and its
-// restart select are all that the accumulate stage holds. A head entry whose column has already
-// passed, or whose line has ended, leaves as an empty row so that the patch still sees eight row
-// hand-offs.
+// restart select are all that the accumulate stage holds. Each sum is added in two halves, the high
+// half a cycle after the low half, with the low half's carry registered between them. A head entry
+// whose column has already passed, or whose line has ended, leaves as an empty row so that the patch
+// still sees eight row hand-offs.
 module matcher_lane
   import lobelia_pkg::*;
 (
@@ -85,6 +86,7 @@ module matcher_lane
   logic b_first;
   logic b_last;
   logic signed [10:0] b_residual;
+  logic signed [10:0] b_square_residual;
   logic signed [7:0] b_gx;
   logic signed [7:0] b_gy;
 
@@ -96,7 +98,8 @@ module matcher_lane
   logic signed [15:0] p_rgy_low;
   logic signed [14:0] p_rgy_high;
   logic signed [10:0] p_r;
-  logic [19:0] p_rr;
+  logic signed [15:0] p_rr_low;
+  logic signed [17:0] p_rr_high;
 
   logic c_valid;
   logic c_first;
@@ -107,12 +110,28 @@ module matcher_lane
   logic [19:0] c_rr;
 
   // Row sums at their own widths: over 8 pixels |r*gx| stays below 2^20, |r| below 2^13 and r*r
-  // below 2^23.
+  // below 2^23. The low halves are 11, 11, 7 and 12 bits wide.
   logic d_last;
-  logic signed [20:0] acc_rgx;
-  logic signed [20:0] acc_rgy;
-  logic signed [13:0] acc_r;
-  logic [23:0] acc_rr;
+  logic e_last;
+  logic [10:0] acc_rgx_low;
+  logic [10:0] acc_rgy_low;
+  logic [6:0] acc_r_low;
+  logic [11:0] acc_rr_low;
+  logic carry_rgx;
+  logic carry_rgy;
+  logic carry_r;
+  logic carry_rr;
+
+  logic h_valid;
+  logic h_first;
+  logic [9:0] h_rgx;
+  logic [9:0] h_rgy;
+  logic [6:0] h_r;
+  logic [11:0] h_rr;
+  logic [9:0] acc_rgx_high;
+  logic [9:0] acc_rgy_high;
+  logic [6:0] acc_r_high;
+  logic [11:0] acc_rr_high;
 
   logic signed [21:0] square;
   logic signed [20:0] term_rgx;
@@ -122,7 +141,7 @@ module matcher_lane
 
   // lane clock gate
   assign gate_enable = !rst_n || load_valid || (count != 2'd0) || active || a_valid || b_valid || p_valid
-                       || c_valid || d_last || out_valid;
+                       || c_valid || h_valid || d_last || e_last || out_valid;
 
   clock_gate u_gate (
     .clk(clk),
@@ -149,7 +168,7 @@ module matcher_lane
   assign head_stale = (count != 2'd0) && ((tag_age == 2'd1) || (tag_age == 2'd2));
   assign fire = !active && head_current && px_valid && (px_col == head_start);
   assign missed = !active && head_current && px_valid && (px_col > head_start);
-  assign pipeline_last = a_last || b_last || p_last || c_last || d_last;
+  assign pipeline_last = a_last || b_last || p_last || c_last || d_last || e_last;
   assign empty_row = !active && (head_stale || missed) && !pipeline_last && !out_valid;
 
   assign take = px_valid && (fire || active);
@@ -246,14 +265,15 @@ module matcher_lane
 
   always_ff @(posedge gclk) begin
     b_residual <= $signed({1'b0, a_pixel}) - $signed({1'b0, a_intensity, 2'b00});
+    b_square_residual <= $signed({1'b0, a_pixel}) - $signed({1'b0, a_intensity, 2'b00});
     b_gx <= a_gx;
     b_gy <= a_gy;
   end
 
-  // Partial products. Each gradient is split into its signed high nibble and its unsigned low
-  // nibble, and the two products are added in the next stage, because the whole 11 by 8 bit product
-  // does not fit one pclk stage with margin.
-  assign square = b_residual * b_residual;
+  // Partial products. Each gradient, and the residual as the square's second factor, is split into its
+  // signed high part and its unsigned low nibble, and the two products are added in the next stage,
+  // because the whole product does not fit one pclk stage with margin. The square has its own copy
+  // of the residual flops to halve their load.
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -273,8 +293,12 @@ module matcher_lane
     p_rgy_low <= b_residual * $signed({1'b0, b_gy[3:0]});
     p_rgy_high <= b_residual * $signed(b_gy[7:4]);
     p_r <= b_residual;
-    p_rr <= square[19:0];
+    p_rr_low <= b_square_residual * $signed({1'b0, b_square_residual[3:0]});
+    p_rr_high <= b_square_residual * $signed(b_square_residual[10:4]);
   end
+
+  // The square is below 2^20, so its low 20 bits hold it whole.
+  assign square = ({{4{p_rr_high[17]}}, p_rr_high} << 4) + {{6{p_rr_low[15]}}, p_rr_low};
 
   // products
   always_ff @(posedge gclk) begin
@@ -293,7 +317,7 @@ module matcher_lane
     c_rgx <= ({{3{p_rgx_high[14]}}, p_rgx_high} << 4) + {{2{p_rgx_low[15]}}, p_rgx_low};
     c_rgy <= ({{3{p_rgy_high[14]}}, p_rgy_high} << 4) + {{2{p_rgy_low[15]}}, p_rgy_low};
     c_r <= p_r;
-    c_rr <= p_rr;
+    c_rr <= square[19:0];
   end
 
   // accumulators
@@ -305,26 +329,49 @@ module matcher_lane
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       d_last <= 1'b0;
+      e_last <= 1'b0;
+      h_valid <= 1'b0;
     end else begin
       d_last <= c_valid && c_last;
+      e_last <= d_last;
+      h_valid <= c_valid;
     end
+  end
+
+  // low halves; the restart select comes after the adder, so it stays off the carry chain
+  always_ff @(posedge gclk) begin
+    if (c_valid) begin
+      {carry_rgx, acc_rgx_low} <= c_first ? {1'b0, term_rgx[10:0]} : {1'b0, acc_rgx_low} + {1'b0, term_rgx[10:0]};
+      {carry_rgy, acc_rgy_low} <= c_first ? {1'b0, term_rgy[10:0]} : {1'b0, acc_rgy_low} + {1'b0, term_rgy[10:0]};
+      {carry_r, acc_r_low} <= c_first ? {1'b0, term_r[6:0]} : {1'b0, acc_r_low} + {1'b0, term_r[6:0]};
+      {carry_rr, acc_rr_low} <= c_first ? {1'b0, term_rr[11:0]} : {1'b0, acc_rr_low} + {1'b0, term_rr[11:0]};
+    end
+  end
+
+  // high halves, a cycle later
+  always_ff @(posedge gclk) begin
+    h_first <= c_first;
+    h_rgx <= term_rgx[20:11];
+    h_rgy <= term_rgy[20:11];
+    h_r <= term_r[13:7];
+    h_rr <= term_rr[23:12];
   end
 
   always_ff @(posedge gclk) begin
-    if (c_valid) begin
-      // the restart select comes after the adder, so it stays off the carry chain
-      acc_rgx <= c_first ? term_rgx : acc_rgx + term_rgx;
-      acc_rgy <= c_first ? term_rgy : acc_rgy + term_rgy;
-      acc_r <= c_first ? term_r : acc_r + term_r;
-      acc_rr <= c_first ? term_rr : acc_rr + term_rr;
+    if (h_valid) begin
+      acc_rgx_high <= h_first ? h_rgx : acc_rgx_high + h_rgx + 10'(carry_rgx);
+      acc_rgy_high <= h_first ? h_rgy : acc_rgy_high + h_rgy + 10'(carry_rgy);
+      acc_r_high <= h_first ? h_r : acc_r_high + h_r + 7'(carry_r);
+      acc_rr_high <= h_first ? h_rr : acc_rr_high + h_rr + 12'(carry_rr);
     end
   end
 
-  // row hand-off
+  // Row hand-off. The low halves are final a cycle before the high halves and can be overwritten by
+  // the next row's first pixel in the cycle between, so they are taken into the output register first.
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else if (d_last || empty_row) begin
+    end else if (e_last || empty_row) begin
       out_valid <= 1'b1;
     end else if (out_ready) begin
       out_valid <= 1'b0;
@@ -335,17 +382,28 @@ module matcher_lane
     if (d_last) begin
       out_slot <= hand_slot;
       out_row <= hand_row;
-      out_sum_rgx <= acc_rgx;
-      out_sum_rgy <= acc_rgy;
-      out_sum_r <= acc_r;
-      out_sum_rr <= acc_rr;
+      out_sum_rgx[10:0] <= acc_rgx_low;
+      out_sum_rgy[10:0] <= acc_rgy_low;
+      out_sum_r[6:0] <= acc_r_low;
+      out_sum_rr[11:0] <= acc_rr_low;
     end else if (empty_row) begin
       out_slot <= head_slot;
       out_row <= head_row;
-      out_sum_rgx <= '0;
-      out_sum_rgy <= '0;
-      out_sum_r <= '0;
-      out_sum_rr <= '0;
+      out_sum_rgx[10:0] <= '0;
+      out_sum_rgy[10:0] <= '0;
+      out_sum_r[6:0] <= '0;
+      out_sum_rr[11:0] <= '0;
+    end
+    if (e_last) begin
+      out_sum_rgx[20:11] <= acc_rgx_high;
+      out_sum_rgy[20:11] <= acc_rgy_high;
+      out_sum_r[13:7] <= acc_r_high;
+      out_sum_rr[23:12] <= acc_rr_high;
+    end else if (empty_row) begin
+      out_sum_rgx[20:11] <= '0;
+      out_sum_rgy[20:11] <= '0;
+      out_sum_r[13:7] <= '0;
+      out_sum_rr[23:12] <= '0;
     end
   end
 
@@ -353,6 +411,7 @@ module matcher_lane
   always_ff @(posedge gclk) begin
     if (rst_n) begin
       assert (!(d_last && out_valid && !out_ready)) else $error("lane row hand-off overran its output register");
+      assert (!(e_last && out_valid && !out_ready)) else $error("lane row hand-off overran its output register");
       assert (!(load_valid && (count == 2'd3) && !entry_done)) else $error("lane template queue overflow");
     end
   end

@@ -98,14 +98,20 @@ module patch_scheduler
   logic [1:0] scan_tag;
   logic [11:0] elapsed;
   logic [7:0] window;
+  // copies of the window number, each compared with a quarter of the slots' columns
+  logic [7:0] window_copy [4];
   logic [SLOTS-1:0] remaining;
   logic [SLOTS-1:0] window_hits;
   logic [SLOTS-1:0] window_load;
+  logic window_take;
   logic [SLOTS-1:0] dropped;
-  logic [7:0] sub_any;
-  logic [7:0] sub_below;
+  logic [SLOTS-1:0] dropped_live;
+  logic [7:0] load_sub_any;
+  logic [7:0] window_sub_any;
+  logic [7:0] column_above;
+  logic sub_more;
   logic [SLOTS-1:0] scan_candidates;
-  logic [SLOTS-1:0] other_candidates;
+  logic [2:0] candidate_column;
   logic [SLOTS-1:0] scan_pick;
   logic [SLOTS-1:0] other_pick;
   logic [SLOTS-1:0] pick;
@@ -131,13 +137,30 @@ module patch_scheduler
   logic [2:0] d_row;
   logic d_late;
   logic d_start_ok;
+  logic d_scan;
+  logic d_go;
+  logic stall_lanes;
+  logic [SLOTS-1:0] top_now;
+  logic [2:0] next_scan_row;
+  logic [SLOTS-1:0] slot_live;
+  logic [SLOTS-1:0] slot_busy;
+  logic [SLOTS-1:0] slot_room;
+  logic [SLOTS-1:0] slot_go;
+  logic [SLOTS-1:0] slot_last_row;
+  logic [SLOTS-1:0] slot_accept;
+  logic [SLOTS-1:0] slot_overflow;
+  logic accept_lanes;
+  logic [1:0] d_go_half;
   logic d_take;
   logic [6:0] reserved [2];
-  logic [6:0] reserved_same [2];
-  logic [6:0] reserved_plus [2];
+  logic [6:0] reserved_now [2];
+  logic [6:0] reserved_less [2];
+  logic [6:0] reserved_more [2];
+  logic [2:0] room_at [2];
   logic [1:0] accept_to;
+  logic [1:0] accept_late;
+  logic [1:0] pop_late;
   logic [1:0] memory_room;
-  logic queue_room;
   logic d_accept;
   logic d_overflow;
   logic d_busy;
@@ -183,6 +206,22 @@ module patch_scheduler
   endfunction
 
   localparam logic [6:0][SLOTS-1:0] INDEX_MASK = index_masks();
+
+  // More than one bit set, through a tree of pairs, so that it runs beside the lowest-bit prefix
+  // rather than after it.
+  function automatic logic several(input logic [SLOTS-1:0] mask);
+    logic [SLOTS-1:0] any;
+    logic [SLOTS-1:0] many;
+    any = mask;
+    many = '0;
+    for (int width = SLOTS / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        many[i] = many[2 * i] | many[2 * i + 1] | (any[2 * i] & any[2 * i + 1]);
+        any[i] = any[2 * i] | any[2 * i + 1];
+      end
+    end
+    return many[0];
+  endfunction
 
   function automatic logic [6:0] encode(input logic [SLOTS-1:0] onehot);
     logic [6:0] index;
@@ -251,74 +290,80 @@ module patch_scheduler
 
   // ---------------------------------------------------------------- scan
 
-  // Hits of the next window, and the lowest occupied column within the current one. The window's
-  // hits are loaded into flops of their own, so that the compare stays off the pick.
-  logic [SLOTS-1:0] at_sub [8];
+  // Hits of the next window, and the window's hits by column within it. The lowest column that holds
+  // hits is kept in candidate_column and moves on when its last hit is picked, so the pick compares
+  // each hit's column with a flop instead of waiting for the reduction over all columns.
+  logic [SLOTS-1:0] at_column [8];
+
+  // lowest set bit of a column mask, as an index
+  function automatic logic [2:0] first_column(input logic [7:0] mask);
+    logic [2:0] index;
+    index = '0;
+    for (int j = 7; j >= 0; j--) begin
+      if (mask[j]) begin
+        index = 3'(j);
+      end
+    end
+    return index;
+  endfunction
 
   always_comb begin
     window_load = remaining & column_valid;
     for (int b = 0; b < COL_W - 3; b++) begin
-      window_load = window_load & ~(column_plane[b + 3] ^ {SLOTS{window[b]}});
+      for (int s = 0; s < SLOTS; s++) begin
+        window_load[s] = window_load[s] && (column_plane[b + 3][s] == window_copy[s / (SLOTS / 4)][b]);
+      end
     end
 
     for (int j = 0; j < 8; j++) begin
-      at_sub[j] = window_hits;
+      at_column[j] = '1;
       for (int b = 0; b < 3; b++) begin
-        at_sub[j] = at_sub[j] & (((j >> b) & 1) == 1 ? column_plane[b] : ~column_plane[b]);
+        at_column[j] = at_column[j] & (((j >> b) & 1) == 1 ? column_plane[b] : ~column_plane[b]);
       end
-      sub_any[j] = |at_sub[j];
+      load_sub_any[j] = |(window_load & at_column[j]);
+      window_sub_any[j] = |(window_hits & at_column[j]);
     end
 
-    pick_sub = '0;
-    for (int j = 7; j >= 0; j--) begin
-      if (sub_any[j]) begin
-        pick_sub = 3'(j);
-      end
+    for (int j = 0; j < 8; j++) begin
+      column_above[j] = j > int'(candidate_column);
     end
 
-    sub_below[0] = 1'b0;
-    for (int j = 1; j < 8; j++) begin
-      sub_below[j] = sub_below[j - 1] || sub_any[j - 1];
+    scan_candidates = window_hits;
+    for (int b = 0; b < 3; b++) begin
+      scan_candidates = scan_candidates & ~(column_plane[b] ^ {SLOTS{candidate_column[b]}});
     end
   end
 
+  assign pick_sub = candidate_column;
+
   // One picker serves the scan, and between scans the count of dropped patches and the column refresh.
   assign pick_scan = scanning && (window_hits != '0);
-  assign pick_drain = !scanning && !hits_ready && (dropped != '0);
-  assign pick_refresh = !scanning && !hits_ready && (dropped == '0) && !refresh_pending && (stale != '0)
+  assign pick_drain = !scanning && !hits_ready && (dropped_live != '0);
+  assign pick_refresh = !scanning && !hits_ready && (dropped_live == '0) && !refresh_pending && (stale != '0)
                         && !(d_valid && (d_kind == KIND_REFRESH));
 
   // The scan and the picks between scans have pickers of their own. Window hits exist only while a
   // scan runs, and the other two pick only between scans, so at most one picker has a candidate and
-  // the drop and refresh state stays off the scan's compare. A hit is a scan candidate when no hit
-  // lies in a column to its left, which is the lowest occupied column without encoding it first.
-  always_comb begin
-    scan_candidates = '0;
-    for (int j = 0; j < 8; j++) begin
-      if (!sub_below[j]) begin
-        scan_candidates = scan_candidates | at_sub[j];
-      end
-    end
-    other_candidates = ({SLOTS{pick_drain}} & dropped) | ({SLOTS{pick_refresh}} & stale);
-  end
-
+  // the drop and refresh state stays off the scan's compare. A drained slot, like a picked hit, leaves
+  // dropped a cycle after its pick. The two kinds between scans are picked apart and then selected,
+  // so that neither waits for the other's reduction.
+  assign dropped_live = dropped & ((d_valid && (d_kind == KIND_DRAIN)) ? ~d_onehot : '1);
   assign scan_pick = lowest(scan_candidates);
-  assign other_pick = lowest(other_candidates);
+  assign sub_more = several(scan_candidates);
+  assign other_pick = ({SLOTS{pick_drain}} & lowest(dropped_live)) | ({SLOTS{pick_refresh}} & lowest(stale));
   assign pick = scan_pick | other_pick;
   assign advance = !d_stall;
   // A window is taken no earlier than its pixels would reach a lane without the lead, which leaves
   // the scan enough lead for eight picks and gives late forwarded columns the most time to arrive.
   assign window_due = elapsed >= {1'b0, window, 3'b000};
   assign scan_end = scanning && (window_hits == '0) && ((remaining == '0) || (window == 8'(WINDOWS)));
+  assign window_take = scanning && (window_hits == '0) && !scan_end && window_due;
 
   // hits that a new line or the scan's end leaves behind
   always_comb begin
     abandoned = '0;
     if (hits_ready) begin
-      abandoned = remaining | window_hits | orphan;
-      if (d_valid && (d_kind == KIND_SCAN) && d_stall) begin
-        abandoned = abandoned | d_onehot;
-      end
+      abandoned = remaining | window_hits | orphan | (d_onehot & slot_go & {SLOTS{d_scan && stall_lanes}});
     end else if (scan_end) begin
       abandoned = remaining;
     end
@@ -332,28 +377,50 @@ module patch_scheduler
       window_hits <= '0;
       dropped <= '0;
       window <= '0;
+      for (int q = 0; q < 4; q++) begin
+        window_copy[q] <= '0;
+      end
     end else if (hits_ready) begin
       // a new line ends the last one's scan, and its hits that were not reached are dropped
       scanning <= 1'b1;
       window <= '0;
+      for (int q = 0; q < 4; q++) begin
+        window_copy[q] <= '0;
+      end
       remaining <= hit_mask & valid;
       window_hits <= '0;
-      dropped <= dropped | abandoned;
+      dropped <= dropped_live | abandoned;
     end else begin
       if (pick_scan && advance) begin
         window_hits <= window_hits & ~scan_pick;
-      end else if (scanning && (window_hits == '0) && !scan_end && window_due) begin
+      end else if (window_take) begin
         window_hits <= window_load;
         remaining <= remaining & ~window_load;
         window <= window + 1'b1;
+        for (int q = 0; q < 4; q++) begin
+          window_copy[q] <= window + 1'b1;
+        end
       end
       if (scan_end) begin
         scanning <= 1'b0;
         remaining <= '0;
-        dropped <= dropped | abandoned;
-      end else if (pick_drain && advance) begin
-        dropped <= dropped & ~other_pick;
+        dropped <= dropped_live | abandoned;
+      end else begin
+        dropped <= dropped_live;
       end
+    end
+  end
+
+  // The column moves on to the next one that holds hits when its last hit is picked. Should a
+  // prediction move a waiting hit to another column, the column finds no hits and is then set to the
+  // lowest one that does, so the hit is still picked.
+  always_ff @(posedge clk) begin
+    if (window_take) begin
+      candidate_column <= first_column(load_sub_any);
+    end else if (scan_candidates == '0) begin
+      candidate_column <= first_column(window_sub_any);
+    end else if (advance && !sub_more) begin
+      candidate_column <= first_column(window_sub_any & column_above);
     end
   end
 
@@ -394,8 +461,25 @@ module patch_scheduler
     end
   end
 
-  // the slot's state, taken through its one-hot pick
+  // The slot's state, taken through its one-hot pick. A slot that is not running starts only at its
+  // top row. The hit compare is a cycle old, so a patch dropped in that cycle can still show up here,
+  // and it is passed over. The stall holds the pick stage, so what it needs is formed per slot first
+  // and reduced once, rather than encoded and compared after the reduction.
   always_comb begin
+    top_now = '1;
+    for (int b = 0; b < 3; b++) begin
+      top_now = top_now & ~(top_plane[b] ^ {SLOTS{scan_row[b]}});
+    end
+    slot_live = valid & (running | (~started & top_now));
+    slot_last_row = '1;
+    for (int b = 0; b < 3; b++) begin
+      slot_last_row = slot_last_row & ~(top_plane[b] ^ {SLOTS{next_scan_row[b]}});
+    end
+    slot_busy = ~running & done;
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_room[s] = memory_room[s % 2];
+    end
+
     d_slot = encode(d_onehot);
     d_live = |(d_onehot & valid & (running | ~started));
     d_first = |(d_onehot & ~running);
@@ -403,12 +487,18 @@ module patch_scheduler
     for (int b = 0; b < 3; b++) begin
       d_top[b] = |(d_onehot & top_plane[b]);
     end
+    slot_go = slot_live & ~slot_busy & slot_room;
+
+    // the room is applied after the reduction over each macro's slots, to keep its fanout off the path
+    d_go_half = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      d_go_half[s % 2] = d_go_half[s % 2] | (d_onehot[s] & slot_live[s] & ~slot_busy[s]);
+    end
+    d_go = |(d_go_half & memory_room);
   end
 
   assign d_row = scan_row - d_top;
-
-  // A slot that is not running starts only at its top row. The hit compare is a cycle old, so a patch
-  // dropped in that cycle can still show up here, and it is passed over.
+  assign next_scan_row = scan_row + 3'd1;
   assign d_start_ok = !d_first || (d_row == 3'd0);
 
   // Rows accepted for each prediction memory and not yet taken from its completion queue. Short lines of
@@ -416,36 +506,45 @@ module patch_scheduler
   // count is below what the path can hold: three rows in each lane's template queue, one in each lane's
   // output register and the queue's depth. A row that finds it full is dropped with its patch. An evenly
   // loaded band at four lanes peaks at 17, so a bound of one row per lane would drop its rows.
-  // Both outcomes of the decision, the count with and without the accepted row and their room compares,
-  // are formed from flops, and the decision only selects one. The room is registered with the count, so
-  // neither adder nor compare sits on the dispatch path.
+  // The decision and the queue's pop are registered and added into the count a cycle later, so they
+  // feed only flops. The count's compares for one less, the same and one more are registered with it,
+  // and the registered decision and pop select the room from them, which is exactly the room after
+  // the last cycle's changes.
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      reserved_same[m] = reserved[m] - 7'(queue_pop[m]);
-      reserved_plus[m] = reserved_same[m] + 7'd1;
-      accept_to[m] = d_accept && !filter_in_reset && (d_slot[0] == (m == 1));
+      reserved_now[m] = reserved[m] + 7'(accept_late[m]) - 7'(pop_late[m]);
+      reserved_less[m] = reserved_now[m] - 7'd1;
+      reserved_more[m] = reserved_now[m] + 7'd1;
+      accept_to[m] = d_scan && accept_lanes && d_go_half[m] && memory_room[m] && !filter_in_reset;
+      if (accept_late[m] && !pop_late[m]) begin
+        memory_room[m] = room_at[m][2];
+      end else if (!accept_late[m] && pop_late[m]) begin
+        memory_room[m] = room_at[m][0];
+      end else begin
+        memory_room[m] = room_at[m][1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reserved[0] <= '0;
-      reserved[1] <= '0;
-      memory_room <= 2'b11;
+      for (int m = 0; m < 2; m++) begin
+        reserved[m] <= '0;
+        room_at[m] <= '1;
+        accept_late[m] <= 1'b0;
+        pop_late[m] <= 1'b0;
+      end
     end else begin
       for (int m = 0; m < 2; m++) begin
-        if (accept_to[m]) begin
-          reserved[m] <= reserved_plus[m];
-          memory_room[m] <= reserved_plus[m] < 7'(CQ_DEPTH + 4 * LANES);
-        end else begin
-          reserved[m] <= reserved_same[m];
-          memory_room[m] <= reserved_same[m] < 7'(CQ_DEPTH + 4 * LANES);
-        end
+        reserved[m] <= reserved_now[m];
+        room_at[m][0] <= reserved_less[m] < 7'(CQ_DEPTH + 4 * LANES);
+        room_at[m][1] <= reserved_now[m] < 7'(CQ_DEPTH + 4 * LANES);
+        room_at[m][2] <= reserved_more[m] < 7'(CQ_DEPTH + 4 * LANES);
+        accept_late[m] <= accept_to[m];
+        pop_late[m] <= queue_pop[m];
       end
     end
   end
-
-  assign queue_room = memory_room[d_slot[0]];
 
   // lanes free at the row's column, lowest first
   always_comb begin
@@ -464,11 +563,19 @@ module patch_scheduler
   end
 
   assign d_late = ({1'b0, elapsed} + 13'(FETCH)) > (13'(LEAD) + {2'b00, d_column});
-  assign d_take = d_valid && (d_kind == KIND_SCAN) && d_live && d_start_ok;
+  assign d_scan = d_valid && (d_kind == KIND_SCAN);
+  assign d_take = d_scan && d_live && d_start_ok;
   assign d_busy = d_take && d_first && d_done;
-  assign d_accept = d_take && !d_busy && !d_late && lane_found && queue_room && (d_column <= COL_W'(LAST_START));
-  assign d_stall = d_take && !d_busy && !d_late && lane_any_free && !lane_found && queue_room
-                   && (d_column <= COL_W'(LAST_START));
+  assign d_accept = d_scan && d_go && accept_lanes;
+  assign stall_lanes = !d_late && lane_any_free && !lane_found && (d_column <= COL_W'(LAST_START));
+  assign accept_lanes = !d_late && lane_found && (d_column <= COL_W'(LAST_START));
+
+  // The decision's outcome for each slot, formed from the slot's own flops and the lane state, so
+  // that the slot state does not wait for the reduction over the one-hot pick.
+  assign slot_accept = d_onehot & slot_go & {SLOTS{d_scan && accept_lanes}};
+  assign slot_overflow = d_onehot & slot_live & ~slot_busy & {SLOTS{d_scan}}
+                         & ~(slot_go & {SLOTS{accept_lanes || stall_lanes}});
+  assign d_stall = d_scan && d_go && stall_lanes;
   assign d_overflow = d_take && !d_busy && !d_accept && !d_stall;
 
   assign dispatch_mask = d_valid ? d_onehot : '0;
@@ -658,10 +765,10 @@ module patch_scheduler
       forward_onehot[{next_address[m], (m == 1)}] = next_valid[m];
       refresh_onehot[{next_address[m], (m == 1)}] = next_valid[m] && next_refresh[m];
     end
-    accept_first = (d_accept && d_first) ? d_onehot : '0;
-    accept_last = (d_accept && (d_row == 3'd7)) ? d_onehot : '0;
-    dropped_now = (d_overflow ? d_onehot : '0) | (abandoned & running);
-    decided = (d_accept || d_overflow) ? d_onehot : '0;
+    accept_first = slot_accept & ~running;
+    accept_last = slot_accept & slot_last_row;
+    dropped_now = slot_overflow | (abandoned & running);
+    decided = slot_accept | slot_overflow;
   end
 
   always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@
 // Slot s lives in macro s%2 at address s/2, and each macro port does one access a cycle. A read-modify-
 // write reads in cycle t, registers the macro's output in t+1, adds the row into the word in t+2 and
 // writes it back in t+3, so three reads and their three writes give one queue entry every two cycles.
+// Each sum is added as two halves in t+2, and the low half's carry enters the high half in t+3.
 // The completion queue has the port first, then prediction updates, capture writes, the scheduler's
 // column reads and the sender's reads, and a read of a word whose write-back is still pending waits.
 // Every stored row forwards the slot's prediction fields to the scheduler, which works out the start
@@ -80,16 +81,20 @@ module sums_unit
   localparam logic [1:0] OP_COLUMN = 2'd2;
   localparam logic [1:0] OP_SEND = 2'd3;
 
-  // Carry-select add for the slot sums. The upper half is formed for both carries, so the write-back
-  // word does not wait on a 28-bit carry chain behind the macro's output register.
-  function automatic logic [SUM_W-1:0] sum_add(input logic [SUM_W-1:0] x, input logic [SUM_W-1:0] y);
-    logic [SUM_W/2:0] low;
-    logic [SUM_W-SUM_W/2-1:0] high;
-    logic [SUM_W-SUM_W/2-1:0] high_carry;
-    low = {1'b0, x[SUM_W/2-1:0]} + {1'b0, y[SUM_W/2-1:0]};
-    high = x[SUM_W-1:SUM_W/2] + y[SUM_W-1:SUM_W/2];
-    high_carry = x[SUM_W-1:SUM_W/2] + y[SUM_W-1:SUM_W/2] + 1'b1;
-    return {low[SUM_W/2] ? high_carry : high, low[SUM_W/2-1:0]};
+  // Slot sums in halves. The halves are added apart, with the low half's carry returned on top, and
+  // the carry is added into the high half a cycle later, so neither stage holds a 28-bit carry chain.
+  localparam int HALF_W = SUM_W / 2;
+
+  function automatic logic [SUM_W:0] sum_halves(input logic [SUM_W-1:0] x, input logic [SUM_W-1:0] y);
+    logic [HALF_W:0] low;
+    logic [SUM_W-HALF_W-1:0] high;
+    low = {1'b0, x[HALF_W-1:0]} + {1'b0, y[HALF_W-1:0]};
+    high = x[SUM_W-1:HALF_W] + y[SUM_W-1:HALF_W];
+    return {low[HALF_W], high, low[HALF_W-1:0]};
+  endfunction
+
+  function automatic logic [SUM_W-1:0] sum_carry(input logic [SUM_W-1:0] x, input logic carry);
+    return {x[SUM_W-1:HALF_W] + (SUM_W - HALF_W)'(carry), x[HALF_W-1:0]};
   endfunction
 
   // line timestamps by camera and row parity
@@ -222,6 +227,8 @@ module sums_unit
     logic [255:0] rdata;
     logic [SLOT_WORD_W-1:0] read_word;
     logic [SLOT_WORD_W-1:0] word;
+    logic [3:0] word_carry;
+    logic [SLOT_WORD_W-1:0] word_out;
 
     logic op1_valid;
     logic [1:0] op1_kind;
@@ -234,6 +241,7 @@ module sums_unit
     logic op3_valid;
     logic [1:0] op3_kind;
     logic [5:0] op3_addr;
+    logic [5:0] op3_forward_addr;
     logic [2:0] op3_row;
     logic op1_update;
     logic op2_update;
@@ -261,6 +269,7 @@ module sums_unit
     logic [SUM_W-1:0] old_r;
     logic [SUM_W-1:0] old_rr;
     logic [SLOT_WORD_W-1:0] add_word;
+    logic [3:0] add_carry;
     logic [SLOT_WORD_W-1:0] predict_word;
 
     // lane arbitration, round robin
@@ -379,10 +388,10 @@ module sums_unit
     // write-back words
     always_comb begin
       add_word = read_word;
-      add_word[SW_SRGX_LSB +: SUM_W] = sum_add(old_rgx, entry_rgx);
-      add_word[SW_SRGY_LSB +: SUM_W] = sum_add(old_rgy, entry_rgy);
-      add_word[SW_SR_LSB +: SUM_W] = sum_add(old_r, entry_r);
-      add_word[SW_SRR_LSB +: SUM_W] = sum_add(old_rr, entry_rr);
+      {add_carry[0], add_word[SW_SRGX_LSB +: SUM_W]} = sum_halves(old_rgx, entry_rgx);
+      {add_carry[1], add_word[SW_SRGY_LSB +: SUM_W]} = sum_halves(old_rgy, entry_rgy);
+      {add_carry[2], add_word[SW_SR_LSB +: SUM_W]} = sum_halves(old_r, entry_r);
+      {add_carry[3], add_word[SW_SRR_LSB +: SUM_W]} = sum_halves(old_rr, entry_rr);
       if (entry_row == 3'd0) begin
         add_word[SW_TS_LSB +: TS_W] = line_ts[ts_index];
       end
@@ -395,8 +404,11 @@ module sums_unit
     always_comb begin
       ce = op3_update || issue_queue || issue_predict || issue_capture || issue_column || issue_send;
       we = op3_update || issue_capture;
-      addr = '0;
-      wdata = {{(256-SLOT_WORD_W){1'b0}}, word};
+      // The sender's address is the default, which keeps its hazard compare off the address pins. A
+      // capture writes only where no write-back does, so the write-back flag alone selects the data
+      // and the wide select stays off the issue logic.
+      addr = send_pick[6:1];
+      wdata = {{(256-SLOT_WORD_W){1'b0}}, op3_update ? word_out : capture_word};
       if (op3_update) begin
         addr = op3_addr;
       end else if (issue_queue) begin
@@ -405,11 +417,8 @@ module sums_unit
         addr = predict_pending_slot[6:1];
       end else if (issue_capture) begin
         addr = capture_request_slot[6:1];
-        wdata = {{(256-SLOT_WORD_W){1'b0}}, capture_word};
       end else if (issue_column) begin
         addr = column_address[m];
-      end else if (issue_send) begin
-        addr = send_pick[6:1];
       end
     end
 
@@ -466,14 +475,27 @@ module sums_unit
       op2_entry <= op1_entry;
       op3_kind <= op2_kind;
       op3_addr <= op2_addr;
+      op3_forward_addr <= op2_addr;
       op3_row <= entry_row;
       if (op2_kind == OP_ADD) begin
         word <= add_word;
+        word_carry <= add_carry;
       end else if (op2_kind == OP_PREDICT) begin
         word <= predict_word;
+        word_carry <= '0;
       end else begin
         word <= read_word;
+        word_carry <= '0;
       end
+    end
+
+    // write-back word with the carries
+    always_comb begin
+      word_out = word;
+      word_out[SW_SRGX_LSB +: SUM_W] = sum_carry(word[SW_SRGX_LSB +: SUM_W], word_carry[0]);
+      word_out[SW_SRGY_LSB +: SUM_W] = sum_carry(word[SW_SRGY_LSB +: SUM_W], word_carry[1]);
+      word_out[SW_SR_LSB +: SUM_W] = sum_carry(word[SW_SR_LSB +: SUM_W], word_carry[2]);
+      word_out[SW_SRR_LSB +: SUM_W] = sum_carry(word[SW_SRR_LSB +: SUM_W], word_carry[3]);
     end
 
     // results; the done bit is set as the eighth row is written
@@ -491,11 +513,13 @@ module sums_unit
 
     assign forward_valid[m] = op3_valid && ((op3_kind == OP_ADD) || (op3_kind == OP_COLUMN));
     assign forward_refresh[m] = op3_valid && (op3_kind == OP_COLUMN);
-    assign forward_address[m] = op3_addr;
+    // The scheduler looks the slot up by this address in a 64-way select, so it has a register of its
+    // own that can be placed there, apart from the one that drives the macro's pins.
+    assign forward_address[m] = op3_forward_addr;
     assign forward_row[m] = op3_row;
     assign forward_pred[m] = word[PRED_W-1:0];
     assign send_return[m] = op3_valid && (op3_kind == OP_SEND);
-    assign send_word[m] = word;
+    assign send_word[m] = word_out;
   end
 
   always_comb begin
