@@ -98,15 +98,24 @@ module patch_scheduler
   logic [1:0] scan_tag;
   logic [11:0] elapsed;
   logic [7:0] window;
-  // copies of the window number, each compared with a quarter of the slots' columns
+  // copies of the window number and of the one after it, each compared with a quarter of the columns
   logic [7:0] window_copy [4];
+  logic [7:0] following_copy [4];
   logic [SLOTS-1:0] remaining;
   logic [SLOTS-1:0] window_hits;
   logic [SLOTS-1:0] window_load;
+  logic [SLOTS-1:0] equal_now;
+  logic [SLOTS-1:0] following_now;
+  logic [SLOTS-1:0] window_equal;
+  logic [SLOTS-1:0] window_following;
+  logic [SLOTS-1:0] window_match;
+  logic window_moved;
+  logic compare_fresh;
+  logic take_blocked;
+  logic window_any;
   logic window_take;
   logic [SLOTS-1:0] dropped;
   logic [SLOTS-1:0] dropped_live;
-  logic [7:0] load_sub_any;
   logic [7:0] window_sub_any;
   logic [7:0] column_above;
   logic sub_more;
@@ -140,7 +149,7 @@ module patch_scheduler
   logic d_scan;
   logic d_go;
   logic stall_lanes;
-  logic [SLOTS-1:0] top_now;
+  logic [SLOTS-1:0] top_next;
   logic [2:0] next_scan_row;
   logic [SLOTS-1:0] slot_live;
   logic [SLOTS-1:0] slot_busy;
@@ -174,6 +183,13 @@ module patch_scheduler
   logic lane_any_free;
   logic lane_found;
   logic [2:0] lane_pick;
+
+  // one decoder for each slot number that comes in
+  logic [SLOTS-1:0] write_onehot;
+  logic [SLOTS-1:0] clear_onehot;
+  logic [SLOTS-1:0] ends_onehot;
+  logic [SLOTS-1:0] forward_onehot;
+  logic [SLOTS-1:0] refresh_onehot;
 
   // column refresh after a drop
   logic refresh_pending;
@@ -290,10 +306,18 @@ module patch_scheduler
 
   // ---------------------------------------------------------------- scan
 
-  // Hits of the next window, and the window's hits by column within it. The lowest column that holds
-  // hits is kept in candidate_column and moves on when its last hit is picked, so the pick compares
-  // each hit's column with a flop instead of waiting for the reduction over all columns.
+  // The window compare is registered. Every slot's column is compared with the next window and with
+  // the one after it, and a flag that records last cycle's take chooses between them, so a take never
+  // waits for the compare. A column written in the last cycle has a stale compare, so a take waits one
+  // cycle after a forward to a slot that is still to be loaded. It also waits after every prediction,
+  // which keeps the prediction's slot decoder off the flag.
   logic [SLOTS-1:0] at_column [8];
+
+  // A taken window's hits are held by column within the window. The lowest column that holds hits is
+  // kept in candidate_column and moves on when its last hit is picked, so a pick only selects one of
+  // eight registered masks. A take starts the column at 0, and when that column is empty the next
+  // cycle finds the lowest column that holds hits.
+  logic [SLOTS-1:0] window_at [8];
 
   // lowest set bit of a column mask, as an index
   function automatic logic [2:0] first_column(input logic [7:0] mask);
@@ -307,37 +331,63 @@ module patch_scheduler
     return index;
   endfunction
 
+  // window compare
   always_comb begin
-    window_load = remaining & column_valid;
+    equal_now = '1;
+    following_now = '1;
     for (int b = 0; b < COL_W - 3; b++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        window_load[s] = window_load[s] && (column_plane[b + 3][s] == window_copy[s / (SLOTS / 4)][b]);
+        equal_now[s] = equal_now[s] && (column_plane[b + 3][s] == window_copy[s / (SLOTS / 4)][b]);
+        following_now[s] = following_now[s] && (column_plane[b + 3][s] == following_copy[s / (SLOTS / 4)][b]);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    window_equal <= equal_now;
+    window_following <= following_now;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || filter_in_reset || hits_ready) begin
+      compare_fresh <= 1'b0;
+      window_moved <= 1'b0;
+    end else begin
+      compare_fresh <= 1'b1;
+      window_moved <= window_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_blocked <= header_write || ((forward_onehot & remaining) != '0);
+  end
+
+  always_comb begin
+    window_match = window_moved ? window_following : window_equal;
+    window_load = remaining & column_valid & window_match;
 
     for (int j = 0; j < 8; j++) begin
       at_column[j] = '1;
       for (int b = 0; b < 3; b++) begin
         at_column[j] = at_column[j] & (((j >> b) & 1) == 1 ? column_plane[b] : ~column_plane[b]);
       end
-      load_sub_any[j] = |(window_load & at_column[j]);
-      window_sub_any[j] = |(window_hits & at_column[j]);
+      window_sub_any[j] = |window_at[j];
     end
+    window_any = |window_sub_any;
 
+    window_hits = '0;
     for (int j = 0; j < 8; j++) begin
+      window_hits = window_hits | window_at[j];
       column_above[j] = j > int'(candidate_column);
     end
 
-    scan_candidates = window_hits;
-    for (int b = 0; b < 3; b++) begin
-      scan_candidates = scan_candidates & ~(column_plane[b] ^ {SLOTS{candidate_column[b]}});
-    end
+    scan_candidates = window_at[candidate_column];
   end
 
   assign pick_sub = candidate_column;
 
   // One picker serves the scan, and between scans the count of dropped patches and the column refresh.
-  assign pick_scan = scanning && (window_hits != '0);
+  assign pick_scan = scanning && window_any;
   assign pick_drain = !scanning && !hits_ready && (dropped_live != '0);
   assign pick_refresh = !scanning && !hits_ready && (dropped_live == '0) && !refresh_pending && (stale != '0)
                         && !(d_valid && (d_kind == KIND_REFRESH));
@@ -356,8 +406,8 @@ module patch_scheduler
   // A window is taken no earlier than its pixels would reach a lane without the lead, which leaves
   // the scan enough lead for eight picks and gives late forwarded columns the most time to arrive.
   assign window_due = elapsed >= {1'b0, window, 3'b000};
-  assign scan_end = scanning && (window_hits == '0) && ((remaining == '0) || (window == 8'(WINDOWS)));
-  assign window_take = scanning && (window_hits == '0) && !scan_end && window_due;
+  assign scan_end = scanning && !window_any && ((remaining == '0) || (window == 8'(WINDOWS)));
+  assign window_take = scanning && !window_any && !scan_end && window_due && compare_fresh && !take_blocked;
 
   // hits that a new line or the scan's end leaves behind
   always_comb begin
@@ -374,11 +424,14 @@ module patch_scheduler
     if (!rst_n || filter_in_reset) begin
       scanning <= 1'b0;
       remaining <= '0;
-      window_hits <= '0;
+      for (int j = 0; j < 8; j++) begin
+        window_at[j] <= '0;
+      end
       dropped <= '0;
       window <= '0;
       for (int q = 0; q < 4; q++) begin
         window_copy[q] <= '0;
+        following_copy[q] <= 8'd1;
       end
     end else if (hits_ready) begin
       // a new line ends the last one's scan, and its hits that were not reached are dropped
@@ -386,19 +439,27 @@ module patch_scheduler
       window <= '0;
       for (int q = 0; q < 4; q++) begin
         window_copy[q] <= '0;
+        following_copy[q] <= 8'd1;
       end
       remaining <= hit_mask & valid;
-      window_hits <= '0;
+      for (int j = 0; j < 8; j++) begin
+        window_at[j] <= '0;
+      end
       dropped <= dropped_live | abandoned;
     end else begin
       if (pick_scan && advance) begin
-        window_hits <= window_hits & ~scan_pick;
+        for (int j = 0; j < 8; j++) begin
+          window_at[j] <= window_at[j] & ~scan_pick;
+        end
       end else if (window_take) begin
-        window_hits <= window_load;
+        for (int j = 0; j < 8; j++) begin
+          window_at[j] <= window_load & at_column[j];
+        end
         remaining <= remaining & ~window_load;
         window <= window + 1'b1;
         for (int q = 0; q < 4; q++) begin
-          window_copy[q] <= window + 1'b1;
+          window_copy[q] <= window + 8'd1;
+          following_copy[q] <= window + 8'd2;
         end
       end
       if (scan_end) begin
@@ -411,13 +472,11 @@ module patch_scheduler
     end
   end
 
-  // The column moves on to the next one that holds hits when its last hit is picked. Should a
-  // prediction move a waiting hit to another column, the column finds no hits and is then set to the
-  // lowest one that does, so the hit is still picked.
+  // candidate column
   always_ff @(posedge clk) begin
     if (window_take) begin
-      candidate_column <= first_column(load_sub_any);
-    end else if (scan_candidates == '0) begin
+      candidate_column <= '0;
+    end else if (!window_sub_any[candidate_column]) begin
       candidate_column <= first_column(window_sub_any);
     end else if (advance && !sub_more) begin
       candidate_column <= first_column(window_sub_any & column_above);
@@ -464,13 +523,9 @@ module patch_scheduler
   // The slot's state, taken through its one-hot pick. A slot that is not running starts only at its
   // top row. The hit compare is a cycle old, so a patch dropped in that cycle can still show up here,
   // and it is passed over. The stall holds the pick stage, so what it needs is formed per slot first
-  // and reduced once, rather than encoded and compared after the reduction.
+  // and reduced once, rather than encoded and compared after the reduction. slot_live is a register
+  // loaded from the slot's next state, so the header compare stays off the stall.
   always_comb begin
-    top_now = '1;
-    for (int b = 0; b < 3; b++) begin
-      top_now = top_now & ~(top_plane[b] ^ {SLOTS{scan_row[b]}});
-    end
-    slot_live = valid & (running | (~started & top_now));
     slot_last_row = '1;
     for (int b = 0; b < 3; b++) begin
       slot_last_row = slot_last_row & ~(top_plane[b] ^ {SLOTS{next_scan_row[b]}});
@@ -691,9 +746,8 @@ module patch_scheduler
   // ---------------------------------------------------------------- forwarded columns
 
   // start column of the row after the stored one, or of row 0 when the patch is over or dropped
-  logic [1:0] next_valid;
+  logic [SLOTS/2-1:0] next_select [2];
   logic [1:0] next_refresh;
-  logic [5:0] next_address [2];
   logic [COL_W-1:0] next_column [2];
   logic [1:0] next_restart;
   logic [COL_W-1:0] next_left [2];
@@ -712,17 +766,19 @@ module patch_scheduler
     assign shift = $signed({1'b0, following}) * drift;
     assign start = $signed({2'b00, left}) + 13'(shift >>> 4);
 
+    // the forwarded slot is decoded before its register, to keep the decoder off the column write
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        next_valid[m] <= 1'b0;
+        next_select[m] <= '0;
       end else begin
-        next_valid[m] <= forward_valid[m];
+        for (int i = 0; i < SLOTS / 2; i++) begin
+          next_select[m][i] <= forward_valid[m] && (forward_address[m] == 6'(i));
+        end
       end
     end
 
     always_ff @(posedge clk) begin
       next_refresh[m] <= forward_refresh[m];
-      next_address[m] <= forward_address[m];
       next_restart[m] <= forward_refresh[m] || (forward_row[m] == 3'd7)
                          || !running[{forward_address[m], (m == 1)}];
       next_left[m] <= left;
@@ -740,12 +796,9 @@ module patch_scheduler
 
   // ---------------------------------------------------------------- slot state
 
-  // one decoder for each slot number that comes in
-  logic [SLOTS-1:0] write_onehot;
-  logic [SLOTS-1:0] clear_onehot;
-  logic [SLOTS-1:0] ends_onehot;
-  logic [SLOTS-1:0] forward_onehot;
-  logic [SLOTS-1:0] refresh_onehot;
+  logic [SLOTS-1:0] valid_next;
+  logic [SLOTS-1:0] started_next;
+  logic [SLOTS-1:0] running_next;
 
   logic [SLOTS-1:0] accept_first;
   logic [SLOTS-1:0] accept_last;
@@ -762,13 +815,26 @@ module patch_scheduler
     clear_onehot[header_clear_slot] = header_clear;
     for (int m = 0; m < 2; m++) begin
       ends_onehot[done_set_slot[m]] = ends_onehot[done_set_slot[m]] || done_set[m];
-      forward_onehot[{next_address[m], (m == 1)}] = next_valid[m];
-      refresh_onehot[{next_address[m], (m == 1)}] = next_valid[m] && next_refresh[m];
+      for (int i = 0; i < SLOTS / 2; i++) begin
+        forward_onehot[2 * i + m] = next_select[m][i];
+        refresh_onehot[2 * i + m] = next_select[m][i] && next_refresh[m];
+      end
     end
     accept_first = slot_accept & ~running;
     accept_last = slot_accept & slot_last_row;
     dropped_now = slot_overflow | (abandoned & running);
     decided = slot_accept | slot_overflow;
+
+    valid_next = (valid | write_onehot) & ~clear_onehot;
+    started_next = (started | accept_first) & ~ends_onehot & ~dropped_now & ~clear_onehot;
+    running_next = (running | accept_first) & ~accept_last & ~dropped_now & ~clear_onehot;
+
+    // top row against the scan's row, both as they will be next cycle
+    top_next = '1;
+    for (int b = 0; b < 3; b++) begin
+      top_next = top_next & ~(((write_onehot & {SLOTS{header_write_pred[SW_TOP_LSB + b]}}) | (~write_onehot & top_plane[b]))
+                              ^ {SLOTS{hits_ready ? hits_row[b] : scan_row[b]}});
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -776,11 +842,13 @@ module patch_scheduler
       valid <= '0;
       started <= '0;
       running <= '0;
+      slot_live <= '0;
       stale <= '0;
     end else begin
-      valid <= (valid | write_onehot) & ~clear_onehot;
-      started <= (started | accept_first) & ~ends_onehot & ~dropped_now & ~clear_onehot;
-      running <= (running | accept_first) & ~accept_last & ~dropped_now & ~clear_onehot;
+      valid <= valid_next;
+      started <= started_next;
+      running <= running_next;
+      slot_live <= valid_next & (running_next | (~started_next & top_next));
       // a dropped or retired patch may still have rows on their way to the slot word
       stale <= (stale & ~refresh_onehot) | dropped_now | (clear_onehot & (running | started));
     end
@@ -800,9 +868,11 @@ module patch_scheduler
   // to the same slot in the same cycle.
   always_ff @(posedge clk) begin
     for (int m = 0; m < 2; m++) begin
-      if (next_valid[m]) begin
-        for (int b = 0; b < COL_W; b++) begin
-          column_plane[b][{next_address[m], m == 1}] <= next_column[m][b];
+      for (int i = 0; i < SLOTS / 2; i++) begin
+        if (next_select[m][i]) begin
+          for (int b = 0; b < COL_W; b++) begin
+            column_plane[b][2 * i + m] <= next_column[m][b];
+          end
         end
       end
     end
