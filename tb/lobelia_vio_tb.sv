@@ -51,9 +51,15 @@ module lobelia_vio_tb;
   localparam int PCLK_RESET_CYCLES = 1500;
   localparam int HOST_COMMAND_POLLS = 400;
 
+  // The OCC pulses about 22 fclk cycles after the fall of scan_en. Around each scan_en edge sclk stays low 30 ns.
+  localparam int CAPTURE_WINDOW_CYCLES = 48;
+  localparam realtime TEST_QUIET_NS = 35.0;
+
   // The filter spends up to about 70,000 fclk cycles on one IMU word (a whole propagation), so runs use few words.
   localparam int IMU_PROGRAM_CYCLES = 90000;
   localparam int STALL_WORDS = 3;
+  // longer than three IMU programs of up to 36,400 fclk cycles each
+  localparam int LONG_STALL_CYCLES = 120000;
 
   // clocks and resets
   logic pclk = 1'b0;
@@ -1206,7 +1212,105 @@ module lobelia_vio_tb;
                      first_edge, first_right));
   endtask
 
-  // Ring: every space, unlisted and read-only addresses, malformed packets and forwarding
+  // ----------------------------------------------------------------------------------------------------------------
+  // Test mode
+
+  // sclk stops low after a rising edge, and the task returns 1 ns after that edge, where the tester changes scan_en.
+  task automatic sclk_stop();
+    @(posedge sclk);
+    #(SLOW_DRIVE);
+    sclk_running = 1'b0;
+  endtask
+
+  // sclk restarts with its rising edges 3 ns after those of rclk, so that the ring master's drive and sample points
+  // keep their margins while the ring node runs on sclk.
+  task automatic sclk_start();
+    @(posedge rclk);
+    #(2.0 * SLOW_HALF - 2.0);
+    sclk_running = 1'b1;
+  endtask
+
+  // One at-speed capture. The IMU word is offered from the fall of scan_en when the pattern selects another domain,
+  // and only after the two pulses when it selects fclk. Either way the fclk domain then has no clock, so imu_ready
+  // must hold its level while the word waits.
+  task automatic capture_pattern(input logic [1:0] domain);
+    logic ready_held;
+    test_domain = domain;
+    sclk_stop();
+    scan_en = 1'b0;
+    if (domain != DOMAIN_FCLK) begin
+      imu_data = imu_word(0, 32'd500);
+      imu_valid = 1'b1;
+    end
+    repeat (CAPTURE_WINDOW_CYCLES) @(posedge fclk);
+    if (imu_ready !== 1'b1)
+      fail($sformatf("imu_ready is %b after a capture for domain %0d with the IMU buffer empty", imu_ready, domain));
+    ready_held = imu_ready;
+    fclk_drive_point();
+    imu_data = imu_word(1, 32'd600);
+    imu_valid = 1'b1;
+    repeat (CAPTURE_WINDOW_CYCLES) begin
+      @(posedge fclk);
+      if (imu_ready !== ready_held || pose_valid !== 1'b0) begin
+        fail($sformatf("imu_ready or pose_valid moved after the capture pulses for domain %0d", domain));
+        break;
+      end
+    end
+    fclk_drive_point();
+    imu_valid = 1'b0;
+
+    // back to shift with sclk low around the rise of scan_en
+    #(TEST_QUIET_NS);
+    scan_en = 1'b1;
+    #(TEST_QUIET_NS);
+    sclk_start();
+  endtask
+
+  // Shift runs every domain on sclk, so a request to each space completes. Captures for pclk, fclk and no domain follow,
+  // and the block is reset before functional work resumes, since test mode leaves no defined state.
+  task automatic run_test_mode();
+    logic [15:0] value;
+    reset_all();
+    wait_filter_program_idle(2000);
+    sclk_stop();
+    #(TEST_QUIET_NS);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #(TEST_QUIET_NS);
+    sclk_start();
+
+    // register accesses in shift
+    ring_expect(SPACE_RING, RING_IDENTITY, IDENTITY_VALUE, "identity in shift");
+    ring_write(SPACE_RING, RING_SCRATCH, 16'h5C4E);
+    ring_expect(SPACE_RING, RING_SCRATCH, 16'h5C4E, "scratch in shift");
+    ring_expect(SPACE_VISION, VISION_LANES, 16'(LANES), "LANES in shift");
+    ring_write(SPACE_VISION, VISION_CAMERA_MASK, 16'h0006);
+    ring_expect(SPACE_VISION, VISION_CAMERA_MASK, 16'h0006, "camera mask in shift");
+    ring_write(SPACE_FILTER, FILTER_HOST_MODE, 16'h0001);
+    ring_expect(SPACE_FILTER, FILTER_HOST_MODE, 16'h0001, "host mode in shift");
+    ring_write(SPACE_FILTER, FILTER_HOST_MODE, 16'h0000);
+    ring_read(SPACE_FILTER, FILTER_POSES, value);
+    if (imu_ready !== 1'b1)
+      fail("imu_ready low in shift with the IMU buffer empty");
+
+    // captures
+    capture_pattern(DOMAIN_PCLK);
+    capture_pattern(DOMAIN_FCLK);
+    capture_pattern(DOMAIN_NONE);
+    ring_expect(SPACE_RING, RING_SCRATCH, 16'h5C4E, "scratch in shift after the captures");
+
+    // leave test mode and reset
+    sclk_stop();
+    #(TEST_QUIET_NS);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    test_domain = DOMAIN_NONE;
+    sclk_running = 1'b1;
+    reset_all();
+    check_reset_registers("after test mode");
+  endtask
+
+  // Ring: every space, unlisted and read-only addresses, malformed packets and forwarding, then test mode
   task automatic run_ring();
     logic [15:0] value;
     logic [15:0] header;
@@ -1335,6 +1439,7 @@ module lobelia_vio_tb;
     ring_expect(SPACE_RING, RING_IDENTITY, IDENTITY_VALUE, "identity at the end");
     ring_expect(SPACE_VISION, VISION_LANES, 16'(LANES), "LANES at the end");
     ring_read(SPACE_FILTER, FILTER_LONGEST_UPDATE, value);
+    run_test_mode();
   endtask
 
   // IMU gaps and pose stalls: nothing lost, nothing repeated, order kept; then the model's case of reader stalls
@@ -1343,7 +1448,14 @@ module lobelia_vio_tb;
     imu_gap_max = 40;
     pose_stall_percent = 50;
     pose_stall_run = 400;
+
+    // The pose port first stalls for longer than three IMU programs. The IMU port keeps taking words, and the three
+    // poses that wait behind the stalled port come out in order after it.
+    pose_stall_left = LONG_STALL_CYCLES;
     imu_queue(STALL_WORDS);
+    wait (pose_stall_left == 0);
+    if (imu_accepted != STALL_WORDS)
+      fail($sformatf("%0d of %0d IMU words taken during a pose stall", imu_accepted, STALL_WORDS));
     wait_poses_answered(STALL_WORDS * IMU_PROGRAM_CYCLES);
     pose_stall_percent = 0;
     imu_gap_max = 0;
@@ -1351,6 +1463,7 @@ module lobelia_vio_tb;
       fail($sformatf("%0d of %0d IMU words taken", imu_accepted, STALL_WORDS));
     if (poses_taken != STALL_WORDS)
       fail($sformatf("%0d poses for %0d IMU words", poses_taken, STALL_WORDS));
+
     run_model_case("stalls");
   endtask
 
@@ -1510,6 +1623,29 @@ module lobelia_vio_tb;
     capture_expected(104, fields, entry);
     readback_wanted.push_back(entry);
     readback_collect(1, 2, 100);
+
+    // Reset with both capture engines inside their windows of camera 0's next frame. Neither capture returns, and a
+    // capture on each engine after the release sees only the pixels of the frame that it names.
+    host_command(CE_KIND_CAPTURE, 105, prediction_fields(0, 1, 0, 4, 20, 0));
+    host_command(CE_KIND_CAPTURE, 106, prediction_fields(0, 1, 0, 5, 50, 0));
+    wait (camera_frame[0] == 2'd1 && pixel_row == 8);
+    wait_line_in_the_middle();
+    prst_n = 1'b0;
+    repeat (PCLK_RESET_CYCLES) @(posedge pclk);
+    release_pclk_with_line();
+    for (int slot = 107; slot < 109; slot++) begin
+      fields = prediction_fields(0, 1, 0, slot - 103, 30 * (slot - 106), 0);
+      host_command(CE_KIND_CAPTURE, slot, fields);
+      batch.push_back(fields);
+    end
+    wait (camera_frame[0] == 2'd1 && pixel_row == 12);
+    foreach (batch[index]) begin
+      capture_expected(107 + index, batch[index][35:0], entry);
+      readback_wanted.push_back(entry);
+    end
+    batch.delete();
+    readback_collect(2, 2, 100);
+    ring_expect(SPACE_VISION, VISION_CAPTURES, 16'h0002, "capture completes after a reset inside two windows");
 
     // Fill the read-back buffer, the FIFO and both capture engines by reading nothing back.
     for (int slot = 110; slot < 122; slot++) begin
