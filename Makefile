@@ -1,4 +1,4 @@
-# Lobelia-VIO: synthesis, floorplan and placement, each stage redone when the content of its inputs changes
+# Lobelia-VIO: synthesis to GDS, each stage redone when the content of its inputs changes
 
 DESIGN := lobelia_vio
 BUILD ?= build/$(DESIGN)
@@ -18,8 +18,12 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_LIBRARY := $(wildcard flow/lib/*.tcl)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+STREAM = QT_QPA_PLATFORM=offscreen klayout -zz -r flow/stream.py
+# um per pixel of the README's picture
+SMALL_IMAGE_RESOLUTION = 0.9
 
 .PHONY: synth floorplan place image check-placed check-design-files early power-sources FORCE
+.PHONY: cts route finish final-image layout-picture signoff-timing
 
 # Content stamps
 # Each stamp depends on the stage before it, so that stage's output exists when the stamp is taken.
@@ -35,10 +39,18 @@ $(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
 $(BUILD)/place.stamp: $(BUILD)/floorplan.odb FORCE
 	@flow/stamp.sh $@ $(BUILD)/floorplan.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/place.tcl flow/lobelia_vio/setup.tcl
 
+$(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/place.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/clock.tcl flow/lobelia_vio/setup.tcl \
+	  flow/lobelia_vio/clock.tcl flow/scan_hold.tcl flow/checks/common.tcl flow/checks/clock_arrivals.tcl
+
+$(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/cts.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/route.tcl flow/lobelia_vio/setup.tcl
+
 # Synthesis at the slow corner
+SYNTH_SDC ?= constraints/func.sdc
 synth: $(BUILD)/synth.v
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
-	$(SYNTHESIS) $(BUILD)/rtl_files.f constraints/func.sdc $@ $(BUILD)/synth_stages $(THREADS) > $(BUILD)/synth.log 2>&1 \
+	$(SYNTHESIS) $(BUILD)/rtl_files.f $(SYNTH_SDC) $@ $(BUILD)/synth_stages $(THREADS) > $(BUILD)/synth.log 2>&1 \
 	  || (tail -20 $(BUILD)/synth.log; exit 1)
 
 # Floorplan: outline, macros, pins, taps and power grid
@@ -55,6 +67,38 @@ power-sources: $(BUILD)/power_sources.toml
 place: $(BUILD)/place.def $(BUILD)/place.png
 $(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v &: $(BUILD)/place.stamp
 	$(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; exit 1)
+
+# Clock trees from the controllers, SRAMs on the register trees, repair at SS and FF, then scan shift hold
+cts: $(BUILD)/cts.def
+$(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/cts.stamp
+	$(LAYOUT) flow/clock.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; exit 1)
+	$(LAYOUT) flow/scan_hold.tcl > $(BUILD)/scan_hold.log 2>&1 || (tail -20 $(BUILD)/scan_hold.log; exit 1)
+
+# Global route with repair, detailed route and fill; final.odb and final.def are written before any extraction
+route: $(BUILD)/final.def
+$(BUILD)/groute.odb $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/route.stamp
+	$(LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; exit 1)
+
+# Routed timing on extracted parasitics, and the GDS merged with the kit's cell layouts
+finish: $(BUILD)/final.gds $(BUILD)/final_timing.rpt
+$(BUILD)/final_timing.rpt $(BUILD)/final.spef &: $(BUILD)/final.odb flow/finish.tcl
+	$(LAYOUT) flow/finish.tcl > $(BUILD)/finish.log 2>&1 || (tail -20 $(BUILD)/finish.log; exit 1)
+$(BUILD)/final.gds: $(BUILD)/final.def flow/stream.py
+	STREAM_DEF=$< STREAM_GDS=$@ $(STREAM) > $(BUILD)/stream.log 2>&1 || (tail -20 $(BUILD)/stream.log; exit 1)
+
+# Pictures of the routed design: a full one in the build folder and a small one for the README
+final-image: $(BUILD)/final.png
+$(BUILD)/final.png: $(BUILD)/final.def flow/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ $(PICTURE) flow/image.tcl > $(BUILD)/final_image.log 2>&1
+layout-picture: doc/layout.png
+doc/layout.png: $(BUILD)/final.def flow/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=$(SMALL_IMAGE_RESOLUTION) $(PICTURE) flow/image.tcl \
+	  > $(BUILD)/layout_picture.log 2>&1
+	@test $$(stat -c %s $@) -lt 200000 || (echo "doc/layout.png is 200 kB or more"; exit 1)
+
+# First sign-off timing of the routed layout: slack, electrical limits and clocks
+signoff-timing: $(BUILD)/final.def
+	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff_timing
 
 image: $(BUILD)/place.png
 $(BUILD)/place.png: $(BUILD)/place.def flow/image.tcl

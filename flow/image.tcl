@@ -10,4 +10,8 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_128x64} {
 }
 read_def $::env(IMAGE_DEF)
 
-save_image -resolution 0.25 $::env(IMAGE_PNG)
+set resolution 0.25
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_PNG)

@@ -4,3 +4,12 @@ place_02,place,-0.805,-168.0,-0.007,0.0995,,38191,place_02_first_full_size.rst
 place_03,place,-0.364,-88.5,-0.007,0.0986,,35121,place_03_early_check.rst
 place_04,place,-0.453,-97.1,-0.007,0.1000,,35160,place_04_crossings.rst
 place_05,place,0.001,0.0,-0.007,0.0987,,36131,place_05_equivalence.rst
+synth_02,place,-0.164,-7.29,-0.007,,,37091,synth_02_clock_groups.rst
+place_06,place,-0.044,-0.098,-0.007,,,37896,place_06_scheduler.rst
+cts_01,cts,0.018,0.0,0.010,,,36812,cts_01_insertion.rst
+route_01,route,0.023,0.0,0.010,0,510,,route_01_pins_on_tracks.rst
+route_01b,route,0.028,0.0,0.010,0,40,36746,route_01_pins_on_tracks.rst
+signoff_01,signoff timing,-4.440,-887.8,-0.094,0,40,36746,signoff_01_first_timing.rst
+cts_02,cts,0.019,0.0,0.010,,,38301,cts_02_extracted_insertion.rst
+route_02,route,0.036,0.0,0.015,0,40,38568,cts_02_extracted_insertion.rst
+signoff_02,signoff timing,-4.587,-498.8,-0.006,0,40,38568,signoff_02_routed_timing.rst

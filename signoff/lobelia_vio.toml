@@ -2,10 +2,14 @@
 include = ["signoff/lobelia_vio.limits.toml", "signoff/lobelia_vio.sources.toml"]
 design = "design.json"
 
+# The flow's build folder; another run's folder can be judged with -D build=FOLDER
+[vars]
+build = "build/lobelia_vio"
+
 [files]
-synth = "build/lobelia_vio/synth.v"
-def = "build/lobelia_vio/final.def"
-gds = "build/lobelia_vio/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

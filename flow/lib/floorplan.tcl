@@ -76,8 +76,24 @@ proc ports_in_order {patterns} {
   return $names
 }
 
+# The routing track of a layer nearest to a coordinate in um, across the layer's preferred direction
+proc nearest_track {layer_name value vertical} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+  set target [to_dbu $value]
+  set index [lsearch -sorted -integer -bisect $tracks $target]
+  set best [lindex $tracks [expr {max($index, 0)}]]
+  set next [lindex $tracks [expr {$index + 1}]]
+  if {$next ne "" && abs($next - $target) < abs($best - $target)} {
+    set best $next
+  }
+  microns $best
+}
+
 # Pins spread evenly along a straight edge from one point to another, alternating between the given layers.
-# Each pin runs the given length into the die from the edge, along inward, one of left, right, up or down.
+# Each pin runs the given length into the die from the edge, along inward, one of left, right, up or down, and is
+# centred on a track of its layer, since the router takes the upper layers on their tracks alone.
 proc place_pins_along {names x1 y1 x2 y2 layers inward {length 0.4}} {
   lassign [dict get {left {-1 0} right {1 0} up {0 1} down {0 -1}} $inward] step_x step_y
   set count [llength $names]
@@ -90,8 +106,10 @@ proc place_pins_along {names x1 y1 x2 y2 layers inward {length 0.4}} {
     set layer_width [microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
     if {$step_x != 0} {
       set size [list $length $layer_width]
+      set y [nearest_track $layer $y 0]
     } else {
       set size [list $layer_width $length]
+      set x [nearest_track $layer $x 1]
     }
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
     incr index

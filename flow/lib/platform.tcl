@@ -1,6 +1,6 @@
 # Kit views for the layout sessions
 
-proc read_kit_views {corner} {
+proc read_kit_lefs {} {
   set platform $::env(PLATFORM_DIR)
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach flavour {L R SL} {
@@ -9,16 +9,39 @@ proc read_kit_views {corner} {
   foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_128x64} {
     read_lef $platform/lef/$macro.lef
   }
+}
 
-  set lib_dir $platform/lib/NLDM
+# Liberty files of one corner, cells of every flavour first and the macros' typical views last
+proc kit_liberty_files {corner} {
+  set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+  set files {}
   foreach flavour {LVT RVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
     foreach group {INVBUF_%s_%s_nldm_220122 AO_%s_%s_nldm_211120 OA_%s_%s_nldm_211120 SIMPLE_%s_%s_nldm_211120} {
-      read_liberty $lib_dir/asap7sc7p5t_[format $group $flavour $corner].lib.gz
+      lappend files $lib_dir/asap7sc7p5t_[format $group $flavour $corner].lib.gz
     }
   }
   foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_128x64} {
-    read_liberty $lib_dir/$macro.lib
+    lappend files $lib_dir/$macro.lib
+  }
+  return $files
+}
+
+proc read_kit_views {corner} {
+  read_kit_lefs
+  foreach file [kit_liberty_files $corner] {
+    read_liberty $file
+  }
+}
+
+# Several corners in one session, for repairs that judge setup at SS and hold at FF together
+proc read_kit_corners {corners} {
+  read_kit_lefs
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [kit_liberty_files $corner] {
+      read_liberty -corner $corner $file
+    }
   }
 }
 

@@ -50,3 +50,31 @@ set scan_excluded {*_occ.* *u_sync*.stage*}
 
 # Placement
 set place_density 0.62
+
+# Port buffers, as sign-off asks at every port that switches
+set port_buffer_cell BUFx4_ASAP7_75t_L
+
+# Clock trees: LVT buffers, each fast domain rooted at its controller beside the clock pin
+set clock_controllers {u_pclk_occ pclk left u_fclk_occ fclk right}
+set controller_inset 4.0
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+# The tree builder is held to 60 ps of skew, which leaves 20 ps of the specification's 80 for routing, and to sharp
+# edges, which gave the shortest insertion here.
+set clock_skew_budget 60
+set clock_slew_budget 35
+# The specification's 350 ps mean at SS is aimed 13 ps higher here, by which these estimates ran ahead of sign-off's
+# extraction (run cts_02).
+set insertion_corner SS
+set insertion_aim 363
+set root_delay_cell BUFx4_ASAP7_75t_L
+
+# Repair after the tree: setup at SS, hold at FF with margin for routing
+set timing_corners {SS FF}
+set hold_margin 10
+set shift_sdc constraints/shift.sdc
+
+# Routing: the detailed route is stopped after two hours with its violations left, so that a run always ends
+set route_time_limit 7200
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

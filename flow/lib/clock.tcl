@@ -1,0 +1,269 @@
+# Clock tree procedures: controller placement, SRAM clock pins around the tree builder, leaf nets and arrivals
+
+# Cells of a clock controller: those under its name, and the unnamed logic that synthesis left between them. A cell
+# joins when at least half of its signal nets of eight pins or fewer already touch a member, and cells that keep a
+# module's name in theirs stay with that module.
+proc controller_cells {prefix} {
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "${prefix}.*" [$inst getName]]} {
+      dict set members [$inst getName] $inst
+    }
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    set touched {}
+    foreach inst [dict values $members] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set touched [$net getName] 1
+        }
+      }
+    }
+    set joined 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[dict exists $members [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} continue
+      if {[string first . [$inst getName]] >= 0} continue
+      set local 0
+      set outside 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 8} continue
+        if {[dict exists $touched [$net getName]]} {
+          incr local
+        } else {
+          incr outside
+        }
+      }
+      if {$local > 0 && $local >= $outside} {
+        dict set members [$inst getName] $inst
+        incr joined
+      }
+    }
+    if {$joined == 0} break
+  }
+  dict values $members
+}
+
+# Move a clock controller's cells next to its clock pin, the given distance into the die along inward
+# (left, right, up or down), for the legalizer to spread
+proc place_controller {prefix port inward distance} {
+  set block [ord::get_db_block]
+  set box [[$block findBTerm $port] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [dict get {left {-1 0} right {1 0} up {0 1} down {0 -1}} $inward] step_x step_y
+  set x [expr {$x + $step_x * [to_dbu $distance]}]
+  set y [expr {$y + $step_y * [to_dbu $distance]}]
+  set moved 0
+  foreach inst [controller_cells $prefix] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "clock: $moved cells of $prefix moved beside $port"
+}
+
+proc to_dbu {value} {
+  expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+# Take every SRAM clock pin off its net and return {instance driver_instance driver_pin} for each, so that the
+# tree builder sees registers alone
+proc detach_macro_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    lappend detached [list [$inst getName] [[$driver getInst] getName] [[$driver getMTerm] getName]]
+    $pin disconnect
+  }
+  puts "clock: [llength $detached] SRAM clock pins taken off the tree"
+  return $detached
+}
+
+proc is_tree_buffer {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+# Nets of a tree that drive register clock pins, reached from a root net through buffers only, so that no clock
+# gate's output is taken
+proc leaf_nets {root} {
+  set leaves {}
+  set frontier [list $root]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      set registers 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+          incr registers
+        } elseif {[is_tree_buffer $inst]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      if {$registers > 0} {
+        lappend leaves $net
+      }
+    }
+    set frontier $next
+  }
+  return $leaves
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  error "net [$net getName] has no driver"
+}
+
+# Hang each SRAM clock pin on the nearest leaf net of the tree behind its old driver, so that the SRAM is clocked
+# with the registers around it
+proc attach_macro_clocks {detached} {
+  set block [ord::get_db_block]
+  set leaves_of {}
+  foreach entry $detached {
+    lassign $entry name driver_name driver_pin
+    set root [[[$block findInst $driver_name] findITerm $driver_pin] getNet]
+    if {![dict exists $leaves_of $driver_name]} {
+      dict set leaves_of $driver_name [leaf_nets $root]
+    }
+    set inst [$block findInst $name]
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    set best ""
+    set best_distance Inf
+    foreach net [dict get $leaves_of $driver_name] {
+      lassign [driver_location $net] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no leaf net behind $driver_name for $name"
+    }
+    [$inst findITerm clk] connect $best
+    puts [format "clock: %s on %s, driver %.1f um away" $name [$best getName] [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+  }
+}
+
+# Take out every tree buffer between a clock port and the controller beside it, and put one port buffer in their
+# place. The tree builder balances the controller's own flops against the whole domain, which puts them some 350 ps
+# after the pulse gate that they enable, so they are clocked from the pin's buffer, as the gate is.
+proc unbuffer_port_net {port buffer_cell location} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set buffers {}
+  set sinks {}
+  set frontier [list $net]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_tree_buffer $inst]} {
+          lappend buffers $inst
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        } elseif {$current ne $net} {
+          lappend sinks $iterm
+        }
+      }
+    }
+    set frontier $next
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach buffer $buffers {
+    set output_nets {}
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend output_nets [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $buffer
+    foreach output_net $output_nets {
+      odb::dbNet_destroy $output_net
+    }
+  }
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell -location $location \
+    -buffer_name ${port}_port_buffer -net_name ${port}_port
+  puts "clock: [llength $buffers] buffers taken off $port, [llength $sinks] pins behind one port buffer"
+}
+
+# Rising arrival in ps of a clock at a register clock pin, at one corner
+proc corner_arrival {pin_name clock corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner [get_pins $pin_name]
+  set report [sta::redirect_string_end]
+  foreach line [split $report \n] {
+    if {[regexp "^\\($clock \\^\\) r (\\S+):(\\S+)" $line -> early late] && $late ne "---"} {
+      return $late
+    }
+  }
+  error "no arrival of $clock at $pin_name"
+}
+
+# Mean insertion of a controller's domain in ps at one corner, measured as the project's clock checks do
+# (flow/checks): nominal delays, the controller's mux held on its functional input, and the rising arrival at every
+# register behind it
+proc domain_insertion {prefix clock corner} {
+  unset_timing_derate
+  catch {unset_case_analysis [get_ports test_mode]}
+  set mux [controller_mux $prefix]
+  set_case_analysis 1 [get_pins [$mux getName]/A2]
+  set_case_analysis 0 [get_pins [$mux getName]/B2]
+  set pins [registers_behind [controller_output $prefix]]
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [corner_arrival $pin $clock $corner]}]
+  }
+  set mean [expr {$sum / [llength $pins]}]
+  unset_case_analysis [get_pins [$mux getName]/A2]
+  unset_case_analysis [get_pins [$mux getName]/B2]
+  puts [format "clock: %s insertion %.1f ps mean at %s over %d registers" $clock $mean $corner [llength $pins]]
+  return $mean
+}
+
+# Delay the whole domain at its root, one buffer at a time behind the controller's mux, until the mean insertion on
+# placement estimates is within half a buffer of the aim. The constraints must be read again afterwards, since the
+# derates are lifted.
+proc raise_insertion {prefix clock corner aim cell} {
+  set mux [controller_mux $prefix]
+  lassign [$mux getLocation] x y
+  set location [list [microns $x] [microns $y]]
+  set step 20.0
+  set mean [domain_insertion $prefix $clock $corner]
+  for {set added 0} {$added < 12 && $mean < $aim - $step / 2} {incr added} {
+    insert_buffer -net [get_nets [[controller_output $prefix] getName]] -buffer_cell $cell -location $location \
+      -buffer_name ${clock}_root_delay -net_name ${clock}_root_delay
+    estimate_parasitics -placement
+    set before $mean
+    set mean [domain_insertion $prefix $clock $corner]
+    set step [expr {$mean - $before}]
+  }
+  puts "clock: $added root delay buffers added to $clock"
+}
