@@ -924,6 +924,10 @@ ports.
        a word whose write-back is still pending waits for it. A prediction takes effect in the slot header and the slot
        word together, so a line is never planned from half of it.
      - ``workload``, ``dense_band``
+   * - A prediction for a slot whose row is waiting in the scheduler's current window
+     - The row is picked at the column that the slot held when its window was taken; the new column applies from the
+       slot's next line. No bench run covers this case.
+     - none
    * - A ring write and the filter's use of a configuration register
      - The commit reaches the filter as a state-store write, which it takes in its idle loop. A program uses the values
        taken before its start.
