@@ -70,4 +70,17 @@ package lobelia_pkg;
   localparam logic [1:0] DOMAIN_RCLK = 2'd2;
   localparam logic [1:0] DOMAIN_NONE = 2'd3;
 
+  // slots whose number has bit b set, for one-hot to index encoders
+  function automatic logic [6:0][SLOTS-1:0] slot_index_masks();
+    logic [6:0][SLOTS-1:0] masks;
+    for (int b = 0; b < 7; b++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        masks[b][s] = ((s >> b) & 1) == 1;
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [6:0][SLOTS-1:0] SLOT_INDEX_MASK = slot_index_masks();
+
 endpackage

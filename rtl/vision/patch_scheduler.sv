@@ -210,19 +210,6 @@ module patch_scheduler
     return mask & ~below;
   endfunction
 
-  // slots whose number has bit b set, for the encoder
-  function automatic logic [6:0][SLOTS-1:0] index_masks();
-    logic [6:0][SLOTS-1:0] masks;
-    for (int b = 0; b < 7; b++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        masks[b][s] = ((s >> b) & 1) == 1;
-      end
-    end
-    return masks;
-  endfunction
-
-  localparam logic [6:0][SLOTS-1:0] INDEX_MASK = index_masks();
-
   // More than one bit set, through a tree of pairs, so that it runs beside the lowest-bit prefix
   // rather than after it.
   function automatic logic several(input logic [SLOTS-1:0] mask);
@@ -242,7 +229,7 @@ module patch_scheduler
   function automatic logic [6:0] encode(input logic [SLOTS-1:0] onehot);
     logic [6:0] index;
     for (int b = 0; b < 7; b++) begin
-      index[b] = |(onehot & INDEX_MASK[b]);
+      index[b] = |(onehot & SLOT_INDEX_MASK[b]);
     end
     return index;
   endfunction

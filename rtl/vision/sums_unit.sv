@@ -556,17 +556,6 @@ module sums_unit
   end
 
   // sender pick, lowest done slot first, through a log-depth prefix OR
-  function automatic logic [6:0][SLOTS-1:0] index_masks();
-    logic [6:0][SLOTS-1:0] masks;
-    for (int b = 0; b < 7; b++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        masks[b][s] = ((s >> b) & 1) == 1;
-      end
-    end
-    return masks;
-  endfunction
-
-  localparam logic [6:0][SLOTS-1:0] INDEX_MASK = index_masks();
 
   logic [SLOTS-1:0] done_below;
   logic [SLOTS-1:0] done_lowest;
@@ -579,7 +568,7 @@ module sums_unit
     end
     done_lowest = done & ~done_below;
     for (int b = 0; b < 7; b++) begin
-      done_index[b] = |(done_lowest & INDEX_MASK[b]);
+      done_index[b] = |(done_lowest & SLOT_INDEX_MASK[b]);
     end
   end
 
