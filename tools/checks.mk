@@ -258,4 +258,52 @@ check-bad-layout: $(addprefix check-bad-layout-,$(CHECKS_LAYOUT_SCRIPTS))
 check-bad-layout-%: tests/checks/bad/tiny_block.def tests/checks/bad/tiny_block.sdc
 	$(call layout_check_bad,$*)
 
+# ---------------------------------------------------------------------------------------------------------------------
+# Scan shift simulation of the block's netlist in Poppy
+# The netlist is copied into the build folder first, because the flow may rewrite it during the run.
+#
+#   make check-scan-sim                              the routed netlist of the flow
+#   make check-scan-sim SCAN_NETLIST=path/to/top.v   another stitched flat netlist of the block
+#   make check-bad-scan-sim                          the same netlist with one chain broken
+
+SCAN_SIM_BUILD := build/scansim
+SCAN_SIM_BENCH := tests/checks/scan_shift_tb.sv
+SCAN_SIM_SEED ?= 1
+SCAN_NETLIST ?= build/lobelia_vio/final.v
+SCAN_SIM_BROKEN_CHAIN ?= 5
+
+# Chain trace, cell models and simulation of $(1)/netlist.v, judged by the result macro $(2)
+define scan_sim_run
+@timeout $(CHECKS_TIME_LIMIT) python3 tests/checks/scan_chains.py --netlist $(1)/netlist.v --kit-models $(CHECKS_KIT_MODELS) \
+  --table $(1)/chains.txt --report $(1)/chains.rpt > $(1)/chains.log 2>&1 \
+  || (tail -5 $(1)/chains.log; echo "CHECK scan_sim FAIL cannot run the chain trace"; exit 1)
+@python3 tests/checks/flavour_models.py --kit-models $(CHECKS_KIT_MODELS) --out $(1)/flavour_models.v \
+  --netlists $(1)/netlist.v || (echo "CHECK scan_sim FAIL cannot run: cell models"; exit 1)
+@status=0; $(CHECKS_POPPY) -nospecify --top scan_shift_tb --seed $(SCAN_SIM_SEED) $(CHECKS_KIT_MODELS) \
+  $(1)/flavour_models.v $(wildcard rtl/macros/fakeram*.sv) $(1)/netlist.v $(SCAN_SIM_BENCH) +chains=$(1)/chains.txt \
+  > $(1)/sim.log 2>&1 || status=$$?; \
+$(call $(2),scan_sim,$(1)/sim.log)
+endef
+
+.PHONY: check-scan-sim check-bad-scan-sim
+checks: check-scan-sim
+checks-bad: check-bad-scan-sim
+
+check-scan-sim: $(SCAN_SIM_BENCH) tests/checks/scan_chains.py tests/checks/flavour_models.py
+	@rm -rf $(SCAN_SIM_BUILD)/netlist && mkdir -p $(SCAN_SIM_BUILD)/netlist
+	@test -r $(SCAN_NETLIST) || (echo "CHECK scan_sim FAIL no netlist $(SCAN_NETLIST)"; exit 1)
+	@cp $(SCAN_NETLIST) $(SCAN_SIM_BUILD)/netlist/netlist.v
+	$(call scan_sim_run,$(SCAN_SIM_BUILD)/netlist,checks_result)
+
+# Bad case: the scan input of the middle flop of one chain tied to 0
+check-bad-scan-sim: $(SCAN_SIM_BENCH) tests/checks/scan_chains.py tests/checks/bad/break_scan_chain.py
+	@rm -rf $(SCAN_SIM_BUILD)/broken && mkdir -p $(SCAN_SIM_BUILD)/broken
+	@test -r $(SCAN_NETLIST) || (echo "CHECK scan_sim FAIL cannot run: no netlist $(SCAN_NETLIST)"; exit 1)
+	@cp $(SCAN_NETLIST) $(SCAN_SIM_BUILD)/broken/source.v
+	@python3 tests/checks/bad/break_scan_chain.py --netlist $(SCAN_SIM_BUILD)/broken/source.v \
+	  --kit-models $(CHECKS_KIT_MODELS) --chain $(SCAN_SIM_BROKEN_CHAIN) --out $(SCAN_SIM_BUILD)/broken/netlist.v \
+	  || (echo "CHECK scan_sim FAIL cannot run: no whole chain $(SCAN_SIM_BROKEN_CHAIN) to break"; exit 1)
+	@rm $(SCAN_SIM_BUILD)/broken/source.v
+	$(call scan_sim_run,$(SCAN_SIM_BUILD)/broken,checks_expect_fail)
+
 .DEFAULT_GOAL := $(checks_default_goal)
