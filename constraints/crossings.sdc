@@ -1,7 +1,9 @@
 # Clock-domain crossings and asynchronous inputs
 # Each bound ignores clock latency and drops the hold check, because the receiving synchronizer takes the phase.
 # In capture only one domain pulses in a pattern (specification, Clocks and test), so between domains these
-# bounds are the only checks there too.
+# bounds are the only checks there too. In shift every tree runs on sclk, so the paths between the functional
+# domains, the scan links into synchronizers among them, keep their ordinary setup and hold checks within that
+# clock; only test_domain and scan_en, which reach the controllers' own pclk and fclk flops, are bounded there.
 
 # A bound whose ends match nothing is an error, so that a renamed register cannot drop its crossing silently.
 proc bound_crossing {limit args} {
@@ -14,40 +16,44 @@ proc bound_crossing {limit args} {
   set_false_path -hold {*}$args
 }
 
-# Measurement FIFO (pclk to fclk) and command FIFO (fclk to pclk)
-# Gray pointers: 0.85 ns, the source period less skew and uncertainty, so that two pointer bits never pass
-# each other on their way to the synchronizers.
-foreach fifo {u_measurement_fifo u_command_fifo} {
-  bound_crossing 850 -from [get_cells $fifo.write_gray*] -to [get_cells $fifo.g_write_pointer_sync*.stage[0]*]
-  bound_crossing 850 -from [get_cells $fifo.read_gray*] -to [get_cells $fifo.g_read_pointer_sync*.stage[0]*]
-}
-
-# FIFO words are read through the synchronized pointer, two read cycles after they were written at the least,
-# so one pclk period bounds them. In shift every tree runs on sclk, and these paths, the scan links among them,
-# keep their ordinary checks within that clock.
 if {$sdc_mode ne "shift"} {
+  # In capture, held words end at registers and SRAMs only, so that a chain's last flop keeps its port check at
+  # scan_out; in func, where test_mode holds scan_out low, they are bounded to every end.
+  set held_ends {}
+  if {$sdc_mode eq "capture"} {
+    set held_ends [list -to [all_registers]]
+  }
+
+  # Measurement FIFO (pclk to fclk) and command FIFO (fclk to pclk)
+  # Gray pointers: 0.85 ns, the source period less skew and uncertainty, so that two pointer bits never pass
+  # each other on their way to the synchronizers.
   foreach fifo {u_measurement_fifo u_command_fifo} {
-    bound_crossing 986 -from [get_cells $fifo.storage*]
+    bound_crossing 850 -from [get_cells $fifo.write_gray*] -to [get_cells $fifo.g_write_pointer_sync*.stage[0]*]
+    bound_crossing 850 -from [get_cells $fifo.read_gray*] -to [get_cells $fifo.g_read_pointer_sync*.stage[0]*]
   }
-}
 
-# FIFO reset handshakes, request and acknowledge in each direction
-foreach fifo {u_measurement_fifo u_command_fifo} {
-  bound_crossing 986 -to [get_cells $fifo.u_sync_*.stage[0]*]
-}
-
-# Register bridges (rclk to pclk and fclk): request and acknowledge, and the address, data and read data that
-# are held while the request is up
-foreach bridge {u_vision_bridge u_filter_bridge} {
-  bound_crossing 986 -to [get_cells $bridge.u_sync_*.stage[0]*]
-  if {$sdc_mode ne "shift"} {
-    bound_crossing 986 -from [get_cells $bridge.held_*]
-    bound_crossing 986 -from [get_cells $bridge.dest_rdata*]
+  # FIFO words are read through the synchronized pointer, two read cycles after they were written at the least,
+  # so one pclk period bounds them.
+  foreach fifo {u_measurement_fifo u_command_fifo} {
+    bound_crossing 986 -from [get_cells $fifo.storage*] {*}$held_ends
   }
-}
 
-# Each core's view of the other's reset
-bound_crossing 1000 -to [get_cells {u_sync_vision_running.stage[0]* u_sync_filter_running.stage[0]*}]
+  # FIFO reset handshakes, request and acknowledge in each direction
+  foreach fifo {u_measurement_fifo u_command_fifo} {
+    bound_crossing 986 -to [get_cells $fifo.u_sync_*.stage[0]*]
+  }
+
+  # Register bridges (rclk to pclk and fclk): request and acknowledge, and the address, data and read data that
+  # are held while the request is up
+  foreach bridge {u_vision_bridge u_filter_bridge} {
+    bound_crossing 986 -to [get_cells $bridge.u_sync_*.stage[0]*]
+    bound_crossing 986 -from [get_cells $bridge.held_*] {*}$held_ends
+    bound_crossing 986 -from [get_cells $bridge.dest_rdata*] {*}$held_ends
+  }
+
+  # Each core's view of the other's reset
+  bound_crossing 1000 -to [get_cells {u_sync_vision_running.stage[0]* u_sync_filter_running.stage[0]*}]
+}
 
 # Reset pins into their synchronizers, 1.0 ns
 if {$sdc_mode eq "func"} {
