@@ -23,7 +23,7 @@ STREAM = QT_QPA_PLATFORM=offscreen klayout -zz -r flow/stream.py
 SMALL_IMAGE_RESOLUTION = 0.9
 
 .PHONY: synth floorplan place image check-placed check-design-files early power-sources FORCE
-.PHONY: cts route finish final-image layout-picture signoff-timing
+.PHONY: cts route eco finish final-image layout-picture signoff-timing
 
 # Content stamps
 # Each stamp depends on the stage before it, so that stage's output exists when the stamp is taken.
@@ -45,6 +45,9 @@ $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
 
 $(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
 	@flow/stamp.sh $@ $(BUILD)/cts.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/route.tcl flow/lobelia_vio/setup.tcl
+
+$(BUILD)/eco.stamp: $(BUILD)/routed.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/routed.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/eco.tcl flow/lobelia_vio/setup.tcl
 
 # Synthesis at the slow corner
 SYNTH_SDC ?= constraints/func.sdc
@@ -74,10 +77,21 @@ $(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/cts.stamp
 	$(LAYOUT) flow/clock.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; exit 1)
 	$(LAYOUT) flow/scan_hold.tcl > $(BUILD)/scan_hold.log 2>&1 || (tail -20 $(BUILD)/scan_hold.log; exit 1)
 
-# Global route with repair, detailed route and fill; final.odb and final.def are written before any extraction
-route: $(BUILD)/final.def
-$(BUILD)/groute.odb $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/route.stamp
+# Global route with repair, then detailed route
+route: $(BUILD)/routed.def
+$(BUILD)/groute.odb $(BUILD)/routed.odb $(BUILD)/routed.def &: $(BUILD)/route.stamp
 	$(LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; exit 1)
+
+# ECO on extracted parasitics, in shift, capture and func, and fill; final.odb and final.def are written before any
+# extraction
+eco: $(BUILD)/final.def
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/eco.stamp
+	ECO_SDC=constraints/shift.sdc ECO_FROM=routed ECO_TO=eco_shift ECO_FINAL=0 $(LAYOUT) flow/eco.tcl \
+	  > $(BUILD)/eco_shift.log 2>&1 || (tail -20 $(BUILD)/eco_shift.log; exit 1)
+	ECO_SDC=constraints/capture.sdc ECO_FROM=eco_shift ECO_TO=eco_capture ECO_FINAL=0 $(LAYOUT) flow/eco.tcl \
+	  > $(BUILD)/eco_capture.log 2>&1 || (tail -20 $(BUILD)/eco_capture.log; exit 1)
+	ECO_SDC=constraints/func.sdc ECO_FROM=eco_capture ECO_TO=final ECO_FINAL=1 $(LAYOUT) flow/eco.tcl \
+	  > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
 
 # Routed timing on extracted parasitics, and the GDS merged with the kit's cell layouts
 finish: $(BUILD)/final.gds $(BUILD)/final_timing.rpt
@@ -96,9 +110,22 @@ doc/layout.png: $(BUILD)/final.def flow/image.tcl
 	  > $(BUILD)/layout_picture.log 2>&1
 	@test $$(stat -c %s $@) -lt 200000 || (echo "doc/layout.png is 200 kB or more"; exit 1)
 
-# First sign-off timing of the routed layout: slack, electrical limits and clocks
-signoff-timing: $(BUILD)/final.def
-	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff_timing
+# Sign-off timing of the routed layout alone: slack and electrical limits
+signoff-timing: $(BUILD)/final.def $(BUILD)/final.gds
+	signoff run signoff/$(DESIGN).toml --only slack,electrical --out build/signoff_timing
+
+# The whole sign-off of the layout built from the committed files, its figures recorded in runs/signoff.csv, then the
+# project's own checks on the routed netlist and sign-off's parasitics; each part runs whatever the other gives, and
+# the target fails if either fails.
+SIGNOFF_CORES ?= 4
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+.PHONY: signoff
+signoff: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final_timing.rpt doc/layout.png
+	@status=0; signoff run signoff/$(DESIGN).toml --record -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory checks OCC_NETLIST=$(BUILD)/final.v RESET_NETLIST=$(BUILD)/final.v \
+	  SCAN_NETLIST=$(BUILD)/final.v CHECKS_FLOORPLAN_DB=$(BUILD)/floorplan.def CHECKS_FINAL_DB=$(BUILD)/final.def \
+	  CHECKS_SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef CHECKS_SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
+	exit $$status
 
 image: $(BUILD)/place.png
 $(BUILD)/place.png: $(BUILD)/place.def flow/image.tcl

@@ -15,7 +15,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 read_sdc $design_sdc
 
 # A buffer at every port that switches; clock ports get theirs with the trees
+# The functional constraints hold test_mode and scan_en, and through test_mode the scan outputs, at constants,
+# which buffer_ports passes by; these ports switch in the test modes, so their case analysis is lifted here.
+unset_case_analysis [get_ports {test_mode scan_en}]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+read_sdc $design_sdc
 
 source flow/lobelia_vio/clock.tcl
 

@@ -1,4 +1,4 @@
-# Routing stage: global route with timing repair on its parasitics, detailed route, fill
+# Routing stage: global route with timing repair on its parasitics, then detailed route
 
 set build_dir $::env(BUILD_DIR)
 source flow/lib/platform.tcl
@@ -38,12 +38,5 @@ save_stage groute
 detailed_route -output_drc $build_dir/route_drc.rpt -droute_time_limit $route_time_limit
 report_worst_slack -max
 
-# Fill every gap in the rows, then the supplies of the fillers
-filler_placement $fill_cells
-global_connect
-check_supplies
-check_placement -verbose
-
-# The database and DEF are written before any extraction, which would drop the router's patches.
-save_stage final
-write_verilog $build_dir/final.v
+# The routed database; the ECO stage repairs on extracted parasitics, then fills
+save_stage routed

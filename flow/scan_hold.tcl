@@ -1,4 +1,4 @@
-# Scan shift hold after the clock tree stage: the chains' scan-data paths are timed in shift alone, so their hold is
+# Scan shift repair after the clock tree stage: the chains' scan-data paths are timed in shift alone, so their hold is
 # repaired in a session of that mode, after the functional repairs, and the tree stage's database is written again
 
 set build_dir $::env(BUILD_DIR)
@@ -14,8 +14,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_sdc $shift_sdc
 estimate_parasitics -placement
+report_worst_slack -max
 report_worst_slack -min
 
+# scan_en is bounded at 1.0 ns to every scan enable in shift, which its fanout tree from the electrical repair
+# does not meet, so setup repair in this mode builds the tree up before the hold repair.
+repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
@@ -23,4 +27,5 @@ check_placement -verbose
 global_connect
 check_supplies
 save_stage cts
+report_worst_slack -max
 report_worst_slack -min

@@ -1,0 +1,43 @@
+# ECO stage on the routed database: timing repair on extracted parasitics in one mode, with the changed nets
+# routed again. Run once a mode, each in a session of its own, since constraints read later add to the earlier
+# ones: shift (hold of the scan links and the sclk ports at FF), capture (the reset pins, asynchronous there, into
+# the functional logic), then func, whose run also fills the rows and writes the final database.
+#   ECO_SDC    constraints of the mode
+#   ECO_FROM   stage to start from
+#   ECO_TO     stage to write
+#   ECO_FINAL  1 in the last run: fillers, supplies and the final netlist
+
+set build_dir $::env(BUILD_DIR)
+source flow/lib/platform.tcl
+source flow/lib/grid.tcl
+source flow/lobelia_vio/setup.tcl
+
+read_kit_corners $timing_corners
+load_stage $::env(ECO_FROM)
+set_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+
+# Setup at SS and hold at FF with margin for the difference between this extraction and sign-off's; the routes of
+# changed nets are redone within the time limit, and a round that makes timing worse is taken back.
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+  -route_args [list -output_drc $build_dir/$::env(ECO_TO)_drc.rpt -droute_time_limit $route_time_limit]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+if {$::env(ECO_FINAL)} {
+  # Fill every gap in the rows, then the supplies of the fillers
+  filler_placement $fill_cells
+  global_connect
+  check_supplies
+  check_placement -verbose
+}
+
+# The database and DEF are written before any later extraction, which would drop the router's patches.
+save_stage $::env(ECO_TO)
+if {$::env(ECO_FINAL)} {
+  write_verilog $build_dir/$::env(ECO_TO).v
+}
