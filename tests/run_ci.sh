@@ -31,7 +31,7 @@ signoff_step() {
 mkdir -p build/ci
 
 step design-files python3 flow/design_files.py --check
-step function signoff_step --only lock,design,bench,mutants -j 8
+step function signoff_step --only lock,design,bench,coverage,mutants -j 8
 step place make place
 step check-placed make check-placed
 step equivalence make equiv
