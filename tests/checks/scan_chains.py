@@ -107,6 +107,18 @@ def trace_chain(netlist, index):
         chain.start = f"{out_net} has no driver"
         return chain
     cell, name, pins = netlist.instances[netlist.driver[out_net][0]]
+
+    # Port buffer and any repair buffers between the output gate and the port
+    for _ in range(64):
+        if BUFFER.match(cell) or INVERTER.match(cell):
+            if INVERTER.match(cell):
+                chain.inverters += 1
+            source = pins.get("A", "")
+            if source not in netlist.driver:
+                break
+            cell, name, pins = netlist.instances[netlist.driver[source][0]]
+        else:
+            break
     if not OUTPUT_GATE.match(cell):
         chain.start = f"{out_net} is driven by {cell} {name}, not a test_mode gate"
         return chain
