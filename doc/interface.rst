@@ -287,7 +287,9 @@ does not rely on the line length, the frame height or the blanking, so a test ma
 columns, 12 rows and 4 blank cycles after each line). For example, a line of camera 2 with timestamp 0x0012D687 starts
 with the words 0x087, 0x0D6, 0x012 and 0x000, each with ``pix_cam`` = 2 and ``pix_ts`` high.
 
-Rows count from ``pix_sof`` (0 to 1023) and columns from ``pix_sol`` (0 to 1279). Each camera has a 2-bit frame
+Rows count from ``pix_sof`` (0 to 1023) and columns from ``pix_sol`` (0 to 1279). The block reads ``pix_eof`` into
+its input register but acts on it nowhere, because the next ``pix_sof`` starts the next frame, so synthesis leaves
+the pin unconnected inside. Each camera has a 2-bit frame
 number, which is 3 after a ``pclk`` reset and steps at each of that camera's ``pix_sof``, so the first frame after
 reset is frame 0. A camera's pixels before its first ``pix_sof`` after reset are ignored. The timestamp bytes are
 collected at all times, and the last four before a line's first pixel are that line's timestamp. A line's row is

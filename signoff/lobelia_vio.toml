@@ -47,6 +47,11 @@ stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan; the RTL ties the chain ends low"
 
 [[allow]]
+what = "unread_input"
+names = ["pix_eof"]
+reason = "the end-of-frame flag is part of the aggregator's pixel word, but a frame ends at the next pix_sof, so no logic reads it (Interface, pixel port)"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next, transparent while the launching clock is low"
