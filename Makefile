@@ -47,7 +47,7 @@ $(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
 	@flow/stamp.sh $@ $(BUILD)/cts.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/route.tcl flow/lobelia_vio/setup.tcl
 
 $(BUILD)/eco.stamp: $(BUILD)/routed.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/routed.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/eco.tcl flow/lobelia_vio/setup.tcl
+	@flow/stamp.sh $@ $(BUILD)/routed.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/eco.tcl $(ECO_REPAIR) flow/lobelia_vio/setup.tcl
 
 # Synthesis at the slow corner
 SYNTH_SDC ?= constraints/func.sdc
@@ -86,11 +86,11 @@ $(BUILD)/groute.odb $(BUILD)/routed.odb $(BUILD)/routed.def &: $(BUILD)/route.st
 # extraction
 eco: $(BUILD)/final.def
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/eco.stamp
-	ECO_SDC=constraints/shift.sdc ECO_FROM=routed ECO_TO=eco_shift ECO_FINAL=0 $(LAYOUT) flow/eco.tcl \
+	ECO_SDC=constraints/shift.sdc ECO_FROM=routed ECO_TO=eco_shift ECO_FINAL=0 ECO_REPAIR=$(ECO_REPAIR) $(LAYOUT) flow/eco.tcl \
 	  > $(BUILD)/eco_shift.log 2>&1 || (tail -20 $(BUILD)/eco_shift.log; exit 1)
-	ECO_SDC=constraints/capture.sdc ECO_FROM=eco_shift ECO_TO=eco_capture ECO_FINAL=0 $(LAYOUT) flow/eco.tcl \
+	ECO_SDC=constraints/capture.sdc ECO_FROM=eco_shift ECO_TO=eco_capture ECO_FINAL=0 ECO_REPAIR=$(ECO_REPAIR) $(LAYOUT) flow/eco.tcl \
 	  > $(BUILD)/eco_capture.log 2>&1 || (tail -20 $(BUILD)/eco_capture.log; exit 1)
-	ECO_SDC=constraints/func.sdc ECO_FROM=eco_capture ECO_TO=final ECO_FINAL=1 $(LAYOUT) flow/eco.tcl \
+	ECO_SDC=constraints/func.sdc ECO_FROM=eco_capture ECO_TO=final ECO_FINAL=1 ECO_REPAIR=$(ECO_REPAIR) $(LAYOUT) flow/eco.tcl \
 	  > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
 
 # Routed timing on extracted parasitics, and the GDS merged with the kit's cell layouts

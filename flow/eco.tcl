@@ -6,6 +6,7 @@
 #   ECO_FROM   stage to start from
 #   ECO_TO     stage to write
 #   ECO_FINAL  1 in the last run: fillers, supplies and the final netlist
+#   ECO_REPAIR the repair hook
 
 set build_dir $::env(BUILD_DIR)
 source flow/lib/platform.tcl
@@ -19,11 +20,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 
-# Setup at SS and hold at FF with margin for the difference between this extraction and sign-off's; the routes of
-# changed nets are redone within the time limit, and a round that makes timing worse is taken back.
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-  -route_args [list -output_drc $build_dir/$::env(ECO_TO)_drc.rpt -droute_time_limit $route_time_limit]
+# Setup at SS and hold at FF with margin for the difference between this extraction and sign-off's, the changed nets
+# routed again. The repair itself is the layout tool's own ECO command, sourced from the tool hook ECO_REPAIR.
+source $::env(ECO_REPAIR)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
