@@ -2,3 +2,6 @@
 
 SYNTHESIS = gatesyn tools/synth.tcl
 LAYOUT = laypnr -threads $(THREADS) -exit
+
+# The ECO stage's repair on extracted parasitics, by laypnr's own command
+ECO_REPAIR = tools/eco_repair.tcl
