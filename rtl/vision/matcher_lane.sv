@@ -44,7 +44,7 @@ module matcher_lane
   logic gclk;
   logic gate_enable;
 
-  logic [ENTRY_W-1:0] entry [3];
+  wire [2:0][ENTRY_W-1:0] entry;
   logic [ENTRY_W-1:0] head_entry;
   logic [1:0] write_index;
   logic [1:0] read_index;
@@ -177,8 +177,11 @@ module matcher_lane
   assign entry_done = row_last || empty_row;
 
   // template queue, each entry behind its own clock gate in place of a load multiplexer per bit
+  // Each entry is a register of its own block rather than a word of one array, because a memory written on three
+  // gated clocks cannot be read as registers by equivalence and mutation tools.
   for (genvar e = 0; e < 3; e++) begin : g_entry
     logic entry_clock;
+    logic [ENTRY_W-1:0] value;
 
     clock_gate u_gate (
       .clk(gclk),
@@ -188,8 +191,10 @@ module matcher_lane
     );
 
     always_ff @(posedge entry_clock) begin
-      entry[e] <= {load_tag, load_row, load_slot, load_start, load_data};
+      value <= {load_tag, load_row, load_slot, load_start, load_data};
     end
+
+    assign entry[e] = value;
   end
 
   always_ff @(posedge gclk) begin
