@@ -113,7 +113,8 @@
       "+test=lane_overflow",
       "+test=stalls",
       "+test=ring",
-      "+test=zero_a_capture"
+      "+test=zero_a_capture",
+      "+test=tracking"
     ],
     "timescale": "1ns/1ps"
   },

@@ -579,6 +579,65 @@ Scenario workload(int) {
   return s;
 }
 
+// tracking: the workload's loop for six frames, so that the first views
+// measured are predicted again in the next round and measured once more. Its
+// IMU words move the leading one of every rate and of the x and y
+// accelerations to another bit in each word. The measurement variance is
+// raised to 60 so that the updates keep the landmark in front of the cameras,
+// and the threshold and noise values are not the defaults either. With 60
+// rather than 64, some products on the second FMA lane carry across bits 21
+// to 28 of its adder's low half, a case that the other runs never reach.
+
+Scenario tracking(int lanes) {
+  Scenario s = workload(lanes);
+  s.name = "tracking";
+  s.spec.frames = 6;
+  s.notes.clear();
+
+  // The configuration goes ahead of the landmark request, because a commit
+  // made while the filter runs a program replaces the one still waiting.
+  const std::vector<RegisterAccess> configuration = {
+      {2, 0x20, half(60.0f, 0)},   {2, 0x21, half(60.0f, 1)},   {2, 0x22, half(12.0f, 0)},
+      {2, 0x23, half(12.0f, 1)},   {2, 0x24, half(3.0e-6f, 0)}, {2, 0x25, half(3.0e-6f, 1)},
+      {2, 0x26, half(2.5e-3f, 0)}, {2, 0x27, half(2.5e-3f, 1)},
+  };
+  s.writes.insert(s.writes.begin(), configuration.begin(), configuration.end());
+
+  // Two pixels of camera 0 are moved so that the first view's template (top
+  // 12, left 40) has a = 4033. Its reciprocal is one of the few whose second
+  // Newton step carries out of the bits below the kept ones.
+  Scene texture_scene = s.scene;
+  s.scene = [texture_scene](int cam, int frame, int row, int col) {
+    int value = texture_scene(cam, frame, row, col);
+    if (cam == 0 && row == 12 && col == 41) {
+      value -= 160;
+    }
+    if (cam == 0 && row == 14 && col == 47) {
+      value += 16;
+    }
+    return std::min(std::max(value, 0), 1023);
+  };
+
+  PixelStream stream(s.spec, s.scene);
+  Planner plan(stream);
+  long frame_cycles = plan.line(0, 1, 0).first_cycle - plan.line(0, 0, 0).first_cycle;
+  s.imus.clear();
+  for (long k = 0; k < s.spec.frames; k++) {
+    long cycle = 2000 + k * frame_cycles;
+    Bits word(128);
+    for (int field = 0; field < 5; field++) {
+      int leading_bit = int((k * 5 + field * 3) % 15);
+      int value = (1 << leading_bit) | int((k * 37 + field * 11) % (1 << leading_bit));
+      word.set(16 * field, 16, wrap_unsigned((k + field) % 2 ? -value : value, 16));
+    }
+    word.set(80, 16, wrap_unsigned(20091 - 64 * int(k), 16));
+    word.set(96, 32, s.spec.time_base + uint32_t(k) * s.spec.frame_time);
+    s.imus.push_back({cycle, word});
+  }
+  s.notes.push_back("the filter tracks one landmark in four cameras for six frames");
+  return s;
+}
+
 // ---------------------------------------------------------------------------
 // output
 
@@ -860,6 +919,7 @@ int main(int argc, char** argv) {
       {"lane_overflow", lane_overflow},
       {"zero_a_capture", zero_a_capture},
       {"stalls", stalls},
+      {"tracking", tracking},
   };
   std::vector<std::string> chosen;
   for (int i = 3; i < argc; i++) {

@@ -1052,18 +1052,22 @@ module lobelia_vio_tb;
     fail($sformatf("space 2 register 0x07 never showed the filter idle in %0d polls", limit_polls));
   endtask
 
-  // The filter is idle once its counts stop moving and every IMU word is answered.
+  // The filter is idle once its counts stop moving, 0x07 bit 2 is set and every IMU word is answered. The counts alone
+  // can stand still inside a scalar update, which outlasts the 1 us step.
   task automatic wait_filter_idle(input int limit_us);
     logic [15:0] updates;
     logic [15:0] stale;
     logic [15:0] skipped;
+    logic [15:0] state;
     logic [47:0] previous;
     previous = '1;
     for (int step = 0; step < limit_us; step++) begin
       ring_read(SPACE_FILTER, FILTER_UPDATES, updates);
       ring_read(SPACE_FILTER, FILTER_STALE, stale);
       ring_read(SPACE_FILTER, FILTER_SKIPPED, skipped);
-      if ({updates, stale, skipped} === previous && imu_pending.size() == 0 && pose_expected_time.size() == 0)
+      ring_read(SPACE_FILTER, FILTER_STATE, state);
+      if ({updates, stale, skipped} === previous && state[2] === 1'b1 && imu_pending.size() == 0
+          && pose_expected_time.size() == 0)
         return;
       previous = {updates, stale, skipped};
       #(1000.0);
@@ -1814,7 +1818,7 @@ module lobelia_vio_tb;
       "stalls": run_stalls();
       "ring": run_ring();
       "zero_a_capture": run_zero_a_capture();
-      "late_prediction", "dense_band", "retire_queued", "lane_overflow": run_model_case(test_name);
+      "late_prediction", "dense_band", "retire_queued", "lane_overflow", "tracking": run_model_case(test_name);
       default: fail($sformatf("unknown run %0s", test_name));
     endcase
     finish_run();
