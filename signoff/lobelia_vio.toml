@@ -77,8 +77,8 @@ reason = "Gray-coded FIFO pointers through 3-flop synchronizers; a peer's reset 
 [[crossing]]
 scheme = "qualified"
 from = ["u_measurement_fifo.storage", "u_command_fifo.storage"]
-to = ["u_filter.*", "u_vision.*"]
-reason = "FIFO words, read only where the synchronized write pointer shows them"
+to = ["u_measurement_fifo.head_data", "u_command_fifo.head_data"]
+reason = "FIFO words, taken into the read side's head register only where the synchronized write pointer shows them"
 
 [[crossing]]
 scheme = "qualified"
