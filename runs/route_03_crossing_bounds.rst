@@ -1,5 +1,5 @@
 route_03: crossing bounds rewritten for every mode
-=================================================
+==================================================
 
 The two constraint faults of signoff_02 were mended by ending the FIFO-word and bridge bounds at registers
 (``-to [all_registers]``) in every mode and by leaving the synchronizer bounds out of shift. Synthesis reads the
