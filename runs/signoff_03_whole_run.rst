@@ -50,9 +50,10 @@ All in ns. Against signoff_02 the shift and capture constraint faults, the shift
 ports are gone. What the run found new:
 
 - Static IR drop fails on both rails, far beyond anything the grid's straps explain, and worst at SRAMs. The grid
-  check passed, so every supply pin is reached, but some SRAMs hang on paths of high resistance. The macro grid
-  only joins the SRAMs' M4 pins to the core's M5 straps; whether those straps cross the SRAMs with vias is the first
-  thing to look at. Not analysed further yet.
+  check passed, so every supply pin is reached, but some SRAMs hang on paths of high resistance. The floorplan log
+  has the lead: ``[WARNING PDN-0178] Remaining channel (1.0800, 1.0710) - (282.9600, 164.1080) on M6 for nets: VDD,
+  VSS`` and the same for the left column, so the M6 straps, the only way from M5 up to the M8 and M9 mesh, are
+  missing over most of the core. Not mended yet.
 - Seven pins of two repair buffers' nets are up to 8 ps over the 0.32 ns slew limit at SS; the flow's extraction
   reads them under it.
 
