@@ -84,14 +84,15 @@ $(BUILD)/groute.odb $(BUILD)/routed.odb $(BUILD)/routed.def &: $(BUILD)/route.st
 
 # ECO on extracted parasitics, in shift, capture and func, and fill; final.odb and final.def are written before any
 # extraction
+# One ECO session: $(1) mode, $(2) stage to start from, $(3) stage to write, $(4) 1 for the last, $(5) log name
+eco_session = ECO_SDC=constraints/$(1).sdc ECO_FROM=$(2) ECO_TO=$(3) ECO_FINAL=$(4) ECO_REPAIR=$(ECO_REPAIR) \
+  $(LAYOUT) flow/eco.tcl > $(BUILD)/$(5).log 2>&1 || (tail -20 $(BUILD)/$(5).log; exit 1)
+
 eco: $(BUILD)/final.def
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/eco.stamp
-	ECO_SDC=constraints/shift.sdc ECO_FROM=routed ECO_TO=eco_shift ECO_FINAL=0 ECO_REPAIR=$(ECO_REPAIR) $(LAYOUT) flow/eco.tcl \
-	  > $(BUILD)/eco_shift.log 2>&1 || (tail -20 $(BUILD)/eco_shift.log; exit 1)
-	ECO_SDC=constraints/capture.sdc ECO_FROM=eco_shift ECO_TO=eco_capture ECO_FINAL=0 ECO_REPAIR=$(ECO_REPAIR) $(LAYOUT) flow/eco.tcl \
-	  > $(BUILD)/eco_capture.log 2>&1 || (tail -20 $(BUILD)/eco_capture.log; exit 1)
-	ECO_SDC=constraints/func.sdc ECO_FROM=eco_capture ECO_TO=final ECO_FINAL=1 ECO_REPAIR=$(ECO_REPAIR) $(LAYOUT) flow/eco.tcl \
-	  > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
+	$(call eco_session,shift,routed,eco_shift,0,eco_shift)
+	$(call eco_session,capture,eco_shift,eco_capture,0,eco_capture)
+	$(call eco_session,func,eco_capture,final,1,eco)
 
 # Routed timing on extracted parasitics, and the GDS merged with the kit's cell layouts
 finish: $(BUILD)/final.gds $(BUILD)/final_timing.rpt
