@@ -111,6 +111,12 @@ doc/layout.png: $(BUILD)/final.def flow/image.tcl
 	  > $(BUILD)/layout_picture.log 2>&1
 	@test $$(stat -c %s $@) -lt 200000 || (echo "doc/layout.png is 200 kB or more"; exit 1)
 
+# Static drop of the routed grid, an estimate for grid design (sign-off's ir check is the judge)
+.PHONY: grid-drop
+grid-drop: $(BUILD)/routed.odb
+	GRID_STAGE=routed $(LAYOUT) flow/grid_drop.tcl > $(BUILD)/grid_drop.log 2>&1 || (tail -20 $(BUILD)/grid_drop.log; exit 1)
+	@grep -A10 "IR report" $(BUILD)/grid_drop.log | grep "Net\|Total power\|Percentage"
+
 # Sign-off timing of the routed layout alone: slack and electrical limits
 signoff-timing: $(BUILD)/final.def $(BUILD)/final.gds
 	signoff run signoff/$(DESIGN).toml --only slack,electrical --out build/signoff_timing

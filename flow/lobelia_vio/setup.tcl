@@ -31,8 +31,10 @@ set layers_left {M4 M6}
 set layers_bottom {M5 M7}
 
 # Power grid: M1 and M2 rails, M5 and M6 straps, an M8 and M9 mesh fed at bump points 40 um apart
+set grid_rail_feed_pitch 5.4
 set grid_strap_pitch 10.8
 set grid_mesh_pitch 40.0
+set grid_mesh_width 6.0
 
 # Taps and routing
 set tap_cell TAPCELL_ASAP7_75t_R
