@@ -20,6 +20,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 
+# Slew is repaired to a target below the library's limit, since sign-off's extraction reads long nets' slews up to
+# 3% higher than this one does.
+set_max_transition $eco_max_slew [current_design]
+
 # Setup at SS and hold at FF with margin for the difference between this extraction and sign-off's, the changed nets
 # routed again. The repair itself is the layout tool's own ECO command, sourced from the tool hook ECO_REPAIR.
 source $::env(ECO_REPAIR)

@@ -80,6 +80,7 @@ set shift_sdc constraints/shift.sdc
 # ECO on the routed database: hold margin over the flow's extraction, for sign-off's (run signoff_02 read 5.5 ps
 # less than the tree stage's repair at two shift port ends)
 set eco_hold_margin 15
+set eco_max_slew 300
 set eco_setup_margin 10
 
 # Routing: the detailed route is stopped after two hours with its violations left, so that a run always ends
