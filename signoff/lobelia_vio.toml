@@ -2,6 +2,9 @@
 include = ["signoff/lobelia_vio.limits.toml", "signoff/lobelia_vio.sources.toml"]
 design = "design.json"
 
+# A flat block of about 148,000 placed cells: every tool gets three times its usual time-out
+patience = 3
+
 # The flow's build folder; another run's folder can be judged with -D build=FOLDER
 [vars]
 build = "build/lobelia_vio"
