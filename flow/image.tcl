@@ -8,4 +8,5 @@ set resolution 0.25
 if {[info exists ::env(IMAGE_RESOLUTION)]} {
   set resolution $::env(IMAGE_RESOLUTION)
 }
-save_image -resolution $resolution $::env(IMAGE_PNG)
+# The M8 and M9 mesh would cover the whole block, so it is left out of the picture.
+save_image -resolution $resolution -display_option {Layers/M8 false} -display_option {Layers/M9 false} $::env(IMAGE_PNG)
