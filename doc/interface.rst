@@ -63,7 +63,7 @@ The edge counts assume that the pin does not rise within a flop's setup and hold
 does, the release can come one edge later. Each reset pin must stay low for at least 40 ns, so that the reset
 handshakes of the crossings (see `Reset of one domain`_) finish before the release. The three resets may be released
 in any order. In test mode (``test_mode`` high) the synchronizers are bypassed and each domain's reset follows its
-pin.
+pin, so a pin held low keeps its domain's handshake outputs low through shift and capture.
 
 Ports
 =====
@@ -264,7 +264,9 @@ aggregator's own clock tree.
      - case analysis
      - domain that captures: 0 ``pclk``, 1 ``fclk``, 2 ``rclk``, 3 none
 
-In function, ``test_mode`` and ``scan_en`` are held low and ``sclk`` may be stopped. The reset budgets bound the path
+In function, ``test_mode`` and ``scan_en`` are held low and ``sclk`` may be stopped. In test mode the ring, IMU, pose
+and pixel ports carry no transfers, because shift moves every register along its scan chain and its content is lost.
+The block must be reset on all three pins before it is used again. The reset budgets bound the path
 from the pin to the first flop of its synchronizer. Every port is timed against a ``BUFx4_ASAP7_75t_R`` driver and a
 10 fF load. There is no port on a divided clock.
 

@@ -775,7 +775,9 @@ Scan
 
 There are 16 chains of equal length, within one flop, stitched by placement after global placement. A chain passes
 from one domain's tree to another through a lockup latch, and no chain ends on a synchronizer's first stage.
-``scan_en`` gets its own buffer tree, and the scan outputs are held at 0 while ``test_mode`` is low.
+``scan_en`` gets its own buffer tree, and the scan outputs are held at 0 while ``test_mode`` is low. Every
+functional flop becomes a scan flop, except those of the OCCs and the synchronizer stages. The routed netlist has
+27,902 scan flops, 1,743 or 1,744 to a chain.
 
 Test protocol
 -------------
@@ -787,6 +789,13 @@ them. ``pclk`` and ``fclk`` run at their functional periods through capture, and
 
 The rule for every pattern is that ``sclk`` stays low for at least three ``sclk`` periods after either edge of
 ``scan_en``. The OCC's mux switches while ``sclk`` is low, and a pulse that came during the switch could be cut short.
+
+Shift moves every scan flop along its chain, whatever its domain, so no register keeps its content and no functional
+transfer (ring, IMU, pose or pixel) is defined in test mode. While a domain's reset pin is high, its handshake outputs
+show whatever the chains hold. Because the reset synchronizers are bypassed, a pin held low keeps ``imu_ready``,
+``pose_valid`` or ``ring_out_valid`` low through shift and capture, and a capture with the pin low loads its domain's
+reset state. A capture may follow another without a shift between them, since the chains move only on ``sclk``
+edges. After test mode the block must be reset on all three pins before it is used again.
 
 .. list-table::
    :header-rows: 1
@@ -1039,7 +1048,10 @@ applies those writes to an idle filter.
        are neither lost nor repeated. The drop from a full pose queue is shown by the pose queue's own unit bench.
    * - ``ring``
      - Every register through the ring, reads and writes, 32-bit configuration values, host commands, the read-back
-       buffer and the scratch register.
+       buffer and the scratch register. Then test mode with the reset pins low: a load, captures for ``fclk``,
+       ``pclk`` and no domain, and an unload through the longest chain, after which ``scan_out`` must be known. One
+       ``fclk`` capture runs with ``frst_n`` high from the domain's reset state and takes exactly one offered IMU
+       word. After a reset, a ring access in every space and one IMU word and its pose show that the block works again.
    * - ``zero_a_capture``
      - A template with no horizontal gradient and a window outside the image. The first update is skipped and the
        second matches the model.

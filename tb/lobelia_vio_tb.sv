@@ -54,6 +54,10 @@ module lobelia_vio_tb;
   // The OCC pulses about 22 fclk cycles after the fall of scan_en. Around each scan_en edge sclk stays low 30 ns.
   localparam int CAPTURE_WINDOW_CYCLES = 48;
   localparam realtime TEST_QUIET_NS = 35.0;
+  // The longest scan chain of the routed netlist has 1,744 flops.
+  localparam int SCAN_CHAIN_FLOPS = 1744;
+  localparam int SCAN_LOAD_SHIFTS = 16;
+  localparam int SCAN_UNLOAD_SHIFTS = 1800;
 
   // The filter spends up to about 70,000 fclk cycles on one IMU word (a whole propagation), so runs use few words.
   localparam int IMU_PROGRAM_CYCLES = 90000;
@@ -1234,84 +1238,125 @@ module lobelia_vio_tb;
     sclk_running = 1'b1;
   endtask
 
-  // One at-speed capture. The IMU word is offered from the fall of scan_en when the pattern selects another domain,
-  // and only after the two pulses when it selects fclk. Either way the fclk domain then has no clock, so imu_ready
-  // must hold its level while the word waits.
-  task automatic capture_pattern(input logic [1:0] domain);
-    logic ready_held;
-    test_domain = domain;
-    sclk_stop();
-    scan_en = 1'b0;
-    if (domain != DOMAIN_FCLK) begin
-      imu_data = imu_word(0, 32'd500);
-      imu_valid = 1'b1;
+  // Shift with sclk running. scan_in takes a new bench word 1 ns after every rising edge, and scan_out is strobed
+  // there too, since it holds until the next edge. From shift known_from on, every chain has been refilled from
+  // scan_in, so scan_out must be known.
+  task automatic scan_shift(input int shifts, input int known_from);
+    int unknown;
+    unknown = 0;
+    for (int shift = 1; shift <= shifts; shift++) begin
+      @(posedge sclk);
+      #(SLOW_DRIVE);
+      if (shift >= known_from && $isunknown(scan_out)) begin
+        if (unknown == 0)
+          fail($sformatf("scan_out %b unknown after %0d shifts", scan_out, shift));
+        unknown++;
+      end
+      random_state = next_random(random_state);
+      scan_in = random_state[15:0];
     end
-    repeat (CAPTURE_WINDOW_CYCLES) @(posedge fclk);
-    if (imu_ready !== 1'b1)
-      fail($sformatf("imu_ready is %b after a capture for domain %0d with the IMU buffer empty", imu_ready, domain));
-    ready_held = imu_ready;
+    if (unknown > 1)
+      fail($sformatf("scan_out unknown at %0d strobes in all", unknown));
+  endtask
+
+  // One at-speed capture from shift with sclk stopped low. An IMU word is offered from the fall of scan_en, and
+  // imu_ready must show ready_expected after the pulses and hold it while the word waits, because a further fclk pulse
+  // would take the word. scan_en rises again with sclk still low, so the next capture can follow without a shift.
+  task automatic capture_pattern(input logic [1:0] domain, input logic ready_expected);
+    test_domain = domain;
+    scan_en = 1'b0;
     fclk_drive_point();
     imu_data = imu_word(1, 32'd600);
     imu_valid = 1'b1;
+    repeat (CAPTURE_WINDOW_CYCLES) @(posedge fclk);
+    if (imu_ready !== ready_expected)
+      fail($sformatf("imu_ready is %b after a capture for domain %0d, expected %b", imu_ready, domain, ready_expected));
     repeat (CAPTURE_WINDOW_CYCLES) begin
       @(posedge fclk);
-      if (imu_ready !== ready_held || pose_valid !== 1'b0) begin
+      if (imu_ready !== ready_expected || pose_valid !== 1'b0) begin
         fail($sformatf("imu_ready or pose_valid moved after the capture pulses for domain %0d", domain));
         break;
       end
     end
     fclk_drive_point();
     imu_valid = 1'b0;
-
-    // back to shift with sclk low around the rise of scan_en
     #(TEST_QUIET_NS);
     scan_en = 1'b1;
     #(TEST_QUIET_NS);
-    sclk_start();
   endtask
 
-  // Shift runs every domain on sclk, so a request to each space completes. Captures for pclk, fclk and no domain follow,
-  // and the block is reset before functional work resumes, since test mode leaves no defined state.
+  // Shift moves every flop of the netlist along its chain, so no register or transfer survives test mode. The reset
+  // pins are held low while shifting, which keeps imu_ready, pose_valid and ring_out_valid low through the bypassed
+  // synchronizers. A first fclk capture with frst_n low loads the fclk domain's reset state. After frst_n rises, a
+  // second fclk capture gives exactly two edges from that state, which take one offered IMU word and leave imu_ready
+  // high, and the pclk and empty captures must not move it. The block is reset before it works again.
   task automatic run_test_mode();
-    logic [15:0] value;
     reset_all();
     wait_filter_program_idle(2000);
+
+    // enter test mode with every domain in reset
+    pclk_drive_point();
+    prst_n = 1'b0;
+    frst_n = 1'b0;
+    rrst_n = 1'b0;
     sclk_stop();
     #(TEST_QUIET_NS);
+    if (scan_out !== 16'h0000)
+      fail($sformatf("scan_out %h before test mode", scan_out));
     test_mode = 1'b1;
     scan_en = 1'b1;
     #(TEST_QUIET_NS);
     sclk_start();
-
-    // register accesses in shift
-    ring_expect(SPACE_RING, RING_IDENTITY, IDENTITY_VALUE, "identity in shift");
-    ring_write(SPACE_RING, RING_SCRATCH, 16'h5C4E);
-    ring_expect(SPACE_RING, RING_SCRATCH, 16'h5C4E, "scratch in shift");
-    ring_expect(SPACE_VISION, VISION_LANES, 16'(LANES), "LANES in shift");
-    ring_write(SPACE_VISION, VISION_CAMERA_MASK, 16'h0006);
-    ring_expect(SPACE_VISION, VISION_CAMERA_MASK, 16'h0006, "camera mask in shift");
-    ring_write(SPACE_FILTER, FILTER_HOST_MODE, 16'h0001);
-    ring_expect(SPACE_FILTER, FILTER_HOST_MODE, 16'h0001, "host mode in shift");
-    ring_write(SPACE_FILTER, FILTER_HOST_MODE, 16'h0000);
-    ring_read(SPACE_FILTER, FILTER_POSES, value);
-    if (imu_ready !== 1'b1)
-      fail("imu_ready low in shift with the IMU buffer empty");
+    scan_shift(SCAN_LOAD_SHIFTS, SCAN_LOAD_SHIFTS + 1);
+    sclk_stop();
 
     // captures
-    capture_pattern(DOMAIN_PCLK);
-    capture_pattern(DOMAIN_FCLK);
-    capture_pattern(DOMAIN_NONE);
-    ring_expect(SPACE_RING, RING_SCRATCH, 16'h5C4E, "scratch in shift after the captures");
+    capture_pattern(DOMAIN_FCLK, 1'b0);
+    fclk_drive_point();
+    frst_n = 1'b1;
+    repeat (RESET_SETTLE) @(posedge fclk);
+    if (imu_ready !== 1'b0 || pose_valid !== 1'b0)
+      fail($sformatf("imu_ready %b and pose_valid %b after frst_n rose in test mode, both must be 0", imu_ready,
+                     pose_valid));
+    capture_pattern(DOMAIN_FCLK, 1'b1);
+    capture_pattern(DOMAIN_PCLK, 1'b1);
+    capture_pattern(DOMAIN_NONE, 1'b1);
 
-    // leave test mode and reset
+    // unload through the longest chain
+    fclk_drive_point();
+    frst_n = 1'b0;
+    sclk_start();
+    scan_shift(SCAN_UNLOAD_SHIFTS, SCAN_CHAIN_FLOPS + 1);
+
+    // leave test mode, still in reset
     sclk_stop();
     #(TEST_QUIET_NS);
     scan_en = 1'b0;
     test_mode = 1'b0;
     test_domain = DOMAIN_NONE;
+    scan_in = '0;
+    #(FAST_DRIVE);
+    if (scan_out !== 16'h0000)
+      fail($sformatf("scan_out %h after test_mode fell", scan_out));
+    #(TEST_QUIET_NS);
     sclk_running = 1'b1;
+
+    // functional work after the reset
     reset_all();
     check_reset_registers("after test mode");
+    ring_expect(SPACE_RING, RING_SCRATCH, 16'h0000, "scratch after the reset that ends test mode");
+    ring_write(SPACE_RING, RING_SCRATCH, 16'h5C4E);
+    ring_expect(SPACE_RING, RING_SCRATCH, 16'h5C4E, "scratch written after test mode");
+    ring_write(SPACE_VISION, VISION_CAMERA_MASK, 16'h0006);
+    ring_expect(SPACE_VISION, VISION_CAMERA_MASK, 16'h0006, "camera mask after test mode");
+    ring_write(SPACE_FILTER, FILTER_HOST_MODE, 16'h0001);
+    ring_expect(SPACE_FILTER, FILTER_HOST_MODE, 16'h0001, "host mode after test mode");
+    ring_write(SPACE_FILTER, FILTER_HOST_MODE, 16'h0000);
+    wait_filter_program_idle(2000);
+    imu_queue(1);
+    wait_poses_answered(IMU_PROGRAM_CYCLES);
+    if (poses_taken == 0)
+      fail("no pose after test mode");
   endtask
 
   // Ring: every space, unlisted and read-only addresses, malformed packets and forwarding, then test mode
