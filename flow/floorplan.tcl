@@ -14,5 +14,5 @@ set_wire_values
 
 source flow/lobelia_vio/floorplan.tcl
 
-write_power_sources $build_dir/power_sources.toml {VDD VSS}
+write_power_sources $build_dir/power_sources.toml {VDD VSS} $grid_mesh_pitch
 save_stage floorplan

@@ -96,23 +96,25 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # on M8 and M9. M6 and M8 both run horizontally and never cross, so stacked vias join every M5 strap to every M8
 # line that it crosses. The M8 lines lie halfway between the M6 straps, where the stacks' M6 landings keep clear
 # of them, and the stacks are held to four rows of cuts so that the landings take few M6 tracks. The M5 straps
-# come at half the M6 pitch, since the rails and the stacks carry most of the drop at the SRAMs.
+# come at half the M6 pitch, since the rails and the stacks carry most of the drop at the SRAMs. M8 and M9 lines
+# are at the kit's widest, 2 um, and M9 comes at half the bump pitch, so that every bump lands on a line of its net.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# The M9 lines are centred on the core, so that the bumps at the edges feed equal margins.
-set mesh_lines [expr {int((($width - 2 * $m) - $grid_mesh_width) / ($grid_mesh_pitch / 2.0)) + 1}]
-set mesh_offset [expr {(($width - 2 * $m) - ($mesh_lines - 1) * $grid_mesh_pitch / 2.0) / 2.0}]
+# The M9 lines are centred on the core.
+set mesh_lines [expr {int((($width - 2 * $m) - $grid_mesh_width) / ($grid_mesh_line_pitch / 2.0)) + 1}]
+set mesh_offset [expr {(($width - 2 * $m) - ($mesh_lines - 1) * $grid_mesh_line_pitch / 2.0) / 2.0}]
 
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -layer M1 -width 0.018 -followpins
 add_pdn_stripe -layer M2 -width 0.018 -followpins
 add_pdn_stripe -layer M5 -width 0.216 -spacing 0.072 -pitch $grid_rail_feed_pitch -offset 0.3
 add_pdn_stripe -layer M6 -width 0.288 -spacing 0.096 -pitch $grid_strap_pitch -offset 0.5
-add_pdn_stripe -layer M8 -width 1.2 -spacing 1.0 -pitch $grid_strap_pitch -offset [expr {0.5 + $grid_strap_pitch / 2.0}]
-add_pdn_stripe -layer M9 -width $grid_mesh_width -pitch $grid_mesh_pitch -offset $mesh_offset
+add_pdn_stripe -layer M8 -width $grid_mesh_width -spacing 1.0 -pitch $grid_strap_pitch \
+  -offset [expr {0.5 + $grid_strap_pitch / 2.0}]
+add_pdn_stripe -layer M9 -width $grid_mesh_width -pitch $grid_mesh_line_pitch -offset $mesh_offset
 add_pdn_connect -layers {M1 M2}
 add_pdn_connect -layers {M2 M5}
 add_pdn_connect -layers {M5 M6}
@@ -121,6 +123,12 @@ add_pdn_connect -layers {M5 M6}
 add_pdn_connect -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -layers {M8 M9} -cut_pitch 0.114
 
+# The vias onto the SRAMs' M4 supply pins are rows of the kit's VIA45. The SRAMs have no layout, so each landing
+# stands alone, and the wide power via's landing would take the pin's 96 nm height, an even multiple of M4's
+# minimum width (M4.W.3).
 define_pdn_grid -name macros -macro -default -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M4 M5} -max_rows 1 -dont_use_vias {M5_M4widePWR.*}
 pdngen
+
+# A strap that straddles a macro's side would put its via within 28 nm of a signal wire into the next pin (M4.S.2).
+remove_macro_edge_vias 0.3
