@@ -171,7 +171,12 @@ the SoC and of the block add, so the SoC's own budget must leave this 3% to the 
 package, bumps and upper grid.
 
 The SRAMs are taken at 1.0 mW each and the four 256x128 at 1.8 mW, 24.2 mW in all, about 38 mA per rail. These figures
-are estimates. The logic's power comes from the activity of the testbench's workload run.
+are estimates, which sign-off adds to each SRAM's Liberty power at the workload's activity. The logic's power comes
+from the activity of the testbench's workload run.
+
+The feed points are on M9, on a 40 um grid for each net with the two nets' grids offset by 10 um in x and y. The
+SoC's bumps should land on them, or its upper grid must reach the block's M9 lines, 2 um wide and 20 um apart for
+each net. The sign-off configuration lists the points (``signoff/lobelia_vio.sources.toml``).
 
 Scan and test
 =============

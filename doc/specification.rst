@@ -927,7 +927,22 @@ The SoC's drop from its supply to the block's feed points adds to the block's ow
 between the two levels. The block is flat and takes its 3% from the feed points to the cell rails. The SoC keeps the
 rest of its budget for the package, bumps and upper grid. The SRAMs are taken at 1.0 mW each and the 256x128 at 1.8
 mW, 24.2 mW for the 21 macros or about 38 mA per rail at 0.63 V. These are estimates, and so is every drop figure
-that rests on them.
+that rests on them. Sign-off adds them to each SRAM's Liberty power at the workload's activity, so in run
+signoff_03 the SRAMs drew 3.6 to 4.7 mW each, 81 mW of the block's 110 mW.
+
+The M1 and M2 rails follow the rows. M5 straps, 0.216 um wide, come in VDD and VSS pairs every 5.4 um and also
+cross the SRAMs' M4 supply pins. M6 straps, 0.288 um wide, come every 10.8 um. M6 and M8 both run horizontally and
+never cross, so stacked vias join every M5 strap to every M8 line that it crosses. The M8 lines, 2 um wide and 10.8
+um apart for each net, lie halfway between the M6 straps, where the stacks' landings on M6 keep clear of them. M9
+lines, 2 um wide, come every 20 um for each net, so that each bump of the 40 um grid lands on a line of its net, and
+each net's bump grid is placed to leave at most 26 um of core beyond its outermost bumps. 2 um is the kit's widest
+M8 and M9.
+
+The pitches come from where the drop sat. On the first grid with stacks (run grid_01), an estimate that set groups of
+layers to zero resistance put about a fifth of the drop at the worst point in the rails and their stacks up to M5,
+a third in the M5 to M8 stacks and the rest in the mesh. Halving the M5 pitch, widening the mesh and centring the
+bump grid brought the estimate to 2.0% on VDD and 1.7% on VSS with the SRAMs at their workload power (run grid_02),
+and sign-off read 1.14% and 1.66% on the layout of grid_01 (run signoff_04).
 
 Floorplan
 =========
