@@ -4,7 +4,8 @@ signoff_04: the whole sign-off of the layout with the stacked-via grid
 The layout that ``make`` builds at commit 3451678 (RTL frozen at 45d30be; the grid of run grid_01, the ECO slew
 target, the rewritten test-mode part of the run ring) was built from a fresh clone. Its final DEF and netlist were
 byte for byte those of run grid_01. ``make signoff`` then ran ``signoff run signoff/lobelia_vio.toml --record -j 4``
-from 05:30 to 09:12 (3 h 42 min) and wrote its line in ``runs/signoff.csv``, and then the project's own checks.
+from 05:30 to 09:12 (3 h 42 min) and wrote its line in ``runs/signoff.csv``, and then the project's own checks, all of which passed; ``make
+signoff`` exited 1 because the sign-off run failed.
 
 .. code-block:: text
 
@@ -59,6 +60,8 @@ from 05:30 to 09:12 (3 h 42 min) and wrote its line in ``runs/signoff.csv``, and
    CHECK clock_skew_func_ff PASS pclk 24 ps, fclk 24 ps (limit 80 ps)
    CHECK clock_skew_capture_ss PASS pclk 38 ps, fclk 38 ps (limit 80 ps)
    CHECK clock_skew_capture_ff PASS pclk 24 ps, fclk 24 ps (limit 80 ps)
+   CHECK scan_shift PASS 16 chains of 1743 to 1744 flops, 27902 of 27902 scan flops, 0 misses
+   CHECK scan_sim PASS 16 chains of 1743 to 1744 flops, 0 mismatches in 28034 bits, 0 untraced, 0 flops off
 
 The run read the pending list of commit 3451678 at its start, so drc and clocks count as failed: their rows were
 written into signoff/pending while the run went on, after the project's own deck run and then the checks themselves
