@@ -49,3 +49,15 @@ only, and M1 to M3 only in the windows. The stock rule V4.M5.AUX.2 now marks eac
 
 The drop estimates come from ``make grid-drop`` on each routed layout (144 mW, SRAMs at signoff_03's workload powers),
 the timing from the ECO stage on the flow's own extraction.
+
+Sign-off's drc check alone on this layout (run signoff_05, ``signoff run signoff/lobelia_vio.toml --only drc -j 6`` in a
+fresh clone of commit 53fe771, whose ``make finish`` gave a final DEF byte for byte that of this run):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1638 s
+           note: the deck ran on 169 of the die's 841 windows; --seed draws others
+           note: 100619 markers lie in 16 rules that stock blocks break too, and are not judged
+   SIGNOFF PARTIAL lobelia_vio (not signed off): 1 passed; not run: lock, design, bench, ...
+
+No other sign-off check has run on this layout yet.

@@ -19,3 +19,4 @@ signoff_03,signoff (stopped),0.039,0.0,0.018,0,,39027,signoff_03_whole_run.rst
 grid_01,eco,0.029,0.0,0.021,0,40,38975,grid_01_stacked_vias.rst
 grid_02,eco,0.029,0.0,0.021,0,40,38937,grid_02_kit_widths.rst
 signoff_04,signoff (whole),0.016,0.0,0.016,0,13,38975,signoff_04_whole_run.rst
+signoff_05,signoff (drc only),,,,,0,38937,grid_02_kit_widths.rst

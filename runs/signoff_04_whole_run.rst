@@ -96,7 +96,8 @@ What stays open from this run:
 
 - drc: the 6 um M9 lines break M9.W.5 (the kit's widest M9 is 2 um). The deck, run by the project on this layout
   over the whole die, also found M4.W.3 and M4.S.2 (run grid_02), which the 169 judged windows missed. Commit
-  53fe771 mends all three.
+  53fe771 mends all three, and sign-off's drc check alone passes on its layout (run signoff_05, in the record of
+  grid_02). The drc row was taken out of signoff/pending with that run.
 - clocks: three register clock pins of the covariance store's value registers see 61.1 ps at TT against the kit's
   60 ps. The tree stage does not yet keep a margin on the leaf slew.
 - mutants: the all-modules draw catches 25 of 30 (at least 26), with survivors 1, 12, 17, 28 and 30, each traced
