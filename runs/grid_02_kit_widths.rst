@@ -60,4 +60,7 @@ fresh clone of commit 53fe771, whose ``make finish`` gave a final DEF byte for b
            note: 100619 markers lie in 16 rules that stock blocks break too, and are not judged
    SIGNOFF PARTIAL lobelia_vio (not signed off): 1 passed; not run: lock, design, bench, ...
 
-No other sign-off check has run on this layout yet.
+A second run on the same clone (``--only slack,electrical,grid,lvs,routing,placement -j 6``, from 09:46) passed
+placement (4 of 4 items), lvs (7 of 7) and grid (7 of 7). It was stopped at 10:16, for lack of time, while slack,
+electrical and routing were still running, so those three have not been judged on this layout, and neither have
+ir, clocks, gatesim or any other check.
