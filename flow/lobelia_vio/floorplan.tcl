@@ -104,8 +104,9 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # The M9 lines are centred on the core.
-set mesh_lines [expr {int((($width - 2 * $m) - $grid_mesh_width) / ($grid_mesh_line_pitch / 2.0)) + 1}]
-set mesh_offset [expr {(($width - 2 * $m) - ($mesh_lines - 1) * $grid_mesh_line_pitch / 2.0) / 2.0}]
+set mesh_line_pitch [expr {$grid_mesh_pitch / 2.0}]
+set mesh_lines [expr {int((($width - 2 * $m) - $grid_mesh_width) / ($mesh_line_pitch / 2.0)) + 1}]
+set mesh_offset [expr {(($width - 2 * $m) - ($mesh_lines - 1) * $mesh_line_pitch / 2.0) / 2.0}]
 
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -layer M1 -width 0.018 -followpins
@@ -114,7 +115,7 @@ add_pdn_stripe -layer M5 -width 0.216 -spacing 0.072 -pitch $grid_rail_feed_pitc
 add_pdn_stripe -layer M6 -width 0.288 -spacing 0.096 -pitch $grid_strap_pitch -offset 0.5
 add_pdn_stripe -layer M8 -width $grid_mesh_width -spacing 1.0 -pitch $grid_strap_pitch \
   -offset [expr {0.5 + $grid_strap_pitch / 2.0}]
-add_pdn_stripe -layer M9 -width $grid_mesh_width -pitch $grid_mesh_line_pitch -offset $mesh_offset
+add_pdn_stripe -layer M9 -width $grid_mesh_width -pitch $mesh_line_pitch -offset $mesh_offset
 add_pdn_connect -layers {M1 M2}
 add_pdn_connect -layers {M2 M5}
 add_pdn_connect -layers {M5 M6}

@@ -34,7 +34,6 @@ set layers_bottom {M5 M7}
 set grid_rail_feed_pitch 5.4
 set grid_strap_pitch 10.8
 set grid_mesh_pitch 40.0
-set grid_mesh_line_pitch 20.0
 set grid_mesh_width 2.0
 
 # Taps and routing
