@@ -134,8 +134,14 @@ proc driver_location {net} {
 }
 
 # Hang each SRAM clock pin on the nearest leaf net of the tree behind its old driver, so that the SRAM is clocked
-# with the registers around it
-proc attach_macro_clocks {detached} {
+# with the registers around it. The tree builder sized that leaf's buffer for registers alone; an SRAM clock pin
+# (25 fF on the 256x64 arrays) on a BUFx6f leaf gave 58 ps at the buffer and 61 ps at its registers at TT (whole run
+# signoff_04), so the leaf's driver is swapped for leaf_cell.
+proc attach_macro_clocks {detached leaf_cell} {
+  set leaf_master [[ord::get_db] findMaster $leaf_cell]
+  if {$leaf_master eq "NULL"} {
+    error "no cell $leaf_cell"
+  }
   set block [ord::get_db_block]
   set leaves_of {}
   foreach entry $detached {
@@ -160,7 +166,18 @@ proc attach_macro_clocks {detached} {
       error "no leaf net behind $driver_name for $name"
     }
     [$inst findITerm clk] connect $best
-    puts [format "clock: %s on %s, driver %.1f um away" $name [$best getName] [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+    set leaf_driver ""
+    foreach iterm [$best getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf_driver [$iterm getInst]
+      }
+    }
+    set old_cell [[$leaf_driver getMaster] getName]
+    if {$old_cell ne $leaf_cell && ![$leaf_driver swapMaster $leaf_master]} {
+      error "[$leaf_driver getName] could not take $leaf_cell"
+    }
+    puts [format "clock: %s on %s, driver %.1f um away, %s for %s" $name [$best getName] \
+      [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}] $leaf_cell $old_cell]
   }
 }
 

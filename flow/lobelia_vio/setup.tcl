@@ -61,6 +61,8 @@ set clock_controllers {u_pclk_occ pclk left u_fclk_occ fclk right}
 set controller_inset 4.0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+# The driver of each leaf that also clocks an SRAM: up to 25 fF of SRAM clock pin beside some 7 fF of registers
+set clock_macro_leaf_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 # The tree builder is held to 60 ps of skew, which leaves 20 ps of the specification's 80 for routing, and to sharp
 # edges, which gave the shortest insertion here.
