@@ -22,7 +22,7 @@ STREAM = QT_QPA_PLATFORM=offscreen klayout -zz -r flow/stream.py
 # um per pixel of the README's picture
 SMALL_IMAGE_RESOLUTION = 0.9
 
-.PHONY: synth floorplan place image check-placed check-design-files early power-sources FORCE
+.PHONY: synth floorplan place image check-placed check-placed-bad check-design-files early power-sources FORCE
 .PHONY: cts route eco finish final-image layout-picture signoff-timing
 
 # Content stamps
@@ -140,6 +140,15 @@ $(BUILD)/place.png: $(BUILD)/place.def flow/image.tcl
 
 check-placed: $(BUILD)/place.def
 	CHECK_DEF=$(BUILD)/place.def $(PICTURE) flow/check_placed.tcl
+
+# The placed-design check on a broken case: the placed design with the pose history SRAM turned to face east, away
+# from its logic in the pin strip; passes only when the check reports that macro
+check-placed-bad: $(BUILD)/place.def
+	sed '/u_pose_history.u_macro.u_macro fakeram_256x64 + FIXED/s/ N ;$$/ FN ;/' $< > $(BUILD)/place_bad_side.def
+	! grep -q 'u_pose_history.u_macro.u_macro fakeram_256x64 + FIXED.* N ;' $(BUILD)/place_bad_side.def
+	CHECK_DEF=$(BUILD)/place_bad_side.def $(PICTURE) flow/check_placed.tcl > $(BUILD)/check_placed_bad.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|MISS)' $(BUILD)/check_placed_bad.log; \
+	  test $$status -ne 0 && grep -q '^MISS  macro sides: .*u_pose_history' $(BUILD)/check_placed_bad.log
 
 early: $(BUILD)/place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def

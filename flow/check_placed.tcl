@@ -201,6 +201,42 @@ if {[llength $macros] != 21 || [llength $blocked]} {
   pass "macros: 21 placed, each with a $macro_pin_channel um channel in front of its pins"
 }
 
+# Macro sides: the pin edge faces the macro's own logic, judged by the mean x of the cells on its signal pins' nets
+set backwards {}
+set nearest_margin Inf
+foreach macro $macros {
+  set box [$macro getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set sum 0.0
+  set count 0
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "clk" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      lassign [$inst getLocation] x y
+      set sum [expr {$sum + $x}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    lappend backwards "[$macro getName] has no cell on its signal pins"
+    continue
+  }
+  # Positive when the logic lies on the pin side of the macro's centre
+  set margin [expr {($sum / $count - $centre) * ([$macro getOrient] in {R0 MX} ? -1 : 1)}]
+  set nearest_margin [expr {min($nearest_margin, $margin)}]
+  if {$margin <= 0} {
+    lappend backwards "[$macro getName] ([format %.1f [um $margin]] um)"
+  }
+}
+if {[llength $backwards]} {
+  miss "macro sides: [llength $backwards] with their pins away from their own logic, such as [lrange $backwards 0 1]"
+} else {
+  pass "macro sides: every macro's pins face its own logic, nearest by [format %.1f [um $nearest_margin]] um from the centre"
+}
+
 # Scan chains, traced from each scan input through buffers, flops and lockup latches to its output gate
 
 # The chain elements that a net reaches through buffers and inverters alone

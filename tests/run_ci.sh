@@ -34,6 +34,7 @@ step design-files python3 flow/design_files.py --check
 step function signoff_step --only lock,design,bench,coverage,mutants -j 8
 step place make place
 step check-placed make check-placed
+step check-placed-bad make check-placed-bad
 step equivalence make equiv
 step early make early
 step occ-netlist make check-occ
