@@ -43,13 +43,17 @@ if {$stack_east_x + 16.72 > $filter_x} {
   puts "floorplan: covariance stacks reach x [expr {$stack_east_x + 16.72}], past region F at $filter_x"
 }
 
-# Region F: state stores and pose history above the stacks, near the pose port
-place_column [find_macros {*}$macro_pose_history] $stack_west_x $top_y MY 1.08
+# Region F: state stores and pose history above the stacks, near the pose port. The pose history's pins face west,
+# into the pin strip, where the placer puts its logic beside the pose pins; facing east, 103 of the 149 cells on its
+# pins' nets lay beyond the macro (placement of build ck01).
+place_column [find_macros {*}$macro_pose_history] $stack_west_x $top_y R0 1.08
 place_column [find_macros {*}$macro_state] $stack_east_x $top_y R0 1.08
 
 # Region V: template banks
 # Four columns stand on the bottom edge, 256x128 above 256x64, pins west into the channel that holds the bank
-# registers. The last column is flush with the core's right edge, so no short rows are left there.
+# registers. The last column is flush with the core's right edge, so no short rows are left there. The first column
+# faces east, into the channel it shares with the second: facing west, the placer still put its registers there,
+# 343 of the 404 cells on its pins' nets beyond the macro (placement of build ck01).
 set intensity [find_macros {*}$macro_template_intensity]
 set gradient [find_macros {*}$macro_template_gradient]
 set slot_width [expr {($width - $m - $filter_x) / 4.0}]
@@ -58,7 +62,7 @@ for {set column 0} {$column < 4} {incr column} {
   if {$column == 3} {
     set x [expr {$width - $m - 16.72}]
   }
-  set top [place_column [list [lindex $gradient $column] [lindex $intensity $column]] $x $m R0 1.08]
+  set top [place_column [list [lindex $gradient $column] [lindex $intensity $column]] $x $m [expr {$column == 0 ? "MY" : "R0"}] 1.08]
   if {$x + 16.72 > $notch_x && $top > $notch_y - $m} {
     puts "floorplan: template column $column reaches y $top, into the notch at $notch_y"
   }
