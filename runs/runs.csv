@@ -20,3 +20,5 @@ grid_01,eco,0.029,0.0,0.021,0,40,38975,grid_01_stacked_vias.rst
 grid_02,eco,0.029,0.0,0.021,0,40,38937,grid_02_kit_widths.rst
 signoff_04,signoff (whole),0.016,0.0,0.016,0,13,38975,signoff_04_whole_run.rst
 signoff_05,signoff (drc only),,,,,0,38937,grid_02_kit_widths.rst
+ck01,eco,0.023,0.0,0.019,0,40,38874,cts_03_sram_leaves.rst
+ck02,eco,0.023,0.0,0.016,0,40,38925,place_07_macro_sides.rst
