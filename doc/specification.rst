@@ -962,12 +962,14 @@ is derived from the bounding box in the floorplan script, and objects are found 
      - x 0 to 0.31, full height
      - Pose and IMU pin registers along the left edge. Covariance banks in two stacks of four (168 um tall), pins
        facing a shared channel that holds the bank registers and both FMA lanes. Sequencer and reciprocal above the
-       stacks. State SRAMs and pose history near the pose port.
+       stacks. State SRAMs and pose history near the pose port, the pose history's pins facing west into the pin
+       strip (run place_07).
    * - V, vision
      - x 0.31 to 1.0 below the notch, and x 0.31 to 0.6 beside it
      - Pixel input at the notch's inner corner, where ``pclk`` and the pixels enter. Template banks as four 126 um
-       columns (256x128 above 256x64) standing on the bottom edge, pins facing west, bank registers in the channels.
-       Lanes between the template row and the corner. Scheduler, capture engines and the two prediction SRAMs at the
+       columns (256x128 above 256x64) standing on the bottom edge, pins facing west, bank registers in the channels;
+       the first column faces east, into the channel it shares with the second, where its registers are placed (run
+       place_07). Lanes between the template row and the corner. Scheduler, capture engines and the two prediction SRAMs at the
        corner.
    * - Crossings
      - on the F and V border at mid-height
