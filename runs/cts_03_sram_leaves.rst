@@ -17,6 +17,7 @@ insertion and skew measured afterwards include it.
 Register clock slew at TT, worst                  before                after
 ================================================  ====================  ====================
 Sign-off's extraction, layout of commit 3451678   61.1 ps (signoff_04)  not run
+Sign-off's extraction, layout of commit a66958b   not run               45.2 ps (signoff_06)
 Flow's extraction (``final.spef``), build ck01    not run               40.8 ps
 Flow's extraction, build ck02 (floorplan of       not run               45.7 ps
 ``place_07``)
@@ -24,4 +25,6 @@ Flow's extraction, build ck02 (floorplan of       not run               45.7 ps
 
 Build ck01 is the layout of commit cd93709, built by ``make`` from the placement of grid_02; its ECO ended with
 func setup +22.8 ps, capture +16.6 ps, hold +18.8 ps in shift, no global-route overflow and the same 40 router
-markers at the notch. The sign-off figure of the new trees is that of the next whole run.
+markers at the notch. Whole run signoff_06 judged the trees of build ck02 (commit a66958b) on sign-off's own
+extraction: its clocks check passed 27 of 27 items, and its TT timing view puts the worst register clock pin at
+45.2 ps.

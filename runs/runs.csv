@@ -22,3 +22,4 @@ signoff_04,signoff (whole),0.016,0.0,0.016,0,13,38975,signoff_04_whole_run.rst
 signoff_05,signoff (drc only),,,,,0,38937,grid_02_kit_widths.rst
 ck01,eco,0.023,0.0,0.019,0,40,38874,cts_03_sram_leaves.rst
 ck02,eco,0.023,0.0,0.016,0,40,38925,place_07_macro_sides.rst
+signoff_06,signoff (whole),0.020,0.0,0.013,0,0,38925,signoff_06_whole_run.rst
