@@ -87,11 +87,12 @@ Power, workload                    110.5 mW                  110.4 mW
 Verdict                            SIGNOFF FAIL              SIGNOFF OPEN
 =================================  ========================  ========================
 
-The IR drop rose with the grid of grid_02 (2 um mesh lines, single-row vias onto the SRAMs), as the project's estimate
-had shown (``runs/grid_02_kit_widths.rst``); it stays under the 3% limit on both rails.
+The IR drop is the first sign-off figure of the grid of grid_02 (2 um mesh lines, single-row vias onto the SRAMs),
+on a layout whose trees and macro orientations have also changed since signoff_04; the project's estimate for that
+grid had given 2.00% / 1.67% (``runs/grid_02_kit_widths.rst``). Both rails stay under the 3% limit.
 
 The mutants check also ran alone on the same commit (run mutants_01, ``signoff run signoff/lobelia_vio.toml --only
-mutants -j 3``, 63 min) while the flow of this run was going: the same 25 of 30 and 15 of 20, with the same
+mutants -j 3``, 63 min, from 14:03) alongside the start of this run: the same 25 of 30 and 15 of 20, with the same
 survivors. Its notes name each survivor's place, which the mutants row of ``signoff/pending`` now quotes; survivor 17
 is the pclk controller's mux select stuck at 0 at its inverter (``rtl/common/clock_mux.sv``), which lets a pulse
 through only when ``scan_en`` rises again some 16 to 22 pclk cycles after its fall, inside the capture phase's 30 ns.
