@@ -114,7 +114,8 @@
       "+test=stalls",
       "+test=ring",
       "+test=zero_a_capture",
-      "+test=tracking"
+      "+test=tracking",
+      "+test=row_skip"
     ],
     "timescale": "1ns/1ps"
   },
