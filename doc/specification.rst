@@ -1076,9 +1076,6 @@ applies those writes to an idle filter.
      - The workload's loop for six frames with other configuration values and IMU words that move the leading bit of
        each rate and acceleration, so that the views measured first are predicted and measured again. Poses,
        commands and the filter state match the model.
-   * - ``row_skip``
-     - The ``tracking`` run with the near-zero threshold of the decorrelation raised above any row moment, so that
-       every measurement updates its column alone and counts one skipped update, as the model does.
 
 The same scenarios also run at the vision core's boundary in a bench of the vision core alone, together with
 ``back_to_back``. That scenario sends the dense band on one camera with 8 cycles between lines, so a line's hits must

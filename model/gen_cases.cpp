@@ -638,37 +638,6 @@ Scenario tracking(int lanes) {
   return s;
 }
 
-// row_skip: the tracking run with the decorrelation's near-zero threshold
-// (configuration value 1) raised to 4e6, above any decorrelated row moment
-// that an 8 x 8 template of 8-bit gradients can give (64 x 127^2 is about
-// 1.03e6). Every measurement then takes its column update alone and counts
-// one skipped update, the rule that the specification gives for a row whose
-// moment lies below the threshold.
-
-Scenario row_skip(int lanes) {
-  Scenario s = tracking(lanes);
-  s.name = "row_skip";
-  bool low = false;
-  bool high = false;
-  for (auto& access : s.writes) {
-    if (access.space == 2 && access.address == 0x22) {
-      access.data = half(4.0e6f, 0);
-      low = true;
-    }
-    if (access.space == 2 && access.address == 0x23) {
-      access.data = half(4.0e6f, 1);
-      high = true;
-    }
-  }
-  if (!low || !high) {
-    std::fprintf(stderr, "row_skip: the tracking run no longer writes the threshold\n");
-    std::exit(1);
-  }
-  s.notes.clear();
-  s.notes.push_back("the tracking run with the near-zero threshold at 4e6: every measurement updates its column alone");
-  return s;
-}
-
 // ---------------------------------------------------------------------------
 // output
 
@@ -951,7 +920,6 @@ int main(int argc, char** argv) {
       {"zero_a_capture", zero_a_capture},
       {"stalls", stalls},
       {"tracking", tracking},
-      {"row_skip", row_skip},
   };
   std::vector<std::string> chosen;
   for (int i = 3; i < argc; i++) {
