@@ -30,3 +30,4 @@ deck_02,kit deck (V0 to V3 and M1 to M3; whole die),,,,,0,38925,signoff_07_revie
 mutants_02,signoff (mutants only; --seed 1),,,,,,,signoff_07_review_draws.rst
 mutants_03,signoff (mutants only; --seed 1; bench with row_skip),,,,,,,signoff_07_review_draws.rst
 signoff_09,signoff (bench; coverage; mutants; gatesim),,,,,,38925,signoff_09_row_skip.rst
+deck_03,kit deck (M4 to V9; whole die),,,,,0,38925,signoff_07_review_draws.rst

@@ -1,7 +1,7 @@
-signoff_07, signoff_08, mutants_02, mutants_03, deck_01 and deck_02: review draws and the deck over the whole die
-===================================================================================================================
+signoff_07, signoff_08, mutants_02, mutants_03 and deck_01 to deck_03: review draws and the deck over the whole die
+=====================================================================================================================
 
-All six ran on the layout of signoff_06 (the build of commit a66958b; later commits change no input of the layout).
+All of them ran on the layout of signoff_06 (the build of commit a66958b; later commits change no input of the layout).
 None of them is a sign-off: ``--seed`` draws other windows and other mutants for a review, and the deck runs are the
 project's own.
 
@@ -26,7 +26,7 @@ signoff/lobelia_vio.toml --only drc --seed N -j 6`` and an output folder of its 
 Both found no marker of a rule beyond the stock ones. How far the three draws overlap was not worked out, so the
 number of distinct windows judged is not known; it is at most 507 of 841.
 
-The kit's KLayout deck over the whole die (deck_01, deck_02)
+The kit's KLayout deck over the whole die (deck_01 to deck_03)
 --------------------------------------------------------------
 
 deck_01 ran the flow's ASAP7 deck, unchanged, on the final GDS (``klayout -b -r`` with ``in_gds`` and
@@ -46,9 +46,25 @@ V1.S.4            122      yes (34)
 V0.S.1            97       yes (34)
 ================  =======  =============================================================
 
-No other rule of those layers has a marker anywhere on the die. The front-end rules and M4 to M9 were not run over
-the whole die of this layout (M4 to M9 were, on the grid_02 layout, whose grid this one keeps:
-``runs/grid_02_kit_widths.rst``).
+No other rule of those layers has a marker anywhere on the die.
+
+deck_03 ran the deck's M4 to V9 rules (its lines 379 to 539, with its layer definitions) the same way on 5 threads, in
+4 minutes:
+
+================  =======  =============================================================
+Rule              Markers  In sign-off's list of rules that stock blocks break
+================  =======  =============================================================
+V5.M6.AUX.2       81,692   yes (26,212 markers in signoff_06's windows)
+V7.M8.AUX.2       27,024   yes (6,164)
+V4.M5.AUX.2       25,473   yes (1,284)
+M4.S.5            10,126   yes (4,664)
+V6.M7.AUX.2       9,008    yes (2,060)
+M5.S.5            2,356    yes (974)
+M4.S.3            193      yes (68)
+M4.S.4            91       yes (34)
+================  =======  =============================================================
+
+No other rule from M4 up has a marker anywhere on the die.
 
 Mutants, another draw (mutants_02, mutants_03)
 ----------------------------------------------
@@ -84,6 +100,7 @@ Its nine survivors, at the places the check names, and what was found out about 
 
 mutants_03: the same command on the working tree that became commit 7c56ca4 (the thirteen-run bench with
 ``row_skip``), 23:22 to 23:45: all 26 of 30 again, control 16 of 20, with mutant 104 caught by ``row_skip``. The
-other eight survivors stayed.
+other eight survivors stayed. ``row_skip`` was then taken out again, because sign-off allows twelve bench runs
+at most (``runs/signoff_09_row_skip.rst``), so on the committed bench mutant 104 of this draw survives.
 
 Neither draw is the sign-off's; the sign-off's own draw is unchanged by ``row_skip`` (signoff_09).

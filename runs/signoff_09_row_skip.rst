@@ -1,5 +1,5 @@
-signoff_09: the bench with row_skip, on the netlists of signoff_06
-==================================================================
+signoff_09: the bench with row_skip, on the netlists of signoff_06 (the run was taken out again)
+================================================================================================
 
 Commit 7c56ca4 added a thirteenth bench run, ``row_skip``: the ``tracking`` run with the near-zero threshold of the
 decorrelation at 4.0e6, above any row moment an 8 x 8 template can give, so that all six measurements take their
@@ -29,3 +29,20 @@ depends on the threshold rule.
 
 The bench check's note says that the runs take 119 s in all against its 40 s; ``row_skip`` adds one run of the
 length of ``tracking``. Gatesim took 78 minutes on 10 cores.
+
+Taken out again
+---------------
+
+The run's ``--only`` list left out the design check. ``make ci`` on a clean clone of commit e374546 ran it, and it
+failed:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 9 s
+           fail bench/runs: 13 runs (at most 12)
+
+Sign-off's rules for a bench allow twelve runs at most. Folding the threshold case into an existing run (the
+``tracking`` run's second round of measurements, say) would change what that run catches, and there was no time
+left to show by the mutant and gatesim checks that it keeps every catch. So commits 5a7067b and a817284 took
+``row_skip`` out again, and the bench, model and cases are those of signoff_06. The gap stays listed in the README:
+no run takes the branch on a negative register with the filter in the loop.
