@@ -1,7 +1,8 @@
 signoff_07, signoff_08, mutants_02, mutants_03 and deck_01 to deck_03: review draws and the deck over the whole die
 =====================================================================================================================
 
-All of them ran on the layout of signoff_06 (the build of commit a66958b; later commits change no input of the layout).
+All of them ran on the layout of signoff_06 (the build of commit a66958b; later commits change no input of the
+layout).
 None of them is a sign-off: ``--seed`` draws other windows and other mutants for a review, and the deck runs are the
 project's own.
 
@@ -95,8 +96,8 @@ Its nine survivors, at the places the check names, and what was found out about 
 - control 96 (``patch_scheduler.sv:222``), 103 (``template_store.sv:60``) and 106 (``filter_tables.sv:278``): not
   analysed.
 - control 104, ``filter_sequencer.sv:298``, the branch condition CC_R_NEG never true. The filter then never skips an
-  update by the near-zero threshold and never drops a window that falls outside the image. No run reached either
-  rule with the filter in the loop; this led to the run ``row_skip`` (``runs/signoff_09_row_skip.rst``).
+  update by the near-zero threshold and never drops a window that falls outside the image. No run's outcome with
+  the filter in the loop depends on either rule; this led to the run ``row_skip`` (``runs/signoff_09_row_skip.rst``).
 
 mutants_03: the same command on the working tree that became commit 7c56ca4 (the thirteen-run bench with
 ``row_skip``), 23:22 to 23:45: all 26 of 30 again, control 16 of 20, with mutant 104 caught by ``row_skip``. The
