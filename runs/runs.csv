@@ -31,3 +31,7 @@ mutants_02,signoff (mutants only; --seed 1),,,,,,,signoff_07_review_draws.rst
 mutants_03,signoff (mutants only; --seed 1; bench with row_skip),,,,,,,signoff_07_review_draws.rst
 signoff_09,signoff (bench; coverage; mutants; gatesim),,,,,,38925,signoff_09_row_skip.rst
 deck_03,kit deck (M4 to V9; whole die),,,,,0,38925,signoff_07_review_draws.rst
+deck_04,kit deck (front end; whole die; stopped on GATE.AUX.2),,,,,,38925,signoff_07_review_draws.rst
+deck_05,kit deck (front end after GATE.AUX.2; stopped on ACTIVE.AUX.3),,,,,,38925,signoff_07_review_draws.rst
+deck_06,kit deck (front end up to GATE.AUX.1; whole die),,,,,0,38925,signoff_07_review_draws.rst
+deck_07,kit deck (front end after GATE.AUX.2 but ACTIVE.AUX.3 and ACTIVE.LUP.1; whole die),,,,,0,38925,signoff_07_review_draws.rst

@@ -1,4 +1,4 @@
-signoff_07, signoff_08, mutants_02, mutants_03 and deck_01 to deck_03: review draws and the deck over the whole die
+signoff_07, signoff_08, mutants_02, mutants_03 and deck_01 to deck_07: review draws and the deck over the whole die
 =====================================================================================================================
 
 All of them ran on the layout of signoff_06 (the build of commit a66958b; later commits change no input of the
@@ -27,7 +27,7 @@ signoff/lobelia_vio.toml --only drc --seed N -j 6`` and an output folder of its 
 Both found no marker of a rule beyond the stock ones. How far the three draws overlap was not worked out, so the
 number of distinct windows judged is not known; it is at most 507 of 841.
 
-The kit's KLayout deck over the whole die (deck_01 to deck_03)
+The kit's KLayout deck over the whole die (deck_01 to deck_07)
 --------------------------------------------------------------
 
 deck_01 ran the flow's ASAP7 deck, unchanged, on the final GDS (``klayout -b -r`` with ``in_gds`` and
@@ -66,6 +66,24 @@ M4.S.4            91       yes (34)
 ================  =======  =============================================================
 
 No other rule from M4 up has a marker anywhere on the die.
+
+The front-end rules (the deck's lines 147 to 271) ran in tiles too. deck_04 ran them all on 6 threads and was
+stopped after 32 minutes on GATE.AUX.2 (line 177), which widens every gate by 1 mm. deck_05 ran lines 178 to 271 on 8
+threads and was stopped after 25 minutes on ACTIVE.AUX.3, a notch check over 1 mm. Neither gave a result. deck_06
+ran lines 147 to 176 (13 minutes) and deck_07 lines 178 to 271 without ACTIVE.AUX.3 and the two ACTIVE.LUP.1
+lines, which widen the active area by 30 um, far beyond the 1 um tile border (19 minutes on 12 threads):
+
+================  =======  =============================================================
+Rule              Markers  In sign-off's list of rules that stock blocks break
+================  =======  =============================================================
+LIG.S.4-5         28,120   yes (11,000 markers in signoff_06's windows)
+LIG.LISD.S.7      252      yes (82)
+GATE.S.1          44       yes (22)
+LIG.SDT.S.8       8        yes (4)
+================  =======  =============================================================
+
+So over the whole die every rule of the deck but three (GATE.AUX.2, ACTIVE.AUX.3 and ACTIVE.LUP.1) ran on this
+layout, and every marker lies in a rule that sign-off counts as stock. Those three ran only in sign-off's windows.
 
 Mutants, another draw (mutants_02, mutants_03)
 ----------------------------------------------
