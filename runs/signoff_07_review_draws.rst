@@ -67,9 +67,11 @@ M4.S.4            91       yes (34)
 
 No other rule from M4 up has a marker anywhere on the die.
 
-The front-end rules (the deck's lines 147 to 271) ran in tiles too. deck_04 ran them all on 6 threads and was
-stopped after 32 minutes on GATE.AUX.2 (line 177), which widens every gate by 1 mm. deck_05 ran lines 178 to 271 on 8
-threads and was stopped after 25 minutes on ACTIVE.AUX.3, a notch check over 1 mm. Neither gave a result. deck_06
+The front-end rules (the deck's lines 147 to 271) ran in tiles too. deck_04 ran them all on 6 threads and reached
+GATE.AUX.2 (line 177), which widens every gate by 1 mm, after about 17 minutes; deck_05 ran lines 178 to 271 on 8
+threads and reached ACTIVE.AUX.3, a notch check over 1 mm, after about 13 minutes. Neither got past that rule: a
+first stop (SIGTERM) did not end them, and they were killed at 03:04, after 78 and 47 minutes, with no result.
+deck_06 and deck_07 ran beside them, so their times are those of a loaded machine. deck_06
 ran lines 147 to 176 (13 minutes) and deck_07 lines 178 to 271 without ACTIVE.AUX.3 and the two ACTIVE.LUP.1
 lines, which widen the active area by 30 um, far beyond the 1 um tile border (19 minutes on 12 threads):
 
