@@ -25,7 +25,7 @@ ck02,eco,0.023,0.0,0.016,0,40,38925,place_07_macro_sides.rst
 signoff_06,signoff (whole),0.020,0.0,0.013,0,0,38925,signoff_06_whole_run.rst
 signoff_07,signoff (drc only; --seed 1),,,,,0,38925,signoff_07_review_draws.rst
 signoff_08,signoff (drc only; --seed 2),,,,,0,38925,signoff_07_review_draws.rst
-deck_01,kit deck (whole die; stopped in front-end rules),,,,,,38925,signoff_07_review_draws.rst
+deck_01,kit deck (whole die; killed out of memory in front-end rules),,,,,,38925,signoff_07_review_draws.rst
 deck_02,kit deck (V0 to V3 and M1 to M3; whole die),,,,,0,38925,signoff_07_review_draws.rst
 mutants_02,signoff (mutants only; --seed 1),,,,,,,signoff_07_review_draws.rst
 mutants_03,signoff (mutants only; --seed 1; bench with row_skip),,,,,,,signoff_07_review_draws.rst

@@ -31,8 +31,10 @@ The kit's KLayout deck over the whole die (deck_01 to deck_07)
 --------------------------------------------------------------
 
 deck_01 ran the flow's ASAP7 deck, unchanged, on the final GDS (``klayout -b -r`` with ``in_gds`` and
-``report_file``), in the deck's own hierarchical mode on 8 threads. It was stopped after 95 minutes (10 GB) while
-still in the front-end rules, at line 186 of the deck's 561, and gave no result.
+``report_file``), in the deck's own hierarchical mode on 8 threads. It reached line 186 of the deck's 561, in the
+front-end rules, within its first hour and never got past it. A stop (SIGTERM) at 23:23 did not end it: it ran on
+until 01:27, when the kernel's out-of-memory killer ended it at 33 GB (3 h 36 min in all), and it gave no result.
+deck_02, mutants_02, mutants_03 and signoff_09 ran while it was still running.
 
 deck_02 ran the deck's V0, M1, V1, M2, V2, M3 and V3 rules alone (the deck's lines 273 to 376, with its layer
 definitions), in flat tiles of 25 um with 1 um borders on 6 threads. The cut-down deck was written at run time into
@@ -71,9 +73,9 @@ The front-end rules (the deck's lines 147 to 271) ran in tiles too. deck_04 ran 
 GATE.AUX.2 (line 177), which widens every gate by 1 mm, after about 17 minutes; deck_05 ran lines 178 to 271 on 8
 threads and reached ACTIVE.AUX.3, a notch check over 1 mm, after about 13 minutes. Neither got past that rule: a
 first stop (SIGTERM) did not end them, and they were killed at 03:04, after 78 and 47 minutes, with no result.
-deck_06 and deck_07 ran beside them, so their times are those of a loaded machine. deck_06
-ran lines 147 to 176 (13 minutes) and deck_07 lines 178 to 271 without ACTIVE.AUX.3 and the two ACTIVE.LUP.1
-lines, which widen the active area by 30 um, far beyond the 1 um tile border (19 minutes on 12 threads):
+deck_06 ran lines 147 to 176 (13 minutes) and deck_07 lines 178 to 271 without ACTIVE.AUX.3 and the two
+ACTIVE.LUP.1 lines, which widen the active area by 30 um, far beyond the 1 um tile border (19 minutes on 12
+threads); both ran beside deck_04 and deck_05, so their times are those of a loaded machine:
 
 ================  =======  =============================================================
 Rule              Markers  In sign-off's list of rules that stock blocks break
@@ -106,7 +108,7 @@ Its nine survivors, at the places the check names, and what was found out about 
   step, so their frame numbers agree whenever the filter sends a command. A weakness of the bench: no run has
   cameras whose frame numbers differ.
 - all 14, ``fp_recip.sv:245``, bit 0 of the low partial sum of the reciprocal's Newton step stuck at 0. Not
-  analysed further; no run's reciprocal was found to depend on it.
+  analysed.
 - all 17, ``occ.sv:49``, and control 100, ``occ.sv:41``: the ``pclk`` controller's second pulse, or its wait
   count. The ``pclk`` domain has no handshake output at the pins, so no bench run can see its capture pulses on the
   RTL, which has no scan chains. The OCC netlist simulation (``make check-occ``) checks the pulses of the real

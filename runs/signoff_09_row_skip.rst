@@ -24,8 +24,8 @@ The run passed alone on the RTL in Verilator and in Poppy before the commit. The
 
 Coverage rose to 97.7% of lines (2,671 of 2,734) and 96.4% of branches (1,073 of 1,113). Every run passed on the
 synthesized and the final netlist (gatesim, four starts each). The sign-off's own mutant draw is unchanged: the same
-five survivors (1, 12, 17, 28 and 30) and the same control survivors (99, 101, 104, 105 and 106), since none of them
-depends on the threshold rule.
+five survivors (1, 12, 17, 28 and 30) and the same control survivors (99, 101, 104, 105 and 106): ``row_skip``
+caught none of them.
 
 The bench check's note says that the runs take 119 s in all against its 40 s; ``row_skip`` adds one run of the
 length of ``tracking``. Gatesim took 78 minutes on 10 cores.
