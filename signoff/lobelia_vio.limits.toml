@@ -102,3 +102,9 @@ max = 3000
 [[goal]]
 figure = "macro_area_um2"
 min = 18580
+
+# the outline fixed at RTL freeze: the L-shaped core that 53% starting utilization gives, in a bounding box of
+# 284.04 x 284.04 um
+[[goal]]
+figure = "die_area_um2"
+max = 80680
