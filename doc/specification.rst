@@ -910,12 +910,16 @@ queue overflow.
 Area and outline
 ----------------
 
-In the CI flow run of commit 0ad212f synthesis gives 32,528 um2 of cells and macros, of which the 21 macros take
-18,582 um2. At the starting utilization of 53% the core needs about 61,400 um2. The outline is an L, a bounding box
-of width W and height H with a notch of 0.4 W by 0.45 H, so the core is 0.82 W H. For a square box,
-W = sqrt(61,400 / 0.82), about 274 um. The floorplan script adds a margin of 1.08 um on each side and rounds up to
-whole rows, and in flow run place_05 it gave a box of 277.56 um with a notch of about 110 um by 124 um. The plan's
-estimate of 10,800 um2 of cells gave about 260 um. The box is fixed at RTL freeze from the synthesized area at 53%.
+The outline is an L, a bounding box of width W and height H with a notch of 0.4 W by 0.45 H, so the core is 0.82 W H.
+It was fixed at RTL freeze from the freeze synthesis (commit 45d30be, flow run place_06 and every build since), which
+gives 15,936 um2 of cells and 18,582 um2 for the 21 macros, 34,518 um2 in all. At the starting utilization of 53% the
+core needs about 65,130 um2, so for a square box W = sqrt(65,130 / 0.82), about 281.8 um. A margin of 1.08 um on each
+side, rounded up to whole 1.08 um rows and sites, gives the frozen box of 284.04 um by 284.04 um (80,680 um2) and a
+notch of 113.40 um by 127.44 um. The core over the L is then 65,005 um2 and its starting utilization 53.1%.
+
+The box, margin and notch are fixed values in the block's flow settings. The floorplan only reports the utilization
+that the synthesized netlist gives in them, so another synthesis setting or a tool update moves no pin, strap or
+macro. The plan's estimate of 10,800 um2 of cells gave about 260 um.
 
 Power grid and IR drop
 ----------------------
@@ -947,9 +951,10 @@ and sign-off read 1.14% and 1.66% on the layout of grid_01 (run signoff_04).
 Floorplan
 =========
 
-The outline is an L whose bounding box is 277.56 um square in flow run place_05. The notch at the upper right, 40% of
-the width and 45% of the height, is taken by the aggregator and is blocked for placement and routing. Every coordinate
-is derived from the bounding box in the floorplan script, and objects are found by query.
+The outline is an L whose bounding box, fixed at RTL freeze, is 284.04 um square (`Area and outline`_). The notch at
+the upper right, 113.40 um wide and 127.44 um high (40% of the width and 45% of the height, rounded up to whole rows),
+is taken by the aggregator and is blocked for placement and routing. Every other coordinate is derived from the
+bounding box in the floorplan script, and objects are found by query.
 
 .. list-table::
    :header-rows: 1

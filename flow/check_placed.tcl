@@ -48,12 +48,15 @@ foreach point $die {
     set notch_y $y
   }
 }
-set notch_width [expr {($width - $notch_x) / double($width)}]
-set notch_height [expr {($height - $notch_y) / double($height)}]
-if {[llength $die] != 6 || abs($notch_width - $notch_width_share) > 0.01 || abs($notch_height - $notch_height_share) > 0.01} {
-  miss "outline: die [llength $die] corners, notch [format %.3f $notch_width] x [format %.3f $notch_height] of the box"
+set notch_width [expr {[um $width] - [um $notch_x]}]
+set notch_height [expr {[um $height] - [um $notch_y]}]
+lassign $die_size frozen_width frozen_height
+lassign $notch_size frozen_notch_width frozen_notch_height
+if {[llength $die] != 6 || abs([um $width] - $frozen_width) > 0.005 || abs([um $height] - $frozen_height) > 0.005
+    || abs($notch_width - $frozen_notch_width) > 0.005 || abs($notch_height - $frozen_notch_height) > 0.005} {
+  miss "outline: die [llength $die] corners, box [format %.2f [um $width]] x [format %.2f [um $height]] um, notch [format %.2f $notch_width] x [format %.2f $notch_height] um, not the frozen outline"
 } else {
-  pass "outline: L of [format %.2f [um $width]] x [format %.2f [um $height]] um, notch [format %.2f $notch_width] x [format %.2f $notch_height]"
+  pass "outline: L of [format %.2f [um $width]] x [format %.2f [um $height]] um, notch [format %.2f $notch_width] x [format %.2f $notch_height] um, as frozen"
 }
 
 proc in_notch {x y} {

@@ -35,3 +35,4 @@ deck_04,kit deck (front end; whole die; stopped on GATE.AUX.2),,,,,,38925,signof
 deck_05,kit deck (front end after GATE.AUX.2; stopped on ACTIVE.AUX.3),,,,,,38925,signoff_07_review_draws.rst
 deck_06,kit deck (front end up to GATE.AUX.1; whole die),,,,,0,38925,signoff_07_review_draws.rst
 deck_07,kit deck (front end after GATE.AUX.2 but ACTIVE.AUX.3 and ACTIVE.LUP.1; whole die),,,,,0,38925,signoff_07_review_draws.rst
+place_08,floorplan (outline fixed at freeze),,,,,,,place_08_frozen_outline.rst

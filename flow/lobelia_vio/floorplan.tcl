@@ -1,16 +1,13 @@
 # Lobelia-VIO floorplan: L outline, macros by data flow, pins by edge, taps and power grid
 
 # Outline
-# The core is sized from the synthesized cells and macros at the starting utilization over the L, then rounded
-# up to whole 1.08 um steps, which are whole rows and whole sites.
+lassign $die_size width height
+set notch_x [expr {round(($width - [lindex $notch_size 0]) * 1000) / 1000.0}]
+set notch_y [expr {round(($height - [lindex $notch_size 1]) * 1000) / 1000.0}]
 lassign [netlist_areas] cell_area macro_area
-set l_share [expr {1.0 - $notch_width_share * $notch_height_share}]
-set core_side [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $l_share)}]
-set width [round_up [expr {$core_side + 2 * $die_margin}] 1.08]
-set height $width
-set notch_x [round_up [expr {$width * (1.0 - $notch_width_share)}] 1.08]
-set notch_y [round_up [expr {$height * (1.0 - $notch_height_share)}] 1.08]
-puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, box [format %.2f $width] x [format %.2f $height] um, notch from ([format %.2f $notch_x], [format %.2f $notch_y])"
+set core_l_area [expr {($width - 2 * $die_margin) * ($height - 2 * $die_margin) - [lindex $notch_size 0] * [lindex $notch_size 1]}]
+puts "floorplan: box [format %.2f $width] x [format %.2f $height] um, notch from ([format %.2f $notch_x], [format %.2f $notch_y]), core [format %.0f $core_l_area] um2"
+puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, starting utilization [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_l_area}]]% (aim [format %.0f [expr {100 * $core_utilization}]]%)"
 
 set m $die_margin
 initialize_floorplan \

@@ -3,11 +3,13 @@
 set design_top lobelia_vio
 set design_sdc constraints/func.sdc
 
-# Floorplan: an L-shaped core at the starting utilization, the notch taken by the aggregator at the upper right
-set core_utilization 0.53
-set notch_width_share 0.40
-set notch_height_share 0.45
+# Floorplan: the L-shaped outline fixed at RTL freeze, the notch taken by the aggregator at the upper right
+# The box and notch were derived once, from the freeze synthesis at the starting utilization (specification, Area
+# and outline), and no longer follow the synthesized area.
+set die_size {284.04 284.04}
+set notch_size {113.40 127.44}
 set die_margin 1.08
+set core_utilization 0.53
 set region_filter_share 0.31
 
 # Macros by use, found by instance name and master
