@@ -215,9 +215,9 @@ They are listed in the same form, each with the case that called for it.
        value comes near the plan, and six lanes would exceed the 104,000 cells of the limits.
      - serious
      - ``LANES`` = 4, the allowed value nearest the plan, with completion queues of 5 entries. The planned size is
-       corrected to about 97,000 cells at synthesis, and nothing is padded or cut. After the pipelining of C6 the CI
-       flow run of commit 0ad212f gave 105,045 cells.
-     - first synthesis record in the run records, ``dense_band`` (every pixel under exactly four patches),
+       corrected after each whole synthesis, and nothing is padded or cut. The frozen RTL synthesizes to 120,447 cells
+       (run synth_03), and the specification's Size and lanes gives them by unit.
+     - run records synth_01 and synth_03, ``dense_band`` (every pixel under exactly four patches),
        ``lane_overflow``
    * - C5
      - Lines of one camera 8 cycles apart. The plan assumed that a camera's next line is planned while other cameras'

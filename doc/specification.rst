@@ -9,8 +9,8 @@ filter on ``fclk`` (900 MHz), which runs an 87-state error-state Kalman filter (
 predicts where each patch will appear in the next frames, and streams the pose to display reprojection. A register
 ring on ``rclk`` configures and observes the block, and each fast domain has its own on-chip clock controller (OCC)
 for scan test. The block is flat, in ASAP7, with 21 SRAMs. The requirements estimate about 52,000 instances, but
-with four matcher lanes the block synthesizes to 105,045 cells in the CI flow run of commit 0ad212f (see `Size and
-lanes`_).
+with four matcher lanes the frozen RTL synthesizes to 120,447 cells, the 21 SRAMs among them (run synth_03, see `Size
+and lanes`_).
 
 The pins, protocols, registers and the outcome of every collision are given in the Lobelia-VIO interface. This
 document gives how the block is built and the budgets it is built to.
@@ -39,119 +39,83 @@ Units and pipeline
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 16 45 6 12 14
+   :widths: 10 22 60 8
 
    * - Domain
      - Unit
      - Job
      - SRAMs
-     - Cells, plan
-     - Cells, synthesized
    * - pclk
      - pixel input
      - registers the bus at the pins, counts lines, columns and frames for each camera, collects timestamps and
        broadcasts pixels through a two-stage fan-out
      -
-     - 1,500
-     - 1,760
    * - pclk
      - patch scheduler
      - holds the 128 slot headers and each slot's next-row column in flops, compares all headers with each line,
        picks the hits in column order, assigns lanes and sends their template fetches
      -
-     - 5,000
-     - 24,042
    * - pclk
      - matcher lanes (``LANES`` = 4)
      - per pixel, the residual and its four products, accumulated over one patch row
      -
-     - 2,500 each
-     - 2,674 each
    * - pclk
      - template store
      - four banks of one 256x128 and one 256x64 read together as a 192-bit patch row, with output registers at each
        bank and a bank select in the next cycle
      - 8
-     - 1,500
-     - 2,780
    * - pclk
      - template capture (two)
      - takes a 10x10 window of one camera, computes gradients and gradient moments, writes the 8 template rows
      -
-     - 1,000 each
-     - 2,100 each
    * - pclk
      - sums unit
      - one completion queue per prediction SRAM, read-modify-write of the slot words, done mask, frame starts and
        the measurement sender
      - 2
-     - 4,000
-     - 10,670
    * - fclk
      - filter sequencer
      - microcoded programs for gyro preintegration, covariance propagation, measurement decorrelation, scalar update,
        patch prediction, landmark initialization and pose output, with its tables, register file and stream engine
      -
-     - 4,000
-     - 15,805
    * - fclk
      - FMA lanes (two)
      - pipelined FP32 fused multiply-add, five stages
      -
-     - 4,000 each
-     - 4,432 to 4,585 each
    * - fclk
      - reciprocal
      - FP32 reciprocal from a table seed and two Newton steps, pipelined
      -
-     - 2,000
-     - 4,375
    * - fclk
      - covariance store
      - eight banks of FP32 pairs aligned to even columns, interleaved by word address
      - 8
-     - 1,500
-     -
    * - fclk
      - state store and pose history
      - nominal state, landmarks, P*H', gains, calibration and configuration, and a queue of 62 poses
      - 3
-     - 800
-     -
    * - fclk
      - IMU receiver, pose transmitter
      - valid and ready with registered skid buffers at the pins
-     -
-     - 1,500
      -
    * - fclk
      - filter registers
      - ring space 2: status, state-store window, configuration, host commands and read-back
      -
-     - (in the ring node)
-     - 3,040
    * - both
      - crossings
      - measurement FIFO, command FIFO, register bridges, reset synchronizers
-     -
-     - 3,500
      -
    * - rclk
      - ring node
      - packet decode and register requests into ``pclk`` and ``fclk``
      -
-     - 2,000
-     -
    * - all
      - OCCs and clock gates
      - see `Clocks and test`_
      -
-     - 300
-     -
 
-The synthesized figures come from the first synthesis (run record synth_01), with each unit synthesized alone at
-SS, and the filter core as a whole gave 41,402 cells there. They predate the pipelining of commits 6675b96 and
-2dbd16b and the load enables of commit d389ea0, which took the vision core from 58,497 to 62,228 cells.
+The plan's estimate and the synthesized size of each unit are compared in `Size and lanes`_.
 
 Size and lanes
 --------------
@@ -179,16 +143,84 @@ The first whole synthesis (run record synth_01) gave these counts.
      - 30,684
      - 34,014 um2
 
-Both are far over 52,000, so ``LANES`` is 4, the allowed value nearest the plan, and the planned size was corrected to
-about 97,000 cells at synthesis. Nothing was padded or cut. Most of the difference is in the scheduler, which keeps
-30 bits of header and next-row column for each of the 128 slots, the sums unit and the filter's datapath with its
-32-entry FP32 register file. Every ASAP7 flop has an inverted output only, so most registers also cost an inverter.
+Both are far over 52,000, so ``LANES`` is 4, the allowed value nearest the plan, and the planned size was corrected.
+Nothing was padded or cut.
 
-The paths that placement found too long were then pipelined (commits 6675b96 and 2dbd16b). The CI flow run of commit
-0ad212f synthesized the block to 105,045 cells, 26,211 of them registers, and 32,528 um2 with the SRAMs. The load
-enables of commit d389ea0 came after that run and add about 3,700 cells to the vision core, and the whole block has
-not been synthesized since. The limits plan 104,000 cells, and the sign-off check allows synthesis up to 1.5 times
-that, 156,000 cells.
+Before the freeze the paths that placement found too long were pipelined (commits 6675b96 and 2dbd16b), the storage
+clock gates became load enables (d389ea0), the lanes and the sums unit came to accumulate in halves with a registered
+carry (32871be), and the scheduler came to register its window compares and picks (25c89d1). These took the count
+from 97,044 through 105,045 (run place_05) and 113,057 to 120,447 (run place_06).
+
+The frozen RTL (commit 45d30be) synthesizes to 120,447 cells, 28,016 of them registers and 21 of them the SRAMs, with
+34,107 um2 of cell and macro area by Liberty (run synth_03, the flow's own synthesis at commit 7dcb52a). This netlist
+is byte for byte the one that the whole sign-off run signoff_06 judged, and that run's figure ``synth_cells`` of
+120,426 is the same count without the 21 SRAMs. The planned size is therefore corrected to about 120,000 cells at
+synthesis.
+
+To see where the cells go, we ran the same synthesis once more with every module kept (``make unit-cells``, run
+synth_03, scripts of commit f8d7138). It optimises across the module borders and then sorts the cells back into the
+modules. It gave 123,298 cells, 2,851 (2.4%) more than the flat build, with the same 28,016 registers, so the table
+shows how the block divides, and the flat count above stays the block's size. Cells and area are standard cells, and
+the SRAMs are counted apart. The plan column gives the plan's estimate of each unit, and a blank means that the plan
+had no row for it.
+
+=================================  ======  =======  =========  ==========  =====
+Unit                               Plan    Cells    Registers  Area (um2)  SRAMs
+=================================  ======  =======  =========  ==========  =====
+pixel input                         1,500    1,687        715         268
+patch scheduler                     5,000   37,443      6,195       4,304
+matcher lane 0                      2,500    2,791      1,147         500
+matcher lane 1                      2,500    2,829      1,147         501
+matcher lane 2                      2,500    2,849      1,147         502
+matcher lane 3                      2,500    2,831      1,147         501
+template store                      1,500    1,718        826         317      8
+template capture 0                  1,000    1,860        678         291
+template capture 1                  1,000    1,861        678         291
+sums unit                           4,000   12,214      3,350       1,681      2
+command decode                                 682        177          97
+vision registers                               604        105          68
+vision core, between units                   1,893          1         140
+filter sequencer, tables, engine    4,000   10,064      2,021       1,211
+filter datapath and register file            7,965      1,435         995
+FMA lane 0                          4,000    4,811        587         552
+FMA lane 1                          4,000    4,771        587         549
+reciprocal                          2,000    4,181        553         535
+covariance store                    1,500      857         68          90      8
+state store and pose history          800    1,468        434         207      3
+IMU receiver, pose transmitter      1,500    1,982        903         341
+filter registers                             2,974        960         450
+filter core, between units                   3,496         20         262
+crossings                           3,500    8,604      3,003       1,327
+ring node                           2,000      366        114          53
+OCCs and rclk test mux                300       75         18          10
+top level, between units                       401          0          24
+Total                              47,600  123,277     28,016      16,067     21
+=================================  ======  =======  =========  ==========  =====
+
+At four lanes the plan's units add up to 47,600 (52,600 at six). Five groups hold about 65,000 of the 75,700 cells of
+difference.
+
+- The patch scheduler has 37,443 cells against 5,000. The plan had it read each hit's column from the slot word. It
+  now keeps the next-row column in flops beside the header, so that a line needs no column reads (see `Scheduler and
+  lanes`_), and it registers its window compares and picks to meet the ``pclk`` cycle (run place_06). Its 6,195
+  registers include the headers and columns as bit planes (1,408 column, 1,280 top-row, 256 frame and 256 camera
+  flops) and 1,024 window flops, and all 128 headers are compared with each line at once.
+- The filter's sequencer, tables, engine, datapath and registers have 21,003 cells against the sequencer's 4,000. The
+  plan counted the sequencer alone, while the design's datapath holds a 32-entry FP32 register file (1,024 flops) and
+  the integer conversions, and the space 2 registers add 2,974 cells.
+- The sums unit has 12,214 cells against 4,000. Its 3,350 registers include the two completion queues (712 flops of
+  entries), the sender's 256-bit measurement register, 256 bits of line timestamps and the 128-bit done mask.
+- The crossings have 8,604 cells against 3,500. The measurement FIFO alone holds 2,048 flops of entries and a 256-bit
+  head register.
+- The reciprocal has 4,181 cells against 2,000.
+
+Four lanes instead of six save about 5,600 cells at the measured lane size. Every ASAP7 flop has an inverted output only, so most registers
+also cost an inverter, and synthesis keeps every register by name for the equivalence check and the scan swap, so
+equal or constant registers are not merged.
+
+The ``cells = 104000`` of the limits is not this estimate. It is the ceiling of sign-off's size check, set at twice
+the planned 52,000 because synthesis settings alone can move a count by half, and the check allows 1.5 times it,
+156,000 cells without buffers and ties, at synthesis. The frozen netlist has 120,076 such cells (run signoff_06).
 
 With four lanes a pixel under more than four patches drops the extra patches, which the requirements allow.
 
@@ -911,7 +943,7 @@ Area and outline
 ----------------
 
 The outline is an L, a bounding box of width W and height H with a notch of 0.4 W by 0.45 H, so the core is 0.82 W H.
-It was fixed at RTL freeze from the freeze synthesis (commit 45d30be, flow run place_06 and every build since), which
+It was fixed at RTL freeze from the freeze synthesis (run synth_03 of the RTL frozen at commit 45d30be), which
 gives 15,936 um2 of cells and 18,582 um2 for the 21 macros, 34,518 um2 in all. At the starting utilization of 53% the
 core needs about 65,130 um2, so for a square box W = sqrt(65,130 / 0.82), about 281.8 um. A margin of 1.08 um on each
 side, rounded up to whole 1.08 um rows and sites, gives the frozen box of 284.04 um by 284.04 um (80,680 um2) and a
@@ -946,7 +978,8 @@ The pitches come from where the drop sat. On the first grid with stacks (run gri
 layers to zero resistance put about a fifth of the drop at the worst point in the rails and their stacks up to M5,
 a third in the M5 to M8 stacks and the rest in the mesh. Halving the M5 pitch, widening the mesh and centring the
 bump grid brought the estimate to 2.0% on VDD and 1.7% on VSS with the SRAMs at their workload power (run grid_02),
-and sign-off read 1.14% and 1.66% on the layout of grid_01 (run signoff_04).
+and sign-off read 1.14% and 1.66% on the layout of grid_01 (run signoff_04). On the current layout, with the grid of
+grid_02, sign-off reads 1.80% on VDD and 1.81% on VSS (run signoff_06).
 
 Floorplan
 =========

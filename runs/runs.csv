@@ -36,3 +36,4 @@ deck_05,kit deck (front end after GATE.AUX.2; stopped on ACTIVE.AUX.3),,,,,,3892
 deck_06,kit deck (front end up to GATE.AUX.1; whole die),,,,,0,38925,signoff_07_review_draws.rst
 deck_07,kit deck (front end after GATE.AUX.2 but ACTIVE.AUX.3 and ACTIVE.LUP.1; whole die),,,,,0,38925,signoff_07_review_draws.rst
 place_08,floorplan (outline fixed at freeze),,,,,,,place_08_frozen_outline.rst
+synth_03,synth,,,,,,34107,synth_03_unit_sizes.rst
