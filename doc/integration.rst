@@ -2,11 +2,94 @@
 Lobelia-VIO integration notes
 =============================
 
-Lobelia-VIO is the headset SoC's visual-inertial pose tracker. It sits beside the camera aggregator, takes its pixel
-stream and the IMU link, and sends poses to display reprojection. It is a flat ASAP7 block with an L-shaped outline,
-105,045 cells at synthesis (CI flow run of commit 0ad212f) and 21 SRAMs. The ports, protocols and registers are given in
-the Lobelia-VIO interface, and the design and its budgets in the Lobelia-VIO specification. These notes give what the
-SoC has to provide and what it gets.
+Lobelia-VIO is the headset SoC's visual-inertial pose tracker. It takes the camera aggregator's pixel stream and the
+IMU link, and streams poses to display reprojection. The aggregator sits in the notch of the block's L-shaped
+outline. It is one flat ASAP7 block of 120,447 cells at synthesis, 21 of them SRAMs (run synth_03), on a die of
+284.04 um square less the aggregator's notch. The ports, protocols and registers are given in the Lobelia-VIO
+interface, and how the block works in the Lobelia-VIO specification. These notes give what the SoC gets from us and
+what it has to provide.
+
+Unless a figure names another run, it comes from the whole sign-off run signoff_06 of the current layout (commit
+a66958b, RTL frozen at 45d30be). The block is not signed off, and `Open items`_ says why.
+
+Hand-off views
+==============
+
+``make views`` builds every view from the routed design into ``build/lobelia_vio/views/``, and ``make views-check``
+is the views' own check. No view is committed, so they are built from a checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Contents and use
+   * - GDS
+     - The routed block merged with the kit's cell layouts. The kit has no layout for its SRAMs, so the 21 SRAMs
+       are empty cells under their macro names (``fakeram_256x128`` and so on).
+   * - LEF
+     - Abstract with pins, blockages and the bounding box as ``SIZE`` (284.04 x 284.04 um). LEF can only give a
+       rectangle, so the notch lies inside ``SIZE`` but is not part of the block. The top must keep it for the
+       aggregator and place nothing else there.
+   * - Liberty
+     - Timing models at SS, TT and FF for STA at the top. Arcs through the SRAMs are estimates (see `Open items`_).
+   * - Netlist
+     - The routed gate netlist in two forms. The one with fill and taps matches the GDS for LVS, and the one
+       without them is for simulation and equivalence.
+   * - SPEF
+     - Parasitics of the routed block, one file per corner, for flat timing with ``read_spef -path`` on the
+       block's instance.
+   * - SDC
+     - One file per mode (``func``, ``shift``, ``capture``), each self-contained, with the clocks, case analysis,
+       port budgets and every exception of that mode.
+
+For top-level STA we expect the SoC to read the Liberty of each corner with the SDC of each mode. For a flat run, it
+reads the netlist without fill, the SPEF of the corner and the mode's SDC, and keeps the block's exceptions as
+`Crossings and exceptions`_ lists them.
+
+Outline and pins
+================
+
+The die is an L. Its bounding box is 284.04 um square, and the aggregator's notch takes the upper right corner from
+(170.64, 156.60) to (284.04, 284.04), 113.40 um wide and 127.44 um tall. The block keeps a routing blockage over
+the notch, set in by 0.54 um, so that its pins on the notch edges keep their spacing. Coordinates below are in um from
+the die's lower left corner, and each pin is 0.4 um long, perpendicular to its edge, on layers that alternate from one
+pin to the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 28 14
+
+   * - Edge
+     - Pins, in order along the edge
+     - Position (pin centres)
+     - Layers
+   * - left (x = 0)
+     - ``imu_valid``, ``imu_data[0]`` to ``[127]``, ``imu_ready``, ``fclk``, ``frst_n``, ``pose_ready``,
+       ``pose_valid``, ``pose_data[0]`` to ``[255]``, upwards (390 pins)
+     - y 1.45 to 282.58, 0.723 pitch, ``fclk`` at y 95.39
+     - M4, M6
+   * - bottom (y = 0)
+     - ``ring_in_valid``, ``ring_in_data[0]`` to ``[15]``, ``rclk``, ``rrst_n``, ``ring_out_valid``,
+       ``ring_out_data[0]`` to ``[15]``, ``sclk``, ``scan_en``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to
+       ``[15]``, ``test_mode``, ``test_domain[0]`` and ``[1]``, rightwards (73 pins)
+     - x 1.64 to 86.36, 1.177 pitch, under the filter
+     - M5, M7
+   * - notch, upright edge (x = 170.64)
+     - ``prst_n``, ``pclk``, upwards
+     - y 159.04 and 161.74, at the inner corner
+     - M4, M6
+   * - notch, lower edge (y = 156.60)
+     - ``pix_valid``, ``pix_data[0]`` to ``[9]``, ``pix_cam[0]`` and ``[1]``, ``pix_sol``, ``pix_eol``,
+       ``pix_sof``, ``pix_eof``, ``pix_ts``, rightwards (18 pins)
+     - x 172.43 to 195.86, from the inner corner
+     - M5, M7
+
+The positions were read from the final DEF of the signoff_06 layout, and the floorplan script places them from the
+bounding box by the same rules, so they move only if the outline does. The pixel pins and ``pclk`` sit within 26 um
+of the inner corner, where the pixel input and the ``pclk`` clock controller are placed, and the aggregator should
+drive them from its side of the same corner. The IMU and pose pins span the whole left edge, and their registers
+are placed along it beside them.
 
 Clocks
 ======
@@ -15,68 +98,75 @@ The four clocks are mutually asynchronous, and the block needs no phase relation
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 20 14 14 30
+   :widths: 10 12 18 22 38
 
    * - Clock
      - Frequency
      - Source
-     - Pin edge
-     - Insertion
+     - Insertion at SS
      - Notes
    * - ``pclk``
      - 1,014 MHz
      - camera aggregator
-     - notch inner corner
-     - 350 ps
-     - Set by the cameras' pixel rate. The insertion matches the aggregator's tree, from 325 to 375 ps at SS.
+     - 353 ps (target 350, within 325 to 375)
+     - through the ``pclk`` clock controller, in func and capture
    * - ``fclk``
      - 900 MHz
      - SoC PLL
-     - left
-     - 350 ps
-     - The SoC balances its IMU and pose logic to the same insertion.
+     - 352 ps (target 350, within 325 to 375)
+     - through the ``fclk`` clock controller, in func and capture
    * - ``rclk``
      - 100 MHz
      - SoC
-     - bottom
-     -
+     - 158 ps mean arrival, no target
      - register ring
    * - ``sclk``
      - 100 MHz
      - tester
-     - bottom
-     -
-     - Scan shift in every domain, and capture in the ``rclk`` domain. Stopped low in function.
+     - 439 ps mean arrival in shift, no target
+     - scan shift in every domain, and the capture pulse of the ``rclk`` domain
 
-Skew within each domain is at most 80 ps at every corner. Setup uncertainty is 30 ps on ``pclk``, 33 ps on ``fclk``
-and 300 ps on ``rclk`` and ``sclk``, and hold uncertainty 8 ps on all four. Each fast clock passes through its domain's
-on-chip clock controller, which in function is a clock gate that stays open and a clock mux. The insertion figures
-include both. No port is timed on a divided clock.
+The ``pclk`` and ``fclk`` figures are our own check's mean nominal arrival at the registers behind each controller,
+in func and capture alike, and the ``rclk`` and ``sclk`` figures are sign-off's mean arrival at the registers, all
+from run signoff_06. Skew at the registers is 30 ps on ``pclk`` and 26 ps on ``fclk`` at SS, and 20 ps and 21 ps at
+FF, against 80 ps (own check, signoff_06). Setup
+uncertainty is 30 ps on ``pclk``, 33 ps on ``fclk`` and 300 ps on ``rclk`` and ``sclk``, and hold uncertainty is 8 ps
+on all four.
+
+The 350 ps insertion matches the aggregator's own tree, so the aggregator's pixel registers and ours see ``pclk`` at
+the same time. The SoC should balance the registers that drive and take the IMU and pose ports to the same 350 ps on
+``fclk``, because the port budgets below count from the clock's mean arrival at our registers. In function each
+controller is a clock gate held open and a clock mux, and both are inside the insertion figures. No port is timed on
+a divided clock.
 
 Resets
 ======
 
-``prst_n``, ``frst_n`` and ``rrst_n`` are active low and reset the ``pclk``, ``fclk`` and ``rclk`` domains. Each
-is asserted asynchronously and released through a synchronizer inside the block, so the SoC may drive them from any
-clock. Each must stay low for at least 40 ns, and they may be released in any order. Any one can be asserted alone at
-any time, and the other two domains keep working. What the block does in that case is given in the Lobelia-VIO
-interface, section Reset of one domain.
+``prst_n``, ``frst_n`` and ``rrst_n`` are active low and reset the ``pclk``, ``fclk`` and ``rclk`` domains. Each is
+asserted asynchronously and released through a synchronizer of its own domain (three flops in ``pclk`` and ``fclk``,
+two in ``rclk``), so the SoC may drive them from any clock. Each pin must stay low for at least 40 ns, so that the
+reset handshakes of the crossings finish before the release. The resets may be asserted and released in any order,
+and any one of them may be asserted alone at any time while the other two domains keep working.
 
-Note that an ``fclk`` reset returns the filter's configuration registers to their reset values, because they live in
-the domain that uses them, and clears the camera calibration and the landmarks. The SoC's driver must set them up
-again after it, as for a start (see `Driver set-up`_). An ``rclk`` reset disturbs neither tracking nor
-configuration.
+``imu_ready``, ``pose_valid`` and ``ring_out_valid`` fall with their reset pin, not a clock later, so no transfer
+completes after the pin falls. A ``pclk`` reset empties every slot, and the filter captures and predicts again after
+it. An ``fclk`` reset returns the filter to its initial state and clears the calibration, the landmarks and the space
+2 registers, so the driver must set them up again as after power-on (see `Driver set-up`_). An ``rclk`` reset disturbs
+neither tracking nor configuration. The Lobelia-VIO interface gives each case in full in its section Reset of one
+domain, including the edge on which the first transfer after a release is taken.
+
+After test mode the block must be reset on all three pins before it is used again.
 
 Port timing
 ===========
 
-Budgets count from the mean arrival of the clock at the block's registers, which is 350 ps after the ``pclk`` and
-``fclk`` pins. Every minimum delay is 0 ps, every input is timed with a ``BUFx4_ASAP7_75t_R`` driver, and every output
-with a 10 fF load.
+Input budgets are the latest arrival of the data after the clock edge, and output budgets the time that the receiver
+needs before the next edge. Both count from the clock's mean arrival at our registers, and every minimum delay is
+0 ps. Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 10 fF load.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 12 52
+   :widths: 30 14 22 34
 
    * - Ports
      - Clock
@@ -85,149 +175,199 @@ with a 10 fF load.
    * - ``pix_*``
      - ``pclk``
      - input 395 ps
-     - The aggregator is adjacent. Registered at the pins, no backpressure.
+     - registered at the pins, no backpressure
    * - ``imu_*``, ``pose_*``
      - ``fclk``
      - input and output 555 ps
-     - The fabric is across the die. Skid buffers at the pins, and ``imu_ready`` and ``pose_valid`` come straight
-       from flops gated by the reset.
+     - skid buffers at the pins
    * - ``ring_*``
      - ``rclk``
      - input and output 4.5 ns
      - registered at entry and exit
-   * - ``scan_*``, ``test_*``
+   * - ``scan_in``, ``scan_out``, ``test_mode``
      - ``sclk``
-     - input and output 4.5 ns in shift
-     - ``test_mode`` and ``test_domain`` are static in every mode
+     - input and output 4.5 ns
+     - in shift and capture, and on ``rclk`` in func
    * - ``prst_n``, ``frst_n``, ``rrst_n``
-     - none
+     - none in func
      - 1.0 ns to the synchronizer
-     - asynchronous
-   * - every other port and mode
-     -
-     - 45% of the clock's period
-     -
+     - on ``sclk`` with 4.5 ns in shift, where the synchronizers are bypassed
+   * - ``scan_en``
+     - none in shift
+     - 1.0 ns to every scan enable
+     - held by case analysis in func and capture
+   * - ``test_domain``
+     - none
+     - 1.0 ns
+     - static through a pattern
 
-Pins by edge
-============
+In shift every functional port is timed on ``sclk`` with 4.5 ns, because every tree then runs on ``sclk``. Sign-off's
+port-register skew in signoff_06 is at most 11 ps on ``fclk`` and 4 ps on ``pclk`` at SS, so the registers behind each
+port see their clock within a few ps of the mean.
+
+Test
+====
+
+The block has 16 scan chains from ``scan_in[n]`` to ``scan_out[n]``, of 1,743 or 1,744 flops each, 27,902 scan flops
+in all (own checks, signoff_06). A chain that passes from one clock tree to another does so through a lockup latch.
+The flops of the clock controllers and the synchronizer stages are not on the chains. ``scan_out`` is held at 0 while
+``test_mode`` is low. In function the SoC ties ``test_mode`` and ``scan_en`` low, and ``sclk`` may be stopped.
+
+The tester runs ``sclk`` at 10 ns with a 50% duty cycle. It changes ``scan_in`` and ``scan_en`` within 4.5 ns after a
+rising edge of ``sclk`` and strobes ``scan_out`` in the last 4.5 ns before the next rising edge. ``test_mode`` is high
+and ``test_domain`` fixed for the whole of a pattern. ``pclk`` and ``fclk`` run at their functional periods through
+capture, so the SoC's test clocking must pass them to the block while ``test_mode`` is high.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 58 8 12
+   :widths: 20 12 26 42
 
-   * - Edge
-     - Pins
-     - Count
-     - Layers
-   * - notch inner edges
-     - ``pclk``, ``prst_n``, ``pix_valid``, ``pix_data[9:0]``, ``pix_cam[1:0]``, ``pix_sol``, ``pix_eol``,
-       ``pix_sof``, ``pix_eof``, ``pix_ts``
-     - 19
-     - each edge's direction
-   * - left
-     - ``fclk``, ``frst_n``, ``imu_valid``, ``imu_data[127:0]``, ``imu_ready``, ``pose_valid``,
-       ``pose_data[255:0]``, ``pose_ready``
-     - 390
-     - M4, M6
-   * - bottom, left 31% of the width
-     - ``rclk``, ``rrst_n``, ``sclk``, ``ring_in_valid``, ``ring_in_data[15:0]``, ``ring_out_valid``,
-       ``ring_out_data[15:0]``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``, ``test_mode``,
-       ``test_domain[1:0]``
-     - 73
-     - M5, M7
+   * - Phase
+     - ``scan_en``
+     - ``sclk``
+     - What happens
+   * - load and unload
+     - 1
+     - one pulse per bit
+     - the chains shift in the next pattern and out the last response
+   * - capture, ``pclk`` or ``fclk``
+     - 0
+     - low for at least 30 ns
+     - the selected controller synchronizes the fall of ``scan_en``, waits 16 more fast cycles and passes exactly two
+       functional pulses
+   * - capture, ``rclk``
+     - 0
+     - low for 30 ns, one pulse, then low
+     - the ``rclk`` domain captures on the ``sclk`` pulse
+   * - return to shift
+     - 1
+     - low for at least 30 ns after the rise
+     - the controllers turn their muxes back to ``sclk``
 
-The bounding box is 277.56 um square (flow run place_05). The aggregator takes the notch at the upper right, 40% of
-the width and 45% of the height, about 110 um by 124 um after rounding to whole rows, and the block keeps no cells or
-wires there. The outline is fixed at RTL freeze.
+``test_domain`` selects the domain that captures (0 ``pclk``, 1 ``fclk``, 2 ``rclk``, 3 none). Only one domain pulses
+in a pattern, and every capture-mode exception between domains rests on that rule, so the SoC's test program must
+never select two domains in one pattern and must hold ``sclk`` low through an at-speed capture. The rule that
+``sclk`` stays low for three periods after either edge of ``scan_en`` protects the controllers' muxes, which switch
+only while ``sclk`` is low. In the routed netlist simulation the pulses came at least 20 fast cycles after the fall of
+``scan_en`` over 16 patterns. The waveforms are drawn in the Lobelia-VIO specification, section Test protocol.
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at the SS corner. Signals route on M2 to M7. The grid
+has M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh, and the SoC feeds it on M9. The block's M9 lines are
+2 um wide and come every 20 um for each net, so every point of a 40 um bump grid lands on a line of its net.
+
+The feed points lie on a 40 um grid for each net, offset by 10 um between the nets. ``VDD`` is fed at x and y of
+17.02 + 40k um and ``VSS`` at 27.02 + 40k um (k = 0 to 6), leaving out the points in the notch, so each net has 40
+points. The sign-off configuration lists them (``signoff/lobelia_vio.sources.toml``). The SoC's bumps should land on
+them, or its upper grid must reach the block's M9 lines there, because the IR figures below assume exactly these
+points.
+
+The static IR drop limit is 3% per rail, 18.9 mV at SS, from the feed points to the cell rails. The SoC's own drop to
+the feed points adds to ours, so its budget must leave these 3% to the block and keep the rest for the package, bumps
+and upper grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Figure
+     - Value
+     - Note
+   * - Static drop, ``VDD``
+     - 1.80% (11.4 mV)
+     - worst at a template store SRAM (bank 3, gy), signoff_06
+   * - Static drop, ``VSS``
+     - 1.81% (11.4 mV)
+     - worst at a state store SRAM (bank 0), signoff_06
+   * - Power, workload at SS
+     - 110.4 mW
+     - of which the SRAMs draw 80.8 mW, signoff_06
+
+Every figure in this table is an estimate, because the SRAM powers are. The specification takes each SRAM at
+1.0 mW and each 256x128 at 1.8 mW, 24.2 mW for the 21 macros, and sign-off adds these to each SRAM's Liberty power
+at the workload's activity. The logic's power comes from the activity of the testbench's workload run.
+
+Crossings and exceptions
+========================
+
+Every crossing inside the block ends in a synchronizer or is read through one, and carries a ``set_max_delay
+-ignore_clock_latency`` bound with the hold side false in every mode. The SoC keeps these exceptions when it times the
+block flat, and they come with the mode SDCs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Crossing
+     - Scheme
+     - Bound
+   * - Measurement FIFO (``pclk`` to ``fclk``) and command FIFO (``fclk`` to ``pclk``), Gray pointers
+     - 3-flop synchronizers
+     - 0.85 ns
+   * - FIFO entries, and the FIFO reset handshakes
+     - read through the synchronized pointer, handshake through synchronizers
+     - 0.986 ns
+   * - Register bridges (``rclk`` to ``pclk`` and ``fclk``), request, acknowledge and held words
+     - 4-phase handshake
+     - 0.986 ns
+   * - Reset pins into their synchronizers, and each core's view of the other's reset
+     - 3-flop synchronizers (2 into ``rclk``)
+     - 1.0 ns
+   * - ``test_domain``
+     - static through a pattern, read by each controller on its own clock
+     - 1.0 ns
+   * - ``scan_en`` in shift
+     - reaches every scan enable and clock-gate test pin, and each controller's synchronizer
+     - 1.0 ns
+
+The pointer bound is the ``pclk`` period less 80 ps of skew and 30 ps of uncertainty, rounded down, so that no two
+bits of one Gray pointer pass each other. In capture the reset pins reach every register directly, since the
+synchronizers are bypassed, and are bounded at 1.0 ns as asynchronous inputs. The tester moves them only while
+``sclk`` shifts. In capture, paths from ``pclk`` and ``fclk`` to ``scan_out`` are false, because the chain ends are
+strobed in the next shift with the fast clocks stopped. Each of these rests on the test rules above, which the SoC
+must keep.
+
+Sign-off's crossings check found no crossing without its entry in any mode, and the 38 exceptions of the three modes
+each have a written reason.
 
 Driver set-up
 =============
 
 After the resets the filter holds no calibration and no landmark, and it tracks nothing until the driver has set
-them up through the register ring (space 2). The registers and word layouts are given in the Lobelia-VIO interface.
+them up through the register ring (space 2). The Lobelia-VIO interface gives the registers and word layouts.
 
-1. Wait until register 0x07 bit 2 reads 1. The filter runs its reset program for about 3.6 us after ``frst_n``
-   is released, and a write taken during it can be replaced by a later one.
-2. Write the eight calibration words of each camera through the state-store window, waiting after each commit until
-   register 0x07 bit 0 reads 0.
+1. Wait until register 0x07 bit 2 reads 1, which shows that the filter has finished its reset program and is idle.
+2. Write the eight calibration words of each camera (state-store words 144 + 8c onwards) through the state-store
+   window, and before each further commit wait until register 0x07 bit 0 reads 0.
 3. Write any configuration value that differs from its reset value, low half first.
-4. Initialize each landmark by writing its position to the staging words and its number with bit 15 set to 0x15.
+4. Initialize each landmark by writing its position to the staging words and then its number with bit 15 set to
+   register 0x15.
 
-The filter then captures templates for the landmarks' views and tracks them on its own. Host mode (0x1B) stays off in
-operation. The driver may use the candidate slots 96 to 127 for its own patches, with commands at 0x18 to 0x1A and
-their results read back at 0x40 to 0x4F.
+The filter then captures templates for the landmarks' views and tracks them on its own. Host mode (register 0x1B)
+stays off in operation.
 
 The pose port has no backpressure into the filter. If display reprojection holds ``pose_ready`` low, up to 62 poses
 wait, and older ones are then dropped and counted at space 2 register 0x05. At 1 kHz that is 62 ms of stall.
 
-Power
-=====
+Open items
+==========
 
-The block has one supply pair, at 0.7 V nominal and 0.63 V at the SS corner. Signals use M1 to M7. The grid has M1 and
-M2 rails, M5 and M6 straps and an M8 and M9 mesh, which the SoC feeds at points 40 um apart, as its bumps would.
+The block is not signed off. The last whole sign-off run, signoff_06, ended SIGNOFF OPEN. Every check passed or had
+nothing to judge except the mutant check's all-modules draw, which caught 25 of 30 mutants where 26 are needed. That
+is a bar on the testbench and changes nothing in the views.
 
-The static IR drop limit is 3% per rail, 18.9 mV, measured at SS from the feed points to the cell rails. The drops of
-the SoC and of the block add, so the SoC's own budget must leave this 3% to the block. The SoC keeps the rest for its
-package, bumps and upper grid.
+These points rest on estimates or were not judged.
 
-The SRAMs are taken at 1.0 mW each and the four 256x128 at 1.8 mW, 24.2 mW in all, about 38 mA per rail. These figures
-are estimates, which sign-off adds to each SRAM's Liberty power at the workload's activity. The logic's power comes
-from the activity of the testbench's workload run.
-
-The feed points are on M9, on a 40 um grid for each net with the two nets' grids offset by 10 um in x and y. The
-SoC's bumps should land on them, or its upper grid must reach the block's M9 lines, 2 um wide and 20 um apart for
-each net. The sign-off configuration lists the points (``signoff/lobelia_vio.sources.toml``).
-
-Scan and test
-=============
-
-The block has 16 scan chains of equal length, with ``scan_in[n]`` and ``scan_out[n]`` at the bottom edge. The scan
-outputs are held at 0 while ``test_mode`` is low. Each fast domain has an on-chip clock controller that passes
-``sclk`` in shift and exactly two functional pulses in capture, one domain per pattern as ``test_domain`` selects (0
-``pclk``, 1 ``fclk``, 2 ``rclk``, 3 none). The ``rclk`` domain captures on one ``sclk`` pulse. The tester supplies
-``pclk`` and ``fclk`` at their functional periods during capture, and holds ``sclk`` low for at least three periods
-after either edge of ``scan_en``. The waveforms are given in the Lobelia-VIO specification, section Test protocol. In
-function the SoC ties ``test_mode`` and ``scan_en`` low.
-
-Hand-off views
-==============
-
-The Makefile builds these views from the routed design.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - View
-     - Contents
-   * - GDS
-     - layout of the block, merged with the kit's cell layouts. The kit has no SRAM layout, so the SRAMs stay
-       abstracts.
-   * - LEF
-     - abstract with pins, blockages and the notch
-   * - Liberty
-     - timing models at the SS, TT and FF corners
-   * - Netlist
-     - routed Verilog netlist with scan
-   * - SPEF
-     - extracted parasitics
-   * - SDC
-     - constraints for ``func``, ``shift`` and ``capture``
-
-Estimates
-=========
-
-The kit's SRAMs come with a typical timing view only, and their power is an assumed figure. Every figure that rests on
-them is therefore an estimate.
-
-- All timing through an SRAM, in every mode and corner, and the SRAM arcs in the Liberty models. These carry a 10%
-  derate on the typical view.
-- The SRAM powers above, the total power, and every IR-drop figure.
-- The macro area of 18,582 um2 and the outline derived from it, which rest on the kit's abstracts.
-
-Status
-======
-
-Every figure in these notes is a target of the specification or an estimate, except the cell count, which comes from the
-CI flow run of commit 0ad212f, and the outline of flow run place_05 derived from it. The measured results, and whether
-the block is signed off, are given in the README's table of targets and in the run records.
+- The kit gives its SRAMs a typical timing view only, with a 10% derate in every corner, and assumed powers. All
+  timing through an SRAM, the SRAM arcs in the Liberty models, the power and every IR-drop figure are therefore
+  estimates.
+- The kit has no SRAM layout. The GDS holds the SRAMs as empty cells, and sign-off's DRC took them as their LEF
+  pins.
+- Sign-off's DRC judged 169 of the die's 841 windows in signoff_06, and two other draws of 169 windows (signoff_07
+  and signoff_08) were also clean.
+- Sign-off used one set of RC rules for the slow and the fast corner (205.2 pF of wire capacitance at both), so
+  its timing does not spread wire delays between corners.
+- The views themselves were not built for these notes. Their figures here come from the signoff_06 layout, and
+  ``make views-check`` is their check.
