@@ -47,7 +47,8 @@ $(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
 	@flow/stamp.sh $@ $(BUILD)/cts.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/route.tcl flow/lobelia_vio/setup.tcl
 
 $(BUILD)/eco.stamp: $(BUILD)/routed.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/routed.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/eco.tcl $(ECO_REPAIR) flow/lobelia_vio/setup.tcl
+	@flow/stamp.sh $@ $(BUILD)/routed.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/eco.tcl $(ECO_REPAIR) flow/lobelia_vio/setup.tcl \
+	  flow/lobelia_vio/eco.tcl
 
 # Synthesis at the slow corner
 SYNTH_SDC ?= constraints/func.sdc
@@ -82,17 +83,20 @@ route: $(BUILD)/routed.def
 $(BUILD)/groute.odb $(BUILD)/routed.odb $(BUILD)/routed.def &: $(BUILD)/route.stamp
 	$(LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; exit 1)
 
-# ECO on extracted parasitics, in shift, capture and func, and fill; final.odb and final.def are written before any
-# extraction
-# One ECO session: $(1) mode, $(2) stage to start from, $(3) stage to write, $(4) 1 for the last, $(5) log name
-eco_session = ECO_SDC=constraints/$(1).sdc ECO_FROM=$(2) ECO_TO=$(3) ECO_FINAL=$(4) ECO_REPAIR=$(ECO_REPAIR) \
-  $(LAYOUT) flow/eco.tcl > $(BUILD)/$(5).log 2>&1 || (tail -20 $(BUILD)/$(5).log; exit 1)
+# ECO on extracted parasitics, one session a mode in the order that the block's ECO file gives, and fill; final.odb
+# and final.def are written before any extraction
+ECO_MODES := $(shell sed -n 's/^set eco_modes {\(.*\)}$$/\1/p' flow/lobelia_vio/eco.tcl)
 
 eco: $(BUILD)/final.def
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/eco.stamp
-	$(call eco_session,shift,routed,eco_shift,0,eco_shift)
-	$(call eco_session,capture,eco_shift,eco_capture,0,eco_capture)
-	$(call eco_session,func,eco_capture,final,1,eco)
+	@test -n "$(ECO_MODES)" || (echo "flow/lobelia_vio/eco.tcl names no ECO modes"; exit 1)
+	@from=routed; last=$(lastword $(ECO_MODES)); for mode in $(ECO_MODES); do \
+	  if [ $$mode = $$last ]; then to=final; final=1; log=eco; else to=eco_$$mode; final=0; log=eco_$$mode; fi; \
+	  echo "ECO $$mode: $$from to $$to"; \
+	  ECO_SDC=constraints/$$mode.sdc ECO_FROM=$$from ECO_TO=$$to ECO_FINAL=$$final ECO_REPAIR=$(ECO_REPAIR) \
+	    $(LAYOUT) flow/eco.tcl > $(BUILD)/$$log.log 2>&1 || { tail -20 $(BUILD)/$$log.log; exit 1; }; \
+	  from=$$to; \
+	done
 
 # Routed timing on extracted parasitics, and the GDS merged with the kit's cell layouts
 finish: $(BUILD)/final.gds $(BUILD)/final_timing.rpt

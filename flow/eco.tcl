@@ -1,7 +1,5 @@
 # ECO stage on the routed database: timing repair on extracted parasitics in one mode, with the changed nets
-# routed again. Run once a mode, each in a session of its own, since constraints read later add to the earlier
-# ones: shift (hold of the scan links and the sclk ports at FF), capture (the reset pins, asynchronous there, into
-# the functional logic), then func, whose run also fills the rows and writes the final database.
+# routed again. The block's file sets the modes, their order, the margins and the slew target.
 #   ECO_SDC    constraints of the mode
 #   ECO_FROM   stage to start from
 #   ECO_TO     stage to write
@@ -12,6 +10,7 @@ set build_dir $::env(BUILD_DIR)
 source flow/lib/platform.tcl
 source flow/lib/grid.tcl
 source flow/lobelia_vio/setup.tcl
+source flow/lobelia_vio/eco.tcl
 
 read_kit_corners $timing_corners
 load_stage $::env(ECO_FROM)
@@ -20,12 +19,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 
-# Slew is repaired to a target below the library's limit, since sign-off's extraction reads long nets' slews up to
-# 3% higher than this one does.
 set_max_transition $eco_max_slew [current_design]
 
-# Setup at SS and hold at FF with margin for the difference between this extraction and sign-off's, the changed nets
-# routed again. The repair itself is the layout tool's own ECO command, sourced from the tool hook ECO_REPAIR.
+# Setup at SS and hold at FF with the block's margins, the changed nets routed again. The repair itself is the
+# layout tool's own ECO command, sourced from the tool hook ECO_REPAIR.
 source $::env(ECO_REPAIR)
 report_worst_slack -max
 report_worst_slack -min

@@ -24,3 +24,15 @@ as frozen``), and failed on a copy whose notch was moved one site to the left:
 .. code-block:: text
 
    MISS  outline: die 6 corners, box 284.04 x 284.04 um, notch 114.48 x 127.44 um, not the frozen outline
+
+The block's ECO file
+--------------------
+
+The block's ECO steps (the mode order, the setup and hold margins and the slew target) moved from the block's
+settings and the generic ECO stage into the block's own ECO file, and make runs one session a mode in the order that
+file gives. A whole build of commit d90a3c9 with this change (build ``main``, from synthesis to the merged GDS, eight
+threads at most) gave a final DEF byte for byte that of signoff_06's build:
+
+.. code-block:: text
+
+   cmp main/final.def so08/final.def: identical

@@ -81,12 +81,6 @@ set timing_corners {SS FF}
 set hold_margin 10
 set shift_sdc constraints/shift.sdc
 
-# ECO on the routed database: hold margin over the flow's extraction, for sign-off's (run signoff_02 read 5.5 ps
-# less than the tree stage's repair at two shift port ends)
-set eco_hold_margin 15
-set eco_max_slew 300
-set eco_setup_margin 10
-
 # Routing: the detailed route is stopped after two hours with its violations left, so that a run always ends
 set route_time_limit 7200
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
