@@ -17,13 +17,14 @@ include $(filter-out tools/flow.mk,$(wildcard tools/*.mk))
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_LIBRARY := $(wildcard flow/lib/*.tcl)
-PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -threads 2 -exit
 STREAM = QT_QPA_PLATFORM=offscreen klayout -zz -r flow/stream.py
-# um per pixel of the README's picture
-SMALL_IMAGE_RESOLUTION = 0.9
+# um per pixel of the pictures in doc/
+SMALL_IMAGE_RESOLUTION = 0.6
+UNITS_IMAGE_RESOLUTION = 0.4
 
 .PHONY: synth floorplan place image check-placed check-placed-bad check-design-files early power-sources FORCE
-.PHONY: cts route eco finish final-image layout-picture signoff-timing
+.PHONY: cts route eco finish final-image layout-picture units-picture signoff-timing
 
 # Content stamps
 # Each stamp depends on the stage before it, so that stage's output exists when the stamp is taken.
@@ -105,15 +106,24 @@ $(BUILD)/final_timing.rpt $(BUILD)/final.spef &: $(BUILD)/final.odb flow/finish.
 $(BUILD)/final.gds: $(BUILD)/final.def flow/stream.py
 	STREAM_DEF=$< STREAM_GDS=$@ $(STREAM) > $(BUILD)/stream.log 2>&1 || (tail -20 $(BUILD)/stream.log; exit 1)
 
-# Pictures of the routed design: a full one in the build folder and a small one for the README
+# Pictures of the routed design: a full one in the build folder, and for doc/ a small overview and a larger one
+# with the units coloured. IMAGE_DEF draws the doc pictures from another routed DEF.
+IMAGE_DEF ?= $(BUILD)/final.def
 final-image: $(BUILD)/final.png
 $(BUILD)/final.png: $(BUILD)/final.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ $(PICTURE) flow/image.tcl > $(BUILD)/final_image.log 2>&1
 layout-picture: doc/layout.png
-doc/layout.png: $(BUILD)/final.def flow/image.tcl
-	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=$(SMALL_IMAGE_RESOLUTION) $(PICTURE) flow/image.tcl \
-	  > $(BUILD)/layout_picture.log 2>&1
+doc/layout.png: $(IMAGE_DEF) flow/image.tcl
+	@mkdir -p $(BUILD)
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_VIEW=overview IMAGE_RESOLUTION=$(SMALL_IMAGE_RESOLUTION) \
+	  $(PICTURE) flow/image.tcl > $(BUILD)/layout_picture.log 2>&1 || (tail -20 $(BUILD)/layout_picture.log; exit 1)
 	@test $$(stat -c %s $@) -lt 200000 || (echo "doc/layout.png is 200 kB or more"; exit 1)
+units-picture: doc/layout_units.png
+doc/layout_units.png: $(IMAGE_DEF) flow/image.tcl
+	@mkdir -p $(BUILD)
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_VIEW=units IMAGE_RESOLUTION=$(UNITS_IMAGE_RESOLUTION) \
+	  $(PICTURE) flow/image.tcl > $(BUILD)/units_picture.log 2>&1 || (tail -20 $(BUILD)/units_picture.log; exit 1)
+	@test $$(stat -c %s $@) -lt 600000 || (echo "doc/layout_units.png is 600 kB or more"; exit 1)
 
 # Static drop of the routed grid, an estimate for grid design (sign-off's ir check is the judge)
 .PHONY: grid-drop
@@ -131,7 +141,8 @@ signoff-timing: $(BUILD)/final.def $(BUILD)/final.gds
 SIGNOFF_CORES ?= 4
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 .PHONY: signoff
-signoff: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final_timing.rpt doc/layout.png
+signoff: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final_timing.rpt doc/layout.png \
+  doc/layout_units.png
 	@status=0; signoff run signoff/$(DESIGN).toml --record -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory checks OCC_NETLIST=$(BUILD)/final.v RESET_NETLIST=$(BUILD)/final.v \
 	  SCAN_NETLIST=$(BUILD)/final.v CHECKS_FLOORPLAN_DB=$(BUILD)/floorplan.def CHECKS_FINAL_DB=$(BUILD)/final.def \
