@@ -44,5 +44,6 @@ failed:
 Sign-off's rules for a bench allow twelve runs at most. Folding the threshold case into an existing run (the
 ``tracking`` run's second round of measurements, say) would change what that run catches, and there was no time
 left to show by the mutant and gatesim checks that it keeps every catch. So commits 5a7067b and a817284 took
-``row_skip`` out again, and the bench, model and cases are those of signoff_06. The gap stays listed in the README:
-no run's outcome at the pins depends on the filter's branch on a negative register.
+``row_skip`` out again, and the bench, model and cases are those of signoff_06. The gap stays listed in
+Lobelia-VIO status, section Known weaknesses: no run's outcome at the pins depends on the filter's branch on a
+negative register.

@@ -1,0 +1,158 @@
+==================
+Lobelia-VIO status
+==================
+
+The block is routed on its L-shaped floorplan, repaired by ECO in every mode and streamed to GDS, but it is not
+signed off. The whole sign-off run of the layout of commit a66958b (signoff_06) ended SIGNOFF OPEN: 27 checks
+passed, and the one item open is the mutant check's all-modules draw, which caught 25 of 30 mutants where 26 are
+needed. Every other check passed or had nothing to judge. The README's table gives the figures against the
+specification's targets, and the facts behind them are kept here with their runs. Every run that decided something
+has a record in ``runs/`` whose title begins with the run's name, and ``runs/runs.csv`` holds the table of runs.
+
+Runs behind the figures
+=======================
+
+signoff_06 is the whole ``signoff run`` of the layout that ``make`` builds at commit a66958b. It was made by
+``make signoff`` in a fresh clone, whose final DEF was byte for byte that of build ck02, and its figures are recorded
+in ``runs/signoff.csv``. Later commits change no input of the layout, and the bench, model and cases are again those
+of signoff_06. A thirteenth bench run, ``row_skip``, came in at commit 7c56ca4 and went out at a817284 (run
+signoff_09).
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 45d30be, whose last change (the matcher lane's queue entries as registers) the whole
+sign-off's rtl check called for. At freeze, synthesis at SS gives 120,447 cells, 28,016 of them registers and 21 of
+them SRAMs (run synth_03, whose table by unit is in the specification, section Size and lanes). By their LEF
+outlines the standard cells take 15,936 um2 and the 21 SRAMs 18,582 um2. At the starting utilization of 53% these
+need an L-shaped core of 65,128 um2. The floorplan rounds this up to whole rows and sites: a core box of 281.88 x
+281.88 um (die 284.04 x 284.04 um) less the aggregator's notch of 113.40 x 127.44 um at the upper right, 65,005 um2
+of core in all (53.6% at the floorplan, ``make check-utilization``). After freeze an RTL change needs a reason from
+a report, a review or a failing test, named in its commit.
+
+Closed
+======
+
+- Every unit is at full size with all 21 SRAMs, and LANES = 4 was set from the first whole synthesis (record
+  synth_01).
+- All twelve bench runs pass on the RTL and, in gatesim, on the synthesized and final netlists from four starts
+  each (24 of 24, signoff_06). Coverage is 97.6% of lines and 96.3% of branches (signoff_06, and CI from freeze
+  on). The ``ring`` run's test-mode part asks only what a scan-inserted block can do.
+- On sign-off's extraction, setup and hold are met in func, shift and capture at SS, TT and FF (slack, 66 of
+  66 items), slew and load limits are met (electrical, 19 of 19), and corners and parasitics pass (signoff_06).
+- Clock slew at TT is 45.2 ps worst of 28,018 register clock pins (clocks, 27 of 27 items, signoff_06), after each
+  leaf that also clocks an SRAM was given a BUFx16f (run ck01, record cts_03). signoff_04 had missed it with 61.1
+  ps at three pins.
+- Static IR drop is 1.80% on VDD and 1.81% on VSS against 3% (signoff_06), on the grid of record grid_02.
+- DRC finds no marker of a rule beyond a stock block's in the 169 windows that the drc check judged (signoff_06),
+  nor in two other draws of 169 windows (signoff_07 and signoff_08, ``--seed 1`` and ``2``). Runs of the kit's deck over
+  the whole die, outside the flow, are recorded with runs deck_01 to deck_07 (record signoff_07).
+- The routed netlist equals the synthesized one (equiv) and the RTL (rtl, with 160 of 86,536 compare points resting
+  on 20,000 random cycles, all in the reciprocal's error terms). Size, structure, design, crossings, placement,
+  grid, power, lvs and coverage pass (signoff_06), and so do exceptions, sdc, constrained, clocks, macros, routing,
+  drc and ir.
+- Each macro faces its own logic. The placed-design check (``make check-placed``, in CI) reports a macro whose pin
+  edge faces away from the cells on its nets, and is seen to fail on a mirrored pose history (``make
+  check-placed-bad``, run ck02, record place_07).
+- The project's checks on the routed layout (signoff_06) all passed: SLVT share, utilization, clock insertion and
+  skew, the scan shift cycle model and the netlist shift simulation through all 16 chains, the OCC simulation of
+  the routed netlist and the four-state reset simulation of the routed netlist. ``make checks-bad`` showed each
+  failing on its bad case, but was not run again on this layout.
+
+Open
+====
+
+The mutant check's all-modules draw catches 25 of 30 where 26 are needed (signoff_06, and run mutants_01 of the
+mutants check alone). It stands in ``signoff/pending`` as ``lobelia_vio:mutants:all``. The five
+survivors were traced, at the places the check names, through the RTL and the microcode ROM, and each is
+unobservable under any use the interface allows. Survivor 17 (the ``pclk`` controller's mux select) shows only when ``scan_en`` rises again
+within some 22 ns of its fall, inside the test protocol's 30 ns capture phase. This rests on reasoning, not on
+proof, and no bench check can catch such a mutant. Another draw (``--seed 1``, run mutants_02, for review only)
+passes both bars, 26 of 30 and 15 of 20.
+
+Known weaknesses
+================
+
+These were found by reading the layout and the reports, not by a check.
+
+- The routing over the first column of template banks depends on the netlist. A synthesis that packed the scheduler
+  differently crowded it and failed to route (record route_03).
+- The fourth template column's registers sit partly in the third column's channel. Placement regions were not
+  tried (run ck02, record place_07).
+- The IR check charges each SRAM its Liberty power at the workload plus the specification's estimate, where the
+  specification names the estimate alone. The grid meets the limit either way.
+
+The survivors of the review draw (run mutants_02, record signoff_07) show these weaknesses of the
+bench:
+
+- Every scenario streams the four cameras in step, so a command frame read from the wrong camera goes unseen (all
+  12).
+- The ``pclk`` controller's capture pulses cannot be seen at the pins on the RTL, only by the OCC netlist simulation
+  of the real controller (all 17, control 100).
+- No run's outcome at the pins depends on the filter's branch on a negative register, so neither the near-zero
+  threshold's skip nor the drop of a window outside the image is checked there (control 104). A thirteenth run that
+  caught it, ``row_skip``, broke sign-off's limit of twelve runs and was taken out (run and record signoff_09).
+- One bit of the reciprocal's Newton step (all 14) and control survivors 96, 103 and 106 were not analysed.
+
+Estimates and what was not judged
+=================================
+
+Every SRAM has a typical timing view only, derated by 10% in every corner, and an assumed power (1.0 mW each, 1.8
+mW for the 256x128), which sign-off adds to its Liberty power at the workload's activity. All timing through an
+SRAM, the power and every IR-drop figure are therefore estimates. Sign-off's DRC judged 169 of the die's 841
+windows in signoff_06. The integration notes, section Open items, list the rest of what the views rest on.
+
+CI resources
+============
+
+``make ci`` runs the sign-off function checks beside the flow steps, on eight cores each. A clean clone of commit
+a817284 took 22 minutes on 15 cores and peaked at 26.5 GB resident. Under memory limits of 24 and 26 GB the mutant
+check's equivalence step was killed, which its notes show, so CI needs 32 GB.
+
+Pictures
+========
+
+``doc/layout.png`` and ``doc/layout_units.png`` are generated from the routed DEF of signoff_06 by ``make
+layout-picture`` and ``make units-picture`` (``flow/image.tcl``). The first shows the placement density (legend in
+the notch, 4 um bins) with every SRAM outlined in cyan and no routing. The second colours the instances of each unit
+by name. After flat synthesis only registers and a few named cells keep their hierarchical names, so it shows where
+each unit's registers sit. The combinational cells, the ring nodes, the clock controllers and the reset
+synchronizers are left out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Colour
+     - Instances
+   * - green
+     - filter datapath (``u_filter.u_datapath``): the FMA lanes and the reciprocal
+   * - yellow
+     - the rest of the filter: engine, sequencer, tables, registers, IMU receiver, pose transmitter
+   * - cyan
+     - patch scheduler (``u_vision.u_scheduler``)
+   * - magenta
+     - the four matcher lanes (``u_vision.g_lane``)
+   * - red
+     - patch predictions and sums (``u_vision.u_sums``)
+   * - dark green
+     - template capture and template store
+   * - dark purple
+     - the rest of the vision path: pixel input, command decode, registers
+   * - blue
+     - crossings: measurement and command FIFOs, bridges and synchronizers
+
+.. image:: layout_units.png
+   :width: 600
+   :alt: Routed layout of Lobelia-VIO with the registers of each unit coloured
+
+Repository
+==========
+
+``rtl/`` holds the SystemVerilog, one module per file (``rtl/macros`` holds simulation models of the kit's SRAMs
+and cells), and ``tb/`` the top-level testbench. ``model/`` has the C++ reference model and the filter's microcode
+generator, and ``tests/`` the unit benches, generated cases and the project's own checks. ``constraints/`` holds the
+SDC of each mode, ``flow/`` the layout scripts, and ``signoff/`` the sign-off configuration and the specification's
+limits. ``runs/`` keeps the table of runs and a record of each run that decided something, and ``doc/`` the
+specification, interface, integration notes, design review and this page. ``tools/`` holds everything that names the
+team's tools.
