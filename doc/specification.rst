@@ -1004,11 +1004,11 @@ bounding box in the floorplan script, and objects are found by query.
        strip (run place_07).
    * - V, vision
      - x 0.31 to 1.0 below the notch, and x 0.31 to 0.6 beside it
-     - Pixel input at the notch's inner corner, where ``pclk`` and the pixels enter. Template banks as four 126 um
-       columns (256x128 above 256x64) standing on the bottom edge, pins facing west, bank registers in the channels;
-       the first column faces east, into the channel it shares with the second, where its registers are placed (run
-       place_07). Lanes between the template row and the corner. Scheduler, capture engines and the two prediction SRAMs at the
-       corner.
+     - Pixel input at the notch's inner corner, where ``pclk`` and the pixels enter. Template banks as four 132.5 um
+       columns (256x128 above 256x64, with a 6.48 um routing gap between them) standing on the bottom edge, pins
+       facing west, each bank's registers held in the channel its pins face by a placement region; the first column
+       faces east, into the channel it shares with the second (runs place_07 and place_09). Lanes between the
+       template row and the corner. Scheduler, capture engines and the two prediction SRAMs at the corner.
    * - Crossings
      - on the F and V border at mid-height
      - Both FIFOs and the handshake endpoints.
@@ -1018,6 +1018,12 @@ bounding box in the floorplan script, and objects are found by query.
 
 All eight covariance banks stay in region F, so the read-modify-write never turns the inner corner. Template banks
 are registered at their pins, so the bank select is the only path that crosses region V.
+
+Wires that cross a template column can run horizontally over its SRAMs only on M6, between the straps. Each column
+therefore has a gap of 6.48 um between its two SRAMs, kept free of standard cells by a soft placement blockage, where
+M2 and M4 cross too. Each bank's read registers are held to the channel in front of its pins, so that no bank's own
+nets cross another column. With both, two netlists of the frozen RTL packed differently route with no global-route
+overflow and no router marker over a template column (run place_09).
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,6 @@
 # Holds a placed DEF to the floorplan and scan targets: utilization over the L, keep-outs, pin sides and
-# layers, macro orientation, scan chains and routing layers. Exits 1 on any miss.
+# layers, macro orientation, template bank registers in their channels, scan chains and routing layers. Exits 1
+# on any miss.
 
 source flow/lobelia_vio/setup.tcl
 source flow/lib/platform.tcl
@@ -238,6 +239,66 @@ if {[llength $backwards]} {
   miss "macro sides: [llength $backwards] with their pins away from their own logic, such as [lrange $backwards 0 1]"
 } else {
   pass "macro sides: every macro's pins face its own logic, nearest by [format %.1f [um $nearest_margin]] um from the centre"
+}
+
+# Template channels: each template column's bank registers lie in the channel that its pins face, between its pin
+# edge and the next macro, no higher than the column
+set strays {}
+set held 0
+for {set column 0} {$column < 4} {incr column} {
+  set members {}
+  foreach macro $macros {
+    if {[string match [format $template_bank_macros $column] [$macro getName]]} {
+      lappend members $macro
+    }
+  }
+  if {[llength $members] != 2} {
+    lappend strays "column $column has [llength $members] macros"
+    continue
+  }
+  set box [[lindex $members 0] getBBox]
+  set y1 [$core yMin]
+  set y2 0
+  foreach macro $members {
+    set y2 [expr {max($y2, [[$macro getBBox] yMax])}]
+  }
+  if {[[lindex $members 0] getOrient] in {R0 MX}} {
+    set x2 [$box xMin]
+    set x1 [$core xMin]
+    foreach other $macros {
+      set near [$other getBBox]
+      if {[$near xMax] <= $x2 && [$near xMax] > $x1 && [$near yMax] > $y1 && [$near yMin] < $y2} {
+        set x1 [$near xMax]
+      }
+    }
+  } else {
+    set x1 [$box xMax]
+    set x2 [$core xMax]
+    foreach other $macros {
+      set near [$other getBBox]
+      if {[$near xMin] >= $x1 && [$near xMin] < $x2 && [$near yMax] > $y1 && [$near yMin] < $y2} {
+        set x2 [$near xMin]
+      }
+    }
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match [format $template_bank_registers $column] [$inst getName]]} continue
+    incr count
+    set cell [$inst getBBox]
+    if {[$cell xMin] < $x1 || [$cell xMax] > $x2 || [$cell yMin] < $y1 || [$cell yMax] > $y2} {
+      lappend strays "[$inst getName] of column $column at ([format %.1f [um [$cell xMin]]], [format %.1f [um [$cell yMin]]])"
+    }
+  }
+  if {$count == 0} {
+    lappend strays "column $column has no bank register"
+  }
+  incr held $count
+}
+if {[llength $strays]} {
+  miss "template channels: [llength $strays] bank registers outside their column's channel, such as [lrange $strays 0 1]"
+} else {
+  pass "template channels: all $held bank registers of the four template columns in their own channels"
 }
 
 # Scan chains, traced from each scan input through buffers, flops and lockup latches to its output gate

@@ -115,3 +115,27 @@ proc place_pins_along {names x1 y1 x2 y2 layers inward {length 0.4}} {
     incr index
   }
 }
+
+# An inclusive placement region over a box in um, holding the cells whose names match; other cells may enter it too
+proc hold_in_region {name box patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box x1 y1 x2 y2
+  odb::dbBox_create $region [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    error "floorplan: region $name matches no cell"
+  }
+  puts "floorplan: region $name, [format {%.2f %.2f %.2f %.2f} {*}$box] um, holds $count cells"
+}

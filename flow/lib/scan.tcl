@@ -22,7 +22,8 @@ proc matches_any {name patterns} {
 }
 
 # Replace each plain rising-edge flop by the scan flop of the same drive and flavour, data and clock kept,
-# scan enable joined to the port. Flops that match an excluded pattern keep their cell.
+# scan enable joined to the port, in the placement group of the flop it replaces. Flops that match an excluded
+# pattern keep their cell.
 proc swap_scan_flops {enable_port excluded} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -40,8 +41,12 @@ proc swap_scan_flops {enable_port excluded} {
     set data [[$inst findITerm D] getNet]
     set clock [[$inst findITerm CLK] getNet]
     set output [[$inst findITerm QN] getNet]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+    if {$group ne "NULL"} {
+      $group addInst $scan
+    }
     [$scan findITerm D] connect $data
     [$scan findITerm CLK] connect $clock
     if {$output ne "NULL"} {

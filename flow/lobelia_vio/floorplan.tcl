@@ -54,15 +54,34 @@ place_column [find_macros {*}$macro_state] $stack_east_x $top_y R0 1.08
 set intensity [find_macros {*}$macro_template_intensity]
 set gradient [find_macros {*}$macro_template_gradient]
 set slot_width [expr {($width - $m - $filter_x) / 4.0}]
+set column_x {}
 for {set column 0} {$column < 4} {incr column} {
   set x [expr {$filter_x + ($column + 1) * $slot_width - 16.72}]
   if {$column == 3} {
     set x [expr {$width - $m - 16.72}]
   }
-  set top [place_column [list [lindex $gradient $column] [lindex $intensity $column]] $x $m [expr {$column == 0 ? "MY" : "R0"}] 1.08]
+  set top [place_column [list [lindex $gradient $column] [lindex $intensity $column]] $x $m [expr {$column == 0 ? "MY" : "R0"}] $template_gap]
+  lappend column_x $x
+  set gap_y [expr {$m + [microns [[[lindex $gradient $column] getMaster] getHeight]]}]
+  set gap [odb::dbBlockage_create [ord::get_db_block] [to_dbu $x] [to_dbu $gap_y] [to_dbu [expr {$x + 16.72}]] \
+    [to_dbu [expr {$gap_y + $template_gap}]]]
+  $gap setSoft
   if {$x + 16.72 > $notch_x && $top > $notch_y - $m} {
     puts "floorplan: template column $column reaches y $top, into the notch at $notch_y"
   }
+}
+
+# Placement regions in region V
+# Each bank's registers stay in the channel that its pins face, so that the bank's own nets never cross another
+# column (run place_09).
+set template_top [expr {$top - $template_gap}]
+set bank_0 [format $template_bank_registers 0]
+set bank_1 [format $template_bank_registers 1]
+hold_in_region template_banks_0_1 [list [expr {[lindex $column_x 0] + 16.72 + $macro_halo}] $m \
+  [expr {[lindex $column_x 1] - $macro_halo}] $template_top] [list $bank_0 $bank_1]
+for {set column 2} {$column < 4} {incr column} {
+  hold_in_region template_bank_$column [list [expr {[lindex $column_x [expr {$column - 1}]] + 16.72 + $macro_halo}] $m \
+    [expr {[lindex $column_x $column] - $macro_halo}] $template_top] [list [format $template_bank_registers $column]]
 }
 
 # Region V: prediction and sums memories at the inner corner, pins west towards the scheduler

@@ -19,11 +19,16 @@ set macro_state {* fakeram7_128x64}
 set macro_template_intensity {* fakeram_256x128}
 set macro_template_gradient {*u_gy* fakeram_256x64}
 set macro_slots {* fakeram7_64x256}
+# The registers of each template bank, by column number, held in the channel that the column's pins face
+set template_bank_registers {u_vision.u_template_store.bank_out\\\[%d\\\]*}
+set template_bank_macros {u_vision.u_template_store.g_bank\\\[%d\\\]*}
 
 # Room around macros: the channel in front of the pins takes the bank registers and five hold buffers an input
 set macro_pin_channel 10.0
 set macro_halo 2.0
 set covariance_channel 24.0
+# A routing gap between the two SRAMs of each template column, for the wires that cross the column
+set template_gap 6.48
 
 # Pins by edge, and their layers
 set pins_left {fclk frst_n imu_valid imu_data[*] imu_ready pose_valid pose_data[*] pose_ready}
