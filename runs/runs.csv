@@ -37,3 +37,7 @@ deck_06,kit deck (front end up to GATE.AUX.1; whole die),,,,,0,38925,signoff_07_
 deck_07,kit deck (front end after GATE.AUX.2 but ACTIVE.AUX.3 and ACTIVE.LUP.1; whole die),,,,,0,38925,signoff_07_review_draws.rst
 place_08,floorplan (outline fixed at freeze),,,,,,,place_08_frozen_outline.rst
 synth_03,synth,,,,,,34107,synth_03_unit_sizes.rst
+place_09_alt,route (second netlist; floorplan of fe7f952; global-route repair figures),0.037,0.0,0.018,2179 tracks after repair (rerouted),93,37982,place_09_template_columns.rst
+place_09_fp1,place (bank and lane regions; before timing repair),-0.807,-14.6,-0.006,,,38077,place_09_template_columns.rst
+place_09_fp2,route (frozen netlist; gap and bank regions; global-route repair figures),0.040,0.0,0.016,0,40,37967,place_09_template_columns.rst
+place_09_fp3,route (second netlist; gap and bank regions; global-route repair figures),0.016,0.0,0.014,0,40,38050,place_09_template_columns.rst
