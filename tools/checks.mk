@@ -1,4 +1,5 @@
-# Project checks that sign-off does not run, on gatesyn, Poppy and laypnr (make checks, make checks-bad)
+# Project checks that sign-off does not run, on gatesyn, Poppy and laypnr (make checks, make checks-bad), and the
+# worst-paths report (make paths)
 #
 # Every check prints one line 'CHECK <name> PASS|FAIL <figure>' and fails the target on FAIL or when it cannot run.
 # Each check-bad-* target runs one check on a small broken case from tests/checks/bad and passes only when that
@@ -305,5 +306,64 @@ check-bad-scan-sim: $(SCAN_SIM_BENCH) tests/checks/scan_chains.py tests/checks/b
 	  || (echo "CHECK scan_sim FAIL cannot run: no whole chain $(SCAN_SIM_BROKEN_CHAIN) to break"; exit 1)
 	@rm $(SCAN_SIM_BUILD)/broken/source.v
 	$(call scan_sim_run,$(SCAN_SIM_BUILD)/broken,checks_expect_fail)
+
+# ---------------------------------------------------------------------------------------------------------------------
+# Worst paths report: setup at SS in func, hold at FF in every mode, on the routed layout with sign-off's parasitics
+# Each mode and corner is a session of its own, because constraints read later add to the earlier ones and one corner
+# is loaded at a time. The parts are joined into $(PATHS_REPORT) once all have run.
+#
+#   make paths                                 the flow's final layout and the last sign-off run's parasitics
+#   make paths CHECKS_SPEF_SS=... CHECKS_SPEF_FF=...   other parasitics
+#   make paths-bad                             the report on a missing SPEF, which must end in failure
+
+PATHS_BUILD := $(CHECKS_BUILD)/paths
+PATHS_REPORT := $(CHECKS_BUILD)/paths.rpt
+PATHS_SPEF_SS = $(or $(CHECKS_SPEF_SS),build/signoff/$(DESIGN)/parasitics/SS.spef)
+PATHS_SPEF_FF = $(or $(CHECKS_SPEF_FF),build/signoff/$(DESIGN)/parasitics/FF.spef)
+PATHS_SPEF_ss = $(PATHS_SPEF_SS)
+PATHS_SPEF_ff = $(PATHS_SPEF_FF)
+PATHS_SESSIONS := setup-func-ss hold-func-ff hold-shift-ff hold-capture-ff
+PATHS_THREADS ?= 1
+paths_word = $(word $(2),$(subst -, ,$(1)))
+paths_upper = $(shell echo $(1) | tr a-z A-Z)
+
+# One session: $(1) kind-mode-corner, log and part in $(PATHS_BUILD)
+define paths_session
+@mkdir -p $(PATHS_BUILD)
+@rm -f $(PATHS_BUILD)/$(1).rpt $(PATHS_REPORT)
+@status=0; env CHECK_LEF="$(CHECKS_LEF)" CHECK_DB=$(CHECKS_FINAL_DB) CHECK_LIBERTY="$(CHECKS_LIBERTY_$(call paths_word,$(1),3))" \
+  CHECK_SDC=constraints/$(call paths_word,$(1),2).sdc CHECK_SPEF=$(PATHS_SPEF_$(call paths_word,$(1),3)) \
+  CHECK_PATHS=$(call paths_word,$(1),1) CHECK_MODE=$(call paths_word,$(1),2) \
+  CHECK_CORNER=$(call paths_upper,$(call paths_word,$(1),3)) CHECK_SETTINGS=flow/$(DESIGN)/setup.tcl \
+  CHECK_REPORT=$(PATHS_BUILD)/$(1).rpt CHECK_LABEL=worst_paths_$(subst -,_,$(1)) \
+  $(LAYOUT_CHECK_RUN) -threads $(PATHS_THREADS) flow/checks/worst_paths.tcl > $(PATHS_BUILD)/$(1).log 2>&1 || status=$$?; \
+line=$$(grep -m 1 -e "^REPORT worst_paths_$(subst -,_,$(1)) " -e "^CHECK worst_paths_$(subst -,_,$(1)) " $(PATHS_BUILD)/$(1).log); \
+case "$$status $$line" in \
+  "0 REPORT worst_paths_$(subst -,_,$(1)) DONE"*) echo "$$line" ;; \
+  *) echo "REPORT worst_paths_$(subst -,_,$(1)) FAIL (exit $$status) $${line:-no result line}, see $(PATHS_BUILD)/$(1).log"; exit 1 ;; \
+esac
+endef
+
+.PHONY: paths paths-bad
+checks-bad: paths-bad
+
+paths: $(addprefix paths-,$(PATHS_SESSIONS))
+	@cat $(foreach session,$(PATHS_SESSIONS),$(PATHS_BUILD)/$(session).rpt) > $(PATHS_REPORT)
+	@echo "worst paths written to $(PATHS_REPORT)"
+
+paths-%:
+	$(call paths_session,$*)
+
+# Bad case: a SPEF that does not exist; only a failure that names the file counts
+paths-bad:
+	@mkdir -p $(PATHS_BUILD)/bad
+	@$(MAKE) --no-print-directory paths-setup-func-ss CHECKS_SPEF_SS=$(PATHS_BUILD)/missing.spef PATHS_BUILD=$(PATHS_BUILD)/bad \
+	  PATHS_REPORT=$(PATHS_BUILD)/bad/paths.rpt \
+	  > $(PATHS_BUILD)/bad/make.log 2>&1; status=$$?; cat $(PATHS_BUILD)/bad/make.log; \
+	if [ $$status -ne 0 ] && grep -q "missing.spef, which cannot be read" $(PATHS_BUILD)/bad/setup-func-ss.log; then \
+	  echo "bad case caught: the report fails on a missing SPEF"; \
+	else \
+	  echo "bad case NOT caught (exit $$status), see $(PATHS_BUILD)/bad/setup-func-ss.log"; exit 1; \
+	fi
 
 .DEFAULT_GOAL := $(checks_default_goal)
