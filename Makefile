@@ -136,8 +136,8 @@ signoff-timing: $(BUILD)/final.def $(BUILD)/final.gds
 	signoff run signoff/$(DESIGN).toml --only slack,electrical --out build/signoff_timing
 
 # The whole sign-off of the layout built from the committed files, its figures recorded in runs/signoff.csv, then the
-# project's own checks on the routed netlist and sign-off's parasitics; each part runs whatever the other gives, and
-# the target fails if either fails.
+# project's own checks and the worst-paths report (build/checks/paths.rpt) on the routed netlist and sign-off's
+# parasitics; each part runs whatever the others give, and the target fails if any fails.
 SIGNOFF_CORES ?= 4
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 .PHONY: signoff
@@ -146,6 +146,8 @@ signoff: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final_t
 	@status=0; signoff run signoff/$(DESIGN).toml --record -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory checks OCC_NETLIST=$(BUILD)/final.v RESET_NETLIST=$(BUILD)/final.v \
 	  SCAN_NETLIST=$(BUILD)/final.v CHECKS_FLOORPLAN_DB=$(BUILD)/floorplan.def CHECKS_FINAL_DB=$(BUILD)/final.def \
+	  CHECKS_SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef CHECKS_SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
+	$(MAKE) --no-print-directory paths CHECKS_FINAL_DB=$(BUILD)/final.def \
 	  CHECKS_SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef CHECKS_SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
 	exit $$status
 
