@@ -334,7 +334,7 @@ define paths_session
 @status=0; env CHECK_LEF="$(CHECKS_LEF)" CHECK_DB=$(CHECKS_FINAL_DB) CHECK_LIBERTY="$(CHECKS_LIBERTY_$(call paths_word,$(1),3))" \
   CHECK_SDC=constraints/$(call paths_word,$(1),2).sdc CHECK_SPEF=$(PATHS_SPEF_$(call paths_word,$(1),3)) \
   CHECK_PATHS=$(call paths_word,$(1),1) CHECK_MODE=$(call paths_word,$(1),2) \
-  CHECK_CORNER=$(call paths_upper,$(call paths_word,$(1),3)) CHECK_SETTINGS=flow/$(DESIGN)/setup.tcl \
+  CHECK_CORNER=$(call paths_upper,$(call paths_word,$(1),3)) CHECK_SETTINGS="flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/eco.tcl" \
   CHECK_REPORT=$(PATHS_BUILD)/$(1).rpt CHECK_LABEL=worst_paths_$(subst -,_,$(1)) \
   $(LAYOUT_CHECK_RUN) -threads $(PATHS_THREADS) flow/checks/worst_paths.tcl > $(PATHS_BUILD)/$(1).log 2>&1 || status=$$?; \
 line=$$(grep -m 1 -e "^REPORT worst_paths_$(subst -,_,$(1)) " -e "^CHECK worst_paths_$(subst -,_,$(1)) " $(PATHS_BUILD)/$(1).log); \
