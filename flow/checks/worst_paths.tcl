@@ -8,7 +8,7 @@
 #   CHECK_CORNER       name of the corner, for the report
 #   CHECK_CLOCKS       clocks whose setup paths are listed (default: pclk fclk)
 #   CHECK_PATH_COUNT   paths a clock for setup, end points for hold (default 5)
-#   CHECK_SETTINGS     the flow's block settings, for its repair margins
+#   CHECK_SETTINGS     the flow's block settings and ECO file, for their repair margins
 #   CHECK_REPORT       file the report is written to
 
 source [file join [file dirname [info script]] common.tcl]
@@ -144,11 +144,12 @@ proc written_constraints {scratch} {
 
 # Variables of the flow's settings file, read in a safe interpreter so that nothing else of it runs here
 proc flow_setting {name} {
-  set file [open [lindex [check_files CHECK_SETTINGS] 0]]
-  set text [read $file]
-  close $file
   set reader [interp create -safe]
-  $reader eval $text
+  foreach name_of_file [check_files CHECK_SETTINGS] {
+    set file [open $name_of_file]
+    $reader eval [read $file]
+    close $file
+  }
   if {![$reader eval [list info exists $name]]} {
     error "the flow settings set no $name"
   }
