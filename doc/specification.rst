@@ -797,10 +797,11 @@ Modes
      - 0
      - ``pclk``, ``fclk`` and ``sclk``
 
-The modes are selected by case analysis. In ``shift``, ``scan_en`` is timed as an ``sclk`` input with 4.5 ns of input
-delay, so every scan-enable and clock-gate test pin settles within one ``sclk`` period of a change at the pin. The
-OCC's wait of 16 fast cycles after its synchronizer (at least 15.8 ns) is longer than that period, which proves that
-the fall of ``scan_en`` has reached every flop before the launch pulse.
+The modes are selected by case analysis. In ``shift``, ``scan_en`` is bounded like a crossing: its path from the pin
+to every scan-enable and clock-gate test pin, and to each OCC's synchronizer, must take at most 1.0 ns, with no hold
+check, so every such pin settles well within one ``sclk`` period of a change at the pin. The OCC's wait of 16 fast
+cycles after its synchronizer (at least 15.8 ns) is longer than that period, which proves that the fall of
+``scan_en`` has reached every flop before the launch pulse. In ``capture`` it is held low by case analysis.
 
 Scan
 ----
