@@ -293,9 +293,11 @@ Rows count from ``pix_sof`` (0 to 1023) and columns from ``pix_sol`` (0 to 1279)
 its input register but acts on it nowhere, because the next ``pix_sof`` starts the next frame, so synthesis leaves
 the pin unconnected inside. Each camera has a 2-bit frame
 number, which is 3 after a ``pclk`` reset and steps at each of that camera's ``pix_sof``, so the first frame after
-reset is frame 0. A camera's pixels before its first ``pix_sof`` after reset are ignored. The timestamp bytes are
-collected at all times, and the last four before a line's first pixel are that line's timestamp. A line's row is
-never inferred from its timestamp.
+reset is frame 0. The cameras need not be in step: their frames may start at different times, one may start a frame
+late or drop one, and each camera's row and frame number follow its own lines alone (Lobelia-VIO specification,
+section Cameras out of step). A camera's pixels before its first ``pix_sof`` after reset are ignored. The timestamp
+bytes are collected at all times, and the last four before a line's first pixel are that line's timestamp. A line's
+row is never inferred from its timestamp.
 
 Timestamps are 32 bits at 1 us per LSB, in pixel lines, IMU words and poses alike.
 
@@ -1015,8 +1017,10 @@ number and row equal the prediction's camera, frame and top row. A prediction th
 in the named frame therefore waits until that frame number comes round again. A prediction stays in force until a new
 prediction or a retire replaces it, so the patch is measured again each time its frame number comes round. A capture
 uses the window of the first line ``top - 1`` of the named camera and frame after the request is taken, and the same
-rule applies. The filter names the camera's next frame, the one after the latest frame start it has consumed, so its
-commands wait at most about one frame. Host commands may name any frame.
+rule applies. The filter names the camera's next frame, the one after the latest frame start of that camera it has
+consumed, so its commands wait at most about one frame. A frame start is consumed only in the filter's idle loop,
+after an IMU word that waits, so a prediction round names the frame that has just started when its frame start came
+after the IMU word was taken. Host commands may name any frame.
 
 The filter's own predictions carry zero drift. It only predicts and captures patches whose centre lies within columns
 4.5 to 1274.5 and rows 4.5 to 1018.5, so the top row is 1 to 1015 and the left column 1 to 1271, and the capture window

@@ -416,6 +416,40 @@ number and the timestamp of that frame's row 0. One frame start waits per camera
 replaces a waiting one. The measurement FIFO's input takes capture completes first, then frame starts, then the
 sender's measurements, so no frame start waits behind a backlog of measurements.
 
+Cameras out of step
+-------------------
+
+The four cameras run on their own, and the block never assumes that they are in step. Their lines come in any
+order, and each camera's frames start whenever that camera's ``pix_sof`` comes. Every camera keeps its own row counter
+and 2-bit frame number, which only its own lines move. The frame number is 3 after a ``pclk`` reset and steps at each
+``pix_sof`` of that camera, so it counts the frames that the camera has actually sent. Everything on the vision side
+is decided per camera: a patch starts at the line whose camera, frame number and row equal the prediction's, a capture
+window opens on line ``top - 1`` of the named camera and frame, and a frame-start entry carries that camera's new
+frame number. What the other cameras are doing at the time never matters.
+
+Three cases follow from this rule.
+
+- Frames and lines at different phases. Camera 2 may be at row 3 of frame 1 while camera 0 is at row 6, and its
+  ``pix_sof`` may come several lines after camera 0's. Nothing changes but the times at which its patches, windows and
+  frame starts come.
+- A frame that starts late. The camera's frame number still steps only at its ``pix_sof``, so until then it names
+  the previous frame.
+- A dropped frame. A camera that sends no lines for a frame period does not step its frame number, so from then on
+  its numbers lag those of a camera that sent that frame. Its line timestamps show the gap. A prediction that named
+  the frame number which the dropped frame would have had is measured in the next frame that the camera sends.
+
+The filter keeps each camera's frame number from that camera's frame-start entries, and every prediction or capture
+for a view of camera ``c`` names camera ``c``'s frame number plus one. It takes a frame-start entry only in its idle
+loop, after any IMU word that waits, so a frame that starts after the IMU program has been taken is not known to the
+prediction round at the end of that program. The round then names that frame itself, and if the patch's top row has
+already passed, the patch waits until the frame number comes round four frames later.
+
+For example, take camera 0 at frame 2 and camera 1 at frame 1 after camera 1 dropped a frame. A prediction round
+names frame 3 for camera 0's view and frame 2 for camera 1's view, and both patches are measured in the next frame
+that each camera sends. A round that named frame 3 for camera 1 as well would find that frame one period later. The
+``late_prediction`` and ``tracking`` runs have cameras at different phases and a dropped frame, and ``tracking`` also
+a late frame (see `Verification`_).
+
 Filter path
 ===========
 
@@ -545,8 +579,9 @@ following.
 - A view with a usable template gets a prediction. A view without one gets a capture request, but only while fewer
   than two captures are outstanding.
 
-Every command names the view's generation and the camera's next frame, which the filter knows from the frame-start
-entries. A command therefore waits at most about one frame for its patch. A capture complete makes the template
+Every command names the view's generation and the camera's next frame, which the filter knows from that camera's
+frame-start entries. A command therefore waits at most about one frame for its patch, unless the camera's frame started
+while the round ran (see `Cameras out of step`_). A capture complete makes the template
 usable unless its moments a and c are both zero, which is what a window outside the image returns, and the view is
 then captured again in a later round.
 
@@ -1093,7 +1128,8 @@ applies those writes to an idle filter.
      - Each domain reset alone in mid-traffic, with the measurement FIFO empty and full. No handshake completes after
        the pin falls, no FIFO entry is taken twice, and a transfer in the first cycle after the reset ends is taken.
    * - ``late_prediction``
-     - A prediction that arrives while the readout is above its top row waits for the frame it names.
+     - A prediction that arrives while the readout is above its top row waits for the frame it names. Camera 1 runs
+       behind camera 0 and drops a frame, so its prediction for frame 2 is measured in the next frame that it sends.
    * - ``dense_band``
      - 48 slots of one prediction SRAM in one band, every pixel under exactly ``LANES`` patches. No drop, and every sum
        equals the model's.
@@ -1102,7 +1138,8 @@ applies those writes to an idle filter.
        its done bit. Slot 23, queued in the FIFO, and slot 31 are retired and captured again. Slot 23's old
        measurement is delivered as stale, and slot 31's is never sent.
    * - ``lane_overflow``
-     - More patches over a pixel than lanes. The extra patches are dropped and counted.
+     - More patches over a pixel than lanes, also with two patch rows that start in one column. The extra patches are
+       dropped and counted, and the one dropped is the row in the highest column.
    * - ``stalls``
      - Backpressure on the pose port, and a read-back stall that fills the measurement FIFO with slots 60 to 72.
        Slots 71 and 72 keep their done bits, so a prediction over unsent sums is discarded and counted, and when
@@ -1118,9 +1155,12 @@ applies those writes to an idle filter.
      - A template with no horizontal gradient and a window outside the image. The first update is skipped and the
        second matches the model.
    * - ``tracking``
-     - The workload's loop for six frames with other configuration values and IMU words that move the leading bit of
-       each rate and acceleration, so that the views measured first are predicted and measured again. Poses,
-       commands and the filter state match the model.
+     - The workload's loop for seven frames with the cameras out of step (frames at different phases, one frame
+       started late and one dropped), other configuration values and IMU words that move the leading bit of each rate
+       and acceleration, so that the views measured first are predicted and measured again. The near-zero threshold
+       lies between the views' row moments, so two views skip their second update, and a second landmark projects
+       outside the image, so the rounds skip its views. Poses, commands and the filter state match the model, and a
+       command that names another camera's frame changes them.
 
 The same scenarios also run at the vision core's boundary in a bench of the vision core alone, together with
 ``back_to_back``. That scenario sends the dense band on one camera with 8 cycles between lines, so a line's hits must

@@ -248,6 +248,11 @@ Scenario late_prediction(int) {
   s.name = "late_prediction";
   s.spec = short_spec(22, 64, 6, 0x3, 700);
   s.scene = moving_texture(8, 0);
+
+  // Camera 1 runs seven line slots behind camera 0 and drops the frame of
+  // period 2, so its frame 2 is the one that it sends in period 3.
+  s.spec.phase[1] = 7;
+  s.spec.dropped.push_back({1, 2, 0});
   PixelStream stream(s.spec, s.scene);
   Planner plan(stream);
 
@@ -434,6 +439,8 @@ Scenario lane_overflow(int lanes) {
   for (int i = 0; i <= lanes + 1; i++) {
     captures.push_back({50 + i, 0, 3 + 10 * ((i / 2) % 2), 10 + 6 * i, 0});
   }
+  captures.push_back({98, 0, 3, 14, 0});
+  captures.push_back({99, 0, 3, 50, 0});
   long done = capture_in_pairs(s, plan, captures, 100);
 
   // frame f: LANES + 1 patches one column apart, the last finds no lane
@@ -453,8 +460,21 @@ Scenario lane_overflow(int lanes) {
     s.commands.push_back({later + kCommandSpacing * i, make_command(kKindPredict, 50 + i, prediction(0, frame + 2, 0, 10, 40 + i))});
   }
   s.commands.push_back({later + kCommandSpacing * lanes, make_command(kKindPredict, 51 + lanes, prediction(0, frame + 2, 0, 6, 20, 104))});
-  s.spec.frames = frame + 3;
-  s.notes.push_back("two lane-overflow drops: the last of LANES + 1 patches at row 10 of frame f, the drifting patch at row 10 of frame f+2");
+
+  // frame f+3: LANES + 1 patches in the window of columns 40 to 47, two of
+  // them (the candidate slots 98 and 99) in one column. The scan takes both
+  // before it moves on, so the last patch, in the highest column, finds no
+  // lane and is dropped.
+  long last = plan.stored(0, frame + 2, 17) + kMargin;
+  std::vector<std::pair<int, int>> crowded = {{50, 40}, {98, 41}, {99, 41}};
+  for (int i = 1; i <= lanes - 2; i++) {
+    crowded.push_back({50 + i, 41 + i});
+  }
+  for (size_t i = 0; i < crowded.size(); i++) {
+    s.commands.push_back({last + kCommandSpacing * long(i), make_command(kKindPredict, crowded[i].first, prediction(0, frame + 3, 0, 10, crowded[i].second))});
+  }
+  s.spec.frames = frame + 4;
+  s.notes.push_back("three lane-overflow drops: the last of LANES + 1 patches at row 10 of frame f, the drifting patch at row 10 of frame f+2, and the highest column of LANES + 1 patches at row 10 of frame f+3, two of which share a column");
   return s;
 }
 
@@ -579,26 +599,30 @@ Scenario workload(int) {
   return s;
 }
 
-// tracking: the workload's loop for six frames, so that the first views
-// measured are predicted again in the next round and measured once more. Its
-// IMU words move the leading one of every rate and of the x and y
-// accelerations to another bit in each word. The measurement variance is
-// raised to 60 so that the updates keep the landmark in front of the cameras,
-// and the threshold and noise values are not the defaults either. With 60
-// rather than 64, some products on the second FMA lane carry across bits 21
-// to 28 of its adder's low half, a case that the other runs never reach.
+// tracking: the workload's loop for seven frames with the cameras out of
+// step, so that the first views measured are predicted again in a later
+// round and measured once more. Its IMU words move the leading one of every
+// rate and of the x and y accelerations to another bit in each word. The
+// measurement variance is raised to 60 so that the updates keep the landmark
+// in front of the cameras, and the noise values are not the defaults either.
+// With 60 rather than 64, some products on the second FMA lane carry across
+// bits 21 to 28 of its adder's low half, a case that the other runs never
+// reach. The near-zero threshold of 2000 lies between the decorrelated row
+// moments of the four views' templates (about 1450 and 1890 for cameras 2
+// and 1, 2630 and 3740 for cameras 0 and 3), so two views update their
+// column alone and two take both updates.
 
 Scenario tracking(int lanes) {
   Scenario s = workload(lanes);
   s.name = "tracking";
-  s.spec.frames = 6;
+  s.spec.frames = 7;
   s.notes.clear();
 
   // The configuration goes ahead of the landmark request, because a commit
   // made while the filter runs a program replaces the one still waiting.
   const std::vector<RegisterAccess> configuration = {
-      {2, 0x20, half(60.0f, 0)},   {2, 0x21, half(60.0f, 1)},   {2, 0x22, half(12.0f, 0)},
-      {2, 0x23, half(12.0f, 1)},   {2, 0x24, half(3.0e-6f, 0)}, {2, 0x25, half(3.0e-6f, 1)},
+      {2, 0x20, half(60.0f, 0)},   {2, 0x21, half(60.0f, 1)},   {2, 0x22, half(2000.0f, 0)},
+      {2, 0x23, half(2000.0f, 1)}, {2, 0x24, half(3.0e-6f, 0)}, {2, 0x25, half(3.0e-6f, 1)},
       {2, 0x26, half(2.5e-3f, 0)}, {2, 0x27, half(2.5e-3f, 1)},
   };
   s.writes.insert(s.writes.begin(), configuration.begin(), configuration.end());
@@ -618,12 +642,35 @@ Scenario tracking(int lanes) {
     return std::min(std::max(value, 0), 1023);
   };
 
+  // The cameras run out of step. Each starts its frames some line slots
+  // after camera 0, camera 2 starts the frame of period 3 after the IMU word
+  // of that period, and camera 1 drops the frame of period 4, so that in the
+  // round at the end of period 4 its frame number lags camera 0's.
+  s.spec.phase[1] = 1;
+  s.spec.phase[2] = 3;
+  s.spec.phase[3] = 2;
+  s.spec.late.push_back({2, 3, 6});
+  s.spec.dropped.push_back({1, 4, 0});
+
+  // A second landmark far to the left projects outside the image in every
+  // camera, so the prediction rounds skip its views.
+  const int landmark_staging = 192;
+  window_write(s, landmark_staging, -2.0f, -0.02f);
+  window_write(s, landmark_staging + 1, 2.0f, 0.0f);
+  s.writes.push_back({2, 0x15, uint16_t(0x8000 | 1)});
+
   PixelStream stream(s.spec, s.scene);
   Planner plan(stream);
   long frame_cycles = plan.line(0, 1, 0).first_cycle - plan.line(0, 0, 0).first_cycle;
+
+  // Each IMU word comes after every camera's start of frame in its period,
+  // but for camera 2's late frame, because the prediction round at the end
+  // of the IMU program names each camera's next frame from the frame starts
+  // taken before it.
+  long first_imu = plan.line(3, 0, 0).first_cycle + 2000;
   s.imus.clear();
   for (long k = 0; k < s.spec.frames; k++) {
-    long cycle = 2000 + k * frame_cycles;
+    long cycle = first_imu + k * frame_cycles;
     Bits word(128);
     for (int field = 0; field < 5; field++) {
       int leading_bit = int((k * 5 + field * 3) % 15);
@@ -634,7 +681,7 @@ Scenario tracking(int lanes) {
     word.set(96, 32, s.spec.time_base + uint32_t(k) * s.spec.frame_time);
     s.imus.push_back({cycle, word});
   }
-  s.notes.push_back("the filter tracks one landmark in four cameras for six frames");
+  s.notes.push_back("the filter tracks one landmark in four out-of-step cameras for seven frames; a second landmark lies outside the image");
   return s;
 }
 

@@ -27,6 +27,7 @@ module lobelia_vio_tb;
   localparam logic [7:0] FILTER_LONGEST_UPDATE = 8'h03;
   localparam logic [7:0] FILTER_POSES = 8'h04;
   localparam logic [7:0] FILTER_STATE = 8'h07;
+  localparam logic [7:0] FILTER_LANDMARK = 8'h15;
   localparam logic [7:0] FILTER_COMMAND_LOW = 8'h18;
   localparam logic [7:0] FILTER_COMMAND_MIDDLE = 8'h19;
   localparam logic [7:0] FILTER_COMMAND_HIGH = 8'h1A;
@@ -1056,6 +1057,17 @@ module lobelia_vio_tb;
     fail($sformatf("space 2 register 0x07 never showed the filter idle in %0d polls", limit_polls));
   endtask
 
+  // 0x07 bit 1 reads 1 until the filter has carried out a landmark request, and bit 2 shows its idle loop.
+  task automatic wait_landmark_taken(input int limit_polls);
+    logic [15:0] state;
+    for (int poll = 0; poll < limit_polls; poll++) begin
+      ring_read(SPACE_FILTER, FILTER_STATE, state);
+      if (state[1:0] == 2'b00 && state[2])
+        return;
+    end
+    fail($sformatf("the landmark request was not carried out in %0d polls of space 2 register 0x07", limit_polls));
+  endtask
+
   // The filter is idle once its counts stop moving, 0x07 bit 2 is set and every IMU word is answered. The counts alone
   // can stand still inside a scalar update, which outlasts the 1 us step.
   task automatic wait_filter_idle(input int limit_us);
@@ -1121,8 +1133,13 @@ module lobelia_vio_tb;
       return;
     wait_filter_program_idle(2000);
     for (int index = 0; index < case_ring_count; index++) begin
-      if (!case_ring[index][28])
+      if (!case_ring[index][28]) begin
         ring_write(case_ring[index][25:24], case_ring[index][23:16], case_ring[index][15:0]);
+        // A window commit made while the landmark program runs would wait, and the next commit would replace it, so the
+        // staging words of a second landmark wait until the request has been carried out.
+        if (case_ring[index][25:24] == SPACE_FILTER && case_ring[index][23:16] == FILTER_LANDMARK)
+          wait_landmark_taken(2000);
+      end
     end
     wait_filter_program_idle(2000);
     readback_seen.delete();

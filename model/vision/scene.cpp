@@ -1,6 +1,10 @@
 // Synthetic camera images and the pixel stream that carries them
 #include "scene.h"
 
+#include <algorithm>
+#include <cstdio>
+#include <cstdlib>
+
 namespace {
 
 uint32_t hash(uint32_t x, uint32_t y, uint32_t z) {
@@ -46,54 +50,130 @@ int texture(int cam, int frame, int row, int col, int dx16, int dy16, uint32_t s
 
 PixelStream::PixelStream(const StreamSpec& spec, const Scene& scene) : spec_(spec), scene_(scene) {
   idle(spec.lead_in);
-  for (int frame = 0; frame < spec.frames; frame++) {
-    for (int row = 0; row < spec.rows; row++) {
+  if (spec.in_step()) {
+    build_in_step();
+  } else {
+    build_out_of_step();
+  }
+}
+
+void PixelStream::emit_line(int cam, int frame, int row, uint32_t timestamp) {
+  Line line;
+  line.cam = cam;
+  line.frame = frame;
+  line.frame_number = frame & 3;
+  line.row = row;
+  line.timestamp = timestamp;
+  line.first_cycle = length_;
+
+  // timestamp bytes, least significant first
+  for (int b = 0; b < 4; b++) {
+    uint32_t word = ((line.timestamp >> (8 * b)) & 0xFF) | (uint32_t(cam) << 10) | (1u << 16);
+    words_.push_back(word);
+    length_++;
+  }
+
+  // active pixels
+  line.sol_cycle = length_;
+  for (int col = 0; col < spec_.width; col++) {
+    uint32_t word = uint32_t(scene_(cam, frame, row, col)) & 0x3FF;
+    word |= uint32_t(cam) << 10;
+    if (col == 0) {
+      word |= 1u << 12;
+    }
+    if (col == spec_.width - 1) {
+      word |= 1u << 13;
+    }
+    if (col == 0 && row == 0) {
+      word |= 1u << 14;
+    }
+    if (col == spec_.width - 1 && row == spec_.rows - 1) {
+      word |= 1u << 15;
+    }
+    words_.push_back(word);
+    length_++;
+  }
+  line.eol_cycle = length_ - 1;
+  lines_.push_back(line);
+  idle(spec_.line_gap);
+}
+
+void PixelStream::build_in_step() {
+  for (int frame = 0; frame < spec_.frames; frame++) {
+    for (int row = 0; row < spec_.rows; row++) {
       for (int cam = 0; cam < 4; cam++) {
-        if (!((spec.camera_mask >> cam) & 1)) {
-          continue;
+        if ((spec_.camera_mask >> cam) & 1) {
+          uint32_t timestamp = spec_.time_base + uint32_t(frame) * spec_.frame_time + uint32_t(row) * spec_.line_time + uint32_t(cam);
+          emit_line(cam, frame, row, timestamp);
         }
-        Line line;
-        line.cam = cam;
-        line.frame = frame;
-        line.frame_number = frame & 3;
-        line.row = row;
-        line.timestamp = spec.time_base + uint32_t(frame) * spec.frame_time + uint32_t(row) * spec.line_time + uint32_t(cam);
-        line.first_cycle = length_;
-
-        // timestamp bytes, least significant first
-        for (int b = 0; b < 4; b++) {
-          uint32_t word = ((line.timestamp >> (8 * b)) & 0xFF) | (uint32_t(cam) << 10) | (1u << 16);
-          words_.push_back(word);
-          length_++;
-        }
-
-        // active pixels
-        line.sol_cycle = length_;
-        for (int col = 0; col < spec.width; col++) {
-          uint32_t word = uint32_t(scene_(cam, frame, row, col)) & 0x3FF;
-          word |= uint32_t(cam) << 10;
-          if (col == 0) {
-            word |= 1u << 12;
-          }
-          if (col == spec.width - 1) {
-            word |= 1u << 13;
-          }
-          if (col == 0 && row == 0) {
-            word |= 1u << 14;
-          }
-          if (col == spec.width - 1 && row == spec.rows - 1) {
-            word |= 1u << 15;
-          }
-          words_.push_back(word);
-          length_++;
-        }
-        line.eol_cycle = length_ - 1;
-        lines_.push_back(line);
-        idle(spec.line_gap);
       }
     }
-    idle(spec.frame_gap);
+    idle(spec_.frame_gap);
   }
+}
+
+// Frame period p of camera c starts at slot p * period + phase[c], plus the
+// delay of a late frame. A frame period is the in-step frame's length,
+// active lines and gap, rounded up to whole slots, so a camera's own frames
+// never overlap as long as a late frame's delay fits in the gap. The frame
+// number counts the frames that a camera has sent, so after a dropped frame
+// the camera's numbers lag those of the cameras that sent it.
+void PixelStream::build_out_of_step() {
+  int cameras = __builtin_popcount(unsigned(spec_.camera_mask));
+  long sub_slot = 4 + spec_.width + spec_.line_gap;
+  long slot = cameras * sub_slot;
+  long period = (long(spec_.rows) * slot + spec_.frame_gap + slot - 1) / slot;
+
+  auto delay = [&](int cam, int p) {
+    long extra = 0;
+    for (const FrameShift& shift : spec_.late) {
+      if (shift.cam == cam && shift.period == p) {
+        extra += shift.slots;
+      }
+    }
+    return extra;
+  };
+  auto dropped = [&](int cam, int p) {
+    for (const FrameShift& shift : spec_.dropped) {
+      if (shift.cam == cam && shift.period == p) {
+        return true;
+      }
+    }
+    return false;
+  };
+
+  long last_slot = 0;
+  for (int cam = 0; cam < 4; cam++) {
+    for (int p = 0; p < spec_.frames; p++) {
+      if (delay(cam, p) + spec_.rows > period) {
+        std::fprintf(stderr, "camera %d: frame period %d starts too late to end before the next\n", cam, p);
+        std::exit(1);
+      }
+      last_slot = std::max(last_slot, p * period + spec_.phase[cam] + delay(cam, p) + spec_.rows);
+    }
+  }
+
+  int sent[4] = {0, 0, 0, 0};
+  for (long t = 0; t < last_slot; t++) {
+    for (int cam = 0; cam < 4; cam++) {
+      if (!((spec_.camera_mask >> cam) & 1)) {
+        continue;
+      }
+      int p = int((t - spec_.phase[cam]) / period);
+      long start = long(p) * period + spec_.phase[cam] + delay(cam, p);
+      long row = t - start;
+      if (t < spec_.phase[cam] || p >= spec_.frames || row < 0 || row >= spec_.rows || dropped(cam, p)) {
+        idle(sub_slot);
+        continue;
+      }
+      if (row == 0) {
+        sent[cam]++;
+      }
+      uint32_t timestamp = spec_.time_base + uint32_t(p) * spec_.frame_time + uint32_t(t - long(p) * period) * spec_.line_time + uint32_t(cam);
+      emit_line(cam, sent[cam] - 1, int(row), timestamp);
+    }
+  }
+  idle(spec_.frame_gap);
 }
 
 void PixelStream::idle(long cycles) {

@@ -7,8 +7,8 @@
 #include <string>
 #include <vector>
 
-// Intensity of camera cam, frame index frame (from 0 at the first start of
-// frame), row and column; 10 bits.
+// Intensity of camera cam, frame index frame (the camera's own count of the
+// frames it has sent, from 0), row and column; 10 bits.
 using Scene = std::function<int(int cam, int frame, int row, int col)>;
 
 // Smooth value noise on an 8-pixel lattice, moving by (dx, dy) per frame in
@@ -18,13 +18,20 @@ int texture(int cam, int frame, int row, int col, int dx16, int dy16, uint32_t s
 // One camera line as it appears on the pixel port.
 struct Line {
   int cam = 0;
-  int frame = 0;         // frame index from the first start of frame
+  int frame = 0;         // the camera's own count of frames sent, from 0
   int frame_number = 0;  // 2-bit frame number that the block keeps
   int row = 0;
   uint32_t timestamp = 0;
   long first_cycle = 0;  // first timestamp word
   long sol_cycle = 0;    // first active pixel
   long eol_cycle = 0;    // last active pixel
+};
+
+// A frame that one camera starts some line slots late, or drops.
+struct FrameShift {
+  int cam = 0;
+  int period = 0;  // frame period of the stream, from 0
+  int slots = 0;   // extra line slots of delay; unused for a drop
 };
 
 struct StreamSpec {
@@ -38,6 +45,17 @@ struct StreamSpec {
   uint32_t time_base = 1000;    // timestamp of frame 0, row 0, camera 0 (us)
   uint32_t frame_time = 8333;   // us per frame (120 fps)
   uint32_t line_time = 8;       // us per row
+
+  // Cameras out of step. Each camera's frames start phase[cam] line slots
+  // after camera 0's, a late frame starts later again, and a dropped frame
+  // sends nothing. With any of these set the stream is laid on a grid of
+  // line slots, one sub-slot per enabled camera, and a slot that a camera
+  // leaves empty is idle.
+  int phase[4] = {0, 0, 0, 0};
+  std::vector<FrameShift> late;
+  std::vector<FrameShift> dropped;
+
+  bool in_step() const { return phase[0] == 0 && phase[1] == 0 && phase[2] == 0 && phase[3] == 0 && late.empty() && dropped.empty(); }
 };
 
 // Pixel port words, one per pclk cycle from the stream's start. Bit layout of
@@ -63,6 +81,9 @@ class PixelStream {
 
  private:
   void idle(long cycles);
+  void emit_line(int cam, int frame, int row, uint32_t timestamp);
+  void build_in_step();
+  void build_out_of_step();
 
   StreamSpec spec_;
   Scene scene_;
