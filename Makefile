@@ -125,6 +125,74 @@ doc/layout_units.png: $(IMAGE_DEF) flow/image.tcl
 	  $(PICTURE) flow/image.tcl > $(BUILD)/units_picture.log 2>&1 || (tail -20 $(BUILD)/units_picture.log; exit 1)
 	@test $$(stat -c %s $@) -lt 600000 || (echo "doc/layout_units.png is 600 kB or more"; exit 1)
 
+# Hand-off views of the routed block: GDS, abstract, netlists, parasitics, constraints by mode and timing models by
+# mode and corner
+VIEWS := $(BUILD)/views
+VIEW_MODES := func shift capture
+VIEW_CORNERS := SS TT FF
+view_model = $(VIEWS)/$(DESIGN)_$(1)_$(2).lib
+VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_model,$(mode),$(corner))))
+
+.PHONY: views views-check views-check-bad
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v &: $(BUILD)/final.odb $(BUILD)/final.def \
+  $(BUILD)/power_sources.toml flow/views/abstract.tcl flow/views/outline.tcl
+	@mkdir -p $(VIEWS)
+	VIEW_DIR=$(VIEWS) $(LAYOUT) flow/views/abstract.tcl > $(BUILD)/views_abstract.log 2>&1 \
+	  || (tail -20 $(BUILD)/views_abstract.log; exit 1)
+
+# The kit has one set of extraction rules, so every corner's parasitics are the finishing stage's one extraction,
+# which the timing models read too.
+$(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/final.spef
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/final.odb $(BUILD)/final.spef $(CONSTRAINTS) flow/views/expand_sdc.tcl
+	@mkdir -p $(VIEWS)
+	VIEW_MODE=$* VIEW_SDC=$@ $(LAYOUT) flow/views/expand_sdc.tcl > $(BUILD)/views_sdc_$*.log 2>&1 \
+	  || (tail -20 $(BUILD)/views_sdc_$*.log; exit 1)
+
+# One session for each model: $(1) mode, $(2) corner
+define view_model_rule
+$(call view_model,$(1),$(2)): $(VIEWS)/$(DESIGN)_$(1).sdc $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/final.def \
+  flow/views/timing_model.tcl flow/views/outline.tcl
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$$< VIEW_LIB=$$@ $$(LAYOUT) flow/views/timing_model.tcl \
+	  > $(BUILD)/views_model_$(1)_$(2).log 2>&1 || (tail -20 $(BUILD)/views_model_$(1)_$(2).log; exit 1)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model_rule,$(mode),$(corner)))))
+
+# Port timing of the views in each mode at each corner, in OpenROAD: the block from its abstract and one model in a
+# small top, each interface against its budget
+VIEWS_CHECK = QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads 1 flow/views/check.tcl
+# One check session: $(1) mode, $(2) corner, $(3) model, $(4) name of the log and the top's netlist; leaves the
+# exit status in $$status
+views_check_run = status=0; VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIB=$(3) VIEW_LEF=$(VIEWS)/$(DESIGN).lef \
+  VIEW_TOP=$(4).v $(VIEWS_CHECK) > $(4).log 2>&1 || status=$$?; grep -E '^(PASS|MISS|CHECK) ' $(4).log
+
+views-check: $(VIEW_FILES) flow/views/check.tcl
+	@failed=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  name=$(BUILD)/views_check_$${mode}_$$corner; \
+	  $(call views_check_run,$$mode,$$corner,$(VIEWS)/$(DESIGN)_$${mode}_$$corner.lib,$$name); \
+	  if [ $$status -ne 0 ] || ! grep -q "^CHECK views_$${mode}_$$corner PASS" $$name.log; then failed=1; fi; \
+	done; done; exit $$failed
+
+# The check on a broken view: the func model at SS with the arcs of pix_valid taken out; passes only when the check
+# reports that port without its arcs
+views-check-bad: $(VIEW_FILES) flow/views/check.tcl tests/checks/bad/drop_port_arcs.py
+	python3 tests/checks/bad/drop_port_arcs.py --port pix_valid $(call view_model,func,SS) > $(BUILD)/views_bad_func_SS.lib
+	@$(call views_check_run,func,SS,$(BUILD)/views_bad_func_SS.lib,$(BUILD)/views_check_bad); \
+	test $$status -ne 0 && grep -q '^CHECK views_func_SS FAIL' $(BUILD)/views_check_bad.log \
+	  && grep -q '^MISS func SS pixel: 2 arcs against pclk missing: pix_valid (setup), pix_valid (hold)$$' \
+	  $(BUILD)/views_check_bad.log
+
 # Static drop of the routed grid, an estimate for grid design (sign-off's ir check is the judge)
 .PHONY: grid-drop
 grid-drop: $(BUILD)/routed.odb
