@@ -15,37 +15,105 @@ a66958b, RTL frozen at 45d30be). The block is not signed off, and `Open items`_ 
 Hand-off views
 ==============
 
-``make views`` builds every view from the routed design into ``build/lobelia_vio/views/``, and ``make views-check``
-is the views' own check. No view is committed, so they are built from a checkout.
+``make views`` builds the views from the routed database that ``make signoff`` judges, into
+``build/lobelia_vio/views``. They are build results and are not committed. Every name below starts with
+``lobelia_vio``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 26 74
 
-   * - View
-     - Contents and use
-   * - GDS
-     - The routed block merged with the kit's cell layouts. The kit has no layout for its SRAMs, so the 21 SRAMs
-       are empty cells under their macro names (``fakeram_256x128`` and so on).
-   * - LEF
-     - Abstract with pins, blockages and the bounding box as ``SIZE`` (284.04 x 284.04 um). LEF can only give a
-       rectangle, so the notch lies inside ``SIZE`` but is not part of the block. The top must keep it for the
-       aggregator and place nothing else there.
-   * - Liberty
-     - Timing models at SS, TT and FF for STA at the top. Arcs through the SRAMs are estimates (see `Open items`_).
-   * - Netlist
-     - The routed gate netlist in two forms. The one with fill and taps matches the GDS for LVS, and the one
-       without them is for simulation and equivalence.
-   * - SPEF
-     - Parasitics of the routed block, one file per corner, for flat timing with ``read_spef -path`` on the
-       block's instance.
-   * - SDC
-     - One file per mode (``func``, ``shift``, ``capture``), each self-contained, with the clocks, case analysis,
-       port budgets and every exception of that mode.
+   * - File
+     - Contents
+   * - ``.gds``
+     - the merged stream that sign-off reads, with the kit's cell layouts. The kit has no SRAM layout, so the SRAMs
+       stay empty cells under their macro names.
+   * - ``.lef``
+     - abstract of the L: every signal pin with its layer and shape, ``VDD`` and ``VSS`` as 2 um squares on M9 at
+       the 40 feed points of each net, obstructions on M1 to M7 over the L and on M8 and M9 over the mesh lines
+   * - ``_func_SS.lib`` and the other eight
+     - timing models of ``func``, ``shift`` and ``capture`` at SS, TT and FF
+   * - ``.v``, ``_pg.v``
+     - the routed netlist without fill, decap and tap cells, and the whole netlist with the supply connections
+   * - ``_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the routed layout
+   * - ``_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - the block's constraints of each mode
+
+The kit's technology defines no overlap layer, so the abstract's size is the bounding box, 284.04 um square, and a
+placer sees a rectangle. The SoC's floorplan must therefore place the aggregator in the notch itself. The notch
+carries no obstruction, so the SoC can route there. Around each signal pin the obstruction of its layer stays a track
+and the kit's wide-metal spacing away (0.12 um on M4 and M5, 0.136 um on M6 and M7), which the router needs to reach
+the pin. The supply pins are where the SoC's bumps must land, the same points at which sign-off measures the block's
+IR drop. Between the mesh lines, M8 and M9 are free for the SoC. In a trial top of run views_01, the router reached
+every pin and routed a net to each without a violation, and none of its wires entered the L.
+
+Each timing model is written in a session of its own, from the mode's constraints without the port drivers, because
+the model would otherwise count a clock port's driver into every arc. Its arcs count from the block's clock pins,
+so the trees inside the block are part of them, together with the block's 5% derates (10% on the SRAMs). The SoC
+therefore adds no derate of its own to the block. Each clock pin also carries the tree's insertion as
+``min_clock_tree_path`` and ``max_clock_tree_path``. In ``func`` at SS the largest insertion is 358 ps on ``pclk``
+and 354 ps on ``fclk`` at an ideal edge (run views_01), and this is the figure that the aggregator's and the
+fabric's trees are balanced to. The model's area is the L's 66,227 um2, and its leakage is the whole block's at the
+model's corner. At SS that is 3.64 mW, most of it the SRAMs' typical-view leakage.
+
+The models leave out the exceptions that name an end point, so three kinds of arc stand in them that the block's
+constraints treat otherwise:
+
+- ``prst_n``, ``frst_n`` and ``rrst_n`` carry setup and hold arcs against their clocks, where the block bounds
+  them to 1.0 ns as asynchronous inputs. The SoC drives them from any clock and should bound them the same way.
+- ``test_domain`` carries setup arcs, but it is static through each pattern.
+- In ``capture``, ``scan_out`` carries clock-to-output arcs from ``pclk`` and ``fclk``, which the block's
+  constraints exclude, because the chain ends are strobed in the next shift with the fast clocks stopped.
+
+The constraints of each mode are the block's own, with every sourced file, condition, loop and procedure resolved to
+plain SDC and the comments of each exception kept. They propagate every clock, and each port budget counts from the
+clock pin of one register, the one whose arrival is nearest the mean at all three corners. They are meant for flat
+timing of the block's netlist inside the SoC. Sign-off picks that register at each corner separately, so its port
+slacks can differ from theirs by about a picosecond.
+
+The kit has one set of extraction rules, so the three SPEF files hold the same extraction, that of the finishing
+stage, which the models also read. Sign-off extracts the layout again with its own via resistances, so its slacks
+differ a little from those behind the views.
+
+``make views-check`` reads the abstract with the kit's technology LEF and each model in turn into OpenROAD, in a top
+whose ports are wired straight to the block's, with the specification's drivers, loads and uncertainties. Each
+interface is held to its port budget in each mode, counted from the insertion that the model gives at the clock pin,
+late for a launch and early for a capture. The check fails on a missed budget, or on a budgeted port that has no setup
+or hold arc against its clock. ``make views-check-bad`` runs it on a copy of the ``func`` model at SS without the
+arcs of ``pix_valid``, and passes only when the check reports that port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Mode
+     - Worst setup margin
+     - Worst hold margin
+     - Interfaces
+   * - ``func``
+     - +11.6 ps, ``pose_ready`` at SS
+     - +37.0 ps, ``ring_in_data[2]`` at FF
+     - pixel, IMU, pose, ring
+   * - ``shift``
+     - +4,643.6 ps, ``scan_out[4]`` at SS
+     - +7.7 ps, ``ring_out_data[15]`` at FF
+     - pixel, IMU, pose, ring and scan, all on ``sclk``
+   * - ``capture``
+     - +11.6 ps, ``pose_ready`` at SS
+     - +16.6 ps, ``ring_in_data[2]`` at FF
+     - pixel, IMU, pose on ``pclk`` and ``fclk``, ring on ``sclk``
+
+The figures come from run views_01. At SS the model's insertion at the clock pin lies 8 to 11 ps above the mean
+arrival at the registers that the project's insertion check measured (353 ps on ``pclk`` and 352 ps on ``fclk``, run
+signoff_06). The check therefore reads input setup and output hold margins a little smaller, and the other two a
+little larger, than the budgets' own definition gives. For ``pose_ready`` at SS it reads +11.6 ps where sign-off read
++20.4 ps (run signoff_06).
 
 For top-level STA we expect the SoC to read the Liberty of each corner with the SDC of each mode. For a flat run, it
 reads the netlist without fill, the SPEF of the corner and the mode's SDC, and keeps the block's exceptions as
 `Crossings and exceptions`_ lists them.
+
 
 Outline and pins
 ================
@@ -369,5 +437,5 @@ These points rest on estimates or were not judged.
   and signoff_08) were also clean.
 - Sign-off used one set of RC rules for the slow and the fast corner (205.2 pF of wire capacitance at both), so
   its timing does not spread wire delays between corners.
-- The views themselves were not built for these notes. Their figures here come from the signoff_06 layout, and
-  ``make views-check`` is their check.
+- The views' figures come from run views_01, which built them from the signoff_06 layout; ``make views-check`` is
+  their check.

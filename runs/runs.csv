@@ -42,3 +42,4 @@ place_09_fp1,place (bank and lane regions; before timing repair),-0.807,-14.6,-0
 place_09_fp2,route (frozen netlist; gap and bank regions; global-route repair figures),0.040,0.0,0.016,0,40,37967,place_09_template_columns.rst
 place_09_fp3,route (second netlist; gap and bank regions; global-route repair figures),0.016,0.0,0.014,0,40,38050,place_09_template_columns.rst
 paths_01,worst-paths report (signoff_06 layout; sign-off's parasitics),0.022,0.0,0.014,,,38925,paths_01_signoff_06.rst
+views_01,views (make views; views-check),,,,,,66227,views_01_handoff.rst
