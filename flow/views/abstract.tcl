@@ -9,7 +9,6 @@ source flow/views/outline.tcl
 
 load_stage final
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
 proc um {value} {
