@@ -100,7 +100,8 @@ proc rect_lines {boxes indent} {
 }
 
 # Signal pins
-# Each keeps its shapes, and the obstruction on its layer stays one track away from them.
+# Each keeps its shapes. The obstruction on its layer stays a track and the wide-metal spacing away, because the
+# router keeps that spacing from an obstruction as wide as the block.
 set pin_text {}
 set pin_cuts {}
 foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
@@ -110,7 +111,7 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
     foreach box [$bpin getBoxes] {
       set layer [[$box getTechLayer] getName]
       dict lappend shapes $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      set clearance [[$box getTechLayer] getPitch]
+      set clearance [expr {[[$box getTechLayer] getPitch] + [[$box getTechLayer] getSpacing $width $width]}]
       dict lappend pin_cuts $layer [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
         [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
     }
