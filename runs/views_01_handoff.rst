@@ -17,8 +17,28 @@ specification's BUFx4 driver gives at the check's top.
 
 The layout tool's own abstract was tried first. It blocked the bounding box on every layer, the notch included, and
 gave the whole M9 lines as supply pins, so the abstract is written from the database instead. Its obstructions cover
-the L on M1 to M7 (66,227 um2, less one track around each pin) and nothing in the notch, and 23,783 um2 on M8 and
+the L on M1 to M7 (66,227 um2, less a clearance around each pin) and nothing in the notch, and 23,783 um2 on M8 and
 12,664 um2 on M9 over the mesh lines. VDD and VSS have 40 feed points each.
+
+The abstract was then tried in OpenROAD in a top of 330 um square, the block placed at (23.04, 23.04) um, the top's
+ports placed by ``place_pins`` on M4 to M7, and ``global_route -allow_congestion`` and ``detailed_route`` on M2 to M7.
+With one track of clearance around each pin, pin access stopped at once: ``[ERROR DRT-0073] No access point for
+u_block/fclk``. The obstruction is wider than the kit's wide-metal width, so the router keeps 72 nm from it, and one
+track left only 48 nm beside the pin. With a track and the wide-metal spacing (0.12 um on M4 and M5, 0.136 um on M6
+and M7), pin access completed for all 485 pins and the router ended its third iteration with no violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 115.
+   [INFO DRT-0199]   Number of violations = 48.
+   [INFO DRT-0199]   Number of violations = 45.
+   [INFO DRT-0199]   Number of violations = 0.
+
+No segment of the 483 routed nets lay more than 0.5 um inside the L. The same top with the block at (23, 23), off
+the tracks' common pitch, routed the same way. The layout tool's own abstract failed pin access at ``pclk``, whose
+pin faces the notch that it obstructs. The global route overflowed by 198 (160 on M6), which we put down to the
+trial top's narrow ring beside the block's left edge and its 390 pins; the detailed route resolved it. The trial's
+script was not committed.
 
 The models' area is the L's, 66,227 um2, and their leakage the whole block's at the model's corner: 3.64 mW at SS,
 2.84 mW at TT and 2.79 mW at FF. A power report in a session set up as the SS models' put 2.71 mW of the 3.64 mW in
@@ -97,7 +117,7 @@ setup 60 ps apart was not looked into.
 Not run
 -------
 
-- No SoC floorplan, placement or route used the abstract; it was only read into OpenROAD by the check.
+- No SoC floorplan used the abstract beyond the trial top above, and no SoC power grid was joined to its supply pins.
 - The netlists were not simulated, and no LVS used the netlist with supplies.
 - The models were not compared with flat timing of the block inside a top.
 - In func, OpenROAD's timer leaves the registers behind each clock controller's pulse gate untimed, so the hand-off
