@@ -37,7 +37,7 @@ and M7), pin access completed for all 485 pins and the router ended its third it
 No segment of the 483 routed nets lay more than 0.5 um inside the L. The same top with the block at (23, 23), off
 the tracks' common pitch, routed the same way. The layout tool's own abstract failed pin access at ``pclk``, whose
 pin faces the notch that it obstructs. The global route overflowed by 198 (160 on M6), which we put down to the
-trial top's narrow ring beside the block's left edge and its 390 pins; the detailed route resolved it. The trial's
+trial top's narrow ring beside the block's left edge and its 390 pins. The detailed route resolved it. The trial's
 script was not committed.
 
 The models' area is the L's, 66,227 um2, and their leakage the whole block's at the model's corner: 3.64 mW at SS,
