@@ -2,10 +2,11 @@ views_01: the hand-off views of the signoff_06 layout
 =====================================================
 
 ``make views THREADS=3`` and ``make views-check`` ran on the layout that whole run signoff_06 judged (commit a66958b,
-final DEF byte for byte that of build ck02), with the view scripts of commit 82a5fd5. The routed database was taken
-from that run's build folder, so no flow stage was run again. The GDS and the SPEF are that build's own, because the
-finishing stage's script and the stream script are unchanged since before it. The folder's copies were given a later
-date, so that make did not extract or stream them again.
+final DEF byte for byte that of build ck02), with the view scripts of commit 82a5fd5. The abstract was written again
+with the pin clearance of commit 03f2050 (below), and ``make views-check`` gave the same figures on it. The routed
+database was taken from that run's build folder, so no flow stage was run again. The GDS and the SPEF are that build's
+own, because the finishing stage's script and the stream script are unchanged since before it. The folder's copies
+were given a later date, so that make did not extract or stream them again.
 
 The first models had no insertion at all: each clock pin's ``max_clock_tree_path`` was 0 ps, and the pixel setup
 arcs were 314 ps larger than those of a model written from ``constraints/func.sdc``. The block's constraints never
