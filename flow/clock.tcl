@@ -19,6 +19,7 @@ read_sdc $design_sdc
 # which buffer_ports passes by; these ports switch in the test modes, so their case analysis is lifted here.
 unset_case_analysis [get_ports {test_mode scan_en}]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+keep_port_buffers $port_buffer_cell
 read_sdc $design_sdc
 
 source flow/lobelia_vio/clock.tcl

@@ -284,3 +284,21 @@ proc raise_insertion {prefix clock corner aim cell} {
   }
   puts "clock: $added root delay buffers added to $clock"
 }
+
+# Each port's own buffer and the net between them, kept from later repair. Timing repair can otherwise take a port
+# buffer out and hang logic on the port itself, as it did to test_domain[0] in build so10.
+proc keep_port_buffers {buffer_cell} {
+  set kept 0
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set buffer [[lindex $iterms 0] getInst]
+    if {[[$buffer getMaster] getName] ne $buffer_cell} continue
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr kept
+  }
+  puts "clock: $kept port buffers and their port nets kept from repair"
+}
