@@ -14,9 +14,10 @@ Runs behind the figures
 
 signoff_06 is the whole ``signoff run`` of the layout that ``make`` builds at commit a66958b. It was made by
 ``make signoff`` in a fresh clone, whose final DEF was byte for byte that of build ck02, and its figures are recorded
-in ``runs/signoff.csv``. Later commits change no input of the layout, and the bench, model and cases are again those
-of signoff_06. A thirteenth bench run, ``row_skip``, came in at commit 7c56ca4 and went out at a817284 (run
-signoff_09).
+in ``runs/signoff.csv``. Later commits change no input of the layout. A thirteenth bench run, ``row_skip``, came in
+at commit 7c56ca4 and went out at a817284 (run signoff_09). Commit 72186a9 changed three of the twelve runs
+(``tracking``, ``late_prediction`` and ``lane_overflow``), and the bench, coverage and mutant figures of that bench are
+those of runs bench_01, mutants_04 and mutants_05 (record mutants_04). Gatesim has not been run on that bench.
 
 RTL freeze
 ==========
@@ -37,7 +38,9 @@ Closed
   synth_01).
 - All twelve bench runs pass on the RTL and, in gatesim, on the synthesized and final netlists from four starts
   each (24 of 24, signoff_06). Coverage is 97.6% of lines and 96.3% of branches (signoff_06, and CI from freeze
-  on). The ``ring`` run's test-mode part asks only what a scan-inserted block can do.
+  on). The ``ring`` run's test-mode part asks only what a scan-inserted block can do. On the bench of commit 72186a9
+  all twelve runs pass on the RTL in both simulators and coverage is 97.7% and 96.4% (bench_01). Gatesim was not run
+  on it.
 - On sign-off's extraction, setup and hold are met in func, shift and capture at SS, TT and FF (slack, 66 of
   66 items), slew and load limits are met (electrical, 19 of 19), and corners and parasitics pass (signoff_06).
 - Clock slew at TT is 45.2 ps worst of 28,018 register clock pins (clocks, 27 of 27 items, signoff_06), after each
@@ -62,13 +65,14 @@ Closed
 Open
 ====
 
-The mutant check's all-modules draw catches 25 of 30 where 26 are needed (signoff_06, and run mutants_01 of the
-mutants check alone). It stands in ``signoff/pending`` as ``lobelia_vio:mutants:all``. The five
+The mutant check's all-modules draw catches 25 of 30 where 26 are needed (signoff_06, and runs mutants_01 and,
+on the bench with cameras out of step, mutants_04 of the mutants check alone). It stands in ``signoff/pending`` as
+``lobelia_vio:mutants:all``. The five
 survivors were traced, at the places the check names, through the RTL and the microcode ROM, and each is
 unobservable under any use the interface allows. Survivor 17 (the ``pclk`` controller's mux select) shows only when ``scan_en`` rises again
 within some 22 ns of its fall, inside the test protocol's 30 ns capture phase. This rests on reasoning, not on
-proof, and no bench check can catch such a mutant. Another draw (``--seed 1``, run mutants_02, for review only)
-passes both bars, 26 of 30 and 15 of 20.
+proof, and no bench check can catch such a mutant. Another draw (``--seed 1``, for review only) passes both bars,
+27 of 30 and 17 of 20 on the present bench (run mutants_05), where it gave 26 of 30 and 15 of 20 before (mutants_02).
 
 Known weaknesses
 ================
@@ -82,17 +86,14 @@ These were found by reading the layout and the reports, not by a check.
 - The IR check charges each SRAM its Liberty power at the workload plus the specification's estimate, where the
   specification names the estimate alone. The grid meets the limit either way.
 
-The survivors of the review draw (run mutants_02, record signoff_07) show these weaknesses of the
-bench:
-
-- Every scenario streams the four cameras in step, so a command frame read from the wrong camera goes unseen (all
-  12).
-- The ``pclk`` controller's capture pulses cannot be seen at the pins on the RTL, only by the OCC netlist simulation
-  of the real controller (all 17, control 100).
-- No run's outcome at the pins depends on the filter's branch on a negative register, so neither the near-zero
-  threshold's skip nor the drop of a window outside the image is checked there (control 104). A thirteenth run that
-  caught it, ``row_skip``, broke sign-off's limit of twelve runs and was taken out (run and record signoff_09).
-- One bit of the reciprocal's Newton step (all 14) and control survivors 96, 103 and 106 were not analysed.
+The survivors of the review draw (run mutants_05, record mutants_04) show this weakness of the bench: the ``pclk``
+controller's capture pulses cannot be seen at the pins on the RTL, only by the OCC netlist simulation of the real
+controller (all 17, control 100). Its other survivors change no output that the interface lets a test see: a bit of
+the reciprocal's Newton step that no kept bit depends on (all 14), a ``scan_out`` gate that the RTL ties low (all
+28), a template row written a few cycles later (control 103) and the longest-update count between an update's stop
+and the next start (control 106). The gaps that its earlier survivors showed are closed within the twelve runs:
+``tracking`` and ``late_prediction`` stream the cameras out of step, ``tracking`` depends on the near-zero skip and
+on a landmark outside the image, and ``lane_overflow`` has two patch rows in one column.
 
 Estimates and what was not judged
 =================================

@@ -43,3 +43,6 @@ place_09_fp2,route (frozen netlist; gap and bank regions; global-route repair fi
 place_09_fp3,route (second netlist; gap and bank regions; global-route repair figures),0.016,0.0,0.014,0,40,38050,place_09_template_columns.rst
 paths_01,worst-paths report (signoff_06 layout; sign-off's parasitics),0.022,0.0,0.014,,,38925,paths_01_signoff_06.rst
 views_01,views (make views; views-check),,,,,,66227,views_01_handoff.rst
+bench_01,signoff (lock; design; bench; coverage),,,,,,,mutants_04_out_of_step.rst
+mutants_04,signoff (mutants only),,,,,,,mutants_04_out_of_step.rst
+mutants_05,signoff (mutants only; --seed 1),,,,,,,mutants_04_out_of_step.rst
