@@ -1,5 +1,5 @@
 signoff_10: the whole sign-off of the new floorplan, stopped after the electrical check failed on a port
-=======================================================================================================
+========================================================================================================
 
 ``make signoff THREADS=8 SIGNOFF_CORES=10`` ran in a fresh clone, brought to commit 72186a9 (the floorplan of run
 place_09 and the bench of run mutants_04; build so10). Its final DEF was byte for byte that of build fp2 of place_09
