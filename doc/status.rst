@@ -17,7 +17,7 @@ signoff_06 is the whole ``signoff run`` of the layout that ``make`` builds at co
 in ``runs/signoff.csv``. Later commits change no input of the layout. A thirteenth bench run, ``row_skip``, came in
 at commit 7c56ca4 and went out at a817284 (run signoff_09). Commit 72186a9 changed three of the twelve runs
 (``tracking``, ``late_prediction`` and ``lane_overflow``), and the bench, coverage and mutant figures of that bench are
-those of runs bench_01, mutants_04 and mutants_05 (record mutants_04). Gatesim has not been run on that bench.
+those of runs bench_01, mutants_04, mutants_05 and gatesim_01 (record mutants_04).
 
 RTL freeze
 ==========
@@ -39,8 +39,8 @@ Closed
 - All twelve bench runs pass on the RTL and, in gatesim, on the synthesized and final netlists from four starts
   each (24 of 24, signoff_06). Coverage is 97.6% of lines and 96.3% of branches (signoff_06, and CI from freeze
   on). The ``ring`` run's test-mode part asks only what a scan-inserted block can do. On the bench of commit 72186a9
-  all twelve runs pass on the RTL in both simulators and coverage is 97.7% and 96.4% (bench_01). Gatesim was not run
-  on it.
+  all twelve runs pass on the RTL in both simulators and coverage is 97.7% and 96.4% (bench_01), and in gatesim they
+  pass on the netlists that ``make`` built at commit 445706d (24 of 24, gatesim_01).
 - On sign-off's extraction, setup and hold are met in func, shift and capture at SS, TT and FF (slack, 66 of
   66 items), slew and load limits are met (electrical, 19 of 19), and corners and parasitics pass (signoff_06).
 - Clock slew at TT is 45.2 ps worst of 28,018 register clock pins (clocks, 27 of 27 items, signoff_06), after each

@@ -1,5 +1,5 @@
-mutants_04, mutants_05 and bench_01: both mutant draws on the bench with cameras out of step
-===============================================================================================
+mutants_04, mutants_05, bench_01 and gatesim_01: both mutant draws and gatesim on the bench with cameras out of step
+====================================================================================================================
 
 Commit 72186a9 changed three of the twelve bench runs, and no run was added. Every scenario had streamed the four
 cameras in step, so a command that named another camera's frame went unseen (review draw, all 12), and no run's
@@ -116,13 +116,22 @@ default    mutants_04  72186a9             25 of 30      15 of 20
 The bar is 26 of 30 and 14 of 20. The sign-off's draw still misses it by one, and no survivor of that draw can be
 reached from the pins within the interface's rules.
 
+gatesim_01: ``make eco THREADS=5`` built the synthesized and final netlists at commit 445706d (the floorplan of
+place_09, before commit 62ac806 kept the port buffers) from 06:33 to 06:46. Then ``signoff run
+signoff/lobelia_vio.toml --only gatesim -j 5 --out build/so_gatesim`` ran every bench run on both netlists from
+three random starts and from all ones, 06:48 to 08:02:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 4436 s
+
+So the three changed runs pass on the netlists too. The layout of that build was not signed off, and no other
+check ran on it.
+
 What was not run or not judged
 ------------------------------
 
-Gatesim was not run. This clone's build folder holds no synthesized or routed netlist, and rebuilding them and
-running every bench run on both netlists from four starts (78 min on 10 cores in signoff_09, longer now) would not
-have ended by the deadline. So the changed runs have not been shown to pass on the netlists. CI was not run, and the
-vision core's bench ran at ``LANES`` 4 only.
+CI was not run, and the vision core's bench ran at ``LANES`` 4 only.
 
 A first attempt at the review draw on the old bench (``build/so_mut_seed1_base``, from 04:36) ran while the cases
 were regenerated. Its bench and its unmutated runs used the old files and its mutant runs the new ones, so its 30 of

@@ -46,4 +46,5 @@ views_01,views (make views; views-check),,,,,,66227,views_01_handoff.rst
 bench_01,signoff (lock; design; bench; coverage),,,,,,,mutants_04_out_of_step.rst
 mutants_04,signoff (mutants only),,,,,,,mutants_04_out_of_step.rst
 mutants_05,signoff (mutants only; --seed 1),,,,,,,mutants_04_out_of_step.rst
+gatesim_01,signoff (gatesim only; netlists of make eco at 445706d),,,,,,,mutants_04_out_of_step.rst
 signoff_10,signoff (whole; stopped after 6004 s; electrical failed),,,,,,,signoff_10_port_buffer.rst
