@@ -239,6 +239,15 @@ check-clock-skew-%:
 	  CHECK_LIBERTY="$(CHECKS_LIBERTY_$(call clock_corner,$*))" CHECK_SDC=constraints/$(call clock_mode,$*).sdc \
 	  CHECK_SPEF=$(CHECKS_SPEF_$(call clock_corner,$*)))
 
+# Report of the clock arrivals' spread at SS in func, on the final layout; fails only when it cannot run
+.PHONY: clock-spread
+clock-spread:
+	@mkdir -p $(CHECKS_BUILD)/layout
+	env CHECK_LEF="$(CHECKS_LEF)" CHECK_LABEL=clock_spread CHECK_DB=$(CHECKS_FINAL_DB) CHECK_LIBERTY="$(CHECKS_LIBERTY_SS)" \
+	  CHECK_SDC=constraints/func.sdc CHECK_SPEF=$(CHECKS_SPEF_SS) $(LAYOUT_CHECK_RUN) flow/checks/clock_spread.tcl \
+	  > $(CHECKS_BUILD)/layout/clock_spread.log 2>&1 || (tail -20 $(CHECKS_BUILD)/layout/clock_spread.log; exit 1)
+	@grep -E '^(SPREAD|EARLY|LATE|BIN|LATE_MODULE) ' $(CHECKS_BUILD)/layout/clock_spread.log
+
 check-scan:
 	$(call layout_check,scan_shift,scan_shift,scan_shift,CHECK_DB=$(CHECKS_FINAL_DB) CHECK_LIBERTY="$(CHECKS_LIBERTY_SS)")
 
