@@ -50,4 +50,4 @@ gatesim_01,signoff (gatesim only; netlists of make eco at 445706d),,,,,,,mutants
 signoff_10,signoff (whole; stopped after 6004 s; electrical failed),,,,,,,signoff_10_port_buffer.rst
 views_02,views (make views; views-check failed in 3 of 9),,,,,,,views_02_so11.rst
 cts_04,clock spread (make clock-spread; layout of 62ac806),,,,,,,cts_04_channel_skew.rst
-signoff_12,signoff (whole; stopped before verdict; all reported checks passed),,,,,,,signoff_12_stopped.rst
+signoff_12,signoff (whole; stopped before verdict; mutants open at 25 of 30; all other reported checks passed),,,,,,,signoff_12_stopped.rst

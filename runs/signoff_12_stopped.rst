@@ -1,7 +1,7 @@
 signoff_12: the whole run of the layout of commit 62ac806, stopped before its verdict
 ==================================================================================
 
-``make signoff THREADS=8 SIGNOFF_CORES=8`` on a fresh clone of commit 06e3a29 (layout of 62ac806, build r1) ran from 17:05 and was stopped at 19:30 at the end of the session, before its verdict; no line went into runs/signoff.csv. An earlier start at -j 12 was killed by the machine running out of memory after coverage. Every check that reported passed, electrical included (the port buffer of test_domain[0] is kept):
+``make signoff THREADS=8 SIGNOFF_CORES=8`` on a fresh clone of commit 06e3a29 (layout of 62ac806, build r1) ran from 17:05 and was stopped at 19:30 at the end of the session, before its verdict; no line went into runs/signoff.csv. An earlier start at -j 12 was killed by the machine running out of memory after coverage. Every check that reported passed, electrical and slack included (the port buffer of test_domain[0] is kept), except mutants, open at 25 of 30 caught with the same survivors as signoff_06 (row ``lobelia_vio:mutants:all`` of ``signoff/pending``):
 
 .. code-block:: text
 
@@ -29,4 +29,4 @@ signoff_12: the whole run of the layout of commit 62ac806, stopped before its ve
    PASS  drc          3 of 3 items passed, 8247 s
    OPEN  mutants      1 of 2 items passed, 9501 s
 
-Not reached: slack, ir, macros, mutants, exceptions, clocks, sdc, constrained, routing, goals. The own checks on this layout (run from the first start): skew pclk 75 ps at SS (limit 80), see cts_04.
+Not reached: ir, macros, exceptions, clocks, sdc, constrained, routing and goals. The own checks on this layout (run from the first start): skew pclk 75 ps at SS (limit 80), see cts_04.
