@@ -52,8 +52,8 @@ three flops in ``pclk`` and ``fclk`` and two in ``rclk``, so the domain leaves r
        rises, and the first pixel word is taken at the fourth.
    * - ``frst_n``
      - ``fclk``
-     - As for ``prst_n``, counted in ``fclk`` edges. ``imu_ready`` can first be high after the third edge, so the
-       first IMU word is taken at the fourth.
+     - As for ``prst_n``, counted in ``fclk`` edges. ``imu_ready`` is a flop that is first set at the fourth edge, so
+       with ``imu_valid`` held through the reset the first IMU word is taken at the fifth.
    * - ``rrst_n``
      - ``rclk``
      - The synchronized reset rises at the second rising edge of ``rclk`` after the pin rises, and the first ring word
