@@ -419,8 +419,9 @@ them up through the register ring (space 2). The Lobelia-VIO interface gives the
 The filter then captures templates for the landmarks' views and tracks them on its own. Host mode (register 0x1B)
 stays off in operation.
 
-The pose port has no backpressure into the filter. If display reprojection holds ``pose_ready`` low, up to 62 poses
-wait, and older ones are then dropped and counted at space 2 register 0x05. At 1 kHz that is 62 ms of stall.
+The pose port has no backpressure into the filter. If display reprojection holds ``pose_ready`` low, up to 64 poses
+wait behind the one offered, and each further pose then drops an older one, counted at space 2 register 0x05. At
+1 kHz that is 64 ms of stall.
 
 Open items
 ==========

@@ -363,9 +363,12 @@ Pose port
 A pose is transferred at a rising edge of ``fclk`` at which ``pose_valid`` and ``pose_ready`` are both high. Once
 ``pose_valid`` is high, it stays high and ``pose_data`` stays unchanged until the transfer. The filter makes one pose
 for every IMU word it takes and never waits for ``pose_ready``. Poses are sent in the order of the IMU words, and up
-to 62 of them wait in a queue behind the one that is offered. When a pose is made while 62 are waiting, the oldest
-waiting pose is dropped and counted (space 2, 0x05), so every IMU word's pose is either sent or counted, unless an
-``fclk`` reset cuts it off. ``pose_data`` is undefined while ``pose_valid`` is low.
+to 64 of them wait behind the one that is offered, 62 in the pose history and two in the history's output register
+and the transmitter's skid register. A pose made while 62 wait in the pose history drops the oldest of those, which
+is the third oldest waiting pose, and the drop is counted (space 2, 0x05). Every IMU word's pose is therefore either
+sent or counted, unless an ``fclk`` reset cuts it off. For example, 67 IMU words with the port stalled from the start
+give two drops, the poses of words 3 and 4 (counting from 0). ``pose_data`` is undefined while ``pose_valid`` is
+low.
 
 .. list-table::
    :header-rows: 1
@@ -998,8 +1001,8 @@ ports.
        waits for at most the one program under way, and a landmark is initialized before a measurement that waits with
        it.
      - ``workload``
-   * - A pose made while 62 poses wait
-     - The oldest waiting pose is dropped and counted (space 2, 0x05).
+   * - A pose made while 62 poses wait in the pose history
+     - The oldest of them, the third oldest waiting pose, is dropped and counted (space 2, 0x05).
      - the pose queue's unit bench
    * - A camera enable write and that camera's ``pix_sof`` at one edge
      - The frame uses the old mask.

@@ -92,7 +92,8 @@ Units and pipeline
      - 8
    * - fclk
      - state store and pose history
-     - nominal state, landmarks, P*H', gains, calibration and configuration, and a queue of 62 poses
+     - nominal state, landmarks, P*H', gains, calibration and configuration, and the pose history, in which up to 62
+       poses wait
      - 3
    * - fclk
      - IMU receiver, pose transmitter
@@ -608,10 +609,12 @@ store, and a program uses the values committed before it starts.
 Pose queue
 ----------
 
-Each IMU program writes its pose into the pose history SRAM, a queue of 64 slots of four words, and a reader hands
-the oldest pose to the pose port. Up to 62 poses wait in the queue besides the one offered at the port. When a pose is
-pushed with 62 waiting, the oldest waiting pose is dropped and counted (space 2, 0x05). The filter therefore never
-waits for ``pose_ready``, and a stalled receiver delays neither the IMU port nor the updates.
+Each IMU program writes its pose into the pose history SRAM, a queue of 64 slots of four words, in which up to 62
+poses wait. A reader moves the oldest pose into the history's output register, and the pose transmitter takes it
+into its output register, or into its skid register while ``pose_ready`` is low. With the port stalled, 64 poses
+therefore wait behind the one offered. A pose pushed while 62 wait in the SRAM drops the oldest of them, the third
+oldest waiting pose, and counts it (space 2, 0x05). The filter therefore never waits for ``pose_ready``, and a
+stalled receiver delays neither the IMU port nor the updates.
 
 Host mode
 ---------
