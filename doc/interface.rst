@@ -1029,8 +1029,8 @@ The filter's own predictions carry zero drift. It only predicts and captures pat
 4.5 to 1274.5 and rows 4.5 to 1018.5, so the top row is 1 to 1015 and the left column 1 to 1271, and the capture window
 (rows ``top - 1`` to ``top + 8``, columns ``left - 1`` to ``left + 8``) lies inside the image. A capture window that
 leaves the image completes at once with a zero template and zero moments. The block always takes the active image as
-1280 by 1024, so a test that sends shorter lines or frames must keep its patches and capture windows inside what it
-sends, or they never complete.
+1280 by 1024. When a test sends shorter lines or frames, a patch or capture window that does not lie inside what it
+sends leaves the sums of every patch and the drop counts undefined.
 
 The filter discards a measurement whose generation differs from the view's present generation (space 2, 0x01), and one
 whose landmark is not initialized (space 2, 0x06). It keeps at most two captures outstanding, and a capture complete

@@ -340,8 +340,8 @@ A row is dropped, with its patch for the frame, in each of these cases:
 - the completion-queue guard below is full.
 
 Every dropped patch is counted once at the lane-overflow counter (space 1, 0x01), and its rows already accepted are
-stored but never sent. No pixel line pattern loses a patch without a count, and no minimum spacing between lines of
-one camera is needed for correct results. Lines that come closer than the plan needs only cost patches.
+stored but never sent. While every patch lies inside the lines and frames sent, no pixel line pattern loses a patch
+without a count, and no minimum spacing between lines of one camera is needed for correct results. Lines that come closer than the plan needs only cost patches.
 
 The completion-queue guard counts, for each prediction SRAM, the rows that have been accepted but not yet taken from its
 completion queue. A row is accepted only while that count is below ``CQ_DEPTH + 4*LANES`` (21 at four lanes), because
