@@ -468,16 +468,18 @@ an IMU word that arrives during an update waits for it.
    * - Program
      - Length in ``fclk`` cycles
    * - IMU word: gyro preintegration, covariance propagation, pose
-     - 33,721
+     - 33,721, and 33,719 in host mode
    * - IMU word that ends with a prediction round
-     - 35,900 to 36,400
+     - 34,490 with no landmark to 49,086 with 24 landmarks in view of four calibrated cameras
    * - Measurement, for each scalar update
      - 2,675 to 2,778
 
-At 1 kHz an IMU word comes every 900,000 ``fclk`` cycles, so propagation takes about 4% of the filter's time and
-leaves room for about 300 scalar updates between IMU words. Propagation applies the transition as elementary
-factors, three covariance elements a pass. The time step is the configured ``dt``, not the difference of the IMU
-timestamps, and the timestamp of the IMU word is copied into its pose.
+The lengths of an IMU word come from the reference model, which runs the microcode cycle by cycle. The longest round
+predicts or captures all 96 views. At 1 kHz an IMU word comes every 900,000 ``fclk`` cycles, so an IMU word takes 3.7%
+of the filter's time, and at most 5.5% with a prediction round, which leaves room for about 300 scalar updates between
+IMU words. Propagation applies the transition as elementary factors, three covariance elements a pass. The time step is
+the configured ``dt``, not the difference of the IMU timestamps, and the timestamp of the IMU word is copied into its
+pose.
 
 Arithmetic
 ----------
