@@ -842,13 +842,14 @@ A capture request names the window's camera, frame, top row and left column, and
 Reset of one domain
 ===================
 
-Any one domain can be reset while the other two keep running. No port accepts a transfer while the logic behind it is
-in reset. ``imu_ready``, ``pose_valid`` and ``ring_out_valid`` are gated by their domain's synchronized reset, so they
-fall as the reset pin falls, not one clock later, and no handshake completes at any edge after the pin falls. Every
-FIFO and handshake that crosses into the resetting domain is cleared at both ends, and the live end freezes first. A
-reader at the live end then sees the FIFO empty and a writer sees it full, until the reset has been released on both
-sides. The freeze and its release pass through synchronizers into the live clock, so the live side only ever sees
-synchronized changes.
+Any one domain can be reset while the other two keep running. No port accepts a transfer while the logic behind it is in
+reset. ``imu_ready``, ``pose_valid`` and ``ring_out_valid`` are gated by their domain's synchronized reset, so they fall
+as the reset pin falls, not one clock later, and no handshake completes at any edge after the pin falls. Every FIFO and
+handshake that crosses into the resetting domain is cleared at both ends, and the live end freezes first. A reader at
+the live end then sees the FIFO empty and a writer sees it full. The resetting end drops its request at its first edge
+out of reset, and the live end unfreezes three of its own cycles later, before the resetting end does. Entries that a
+live writer pushes in between wait in the FIFO until the resetting end unfreezes too. The freeze and its release pass
+through synchronizers into the live clock, so the live side only ever sees synchronized changes.
 
 .. list-table::
    :header-rows: 1

@@ -710,7 +710,9 @@ Each FIFO end has a reset handshake, so that the live side only ever sees synchr
 2. The request is synchronized into the live clock. The live side freezes its end, clears its own pointer, and raises
    its acknowledge. While frozen, the live reader sees the FIFO empty and the live writer sees it full.
 3. The acknowledge is synchronized back, and only then does the resetting side clear its pointer.
-4. Release runs the same handshake in reverse, and the live side unfreezes last.
+4. Once released, the resetting side drops its request. The live side unfreezes three of its cycles later, when the
+   fall has passed its synchronizer, and drops its acknowledge a cycle after that. The resetting side unfreezes only
+   when the fallen acknowledge has come back through its own synchronizer, so the live side unfreezes first.
 
 A freeze asserted asynchronously in the live domain was rejected. It can reach the empty flag and the pointer
 increment by different paths within one cycle, so that a pop moves the pointer without taking the data and skips an
