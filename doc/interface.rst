@@ -605,7 +605,8 @@ Space 2, filter (``fclk``)
    * - 0x16
      - RW
      - 0x0008
-     - prediction period, in IMU words between prediction rounds, bits 7:0 (a write of 0 is taken as 1)
+     - prediction period, in IMU words between prediction rounds, bits 7:0 (a write of 0 is taken as 1). A new
+       period applies after the next round.
    * - 0x18 to 0x1A
      - RW
      - 0x0000
@@ -984,11 +985,12 @@ ports.
        too.
      - ``stalls``
    * - Two capture completes on the measurement FIFO
-     - The capture engine with the lower number goes first.
+     - A capture request takes engine 0 if it is free, else engine 1. The capture engine with the lower number goes
+       first.
      - ``zero_a_capture``
    * - Two done slots at the sender
-     - The order is free. The bench matches measurements by slot, generation and frame.
-     - ``workload``
+     - The lower slot goes first.
+     - ``stalls``
    * - A patch that starts while its slot's previous measurement is still waiting
      - The new patch is not started and is counted (space 1, 0x02).
      - ``stalls``
