@@ -516,9 +516,10 @@ Each skipped update is counted. H keeps its 9 non-zeros in both updates.
 
 Before the updates the filter checks the entry. A measurement whose generation differs from the view's present
 generation is discarded as stale. A measurement of a view whose landmark is not initialized, and a landmark that
-projects behind the camera (nearer than the configured minimum depth), are discarded too. Each update projects the
-landmark again, so the second update is linearized after the first has been applied. The counters are listed in the
-Lobelia-VIO interface, section Register map.
+projects behind the camera (nearer than the configured minimum depth), are discarded too. The generation is checked
+first, so an entry that fails both checks counts as stale (space 2, 0x01). Each update projects the landmark again, so
+the second update is linearized after the first has been applied. The counters are listed in the Lobelia-VIO interface,
+section Register map.
 
 Update budget
 -------------
