@@ -452,9 +452,10 @@ A taken header that is not followed by a valid word in the next cycle is dropped
 Register map
 ============
 
-Every register is 16 bits wide. A read of an address that is not listed returns 0x0000, and a write to it or to a
-read-only register changes nothing. Both are answered as usual. Space 3 behaves the same way at every address. A
-register's reset value is set by its own domain's reset alone.
+Every register is 16 bits wide. Bits outside a register's listed fields read 0, and writes to them are ignored. A read
+of an address that is not listed returns 0x0000, and a write to it or to a read-only register changes nothing. Both are
+answered as usual. Space 3 behaves the same way at every address. A register's reset value is set by its own domain's
+reset alone.
 
 A register write in the ``pclk`` or ``fclk`` space takes effect at one clock edge of that domain. A read returns the
 value that the register held just before that edge, so a counter that steps at the same edge is read before it steps.
@@ -864,6 +865,8 @@ through synchronizers into the live clock, so the live side only ever sees synch
      - Every slot is emptied, the done mask, completion queues and captures are cleared, lanes go idle, frame numbers
        return to 3 and the space 1 counters to 0. The camera enable mask returns to 0x000F. Pixel words are ignored
        until the release.
+       The templates and the moments in the slot words are undefined after the reset, so a slot is captured again
+       before it is predicted.
      - The filter sees no measurement while the reset lasts, and every command that it or the host issues then is
        lost. Entries of both FIFOs are lost. Told through a synchronized flag, the filter takes every capture as lost,
        forgets every view's template and returns each camera's frame number to 3, and its prediction rounds after the
@@ -884,10 +887,11 @@ through synchronizers into the live clock, so the live side only ever sees synch
      - A register request under way is abandoned. The destination drops its acknowledge when the request falls, so
        the access is done at most once. Tracking and configuration are not disturbed.
 
-A ring request to a space whose domain is in reset waits and is carried out when that domain's reset ends. If the
-reset began during the access, the access is repeated after it, so a write lands in the freshly reset register and a
-read returns the value after reset. The response then leaves as usual. The master repeats any request whose response
-was lost to an ``rclk`` reset.
+A ring request to a space whose domain is in reset waits and is carried out when that domain's reset ends. If the reset
+began during the access, the access is repeated after it, so a write lands in the freshly reset register and a read
+returns the value after reset. The response then leaves as usual. The master repeats any request whose response was lost
+to an ``rclk`` reset. A read of 0x4F and a write of 0x15 or 0x1A in space 2 whose response was lost may have been
+carried out, so the master does not simply repeat them.
 
 A transfer offered in the first cycle after a reset ends is taken, as `Clocks and resets`_ gives the edges. A pixel
 line that starts at the fourth ``pclk`` edge after ``prst_n`` rises is processed in full, and its camera's frame
