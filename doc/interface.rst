@@ -357,6 +357,10 @@ carries 1,000 words a second in operation, and a test may send them faster, sinc
      - timestamp
      - 1 us per LSB
 
+The world z axis points up and gravity is (0, 0, -g), with g the configured gravity. The accelerometer measures specific
+force, so a level body at rest reads +g on z. Gyro rates are in the body frame, and the filter subtracts its bias
+estimates from both.
+
 Pose port
 =========
 
