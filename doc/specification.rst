@@ -481,6 +481,56 @@ IMU words. Propagation applies the transition as elementary factors, three covar
 the configured ``dt``, not the difference of the IMU timestamps, and the timestamp of the IMU word is copied into its
 pose.
 
+After an ``fclk`` reset the nominal state is zero but for the identity attitude, and the covariance is zero but for
+the diagonal of the IMU states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - IMU states
+     - Error-state indices
+     - Initial variance
+   * - attitude
+     - 0 to 2
+     - 1e-4 rad^2
+   * - position
+     - 3 to 5
+     - 1e-6 m^2
+   * - velocity
+     - 6 to 8
+     - 1e-2 m^2/s^2
+   * - gyro bias
+     - 9 to 11
+     - 1e-6 rad^2/s^2
+   * - accelerometer bias
+     - 12 to 14
+     - 1e-3 m^2/s^4
+
+In what follows ``R`` is the nominal attitude as a body-to-world rotation, ``[s]x`` the cross-product matrix of a vector
+``s``, and ``w`` and ``f`` are the IMU word's rates and accelerations less the bias estimates.
+
+The attitude error ``theta`` is in the body frame, so the true attitude is ``R (I + [theta]x)``. After each scalar
+update the filter folds it into the quaternion as ``q * (1, theta/2)``, takes one Newton step towards unit norm and
+clears it. The other error states add to their nominal states.
+
+Each IMU word moves the nominal state by one Euler step, ``p += vel dt`` with the old velocity,
+``vel += (R f - (0, 0, g)) dt`` and ``q = q * (1, w dt/2)`` with the same normalization. Propagation then applies the
+first-order transition ``F = I + A dt``. ``A`` holds ``-[w]x`` for attitude on attitude, ``-I`` for attitude on gyro
+bias, ``I`` for position on velocity, ``-R [f]x`` for velocity on attitude and ``-R`` for velocity on accelerometer
+bias, with ``R`` taken before the step. The elementary factors are applied positions first, then velocities, then
+attitudes, so the attitude block differs from ``I - [w dt]x`` by terms of order ``(w dt)^2``.
+
+A landmark at ``L`` lies at ``m = R' (L - p)`` in the body frame and at ``x`` in the camera (Lobelia-VIO interface,
+section State store). With ``R_c`` the camera's rotation, let ``J_col = (fx / x2) [1, 0, -x0/x2] R_c`` and
+``J_row = (fy / x2) [0, 1, -x1/x2] R_c``. ``H_col`` is then ``J_col [m]x`` on the attitude, ``-J_col R'`` on the
+position and ``J_col R'`` on the landmark, and ``H_row`` is the same with ``J_row``.
+
+The innovation of the first update is ``(u0 - u) + (b/a) (v0 - v) - y1/4``, and that of the second
+``(v0 - v) - y2/4``. Here ``u0 = left + 3.5`` and ``v0 = top + 3.5`` come from the entry, and ``u`` and ``v`` are
+projected from the present state. The factor -1/4 appears because each gradient is a quarter of the intensity slope,
+so a patch displaced by ``d`` pixels gives sums of about ``-4 [[a, b], [b, c]] d``.
+
 Arithmetic
 ----------
 
