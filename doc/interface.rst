@@ -794,8 +794,8 @@ other is dropped and counted (0x0B).
 Host mode is set by writing 1 to 0x1B. In host mode the filter makes no prediction or update of its own. It still takes
 IMU words and sends poses, and it still consumes frame-start entries to follow each camera's frame number. Every other
 measurement FIFO entry is held for read-back. Outside host mode only the entries of slots 96 to 127 are held. A capture
-complete for a capture that the filter requested ends that capture when it is held. A held entry is counted in no space
-2 counter.
+complete for a capture that the filter requested ends that capture when it is held. A held entry is counted in no
+space 2 counter.
 
 The read-back buffer holds one entry. While it is full, 0x1C bit 0 reads 1, and an entry to be held waits at the head of
 the measurement FIFO, which then fills behind it. The FIFO holds nine entries and the vision side's sender one more, so

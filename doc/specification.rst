@@ -341,7 +341,8 @@ A row is dropped, with its patch for the frame, in each of these cases:
 
 Every dropped patch is counted once at the lane-overflow counter (space 1, 0x01), and its rows already accepted are
 stored but never sent. While every patch lies inside the lines and frames sent, no pixel line pattern loses a patch
-without a count, and no minimum spacing between lines of one camera is needed for correct results. Lines that come closer than the plan needs only cost patches.
+without a count, and no minimum spacing between lines of one camera is needed for correct results. Lines that come
+closer than the plan needs only cost patches.
 
 The completion-queue guard counts, for each prediction SRAM, the rows that have been accepted but not yet taken from its
 completion queue. A row is accepted only while that count is below ``CQ_DEPTH + 4*LANES`` (21 at four lanes), because
@@ -664,10 +665,10 @@ Pose queue
 
 Each IMU program writes its pose into the pose history SRAM, a queue of 64 slots of four words, in which up to 62
 poses wait. A reader moves the oldest pose into the history's output register, and the pose transmitter takes it
-into its output register, or into its skid register while ``pose_ready`` is low. With the port stalled, 64 poses
-therefore wait behind the one offered. A pose pushed while 62 wait in the SRAM drops the oldest of them, the third
-oldest waiting pose, and counts it (space 2, 0x05). The filter therefore never waits for ``pose_ready``, and a
-stalled receiver delays neither the IMU port nor the updates.
+into its output register, or into its skid register while ``pose_ready`` is low, so with the port stalled 64 poses
+wait behind the one offered. A pose pushed while 62 wait in the SRAM drops the oldest of them, the third oldest
+waiting pose, and counts it (space 2, 0x05). The filter therefore never waits for ``pose_ready``, and a stalled
+receiver delays neither the IMU port nor the updates.
 
 Host mode
 ---------
