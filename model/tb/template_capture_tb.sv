@@ -61,6 +61,7 @@ module template_capture_tb;
     .px_col(px[20:10]),
     .px_data(px[9:0]),
     .px_sol(px[35]),
+    .px_masked_sol(1'b0),
     .px_eol(px[36]),
     .px_sof(px[37]),
     .px_eof(px[38]),

@@ -1,4 +1,8 @@
 // Per-camera row, column, frame and timestamp tracking of the registered pixel bus
+//
+// Each camera's enable bit (in_keep) is taken at its pix_sof and holds for the whole frame. Pixels of a frame that
+// started disabled leave with out_valid low, and the first pixel of each of its lines raises out_masked_sol instead,
+// so the capture engines can still find their window's line.
 module pixel_decode
   import lobelia_pkg::*;
 (
@@ -26,10 +30,12 @@ module pixel_decode
   output logic out_sof,
   output logic out_eof,
   output logic [TS_W-1:0] out_line_ts,
-  output logic [1:0] out_tag
+  output logic [1:0] out_tag,
+  output logic out_masked_sol
 );
 
   logic [CAMERAS-1:0] synced;
+  logic [CAMERAS-1:0] enabled;
   logic [ROW_W-1:0] row [CAMERAS];
   logic [1:0] frame [CAMERAS];
   logic [TS_W-1:0] ts_shift;
@@ -38,6 +44,7 @@ module pixel_decode
   logic [ROW_W-1:0] next_row;
   logic [1:0] next_frame;
   logic next_synced;
+  logic next_enabled;
 
   assign pixel = in_valid && !in_ts;
   assign line_first = pixel && in_sol;
@@ -53,11 +60,13 @@ module pixel_decode
   end
 
   assign next_synced = synced[in_cam] || in_sof;
+  assign next_enabled = in_sof ? in_keep : enabled[in_cam];
 
   // camera state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       synced <= '0;
+      enabled <= '0;
       for (int c = 0; c < CAMERAS; c++) begin
         row[c] <= '1;
         frame[c] <= 2'd3;
@@ -66,6 +75,7 @@ module pixel_decode
       row[in_cam] <= next_row;
       frame[in_cam] <= next_frame;
       synced[in_cam] <= next_synced;
+      enabled[in_cam] <= next_enabled;
     end
   end
 
@@ -97,16 +107,18 @@ module pixel_decode
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+      out_masked_sol <= 1'b0;
       out_col <= '0;
       out_tag <= '0;
     end else begin
-      out_valid <= pixel && in_keep && (in_sol ? next_synced : synced[in_cam]);
+      out_valid <= pixel && (in_sol ? next_enabled : enabled[in_cam]);
+      out_masked_sol <= line_first && next_synced && !next_enabled;
       if (line_first) begin
         out_col <= '0;
       end else if (pixel) begin
         out_col <= out_col + 1'b1;
       end
-      if (line_first && in_keep && next_synced) begin
+      if (line_first && next_enabled) begin
         out_tag <= out_tag + 1'b1;
       end
     end

@@ -3,7 +3,9 @@
 // The bus is registered at the pins and decoded twice. The early decode tells the scheduler which line
 // has started, and the same words pass through a delay line before the second decode, so the stream
 // that reaches the lanes and capture engines runs DELAY + 2 cycles behind the early view. The
-// scheduler spends that lead fetching template rows for the line's first patches.
+// scheduler spends that lead fetching template rows for the line's first patches. A frame that
+// starts with its camera disabled reaches neither view as pixels, and the broadcast marks only
+// its line starts (px_masked_sol) for the capture engines.
 module pixel_input
   import lobelia_pkg::*;
 #(
@@ -40,7 +42,8 @@ module pixel_input
   output logic px_sof,
   output logic px_eof,
   output logic [TS_W-1:0] px_line_ts,
-  output logic [1:0] px_line_tag
+  output logic [1:0] px_line_tag,
+  output logic px_masked_sol
 );
 
   localparam int WORD_W = PIX_W + 9;
@@ -69,6 +72,7 @@ module pixel_input
   logic late_eof;
   logic [TS_W-1:0] late_line_ts;
   logic [1:0] late_tag;
+  logic late_masked_sol;
 
   logic fan_valid;
   logic [1:0] fan_cam;
@@ -82,8 +86,9 @@ module pixel_input
   logic fan_eof;
   logic [TS_W-1:0] fan_line_ts;
   logic [1:0] fan_tag;
+  logic fan_masked_sol;
 
-  // pin registers; the enable mask is sampled once here so that both decodes agree
+  // pin registers; each decode takes the enable bit of a pix_sof word for its frame, so both decodes agree
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pin_word <= '0;
@@ -116,7 +121,8 @@ module pixel_input
     .out_sof(),
     .out_eof(),
     .out_line_ts(),
-    .out_tag(early_tag)
+    .out_tag(early_tag),
+    .out_masked_sol()
   );
 
   assign line_start = early_valid && early_sol;
@@ -167,7 +173,8 @@ module pixel_input
     .out_sof(late_sof),
     .out_eof(late_eof),
     .out_line_ts(late_line_ts),
-    .out_tag(late_tag)
+    .out_tag(late_tag),
+    .out_masked_sol(late_masked_sol)
   );
 
   // two-stage fan-out
@@ -178,22 +185,26 @@ module pixel_input
       fan_eol <= 1'b0;
       fan_sof <= 1'b0;
       fan_eof <= 1'b0;
+      fan_masked_sol <= 1'b0;
       px_valid <= 1'b0;
       px_sol <= 1'b0;
       px_eol <= 1'b0;
       px_sof <= 1'b0;
       px_eof <= 1'b0;
+      px_masked_sol <= 1'b0;
     end else begin
       fan_valid <= late_valid;
       fan_sol <= late_valid && late_sol;
       fan_eol <= late_valid && late_eol;
       fan_sof <= late_valid && late_sof;
       fan_eof <= late_valid && late_eof;
+      fan_masked_sol <= late_masked_sol;
       px_valid <= fan_valid;
       px_sol <= fan_sol;
       px_eol <= fan_eol;
       px_sof <= fan_sof;
       px_eof <= fan_eof;
+      px_masked_sol <= fan_masked_sol;
     end
   end
 

@@ -5,7 +5,8 @@
 // waits four frames for its frame number. The engine then takes the 10x10
 // window from the pixel stream, hands out each template row as it completes
 // and reports the gradient moments and the top row's timestamp. A window that
-// leaves the active image completes at once with eight zero rows, zero
+// leaves the active image, or whose line top-1 comes in a frame that started
+// with its camera disabled, completes at once with eight zero rows, zero
 // moments and a zero timestamp.
 module template_capture
   import lobelia_pkg::*;
@@ -21,6 +22,7 @@ module template_capture
   input  logic [COL_W-1:0] px_col,
   input  logic [PIX_W-1:0] px_data,
   input  logic px_sol,
+  input  logic px_masked_sol,
   input  logic px_eol,
   input  logic px_sof,
   input  logic px_eof,
@@ -103,6 +105,7 @@ module template_capture
 
   // window and gradients
   logic start;
+  logic start_masked;
   logic grad_valid;
   logic grad_last;
   logic row_done;
@@ -122,6 +125,7 @@ module template_capture
     .px_col(px_col),
     .px_data(px_data),
     .px_sol(px_sol),
+    .px_masked_sol(px_masked_sol),
     .camera(camera),
     .frame(frame),
     .row_first(row_first),
@@ -129,6 +133,7 @@ module template_capture
     .waiting(state == WAIT),
     .capturing(state == CAPTURE),
     .start(start),
+    .start_masked(start_masked),
     .take(take),
     .grad_valid(grad_valid),
     .grad_last(grad_last),
@@ -256,6 +261,8 @@ module template_capture
         WAIT: begin
           if (start) begin
             state <= CAPTURE;
+          end else if (start_masked) begin
+            state <= FILL;
           end
         end
         CAPTURE: begin

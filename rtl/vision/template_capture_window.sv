@@ -17,6 +17,7 @@ module template_capture_window (
   input  logic [10:0] px_col,
   input  logic [9:0] px_data,
   input  logic px_sol,
+  input  logic px_masked_sol,
 
   input  logic [1:0] camera,
   input  logic [1:0] frame,
@@ -26,6 +27,7 @@ module template_capture_window (
   input  logic capturing,
 
   output logic start,
+  output logic start_masked,
   output logic take,
   output logic grad_valid,
   output logic grad_last,
@@ -44,6 +46,7 @@ module template_capture_window (
   assign column_offset = px_col - column_first;
 
   logic match_stream;
+  logic match_masked;
   logic match_row;
   logic match_column;
   logic match_sol;
@@ -54,8 +57,10 @@ module template_capture_window (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       match_stream <= 1'b0;
+      match_masked <= 1'b0;
     end else begin
       match_stream <= px_valid && (px_cam == camera) && (px_frame == frame);
+      match_masked <= px_masked_sol && (px_cam == camera) && (px_frame == frame);
     end
   end
 
@@ -72,6 +77,7 @@ module template_capture_window (
   logic template_pixel;
 
   assign start = waiting && match_stream && match_sol && match_row && (match_row_offset == 4'd0);
+  assign start_masked = waiting && match_masked && match_row && (match_row_offset == 4'd0);
   assign take = (capturing || start) && match_stream && match_row && match_column;
   assign template_pixel = (match_row_offset >= 4'd2) && (match_column_offset >= 4'd1) && (match_column_offset <= 4'd8);
 

@@ -57,6 +57,7 @@ module vision_core
   logic px_eof;
   logic [TS_W-1:0] px_line_ts;
   logic [1:0] px_line_tag;
+  logic px_masked_sol;
 
   logic header_write;
   logic [6:0] header_write_slot;
@@ -173,7 +174,8 @@ module vision_core
     .px_sof(px_sof),
     .px_eof(px_eof),
     .px_line_ts(px_line_ts),
-    .px_line_tag(px_line_tag)
+    .px_line_tag(px_line_tag),
+    .px_masked_sol(px_masked_sol)
   );
 
   command_decode u_command_decode (
@@ -311,6 +313,7 @@ module vision_core
       .px_col(px_col),
       .px_data(px_data),
       .px_sol(px_sol),
+      .px_masked_sol(px_masked_sol),
       .px_eol(px_eol),
       .px_sof(px_sof),
       .px_eof(px_eof),
