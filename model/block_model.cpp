@@ -10,7 +10,9 @@ long fclk_to_pclk(long cycles) {
   return (cycles * 1111 + 985) / 986;
 }
 
+constexpr int kSpaceVision = 1;
 constexpr int kSpaceFilter = 2;
+constexpr int kCameraMask = 0x10;
 constexpr int kFirstSpareSlot = 96;
 constexpr uint64_t kHostCommandMask = (uint64_t(1) << 45) - 1;
 
@@ -28,15 +30,19 @@ bool BlockModel::stalled(long cycle) const {
 }
 
 std::vector<RingWrite> BlockModel::ring_writes() const {
-  std::vector<RingWrite> writes(setup_);
-  std::vector<TimedCommand> ordered(host_commands_);
-  std::stable_sort(ordered.begin(), ordered.end(), [](const TimedCommand& x, const TimedCommand& y) { return x.cycle < y.cycle; });
-  for (const auto& command : ordered) {
+  std::vector<RingWrite> timed;
+  for (const auto& command : host_commands_) {
     uint64_t entry = command.entry & kHostCommandMask;
-    writes.push_back({command.cycle, true, kSpaceFilter, host_register::kCommandLow, uint16_t(entry)});
-    writes.push_back({command.cycle, true, kSpaceFilter, host_register::kCommandMiddle, uint16_t(entry >> 16)});
-    writes.push_back({command.cycle, true, kSpaceFilter, host_register::kCommandHigh, uint16_t(entry >> 32)});
+    timed.push_back({command.cycle, true, kSpaceFilter, host_register::kCommandLow, uint16_t(entry)});
+    timed.push_back({command.cycle, true, kSpaceFilter, host_register::kCommandMiddle, uint16_t(entry >> 16)});
+    timed.push_back({command.cycle, true, kSpaceFilter, host_register::kCommandHigh, uint16_t(entry >> 32)});
   }
+  for (const auto& write : mask_writes_) {
+    timed.push_back({write.cycle, true, kSpaceVision, kCameraMask, uint16_t(write.mask)});
+  }
+  std::stable_sort(timed.begin(), timed.end(), [](const RingWrite& x, const RingWrite& y) { return x.cycle < y.cycle; });
+  std::vector<RingWrite> writes(setup_);
+  writes.insert(writes.end(), timed.begin(), timed.end());
   return writes;
 }
 
@@ -56,6 +62,9 @@ void BlockModel::run_vision() {
   for (const auto& command : commands_) {
     vision_.command(command.cycle, command.entry);
   }
+  for (const auto& mask : core_masks_) {
+    vision_.camera_mask(mask.cycle, mask.mask);
+  }
   long end = stream_.length() + 20000;
   for (long cycle = 0; cycle <= end; cycle += 4) {
     vision_.run_until(cycle);
@@ -69,6 +78,12 @@ void BlockModel::run_block(const HostTiming& timing) {
   vision_.set_reader_always_ready(false);
   for (const auto& command : commands_) {
     vision_.command(command.cycle, command.entry);
+  }
+  // A mask write is a single ring write, so the three ring timings bracket its arrival.
+  core_masks_.clear();
+  for (const auto& write : mask_writes_) {
+    core_masks_.push_back({write.cycle + timing.command_latency, write.mask});
+    vision_.camera_mask(write.cycle + timing.command_latency, write.mask);
   }
   for (const auto& write : setup_) {
     if (write.space != kSpaceFilter) {

@@ -18,6 +18,11 @@ struct TimedImu {
   Bits word{128};
 };
 
+struct TimedMask {
+  long cycle;  // pclk cycle: at the vision core's register, or the host's ring write
+  int mask;
+};
+
 struct ReaderStall {
   long from;
   long to;
@@ -59,6 +64,10 @@ class BlockModel {
   // a command that the host issues through registers 0x18 to 0x1A
   void add_host_command(long cycle, uint64_t entry) { host_commands_.push_back({cycle, entry}); }
   void add_setup_write(int space, int address, uint16_t data) { setup_.push_back({0, false, space, address, data}); }
+  // a camera enable mask that the host writes through the ring during the stream
+  void add_mask_write(long cycle, int mask) { mask_writes_.push_back({cycle, mask}); }
+  // a camera enable mask that reaches the vision core's register at the cycle
+  void add_core_mask(long cycle, int mask) { core_masks_.push_back({cycle, mask}); }
   void add_imu(long cycle, const Bits& word) { imus_.push_back({cycle, word}); }
   void add_stall(long from, long to) { stalls_.push_back({from, to}); }
 
@@ -74,6 +83,8 @@ class BlockModel {
   // commands as the vision core takes them
   const std::vector<TimedCommand>& commands() const { return commands_; }
   const std::vector<TimedCommand>& host_commands() const { return host_commands_; }
+  // mask writes as they reach the vision core
+  const std::vector<TimedMask>& core_masks() const { return core_masks_; }
   const std::vector<TimedImu>& imus() const { return imus_; }
   const std::vector<ReaderStall>& stalls() const { return stalls_; }
   const std::vector<Bits>& poses() const { return poses_; }
@@ -102,6 +113,8 @@ class BlockModel {
   std::vector<RingWrite> setup_;
   std::vector<TimedCommand> commands_;
   std::vector<TimedCommand> host_commands_;
+  std::vector<TimedMask> mask_writes_;
+  std::vector<TimedMask> core_masks_;
   std::vector<TimedImu> imus_;
   std::vector<ReaderStall> stalls_;
   std::vector<Bits> poses_;

@@ -110,6 +110,12 @@ void VisionModel::command(long cycle, uint64_t entry) {
   schedule(cycle, Kind::Command, long(commands_.size() - 1));
 }
 
+void VisionModel::camera_mask(long cycle, int mask) {
+  masks_.push_back(mask & 0xF);
+  mask_cycles_.push_back(cycle);
+  schedule(cycle, Kind::Mask, long(masks_.size() - 1));
+}
+
 void VisionModel::run_until(long cycle) {
   while (!events_.empty() && events_.begin()->first.first <= cycle) {
     auto it = events_.begin();
@@ -130,6 +136,10 @@ void VisionModel::run_until(long cycle) {
         break;
       case Kind::LineEnd:
         line_end(int(event.index));
+        break;
+      case Kind::Mask:
+        mask_ = masks_[size_t(event.index)];
+        note(when, format("camera enable mask %lx", mask_));
         break;
     }
     send(when);
@@ -246,33 +256,53 @@ void VisionModel::accept_capture(long cycle, int slot, const Prediction& request
     note(cycle, format("slot %ld: capture accepted", slot));
 
     if (outside_image(request.top, request.left)) {
-      // completes at once with a zero template
-      Slot& s = slots_[slot];
-      s.templ = Template();
-      s.has_template = true;
-      for (auto& sum : s.sums) {
-        sum = 0;
-      }
-      Entry entry;
-      entry.cycle = cycle;
-      entry.slot = slot;
-      entry.kind = kEntryCaptured;
-      entry.word.set(0, 36, request.pack());
-      entry.word.set(kEntrySlotLsb, 7, uint64_t(slot));
-      entry.word.set(kEntryKindLsb, 2, kEntryCaptured);
-      captured_.push_back(entry);
-      engine.busy = false;
+      complete_zero(cycle, engine);
       note(cycle, format("slot %ld: capture window outside the image, zero template", slot));
     }
     return;
   }
 }
 
+// A capture with no pixels completes at once with a zero template, zero
+// moments and a zero timestamp.
+void VisionModel::complete_zero(long cycle, Engine& engine) {
+  Slot& s = slots_[engine.slot];
+  s.templ = Template();
+  s.has_template = true;
+  for (auto& sum : s.sums) {
+    sum = 0;
+  }
+  Entry entry;
+  entry.cycle = cycle;
+  entry.slot = engine.slot;
+  entry.kind = kEntryCaptured;
+  entry.word.set(0, 36, engine.request.pack());
+  entry.word.set(kEntrySlotLsb, 7, uint64_t(engine.slot));
+  entry.word.set(kEntryKindLsb, 2, kEntryCaptured);
+  captured_.push_back(entry);
+  engine.busy = false;
+  engine.capturing = false;
+}
+
 void VisionModel::line_start(int index) {
   const Line& line = stream_.lines()[size_t(index)];
 
-  // frame start for the filter, at the camera's start of frame
+  // the enable bit is taken at the camera's start of frame
   if (line.row == 0) {
+    frame_enabled_[line.cam] = ((mask_ >> line.cam) & 1) != 0;
+    for (long changed : mask_cycles_) {
+      if (changed > line.first_cycle - kGuard && changed < line.sol_cycle + kGuard) {
+        ambiguous(line.sol_cycle, format("camera enable mask written at the start of frame of camera %ld", line.cam));
+      }
+    }
+    if (!frame_enabled_[line.cam]) {
+      note(line.sol_cycle, format("camera %ld: frame %ld starts disabled", line.cam, line.frame));
+    }
+  }
+  bool enabled = frame_enabled_[line.cam];
+
+  // frame start for the filter, at the camera's start of frame
+  if (line.row == 0 && enabled) {
     Entry& entry = frame_start_[line.cam];
     entry = Entry();
     entry.cycle = line.first_cycle;
@@ -295,7 +325,10 @@ void VisionModel::line_start(int index) {
       if (std::labs(engine.accepted - line.sol_cycle) < kGuard) {
         ambiguous(engine.accepted, format("capture of slot %ld accepted at the start of its window's first line", engine.slot));
       }
-      if (engine.accepted < line.sol_cycle) {
+      if (engine.accepted < line.sol_cycle && !enabled) {
+        complete_zero(line.sol_cycle, engine);
+        note(line.sol_cycle, format("slot %ld: capture window in a disabled frame, zero template", engine.slot));
+      } else if (engine.accepted < line.sol_cycle) {
         engine.capturing = true;
         engine.frame = line.frame;
         if (r.top + 8 >= stream_.spec().rows || r.left + 8 >= stream_.spec().width) {
@@ -304,6 +337,14 @@ void VisionModel::line_start(int index) {
         note(line.sol_cycle, format("slot %ld: capture window starts in frame %ld", engine.slot, line.frame));
       }
     }
+  }
+
+  // A disabled frame starts no patch, and a patch never spans two frames,
+  // so none of its lines carries a patch row.
+  if (!enabled) {
+    line_rows_[index] = {};
+    drain_commands(line.first_cycle);
+    return;
   }
 
   // patch starts; a prediction stays in force, so its patch runs each time

@@ -100,6 +100,8 @@ class VisionModel {
   void set_reader_always_ready(bool always) { reader_always_ready_ = always; }
 
   void command(long cycle, uint64_t entry);
+  // a write of the camera enable mask (space 1, 0x10) taking effect at the cycle
+  void camera_mask(long cycle, int mask);
   void run_until(long cycle);
   void run_all();
 
@@ -131,7 +133,7 @@ class VisionModel {
   static constexpr size_t kEntriesInFlight = kFifoEntries + 1;
 
  private:
-  enum class Kind { Command, LineStart, LineEnd };
+  enum class Kind { Command, LineStart, LineEnd, Mask };
   struct Event {
     Kind kind;
     long index;  // line index or command number
@@ -175,6 +177,7 @@ class VisionModel {
   void line_start(int index);
   void line_end(int index);
   void accept_capture(long cycle, int slot, const Prediction& request);
+  void complete_zero(long cycle, Engine& engine);
   void send(long cycle);
   void note(long cycle, const std::string& text);
   void ambiguous(long cycle, const std::string& text);
@@ -187,6 +190,13 @@ class VisionModel {
   long next_patch_ = 1;
   std::multimap<std::pair<long, long>, Event> events_;
   std::vector<uint64_t> commands_;
+  std::vector<int> masks_;
+  std::vector<long> mask_cycles_;
+  // Each camera's enable bit as taken at its latest start of frame. A frame
+  // that starts disabled starts no patch, sends no frame start and completes
+  // a capture whose window lies in it at once.
+  int mask_ = 0xF;
+  bool frame_enabled_[4] = {true, true, true, true};
   Slot slots_[layout::kSlots];
   Engine engines_[2];
   std::deque<uint64_t> command_queue_;
