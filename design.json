@@ -114,7 +114,9 @@
       "+test=stalls",
       "+test=ring",
       "+test=zero_a_capture",
-      "+test=tracking"
+      "+test=tracking",
+      "+test=masked_capture",
+      "+test=masked_frames"
     ],
     "timescale": "1ns/1ps"
   },

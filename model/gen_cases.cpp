@@ -52,6 +52,8 @@ int read_lanes(const std::string& package) {
   return std::stoi(match[1]);
 }
 
+struct Scenario;
+
 // Times of lines in a built stream, for placing commands.
 class Planner {
  public:
@@ -75,6 +77,10 @@ class Planner {
 
   // Row end, when the row's sums are stored.
   long stored(int cam, int frame, int row) const { return line(cam, frame, row).eol_cycle + VisionModel::kRowLatency; }
+
+  // A camera enable write issued at the cycle must reach the vision core
+  // between two starts of frame of every camera.
+  void mask_write(Scenario& scenario, long cycle, int mask) const;
 
   // First frame whose line top-1 starts after a capture taken at the cycle.
   int window_frame_from(int cam, int top, long taken) const {
@@ -133,6 +139,7 @@ struct Scenario {
   StreamSpec spec;
   Scene scene;
   std::vector<TimedCommand> commands;
+  std::vector<TimedMask> masks;
   std::vector<ReaderStall> stalls;
   std::vector<TimedImu> imus;
   bool host_mode = true;
@@ -146,6 +153,16 @@ struct CaptureTimes {
   long taken;
   long done;
 };
+
+void Planner::mask_write(Scenario& scenario, long cycle, int mask) const {
+  for (const Line& l : stream_.lines()) {
+    if (l.row == 0 && l.sol_cycle >= cycle && l.sol_cycle < cycle + kCommandLatest + kMargin) {
+      std::fprintf(stderr, "%s: the mask write of cycle %ld meets the start of frame of camera %d\n", scenario.name.c_str(), cycle, l.cam);
+      std::exit(1);
+    }
+  }
+  scenario.masks.push_back({cycle, mask});
+}
 
 // Captures through both engines. Each request is issued just in time to
 // reach the command FIFO before its engine frees at the end of the engine's
@@ -552,6 +569,76 @@ Scenario stalls(int) {
   return s;
 }
 
+// masked_capture: a capture whose window lies in a frame that starts with its
+// camera disabled completes at once with a zero template
+
+Scenario masked_capture(int) {
+  Scenario s;
+  s.name = "masked_capture";
+  s.spec = short_spec(14, 64, 5, 0xF);
+  s.spec.line_gap = 48;
+  s.scene = moving_texture(6, 2);
+  PixelStream stream(s.spec, s.scene);
+  Planner plan(stream);
+
+  // camera 2 off from frame 1, and on again from frame 2
+  plan.mask_write(s, plan.line(2, 0, 6).sol_cycle, 0xB);
+  plan.mask_write(s, plan.line(2, 1, 6).sol_cycle, 0xF);
+
+  // Slot 54's window lies in camera 2's frame 1 and slot 55's in its frame
+  // 2. Slot 54 is then predicted into frame 3, where its zero template gives
+  // the sums of the raw pixels.
+  long issue = plan.line(2, 0, 8).sol_cycle;
+  s.commands.push_back({issue, make_command(kKindCapture, 54, prediction(2, 1, 0, 3, 20))});
+  s.commands.push_back({issue + kCommandSpacing, make_command(kKindCapture, 55, prediction(2, 2, 0, 4, 40))});
+  long predict = plan.line(2, 1, 8).sol_cycle;
+  if (predict > plan.before(2, 3, 5)) {
+    std::fprintf(stderr, "masked_capture: the prediction comes too late for frame 3\n");
+    std::exit(1);
+  }
+  s.commands.push_back({predict, make_command(kKindPredict, 54, prediction(2, 3, 0, 5, 24))});
+  s.spec.frames = 5;
+  s.notes.push_back("camera 2's frame 1 starts disabled, so slot 54's capture completes there with a zero template; slot 55 is captured in frame 2, enabled again");
+  return s;
+}
+
+// masked_frames: a mask write in mid-frame changes nothing until the
+// camera's next start of frame
+
+Scenario masked_frames(int) {
+  Scenario s;
+  s.name = "masked_frames";
+  s.spec = short_spec(16, 64, 12, 0x1);
+  s.spec.line_gap = 48;
+  s.scene = moving_texture(4, 2);
+  PixelStream stream(s.spec, s.scene);
+  Planner plan(stream);
+
+  long done = capture_in_pairs(s, plan, {{10, 0, 3, 8, 0}, {11, 0, 3, 32, 0}, {12, 0, 5, 48, 0}, {20, 0, 6, 8, 0}, {21, 0, 6, 32, 0}}, 100);
+
+  // Slots 10 and 11 start at row 6 and slot 12 at row 1 of frame f, slots 20
+  // and 21 at row 6 of frame f+1.
+  long issue = done + kMargin;
+  int frame = plan.patch_frame(0, 1, issue + 4 * kCommandSpacing);
+  if (frame < 0 || !plan.has(0, frame + 2, 0)) {
+    std::fprintf(stderr, "masked_frames: no frame left for the patches\n");
+    std::exit(1);
+  }
+  s.commands.push_back({issue, make_command(kKindPredict, 10, prediction(0, frame, 0, 6, 8))});
+  s.commands.push_back({issue + kCommandSpacing, make_command(kKindPredict, 11, prediction(0, frame, 0, 6, 32))});
+  s.commands.push_back({issue + 2 * kCommandSpacing, make_command(kKindPredict, 12, prediction(0, frame, 0, 1, 48))});
+  s.commands.push_back({issue + 3 * kCommandSpacing, make_command(kKindPredict, 20, prediction(0, frame + 1, 0, 6, 8))});
+  s.commands.push_back({issue + 4 * kCommandSpacing, make_command(kKindPredict, 21, prediction(0, frame + 1, 0, 6, 32))});
+
+  // The camera is disabled after rows 0 to 2 of frame f, and enabled again
+  // after rows 0 and 1 of frame f+1.
+  plan.mask_write(s, plan.line(0, frame, 2).eol_cycle, 0x0);
+  plan.mask_write(s, plan.line(0, frame + 1, 1).first_cycle, 0x1);
+  s.spec.frames = frame + 3;
+  s.notes.push_back("frame f starts enabled, so slots 10, 11 and 12 are measured; frame f+1 starts disabled, so slots 20 and 21 are not started");
+  return s;
+}
+
 // workload: four cameras, one IMU word a frame and the filter in the loop,
 // with captures, predictions, measurements, updates and poses
 
@@ -718,6 +805,9 @@ std::unique_ptr<BlockModel> block_run(const PixelStream& stream, const Scenario&
   for (const auto& c : s.commands) {
     model->add_host_command(c.cycle, c.entry);
   }
+  for (const auto& mask : s.masks) {
+    model->add_mask_write(mask.cycle, mask.mask);
+  }
   for (const auto& st : s.stalls) {
     model->add_stall(st.from, st.to);
   }
@@ -828,6 +918,9 @@ bool write_case(const std::string& root, Scenario s, int lanes) {
   BlockModel core(stream, lanes);
   for (const auto& c : model->commands()) {
     core.add_command(c.cycle, c.entry);
+  }
+  for (const auto& mask : model->core_masks()) {
+    core.add_core_mask(mask.cycle, mask.mask);
   }
   for (const auto& st : s.stalls) {
     core.add_stall(st.from, st.to);
@@ -966,6 +1059,8 @@ int main(int argc, char** argv) {
       {"lane_overflow", lane_overflow},
       {"zero_a_capture", zero_a_capture},
       {"stalls", stalls},
+      {"masked_capture", masked_capture},
+      {"masked_frames", masked_frames},
       {"tracking", tracking},
   };
   std::vector<std::string> chosen;
