@@ -530,9 +530,9 @@ Space 1, vision (``pclk``)
 Addresses 0x06 to 0x0F read 0x0000.
 
 A camera's enable bit is sampled at each of its ``pix_sof``. Through a frame that starts with the bit low, none of that
-camera's patches starts, and a capture whose window lies in that frame completes at once with a zero template and zero
-moments. Rows, frame numbers and timestamps are kept as usual. A patch never spans two frames, so a change of the mask
-cuts no patch.
+camera's patches starts, a capture whose window lies in that frame completes at once with a zero template and zero
+moments, and no frame-start entry is sent. Rows, frame numbers and timestamps are kept as usual. A patch never spans two
+frames, so a change of the mask cuts no patch.
 
 Space 2, filter (``fclk``)
 --------------------------

@@ -232,7 +232,10 @@ The pixel input registers the bus at the pins and decodes it twice. An early vie
 started, and the same words pass through a delay line before the second decode, which keeps each camera's row,
 column, 2-bit frame number and line timestamp and broadcasts every pixel to the lanes and both capture engines through
 a two-stage fan-out. The lanes therefore see each pixel 20 cycles (``LEAD``) after the scheduler does, and the
-scheduler spends that lead fetching template rows.
+scheduler spends that lead fetching template rows. Each decode takes a camera's enable bit (space 1, 0x10) at the
+camera's ``pix_sof`` and keeps it for the whole frame. A frame that starts disabled reaches neither view as pixels,
+and the broadcast marks only the start of each of its lines, which is all that a capture engine needs to complete at
+once.
 
 Slots
 -----
@@ -393,8 +396,9 @@ and computes ``gx = (I(x+1,y) - I(x-1,y)) >>> 3`` and ``gy = (I(x,y+1) - I(x,y-1
 It writes each template row as soon as its three window rows have passed, and sums the moments a, b and c. When the
 window is done, it writes the slot word (the capture's prediction fields, the moments, the top row's timestamp and
 zero sums) and sends a capture complete with the same word through the measurement FIFO. There are two engines, and
-the filter keeps at most two captures outstanding. A window that leaves the active image completes at once with a
-zero template and zero moments, so every capture returns a capture complete.
+the filter keeps at most two captures outstanding. A window that leaves the active image, or whose line ``top - 1``
+comes in a frame that started with its camera disabled, completes at once with a zero template and zero moments, so
+every capture returns a capture complete.
 
 Sums unit
 ---------
@@ -413,10 +417,10 @@ After the eighth row is stored, the slot's bit is set in the done mask. The send
 reads the slot word into its output register, clears the bit and pushes the register into the measurement FIFO.
 One measurement can therefore wait in the sender's register while the FIFO is full.
 
-At each camera's ``pix_sof`` the sums unit also queues a frame-start entry, which carries the camera, its new frame
-number and the timestamp of that frame's row 0. One frame start waits per camera, and a newer one of the same camera
-replaces a waiting one. The measurement FIFO's input takes capture completes first, then frame starts, then the
-sender's measurements, so no frame start waits behind a backlog of measurements.
+At each camera's ``pix_sof`` that starts an enabled frame the sums unit also queues a frame-start entry, which carries
+the camera, its new frame number and the timestamp of that frame's row 0. One frame start waits per camera, and a newer
+one of the same camera replaces a waiting one. The measurement FIFO's input takes capture completes first, then frame
+starts, then the sender's measurements, so no frame start waits behind a backlog of measurements.
 
 Cameras out of step
 -------------------
@@ -637,8 +641,8 @@ following.
 Every command names the view's generation and the camera's next frame, which the filter knows from that camera's
 frame-start entries. A command therefore waits at most about one frame for its patch, unless the camera's frame started
 while the round ran (see `Cameras out of step`_). A capture complete makes the template
-usable unless its moments a and c are both zero, which is what a window outside the image returns, and the view is
-then captured again in a later round.
+usable unless its moments a and c are both zero, which is what a window outside the image or in a disabled frame
+returns, and the view is then captured again in a later round.
 
 Landmarks
 ---------
@@ -1220,11 +1224,18 @@ applies those writes to an idle filter.
        lies between the views' row moments, so two views skip their second update, and a second landmark projects
        outside the image, so the rounds skip its views. Poses, commands and the filter state match the model, and a
        command that names another camera's frame changes them.
+   * - ``masked_capture``
+     - Camera 2's frame 1 starts with its enable bit low, so a capture whose window lies there completes at once with a
+       zero template and zero moments. A prediction of that slot into a later, enabled frame returns the sums of the
+       raw pixels.
+   * - ``masked_frames``
+     - Mask writes in mid-frame. A frame that starts enabled measures its patches after the bit is cleared, and one
+       that starts disabled starts none after the bit is set again.
 
-The same scenarios also run at the vision core's boundary in a bench of the vision core alone, together with
-``back_to_back``. That scenario sends the dense band on one camera with 8 cycles between lines, so a line's hits must
-be planned while the previous line streams. The vision core's bench runs at ``LANES`` 4, 6 and 8, and the filter core's
-bench compares poses and commands with the model bit for bit.
+The same scenarios, but for the two with mask writes, also run at the vision core's boundary in a bench of the vision
+core alone, together with ``back_to_back``. That scenario sends the dense band on one camera with 8 cycles between
+lines, so a line's hits must be planned while the previous line streams. The vision core's bench runs at ``LANES`` 4, 6
+and 8, and the filter core's bench compares poses and commands with the model bit for bit.
 
 The model's own test ``dr4`` applies a diagonal-edge template and shows that the decorrelated updates leave the
 covariance along the edge unchanged.
