@@ -116,7 +116,8 @@
       "+test=zero_a_capture",
       "+test=tracking",
       "+test=masked_capture",
-      "+test=masked_frames"
+      "+test=masked_frames",
+      "+test=masked_tracking"
     ],
     "timescale": "1ns/1ps"
   },

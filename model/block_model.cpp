@@ -86,6 +86,10 @@ void BlockModel::run_block(const HostTiming& timing) {
     vision_.camera_mask(write.cycle + timing.command_latency, write.mask);
   }
   for (const auto& write : setup_) {
+    if (write.space == kSpaceVision && write.address == kCameraMask) {
+      core_masks_.push_back({0, write.data});
+      vision_.camera_mask(0, write.data);
+    }
     if (write.space != kSpaceFilter) {
       continue;
     }

@@ -686,6 +686,66 @@ Scenario workload(int) {
   return s;
 }
 
+// masked_tracking: the filter in the loop with camera 0 disabled from the
+// start. Camera 0's two views complete their captures at once with zero
+// moments, and the filter captures them again in a later round.
+
+Scenario masked_tracking(int) {
+  Scenario s;
+  s.name = "masked_tracking";
+  s.host_mode = false;
+  s.spec = short_spec(16, 1280, 6, 0x3);
+  s.spec.frame_gap = 2000;
+  const int dx16[4] = {12, -10, 6, -4};
+  const int dy16[4] = {4, 2, -3, 5};
+  s.scene = [dx16, dy16](int cam, int frame, int row, int col) { return texture(cam, frame, row, col, dx16[cam], dy16[cam], 23); };
+  PixelStream stream(s.spec, s.scene);
+  Planner plan(stream);
+
+  s.writes.push_back({1, 0x10, 0xE});
+
+  // camera 0 looks ahead and camera 1 backwards, both with their centre at column 640 and row 8
+  const int calibration = 144;
+  for (int cam = 0; cam < 2; cam++) {
+    int base = calibration + 8 * cam;
+    float facing = cam == 0 ? 1.0f : -1.0f;
+    window_write(s, base + 0, 100.0f, 100.0f);
+    window_write(s, base + 1, 640.0f, 8.0f);
+    window_write(s, base + 2, facing, 0.0f);
+    window_write(s, base + 3, 0.0f, 0.0f);
+    window_write(s, base + 4, 1.0f, 0.0f);
+    window_write(s, base + 5, 0.0f, 0.0f);
+    window_write(s, base + 6, facing, 0.0f);
+    window_write(s, base + 7, 0.0f, 0.0f);
+  }
+
+  // landmarks 0 and 1 ahead, seen by camera 0 only, and landmark 2 behind, seen by camera 1 only
+  const int landmark_staging = 192;
+  const float position[3][3] = {{-2.0f, -0.02f, 2.0f}, {2.0f, -0.02f, 2.0f}, {1.0f, -0.02f, -2.0f}};
+  for (int landmark = 0; landmark < 3; landmark++) {
+    window_write(s, landmark_staging, position[landmark][0], position[landmark][1]);
+    window_write(s, landmark_staging + 1, position[landmark][2], 0.0f);
+    s.writes.push_back({2, 0x15, uint16_t(0x8000 | landmark)});
+  }
+  s.writes.push_back({2, 0x16, 1});
+
+  long frame_cycles = plan.line(0, 1, 0).first_cycle - plan.line(0, 0, 0).first_cycle;
+  for (long k = 0; k < s.spec.frames; k++) {
+    long cycle = 2000 + k * frame_cycles;
+    Bits word(128);
+    word.set(0, 16, wrap_unsigned(82 + (k % 5), 16));
+    word.set(16, 16, wrap_unsigned(-41 + (k % 3), 16));
+    word.set(32, 16, wrap_unsigned(20, 16));
+    word.set(48, 16, wrap_unsigned(205, 16));
+    word.set(64, 16, wrap_unsigned(-102 + (k % 7), 16));
+    word.set(80, 16, wrap_unsigned(20091, 16));
+    word.set(96, 32, s.spec.time_base + uint32_t(k) * s.spec.frame_time);
+    s.imus.push_back({cycle, word});
+  }
+  s.notes.push_back("camera 0 is disabled, so its views' captures complete at once with zero moments and are requested again");
+  return s;
+}
+
 // tracking: the workload's loop for seven frames with the cameras out of
 // step, so that the first views measured are predicted again in a later
 // round and measured once more. Its IMU words move the leading one of every
@@ -1061,6 +1121,7 @@ int main(int argc, char** argv) {
       {"stalls", stalls},
       {"masked_capture", masked_capture},
       {"masked_frames", masked_frames},
+      {"masked_tracking", masked_tracking},
       {"tracking", tracking},
   };
   std::vector<std::string> chosen;

@@ -1881,7 +1881,7 @@ module lobelia_vio_tb;
       "ring": run_ring();
       "zero_a_capture": run_zero_a_capture();
       "late_prediction", "dense_band", "retire_queued", "lane_overflow", "tracking": run_model_case(test_name);
-      "masked_capture", "masked_frames": run_model_case(test_name);
+      "masked_capture", "masked_frames", "masked_tracking": run_model_case(test_name);
       default: fail($sformatf("unknown run %0s", test_name));
     endcase
     finish_run();
