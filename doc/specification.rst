@@ -1231,8 +1231,11 @@ applies those writes to an idle filter.
    * - ``masked_frames``
      - Mask writes in mid-frame. A frame that starts enabled measures its patches after the bit is cleared, and one
        that starts disabled starts none after the bit is set again.
+   * - ``masked_tracking``
+     - The filter in the loop with camera 0 disabled. The captures of camera 0's views complete at once with zero
+       moments and are requested again in a later round. Poses and commands match the model.
 
-The same scenarios, but for the two with mask writes, also run at the vision core's boundary in a bench of the vision
+The same scenarios, but for the three with mask writes, also run at the vision core's boundary in a bench of the vision
 core alone, together with ``back_to_back``. That scenario sends the dense band on one camera with 8 cycles between
 lines, so a line's hits must be planned while the previous line streams. The vision core's bench runs at ``LANES`` 4, 6
 and 8, and the filter core's bench compares poses and commands with the model bit for bit.
