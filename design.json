@@ -115,9 +115,7 @@
       "+test=ring",
       "+test=zero_a_capture",
       "+test=tracking",
-      "+test=masked_capture",
-      "+test=masked_frames",
-      "+test=masked_tracking"
+      "+test=camera_mask"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1224,21 +1224,19 @@ applies those writes to an idle filter.
        lies between the views' row moments, so two views skip their second update, and a second landmark projects
        outside the image, so the rounds skip its views. Poses, commands and the filter state match the model, and a
        command that names another camera's frame changes them.
-   * - ``masked_capture``
-     - Camera 2's frame 1 starts with its enable bit low, so a capture whose window lies there completes at once with a
-       zero template and zero moments. A prediction of that slot into a later, enabled frame returns the sums of the
-       raw pixels.
-   * - ``masked_frames``
-     - Mask writes in mid-frame. A frame that starts enabled measures its patches after the bit is cleared, and one
-       that starts disabled starts none after the bit is set again.
-   * - ``masked_tracking``
-     - The filter in the loop with camera 0 disabled. The captures of camera 0's views complete at once with zero
-       moments and are requested again in a later round. Poses and commands match the model.
+   * - ``camera_mask``
+     - Three scenarios of the camera enable mask, each from reset. In ``masked_capture`` camera 2's frame 1 starts
+       with its enable bit low, so a capture whose window lies there completes at once with a zero template and zero
+       moments, and a prediction of that slot into a later, enabled frame returns the sums of the raw pixels. In
+       ``masked_frames`` the mask is written in mid-frame: a frame that starts enabled measures its patches after the
+       bit is cleared, and one that starts disabled starts none after the bit is set again. In ``masked_tracking`` the
+       filter runs with camera 0 disabled, and the captures of camera 0's views complete at once with zero moments and
+       are requested again in a later round.
 
-The same scenarios, but for the three with mask writes, also run at the vision core's boundary in a bench of the vision
-core alone, together with ``back_to_back``. That scenario sends the dense band on one camera with 8 cycles between
-lines, so a line's hits must be planned while the previous line streams. The vision core's bench runs at ``LANES`` 4, 6
-and 8, and the filter core's bench compares poses and commands with the model bit for bit.
+The same scenarios, but for the three of ``camera_mask``, also run at the vision core's boundary in a bench of the
+vision core alone, together with ``back_to_back``. That scenario sends the dense band on one camera with 8 cycles
+between lines, so a line's hits must be planned while the previous line streams. The vision core's bench runs at
+``LANES`` 4, 6 and 8, and the filter core's bench compares poses and commands with the model bit for bit.
 
 The model's own test ``dr4`` applies a diagonal-edge template and shows that the decorrelated updates leave the
 covariance along the edge unchanged.

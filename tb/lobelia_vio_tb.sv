@@ -914,6 +914,8 @@ module lobelia_vio_tb;
   always @(posedge pclk) begin
     if (case_running)
       case_cycle <= case_cycle + 1;
+    else
+      case_cycle <= 0;
   end
 
   task automatic case_load(input string name, output bit present);
@@ -1148,6 +1150,7 @@ module lobelia_vio_tb;
       readback_wanted.push_back(case_readback[index]);
     poses_seen.delete();
     watchdog_ns = $realtime + real'(case_end_cycle + 2 * CASE_DRAIN_CYCLES) * pclk_period + 300000.0;
+    case_stream_done = 1'b0;
     case_running = 1'b1;
     fork
       case_play_pixels();
@@ -1156,6 +1159,7 @@ module lobelia_vio_tb;
     join
     wait_filter_idle(200);
     case_compare_results();
+    case_running = 1'b0;
   endtask
 
   // ----------------------------------------------------------------------------------------------------------------
@@ -1207,6 +1211,13 @@ module lobelia_vio_tb;
   // A scenario of the model on its own
   task automatic run_model_case(input string name);
     case_run(name);
+  endtask
+
+  // The camera enable mask's three scenarios in one run, each from reset
+  task automatic run_camera_mask();
+    case_run("masked_capture");
+    case_run("masked_frames");
+    case_run("masked_tracking");
   endtask
 
   // Sustained tracking against the model, then the longest scalar update from the filter's status
@@ -1881,7 +1892,7 @@ module lobelia_vio_tb;
       "ring": run_ring();
       "zero_a_capture": run_zero_a_capture();
       "late_prediction", "dense_band", "retire_queued", "lane_overflow", "tracking": run_model_case(test_name);
-      "masked_capture", "masked_frames", "masked_tracking": run_model_case(test_name);
+      "camera_mask": run_camera_mask();
       default: fail($sformatf("unknown run %0s", test_name));
     endcase
     finish_run();
