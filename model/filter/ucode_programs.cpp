@@ -742,6 +742,7 @@ void measurement_program(Assembler &m) {
 
   // zero gradient across the column: the row alone
   m.label("second_only");
+  m.ctl(CTL_COUNT, 0, COUNT_SKIPPED);
   m.fma(16, 2, ONE, 10, FMA_NEGC);
   m.br(CC_R_NEG, "both_skipped", 0, 16);
   m.rcp(17, 2);
