@@ -72,6 +72,7 @@ void write_package(const Assembler &m, const std::string &path) {
   param("BR_COND_LSB", BR_COND_LSB);
   param("BR_VALUE_LSB", BR_VALUE_LSB);
   param("IDLE_ADDRESS", m.address("idle"));
+  param("IDLE_REPEAT_ADDRESS", m.address("idle_repeat"));
   out << "\n  // opcodes\n";
   const char *opcodes[] = {"NOP", "FMA", "RCP", "I2F", "F2I", "LI", "LDW", "STW", "LDE", "STE", "LDP", "STP",
                            "STC", "STH", "SETX", "ADDX", "INX", "IN", "BR", "CALL", "RET", "CMD", "CTL", "ENG"};

@@ -95,6 +95,7 @@ void idle_loop(Assembler &m) {
   m.br(CC_LM_REMOVE, "landmark_remove");
   m.br(CC_IMU, "imu");
   m.br(CC_MEAS, "measurement");
+  m.label("idle_repeat");
   m.jmp("idle");
 
   m.label("host_write");

@@ -12,6 +12,7 @@ package filter_isa_pkg;
   localparam int BR_COND_LSB = 10;
   localparam int BR_VALUE_LSB = 24;
   localparam int IDLE_ADDRESS = 81;
+  localparam int IDLE_REPEAT_ADDRESS = 87;
 
   // opcodes
   localparam logic [5:0] OP_NOP = 6'd0;

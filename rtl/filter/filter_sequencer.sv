@@ -435,7 +435,14 @@ module filter_sequencer
     endcase
   end
 
-  assign idle = ir_valid && pc == 10'(IDLE_ADDRESS + 1) && !imu_pending && !meas_pending && !host_pending
-                && !host_command_pending && !landmark_init_pending && !landmark_remove_pending;
+  // The idle loop runs from IDLE_ADDRESS to its closing jump, followed by the jump's bubble. pc is one past the
+  // instruction register, and in the bubble it holds the jump's target.
+  logic idle_loop;
+
+  assign idle_loop = ir_valid ? pc > 10'(IDLE_ADDRESS) && pc <= 10'(IDLE_REPEAT_ADDRESS + 1)
+                              : pc == 10'(IDLE_ADDRESS);
+
+  assign idle = idle_loop && !imu_pending && !meas_pending && !host_pending && !host_command_pending
+                && !landmark_init_pending && !landmark_remove_pending;
 
 endmodule
