@@ -832,6 +832,62 @@ Scenario tracking(int lanes) {
   return s;
 }
 
+// zero_a_skips: camera 0 alone sees horizontal stripes, so the template that
+// the filter captures has a = 0 and c far above the default threshold of 16,
+// and every measurement skips its first update and applies its second. In
+// zero_a_skips_all the threshold is 1e9, above c, so both are skipped. The
+// body stands still: no rotation, and an acceleration equal to the
+// configured gravity of 8.0, with dt = 1/1024 s, both exact in FP32.
+
+Scenario zero_a_skips(int, bool threshold_above_c) {
+  Scenario s;
+  s.name = threshold_above_c ? "zero_a_skips_all" : "zero_a_skips";
+  s.host_mode = false;
+  s.spec = short_spec(48, 64, 49, 0x1, 8);
+  s.scene = [](int, int, int row, int) { return 4 * (60 + 7 * (row % 8)); };
+
+  const float gravity = 8.0f;
+  std::vector<std::pair<int, float>> configuration = {{4, gravity}, {5, 1.0f / 1024.0f}};
+  if (threshold_above_c) {
+    configuration.push_back({1, 1.0e9f});
+  }
+  for (const auto& value : configuration) {
+    s.writes.push_back({2, 0x20 + 2 * value.first, half(value.second, 0)});
+    s.writes.push_back({2, 0x21 + 2 * value.first, half(value.second, 1)});
+  }
+
+  // camera 0 looks along the body's z axis, and the others keep a zero
+  // calibration, so the rounds skip their views
+  const int calibration = 144;
+  const float words[8][2] = {{100.0f, 100.0f}, {32.5f, 24.5f}, {1.0f, 0.0f}, {0.0f, 0.0f},
+                             {1.0f, 0.0f},     {0.0f, 0.0f},   {1.0f, 0.0f}, {0.0f, 0.0f}};
+  for (int word = 0; word < 8; word++) {
+    window_write(s, calibration + word, words[word][0], words[word][1]);
+  }
+  const int landmark_staging = 192;
+  window_write(s, landmark_staging, 0.0f, 0.0f);
+  window_write(s, landmark_staging + 1, 2.0f, 0.0f);
+  s.writes.push_back({2, 0x15, 0x8000});
+  s.writes.push_back({2, 0x16, 1});
+
+  // The first IMU word's round asks for the capture, which completes in the
+  // next frame, and the second word's round predicts the view. The vision
+  // core keeps the prediction, so the patch is measured again every time
+  // the frame number comes round, every fourth frame to the end.
+  PixelStream stream(s.spec, s.scene);
+  Planner plan(stream);
+  long frame_cycles = plan.line(0, 1, 0).first_cycle - plan.line(0, 0, 0).first_cycle;
+  const long imu_frames = 15;
+  for (long k = 0; k < 2; k++) {
+    Bits word(128);
+    word.set(80, 16, wrap_unsigned(long(gravity * 2048.0f), 16));
+    word.set(96, 32, s.spec.time_base + uint32_t(imu_frames * k) * s.spec.frame_time);
+    s.imus.push_back({2000 + imu_frames * k * frame_cycles, word});
+  }
+  s.notes.push_back(threshold_above_c ? "every measurement skips both updates" : "every measurement skips its first update and applies its second");
+  return s;
+}
+
 // ---------------------------------------------------------------------------
 // output
 
@@ -1123,6 +1179,8 @@ int main(int argc, char** argv) {
       {"masked_frames", masked_frames},
       {"masked_tracking", masked_tracking},
       {"tracking", tracking},
+      {"zero_a_skips", [](int lanes) { return zero_a_skips(lanes, false); }},
+      {"zero_a_skips_all", [](int lanes) { return zero_a_skips(lanes, true); }},
   };
   std::vector<std::string> chosen;
   for (int i = 3; i < argc; i++) {

@@ -1248,6 +1248,100 @@ module lobelia_vio_tb;
                      first_edge, first_right));
   endtask
 
+  localparam logic [7:0] FILTER_DISCARDED = 8'h06;
+  localparam logic [7:0] FILTER_LANDMARKS = 8'h08;
+  localparam logic [7:0] FILTER_IGNORED = 8'h0B;
+  localparam logic [7:0] FILTER_WINDOW = 8'h10;
+  localparam int IDLE_READS = 20;
+
+  // A template with a = 0 skips its first update, and its second too when c is below the near-zero threshold. Each
+  // skipped update is counted, so the counts follow from the measurements alone, whatever the model gives. The case
+  // follows another in the same run, so the case's cycle count starts afresh.
+  task automatic run_zero_a_skips(input bit threshold_above_c);
+    logic [15:0] measurements;
+    logic [15:0] updates;
+    logic [15:0] skipped;
+    logic [15:0] stale;
+    logic [15:0] discarded;
+    int expected_updates;
+    int expected_skipped;
+    case_running = 1'b0;
+    @(posedge pclk);
+    case_cycle = 0;
+    case_stream_done = 1'b0;
+    case_run(threshold_above_c ? "zero_a_skips_all" : "zero_a_skips");
+    ring_read(SPACE_VISION, VISION_MEASUREMENTS, measurements);
+    ring_read(SPACE_FILTER, FILTER_UPDATES, updates);
+    ring_read(SPACE_FILTER, FILTER_SKIPPED, skipped);
+    ring_read(SPACE_FILTER, FILTER_STALE, stale);
+    ring_read(SPACE_FILTER, FILTER_DISCARDED, discarded);
+    expected_updates = threshold_above_c ? 0 : int'(measurements);
+    expected_skipped = threshold_above_c ? 2 * int'(measurements) : int'(measurements);
+    if (measurements == 16'd0 || stale != 16'd0 || discarded != 16'd0)
+      fail($sformatf("%0d measurements, %0d stale and %0d discarded, the run needs measurements that all apply",
+                     measurements, stale, discarded));
+    if (int'(updates) != expected_updates || int'(skipped) != expected_skipped)
+      fail($sformatf("%0d measurements with a = 0 gave %0d updates and %0d skipped, expected %0d and %0d",
+                     measurements, updates, skipped, expected_updates, expected_skipped));
+  endtask
+
+  // Reads of space 2 0x07 a few rclk cycles apart, each of which must show the idle loop with nothing waiting
+  task automatic expect_idle_reads(input string when);
+    logic [15:0] state;
+    int gap;
+    int other;
+    other = 0;
+    for (int read = 0; read < IDLE_READS; read++) begin
+      draw(gap, 1, 4);
+      repeat (gap) @(posedge rclk);
+      ring_read(SPACE_FILTER, FILTER_STATE, state);
+      if (state !== 16'h0004)
+        other++;
+    end
+    if (other > 0)
+      fail($sformatf("%0s: space 2 register 0x07 read other than 0x0004 in %0d of %0d reads", when, other, IDLE_READS));
+  endtask
+
+  // Space 2 0x07 bit 2 reads 1 all through the idle loop, and 0 while a program runs or work waits for the loop. A
+  // window commit, a host command and a landmark request made during an IMU program wait for its end, and the loop
+  // then takes each of them. The program runs for about 37 us and its pose leaves early in it, so the writes, about
+  // 2 us of ring traffic, all land inside it.
+  task automatic run_idle_state();
+    logic [15:0] state;
+    int accepted_before;
+    reset_all();
+    wait_filter_program_idle(2000);
+    expect_idle_reads("idle after the reset program");
+
+    accepted_before = imu_accepted;
+    imu_queue(1);
+    wait (imu_accepted == accepted_before + 1);
+    ring_read(SPACE_FILTER, FILTER_STATE, state);
+    if (state !== 16'h0000)
+      fail($sformatf("space 2 register 0x07 reads %h during the IMU program, expected 0000", state));
+
+    // work during the program
+    ring_write(SPACE_FILTER, FILTER_WINDOW, 16'd192);
+    for (int quarter = 0; quarter < 4; quarter++)
+      ring_write(SPACE_FILTER, FILTER_WINDOW + 8'(quarter + 1), quarter == 1 ? 16'h3F00 : 16'h0000);
+    ring_write(SPACE_FILTER, FILTER_COMMAND_LOW, {7'd5, CE_KIND_CAPTURE});
+    ring_write(SPACE_FILTER, FILTER_COMMAND_MIDDLE, 16'h0000);
+    ring_write(SPACE_FILTER, FILTER_COMMAND_HIGH, 16'h0000);
+    ring_write(SPACE_FILTER, FILTER_LANDMARK, 16'h8003);
+    ring_read(SPACE_FILTER, FILTER_STATE, state);
+    if (state !== 16'h0003)
+      fail($sformatf("space 2 register 0x07 reads %h with work waiting behind the IMU program, expected 0003", state));
+    ring_expect(SPACE_FILTER, FILTER_HELD, 16'h0002, "host command waiting behind the IMU program");
+
+    // the loop takes the waiting work
+    wait_poses_answered(IMU_PROGRAM_CYCLES);
+    wait_landmark_taken(2000);
+    ring_expect(SPACE_FILTER, FILTER_HELD, 16'h0000, "host command after the IMU program");
+    ring_expect(SPACE_FILTER, FILTER_IGNORED, 16'h0001, "host command for slot 5 outside host mode");
+    ring_expect(SPACE_FILTER, FILTER_LANDMARKS, 16'h0008, "landmark 3 after its request");
+    expect_idle_reads("idle after the IMU program and the work behind it");
+  endtask
+
   // ----------------------------------------------------------------------------------------------------------------
   // Test mode
 
@@ -1889,8 +1983,15 @@ module lobelia_vio_tb;
       "reset_fclk": run_reset_fclk();
       "reset_rclk": run_reset_rclk();
       "stalls": run_stalls();
-      "ring": run_ring();
-      "zero_a_capture": run_zero_a_capture();
+      "ring": begin
+        run_ring();
+        run_idle_state();
+      end
+      "zero_a_capture": begin
+        run_zero_a_capture();
+        run_zero_a_skips(1'b0);
+        run_zero_a_skips(1'b1);
+      end
       "late_prediction", "dense_band", "retire_queued", "lane_overflow", "tracking": run_model_case(test_name);
       "camera_mask": run_camera_mask();
       default: fail($sformatf("unknown run %0s", test_name));
