@@ -114,8 +114,7 @@
       "+test=stalls",
       "+test=ring",
       "+test=zero_a_capture",
-      "+test=tracking",
-      "+test=camera_mask"
+      "+test=tracking"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1193,6 +1193,13 @@ applies those writes to an idle filter.
    * - ``late_prediction``
      - A prediction that arrives while the readout is above its top row waits for the frame it names. Camera 1 runs
        behind camera 0 and drops a frame, so its prediction for frame 2 is measured in the next frame that it sends.
+       The run then plays three scenarios of the camera enable mask, each from reset. In ``masked_capture`` camera 2's
+       frame 1 starts with its enable bit low, so a capture whose window lies there completes at once with a zero
+       template and zero moments, and a prediction of that slot into a later, enabled frame returns the sums of the
+       raw pixels. In ``masked_frames`` the mask is written in mid-frame: a frame that starts enabled measures its
+       patches after the bit is cleared, and one that starts disabled starts none after the bit is set again. In
+       ``masked_tracking`` the filter runs with camera 0 disabled, and the captures of camera 0's views complete at
+       once with zero moments and are requested again in a later round.
    * - ``dense_band``
      - 48 slots of one prediction SRAM in one band, every pixel under exactly ``LANES`` patches. No drop, and every sum
        equals the model's.
@@ -1214,9 +1221,12 @@ applies those writes to an idle filter.
        ``pclk`` and no domain, and an unload through the longest chain, after which ``scan_out`` must be known. One
        ``fclk`` capture runs with ``frst_n`` high from the domain's reset state and takes exactly one offered IMU
        word. After a reset, a ring access in every space and one IMU word and its pose show that the block works again.
+       While the filter waits with no work, space 2 0x07 reads 0x0004 at each of 20 reads, after the reset program and
+       after an IMU program.
    * - ``zero_a_capture``
      - A template with no horizontal gradient and a window outside the image. The first update is skipped and the
-       second matches the model.
+       second matches the model. Two scenarios with horizontal stripes follow, in which every template has a = 0, and
+       each skipped update must be counted (space 2, 0x02).
    * - ``tracking``
      - The workload's loop for seven frames with the cameras out of step (frames at different phases, one frame
        started late and one dropped), other configuration values and IMU words that move the leading bit of each rate
@@ -1224,16 +1234,8 @@ applies those writes to an idle filter.
        lies between the views' row moments, so two views skip their second update, and a second landmark projects
        outside the image, so the rounds skip its views. Poses, commands and the filter state match the model, and a
        command that names another camera's frame changes them.
-   * - ``camera_mask``
-     - Three scenarios of the camera enable mask, each from reset. In ``masked_capture`` camera 2's frame 1 starts
-       with its enable bit low, so a capture whose window lies there completes at once with a zero template and zero
-       moments, and a prediction of that slot into a later, enabled frame returns the sums of the raw pixels. In
-       ``masked_frames`` the mask is written in mid-frame: a frame that starts enabled measures its patches after the
-       bit is cleared, and one that starts disabled starts none after the bit is set again. In ``masked_tracking`` the
-       filter runs with camera 0 disabled, and the captures of camera 0's views complete at once with zero moments and
-       are requested again in a later round.
 
-The same scenarios, but for the three of ``camera_mask``, also run at the vision core's boundary in a bench of the
+The same scenarios, but for the three of the camera enable mask, also run at the vision core's boundary in a bench of the
 vision core alone, together with ``back_to_back``. That scenario sends the dense band on one camera with 8 cycles
 between lines, so a line's hits must be planned while the previous line streams. The vision core's bench runs at
 ``LANES`` 4, 6 and 8, and the filter core's bench compares poses and commands with the model bit for bit.

@@ -1992,8 +1992,11 @@ module lobelia_vio_tb;
         run_zero_a_skips(1'b0);
         run_zero_a_skips(1'b1);
       end
-      "late_prediction", "dense_band", "retire_queued", "lane_overflow", "tracking": run_model_case(test_name);
-      "camera_mask": run_camera_mask();
+      "late_prediction": begin
+        run_model_case(test_name);
+        run_camera_mask();
+      end
+      "dense_band", "retire_queued", "lane_overflow", "tracking": run_model_case(test_name);
       default: fail($sformatf("unknown run %0s", test_name));
     endcase
     finish_run();
