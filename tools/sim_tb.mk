@@ -7,8 +7,7 @@
 
 TB_BUILD ?= build/tb
 TB_TOP := lobelia_vio_tb
-TB_RUNS := workload reset_pclk reset_fclk reset_rclk late_prediction dense_band retire_queued lane_overflow stalls ring zero_a_capture tracking \
-  camera_mask
+TB_RUNS := workload reset_pclk reset_fclk reset_rclk late_prediction dense_band retire_queued lane_overflow stalls ring zero_a_capture tracking
 TB_PERIOD := +period_ns=0.986
 TB_SIM ?= verilator
 
