@@ -103,6 +103,9 @@ module patch_scheduler
   logic [7:0] following_copy [4];
   logic [SLOTS-1:0] remaining;
   logic [SLOTS-1:0] window_hits;
+  logic [SLOTS-1:0] column_hits;
+  logic [COL_W-1:0] column_start;
+  logic [7:0] window_open;
   logic [SLOTS-1:0] window_load;
   logic [SLOTS-1:0] equal_now;
   logic [SLOTS-1:0] following_now;
@@ -112,22 +115,25 @@ module patch_scheduler
   logic window_moved;
   logic compare_fresh;
   logic take_blocked;
-  logic window_any;
+  logic column_any;
+  logic column_next;
+  logic [SLOTS-1:0] next_hits;
   logic window_take;
   logic [SLOTS-1:0] dropped;
   logic [SLOTS-1:0] dropped_live;
-  logic [7:0] window_sub_any;
-  logic [7:0] column_above;
+  logic [7:0] load_any;
+  logic [7:0] equal_any;
+  logic [7:0] following_any;
+  logic [2:0] load_first;
+  logic [SLOTS-1:0] load_first_hits;
+  logic [2:0] open_first;
   logic sub_more;
-  logic [SLOTS-1:0] scan_candidates;
-  logic [2:0] candidate_column;
   logic [SLOTS-1:0] scan_pick;
   logic [SLOTS-1:0] other_pick;
   logic [SLOTS-1:0] pick;
   logic pick_scan;
   logic pick_drain;
   logic pick_refresh;
-  logic [2:0] pick_sub;
   logic scan_end;
   logic window_due;
   logic [SLOTS-1:0] abandoned;
@@ -300,10 +306,12 @@ module patch_scheduler
   // which keeps the prediction's slot decoder off the flag.
   logic [SLOTS-1:0] at_column [8];
 
-  // A taken window's hits are held by column within the window. The lowest column that holds hits is
-  // kept in candidate_column and moves on when its last hit is picked, so a pick only selects one of
-  // eight registered masks. A take starts the column at 0, and when that column is empty the next
-  // cycle finds the lowest column that holds hits.
+  // A taken window's hits are held by column, and the column being picked is copied into a register of
+  // its own, from which the picks clear one hit a cycle. When a column's last hit is picked, the next
+  // column that holds hits takes its place in the same cycle, and a take may go on while the window's
+  // last column is being picked. If nothing else is waiting, the taken window's first column goes
+  // straight into the column register, so a pick never waits for a take or for an empty column. The
+  // picks only load the column register, which keeps the stall's fanout to 128 flops.
   logic [SLOTS-1:0] window_at [8];
 
   // lowest set bit of a column mask, as an index
@@ -358,23 +366,40 @@ module patch_scheduler
       for (int b = 0; b < 3; b++) begin
         at_column[j] = at_column[j] & (((j >> b) & 1) == 1 ? column_plane[b] : ~column_plane[b]);
       end
-      window_sub_any[j] = |window_at[j];
+      // Both compares are reduced and only then chosen, so the choice stays off the start of the path
+      // to the column register.
+      equal_any[j] = |(remaining & column_valid & window_equal & at_column[j]);
+      following_any[j] = |(remaining & column_valid & window_following & at_column[j]);
+      load_any[j] = window_moved ? following_any[j] : equal_any[j];
     end
-    window_any = |window_sub_any;
+    load_first = first_column(load_any);
+    open_first = first_column(window_open);
 
-    window_hits = '0;
+    load_first_hits = '0;
     for (int j = 0; j < 8; j++) begin
-      window_hits = window_hits | window_at[j];
-      column_above[j] = j > int'(candidate_column);
+      if (load_first == 3'(j)) begin
+        load_first_hits = window_load & at_column[j];
+      end
     end
 
-    scan_candidates = window_at[candidate_column];
+    window_hits = column_hits;
+    for (int j = 0; j < 8; j++) begin
+      window_hits = window_hits | (window_at[j] & {SLOTS{window_open[j]}});
+    end
+
+    if (window_open != '0) begin
+      next_hits = window_at[open_first];
+    end else if (window_take) begin
+      next_hits = load_first_hits;
+    end else begin
+      next_hits = '0;
+    end
   end
 
-  assign pick_sub = candidate_column;
+  assign column_any = |column_hits;
 
   // One picker serves the scan, and between scans the count of dropped patches and the column refresh.
-  assign pick_scan = scanning && window_any;
+  assign pick_scan = scanning && column_any;
   assign pick_drain = !scanning && !hits_ready && (dropped_live != '0);
   assign pick_refresh = !scanning && !hits_ready && (dropped_live == '0) && !refresh_pending && (stale != '0)
                         && !(d_valid && (d_kind == KIND_REFRESH));
@@ -385,16 +410,19 @@ module patch_scheduler
   // dropped a cycle after its pick. The two kinds between scans are picked apart and then selected,
   // so that neither waits for the other's reduction.
   assign dropped_live = dropped & ((d_valid && (d_kind == KIND_DRAIN)) ? ~d_onehot : '1);
-  assign scan_pick = lowest(scan_candidates);
-  assign sub_more = several(scan_candidates);
+  assign scan_pick = lowest(column_hits);
+  assign sub_more = several(column_hits);
   assign other_pick = ({SLOTS{pick_drain}} & lowest(dropped_live)) | ({SLOTS{pick_refresh}} & lowest(stale));
   assign pick = scan_pick | other_pick;
   assign advance = !d_stall;
   // A window is taken no earlier than its pixels would reach a lane without the lead, which leaves
   // the scan enough lead for eight picks and gives late forwarded columns the most time to arrive.
   assign window_due = elapsed >= {1'b0, window, 3'b000};
-  assign scan_end = scanning && !window_any && ((remaining == '0) || (window == 8'(WINDOWS)));
-  assign window_take = scanning && !window_any && !scan_end && window_due && compare_fresh && !take_blocked;
+  assign scan_end = scanning && !column_any && (window_open == '0) && ((remaining == '0) || (window == 8'(WINDOWS)));
+  assign window_take = scanning && (window_open == '0) && !scan_end && window_due && compare_fresh && !take_blocked;
+
+  // the column register takes the next column when it is empty or gives up its last hit
+  assign column_next = !column_any || (pick_scan && advance && !sub_more);
 
   // hits that a new line or the scan's end leaves behind
   always_comb begin
@@ -414,6 +442,8 @@ module patch_scheduler
       for (int j = 0; j < 8; j++) begin
         window_at[j] <= '0;
       end
+      window_open <= '0;
+      column_hits <= '0;
       dropped <= '0;
       window <= '0;
       for (int q = 0; q < 4; q++) begin
@@ -432,15 +462,23 @@ module patch_scheduler
       for (int j = 0; j < 8; j++) begin
         window_at[j] <= '0;
       end
+      window_open <= '0;
+      column_hits <= '0;
       dropped <= dropped_live | abandoned;
     end else begin
-      if (pick_scan && advance) begin
-        for (int j = 0; j < 8; j++) begin
-          window_at[j] <= window_at[j] & ~scan_pick;
-        end
-      end else if (window_take) begin
+      if (pick_scan && advance && sub_more) begin
+        column_hits <= column_hits & ~scan_pick;
+      end else if (column_next) begin
+        column_hits <= next_hits;
+      end
+
+      if (window_take) begin
         for (int j = 0; j < 8; j++) begin
           window_at[j] <= window_load & at_column[j];
+        end
+        // a column that goes straight into the column register is not left open
+        for (int j = 0; j < 8; j++) begin
+          window_open[j] <= load_any[j] && !(column_next && (load_first == 3'(j)));
         end
         remaining <= remaining & ~window_load;
         window <= window + 1'b1;
@@ -448,6 +486,8 @@ module patch_scheduler
           window_copy[q] <= window + 8'd1;
           following_copy[q] <= window + 8'd2;
         end
+      end else if (column_next && (window_open != '0)) begin
+        window_open[open_first] <= 1'b0;
       end
       if (scan_end) begin
         scanning <= 1'b0;
@@ -459,14 +499,12 @@ module patch_scheduler
     end
   end
 
-  // candidate column
+  // column of the hits in the column register
   always_ff @(posedge clk) begin
-    if (window_take) begin
-      candidate_column <= '0;
-    end else if (!window_sub_any[candidate_column]) begin
-      candidate_column <= first_column(window_sub_any);
-    end else if (advance && !sub_more) begin
-      candidate_column <= first_column(window_sub_any & column_above);
+    if (column_next && (window_open != '0)) begin
+      column_start <= {window - 1'b1, open_first};
+    end else if (column_next && window_take) begin
+      column_start <= {window, load_first};
     end
   end
 
@@ -496,7 +534,7 @@ module patch_scheduler
   always_ff @(posedge clk) begin
     if (advance) begin
       d_onehot <= pick;
-      d_column <= {window - 1'b1, pick_sub};
+      d_column <= column_start;
       if (pick_scan) begin
         d_kind <= KIND_SCAN;
       end else if (pick_drain) begin

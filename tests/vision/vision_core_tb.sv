@@ -1,4 +1,4 @@
-// Unit testbench of vision_core: captures, tracked patches with drift, a lane overflow, a discarded prediction and a retire
+// Unit testbench of vision_core: captures, drifting patches, lane overflow, discarded prediction, retire, full-line bands
 `timescale 1ns / 1ps
 
 module vision_core_tb;
@@ -9,6 +9,12 @@ module vision_core_tb;
   localparam int BLANK = 40;
   localparam int FRAMES = 5;
   localparam int TRACKED = 32;
+
+  // full lines at the operation's line rate, one every 1,625 cycles
+  localparam int LINE = COLUMNS;
+  localparam int LINE_BLANK = 341;
+  localparam int BAND_HEIGHT = 12;
+  localparam int BANDS = 1;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -38,19 +44,20 @@ module vision_core_tb;
   int current_frame = -1;
   int current_row = -1;
   int captures_seen = 0;
+  logic band_stream = 1'b0;
   logic [MEAS_W-1:0] received [$];
 
   // capture positions and the templates they give, per slot
-  int capture_frame [TRACKED];
-  int capture_top [TRACKED];
-  int capture_left [TRACKED];
-  int template_t [TRACKED][8][8];
-  int template_gx [TRACKED][8][8];
-  int template_gy [TRACKED][8][8];
-  longint moment_a [TRACKED];
-  longint moment_b [TRACKED];
-  longint moment_c [TRACKED];
-  logic [31:0] capture_time [TRACKED];
+  int capture_frame [SLOTS];
+  int capture_top [SLOTS];
+  int capture_left [SLOTS];
+  int template_t [SLOTS][8][8];
+  int template_gx [SLOTS][8][8];
+  int template_gy [SLOTS][8][8];
+  longint moment_a [SLOTS];
+  longint moment_b [SLOTS];
+  longint moment_c [SLOTS];
+  logic [31:0] capture_time [SLOTS];
 
   vision_core dut (
     .clk(clk),
@@ -194,7 +201,7 @@ module vision_core_tb;
   endfunction
 
   // pixel stream, cameras 0 and 1 interleaved by line
-  task automatic send_line(int camera, int frame, int row);
+  task automatic send_line(int camera, int frame, int row, int width, int blank, int height);
     logic [31:0] stamp;
     stamp = line_time(camera, frame, row);
     for (int b = 0; b < 4; b++) begin
@@ -208,14 +215,14 @@ module vision_core_tb;
       pix_sof <= 1'b0;
       pix_eof <= 1'b0;
     end
-    for (int x = 0; x < WIDTH; x++) begin
+    for (int x = 0; x < width; x++) begin
       @(posedge clk);
       pix_ts <= 1'b0;
       pix_data <= PIX_W'(image(camera, frame, row, x));
       pix_sol <= (x == 0);
-      pix_eol <= (x == WIDTH - 1);
+      pix_eol <= (x == width - 1);
       pix_sof <= (row == 0) && (x == 0);
-      pix_eof <= (row == HEIGHT - 1) && (x == WIDTH - 1);
+      pix_eof <= (row == height - 1) && (x == width - 1);
     end
     @(posedge clk);
     pix_valid <= 1'b0;
@@ -223,7 +230,7 @@ module vision_core_tb;
     pix_eol <= 1'b0;
     pix_sof <= 1'b0;
     pix_eof <= 1'b0;
-    repeat (BLANK - 1) @(posedge clk);
+    repeat (blank - 1) @(posedge clk);
   endtask
 
   initial begin : pixels
@@ -233,19 +240,33 @@ module vision_core_tb;
       for (int r = 0; r < HEIGHT; r++) begin
         current_frame = f;
         current_row = r;
-        send_line(0, f, r);
-        send_line(1, f, r);
+        send_line(0, f, r, WIDTH, BLANK, HEIGHT);
+        send_line(1, f, r, WIDTH, BLANK, HEIGHT);
       end
     end
     current_frame = FRAMES;
+
+    // the bands, after the block has been reset
+    wait (band_stream);
+    for (int f = 0; f < BANDS; f++) begin
+      for (int r = 0; r < BAND_HEIGHT; r++) begin
+        current_frame = f;
+        current_row = r;
+        send_line(0, f, r, LINE, LINE_BLANK, BAND_HEIGHT);
+        send_line(1, f, r, LINE, LINE_BLANK, BAND_HEIGHT);
+      end
+    end
+    current_frame = BANDS;
   end
 
-  // measurement FIFO with room for two, read once every 50 cycles, so that it fills up
+  // measurement FIFO with room for two, read once every 50 cycles so that it fills up, and every other cycle
+  // in the bands
   int fifo_count = 0;
   int full_cycles = 0;
+  int read_period = 50;
 
   always @(posedge clk) begin
-    fifo_count <= fifo_count + int'(meas_valid) - int'((fifo_count > 0) && (cycle % 50 == 0));
+    fifo_count <= fifo_count + int'(meas_valid) - int'((fifo_count > 0) && (cycle % read_period == 0));
     if (fifo_count >= 2) begin
       full_cycles <= full_cycles + 1;
     end
@@ -340,12 +361,13 @@ module vision_core_tb;
 
   // entries that finish together may leave in either order, so each expected entry is matched to an
   // equal one not matched before, or else reported against the first of its kind and slot
-  task automatic compare_entries();
+  task automatic compare_entries(string name);
     bit used [$];
     int found;
-    $display("%0d entries received, %0d expected, FIFO full for %0d cycles", received.size(), expected.size(), full_cycles);
+    $display("%s: %0d entries received, %0d expected, FIFO full for %0d cycles", name, received.size(), expected.size(),
+             full_cycles);
     if (received.size() != expected.size()) begin
-      $error("%0d entries received, %0d expected", received.size(), expected.size());
+      $error("%s: %0d entries received, %0d expected", name, received.size(), expected.size());
       errors++;
     end
     foreach (received[j]) begin
@@ -374,6 +396,21 @@ module vision_core_tb;
         end
         errors++;
       end
+    end
+  endtask
+
+  // Start column of a slot's patch in each band. A band holds every slot in groups of LANES patches on
+  // one column, eight columns apart, so no pixel is under more patches than there are lanes. In band 0
+  // the slots come in order and each group starts one column into a window, so the scan must pick every
+  // cycle, across windows and past an empty first column.
+  function automatic int band_left(int band, int slot);
+    return 65 + 8 * (slot / LANES);
+  endfunction
+
+  task automatic predict_band(int band);
+    for (int s = 0; s < SLOTS; s++) begin
+      send_command(CE_KIND_PREDICT, s, prediction(0, band, 0, 2, band_left(band, s), 0));
+      expected.push_back(measurement_entry(s, 0, band, 0, 2, band_left(band, s), 0));
     end
   endtask
 
@@ -458,7 +495,7 @@ module vision_core_tb;
 
     wait (current_frame == FRAMES);
     repeat (200) @(posedge clk);
-    compare_entries();
+    compare_entries("short lines");
     read_register(8'h00, LANES, "lanes");
     read_register(8'h01, (LANES < 7) ? 7 - LANES : 0, "lane overflow drops");
     read_register(8'h02, 0, "slot-busy drops");
@@ -472,6 +509,51 @@ module vision_core_tb;
     end
     read_register(8'h10, 15, "camera enable");
 
+    // Bands on full lines, after a reset. Every slot gets a zero template and is predicted into row 2 of
+    // camera 0, one band a frame, and each band must be measured whole with no drop.
+    expected.delete();
+    received.delete();
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (5) @(posedge clk);
+    rst_n <= 1'b1;
+    captures_seen = 0;
+    frame_starts = 0;
+    next_frame = '{0, 0};
+    read_period = 2;
+    repeat (5) @(posedge clk);
+    for (int s = 0; s < SLOTS; s++) begin
+      model_empty_capture(s);
+      send_command(CE_KIND_CAPTURE, s, prediction(1, 0, 0, 0, 8, 0));
+      expected.push_back(capture_entry(s, prediction(1, 0, 0, 0, 8, 0)));
+      wait_captures(s + 1);
+    end
+    predict_band(0);
+    current_frame = -1;
+    band_stream = 1'b1;
+
+    // each band is over by row 11, and the next band is predicted before its frame starts
+    for (int b = 0; b < BANDS; b++) begin
+      wait_line(b, BAND_HEIGHT - 1);
+      compare_entries($sformatf("band %0d", b));
+      expected.delete();
+      received.delete();
+      if (b + 1 < BANDS) begin
+        predict_band(b + 1);
+      end
+    end
+
+    wait (current_frame == BANDS);
+    repeat (200) @(posedge clk);
+    read_register(8'h01, 0, "lane overflow drops in the bands");
+    read_register(8'h03, 0, "discarded predictions in the bands");
+    read_register(8'h04, SLOTS, "capture completes in the bands");
+    read_register(8'h05, BANDS * SLOTS, "measurements sent in the bands");
+    if (frame_starts != 2 * BANDS) begin
+      $error("%0d frame starts in the bands, expected %0d", frame_starts, 2 * BANDS);
+      errors++;
+    end
+
     if (errors == 0) begin
       $display("VISION UNIT PASS");
     end else begin
@@ -481,7 +563,7 @@ module vision_core_tb;
   end
 
   initial begin : watchdog
-    #400000;
+    #1000000;
     $error("watchdog expired");
     $display("VISION UNIT FAIL (watchdog)");
     $finish;
