@@ -122,8 +122,7 @@ module patch_scheduler
   logic [SLOTS-1:0] dropped;
   logic [SLOTS-1:0] dropped_live;
   logic [7:0] load_any;
-  logic [7:0] equal_any;
-  logic [7:0] following_any;
+  logic [SLOTS-1:0] match_ahead;
   logic [2:0] load_first;
   logic [SLOTS-1:0] load_first_hits;
   logic [2:0] open_first;
@@ -343,6 +342,18 @@ module patch_scheduler
     window_following <= following_now;
   end
 
+  // The columns of the window that a take would load are found a cycle ahead, from the compare that the
+  // take flag will choose, to keep the reduction off the path to the column register. They are exact
+  // whenever a take goes on: a forward or prediction to a waiting slot blocks the next take, and a slot
+  // that a take loads never matches the following window.
+  assign match_ahead = window_take ? following_now : equal_now;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 8; j++) begin
+      load_any[j] <= |(remaining & column_valid & match_ahead & at_column[j]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || filter_in_reset || hits_ready) begin
       compare_fresh <= 1'b0;
@@ -366,11 +377,6 @@ module patch_scheduler
       for (int b = 0; b < 3; b++) begin
         at_column[j] = at_column[j] & (((j >> b) & 1) == 1 ? column_plane[b] : ~column_plane[b]);
       end
-      // Both compares are reduced and only then chosen, so the choice stays off the start of the path
-      // to the column register.
-      equal_any[j] = |(remaining & column_valid & window_equal & at_column[j]);
-      following_any[j] = |(remaining & column_valid & window_following & at_column[j]);
-      load_any[j] = window_moved ? following_any[j] : equal_any[j];
     end
     load_first = first_column(load_any);
     open_first = first_column(window_open);
@@ -419,7 +425,8 @@ module patch_scheduler
   // the scan enough lead for eight picks and gives late forwarded columns the most time to arrive.
   assign window_due = elapsed >= {1'b0, window, 3'b000};
   assign scan_end = scanning && !column_any && (window_open == '0) && ((remaining == '0) || (window == 8'(WINDOWS)));
-  assign window_take = scanning && (window_open == '0) && !scan_end && window_due && compare_fresh && !take_blocked;
+  assign window_take = scanning && (window_open == '0) && (remaining != '0) && (window != 8'(WINDOWS)) && window_due
+                       && compare_fresh && !take_blocked;
 
   // the column register takes the next column when it is empty or gives up its last hit
   assign column_next = !column_any || (pick_scan && advance && !sub_more);
