@@ -73,6 +73,8 @@ module matcher_lane
   logic [2:0] row_row;
   logic [6:0] hand_slot;
   logic [2:0] hand_row;
+  logic [6:0] hold_slot;
+  logic [2:0] hold_row;
 
   logic a_valid;
   logic a_first;
@@ -117,6 +119,10 @@ module matcher_lane
   logic [10:0] acc_rgy_low;
   logic [6:0] acc_r_low;
   logic [11:0] acc_rr_low;
+  logic [10:0] hold_rgx_low;
+  logic [10:0] hold_rgy_low;
+  logic [6:0] hold_r_low;
+  logic [11:0] hold_rr_low;
   logic carry_rgx;
   logic carry_rgy;
   logic carry_r;
@@ -372,7 +378,21 @@ module matcher_lane
   end
 
   // Row hand-off. The low halves are final a cycle before the high halves and can be overwritten by
-  // the next row's first pixel in the cycle between, so they are taken into the output register first.
+  // the next row's first pixel in the cycle between, so they wait in a register of their own with the
+  // slot and row, and the output register takes the whole row with the high halves. A row then stays
+  // in the output register for at least 8 cycles before the next one can replace it, which covers the
+  // round robin of eight lanes that end their rows together into one completion queue.
+  always_ff @(posedge gclk) begin
+    if (d_last) begin
+      hold_slot <= hand_slot;
+      hold_row <= hand_row;
+      hold_rgx_low <= acc_rgx_low;
+      hold_rgy_low <= acc_rgy_low;
+      hold_r_low <= acc_r_low;
+      hold_rr_low <= acc_rr_low;
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -384,38 +404,25 @@ module matcher_lane
   end
 
   always_ff @(posedge gclk) begin
-    if (d_last) begin
-      out_slot <= hand_slot;
-      out_row <= hand_row;
-      out_sum_rgx[10:0] <= acc_rgx_low;
-      out_sum_rgy[10:0] <= acc_rgy_low;
-      out_sum_r[6:0] <= acc_r_low;
-      out_sum_rr[11:0] <= acc_rr_low;
+    if (e_last) begin
+      out_slot <= hold_slot;
+      out_row <= hold_row;
+      out_sum_rgx <= {acc_rgx_high, hold_rgx_low};
+      out_sum_rgy <= {acc_rgy_high, hold_rgy_low};
+      out_sum_r <= {acc_r_high, hold_r_low};
+      out_sum_rr <= {acc_rr_high, hold_rr_low};
     end else if (empty_row) begin
       out_slot <= head_slot;
       out_row <= head_row;
-      out_sum_rgx[10:0] <= '0;
-      out_sum_rgy[10:0] <= '0;
-      out_sum_r[6:0] <= '0;
-      out_sum_rr[11:0] <= '0;
-    end
-    if (e_last) begin
-      out_sum_rgx[20:11] <= acc_rgx_high;
-      out_sum_rgy[20:11] <= acc_rgy_high;
-      out_sum_r[13:7] <= acc_r_high;
-      out_sum_rr[23:12] <= acc_rr_high;
-    end else if (empty_row) begin
-      out_sum_rgx[20:11] <= '0;
-      out_sum_rgy[20:11] <= '0;
-      out_sum_r[13:7] <= '0;
-      out_sum_rr[23:12] <= '0;
+      out_sum_rgx <= '0;
+      out_sum_rgy <= '0;
+      out_sum_r <= '0;
+      out_sum_rr <= '0;
     end
   end
 
-  // the sums unit serves every lane within eight cycles
   always_ff @(posedge gclk) begin
     if (rst_n) begin
-      assert (!(d_last && out_valid && !out_ready)) else $error("lane row hand-off overran its output register");
       assert (!(e_last && out_valid && !out_ready)) else $error("lane row hand-off overran its output register");
       assert (!(load_valid && (count == 2'd3) && !entry_done)) else $error("lane template queue overflow");
     end

@@ -14,7 +14,7 @@ module vision_core_tb;
   localparam int LINE = COLUMNS;
   localparam int LINE_BLANK = 341;
   localparam int BAND_HEIGHT = 12;
-  localparam int BANDS = 1;
+  localparam int BANDS = 2;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -399,12 +399,18 @@ module vision_core_tb;
     end
   endtask
 
-  // Start column of a slot's patch in each band. A band holds every slot in groups of LANES patches on
-  // one column, eight columns apart, so no pixel is under more patches than there are lanes. In band 0
+  // Start column of a slot's patch in each band. Both bands hold every slot in groups of LANES patches
+  // on one column, eight columns apart, so no pixel is under more patches than there are lanes. In band 0
   // the slots come in order and each group starts one column into a window, so the scan must pick every
-  // cycle, across windows and past an empty first column.
+  // cycle, across windows and past an empty first column. In band 1 all of prediction memory 0's slots
+  // come first, so the lanes of a group end their rows together into one completion queue.
   function automatic int band_left(int band, int slot);
-    return 65 + 8 * (slot / LANES);
+    int group;
+    if (band == 0) begin
+      return 65 + 8 * (slot / LANES);
+    end
+    group = (slot % 2) * ((SLOTS / 2 + LANES - 1) / LANES) + (slot / 2) / LANES;
+    return 64 + 8 * group;
   endfunction
 
   task automatic predict_band(int band);
