@@ -7,7 +7,7 @@ VISION_SIM_MODELS := rtl/common/clock_gate.sv rtl/common/sram_256x128.sv rtl/com
   rtl/common/sram_64x256.sv rtl/macros/ICGx2_ASAP7_75t_L.sv rtl/macros/fakeram_256x128.sv rtl/macros/fakeram_256x64.sv \
   rtl/macros/fakeram7_64x256.sv $(sort $(wildcard rtl/vision/*.sv)) tests/vision/vision_core_tb.sv
 VISION_SIM_FILES := rtl/lobelia_pkg.sv $(VISION_SIM_MODELS)
-VISION_LANE_COUNTS := 4 8
+VISION_LANE_COUNTS := 4 5 6 7 8
 
 .PHONY: vision-test vision-test-lanes vision-verilator
 vision-test: $(VISION_SIM_FILES)
