@@ -66,6 +66,7 @@ step equivalence make equiv
 step early make early
 step occ-netlist make check-occ
 step reset-x make check-reset
+step vision-lanes make vision-test-lanes
 finish_step function
 
 echo "$passed passed, $failed failed"
