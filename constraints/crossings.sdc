@@ -3,7 +3,7 @@
 # In capture only one domain pulses in a pattern (specification, Clocks and test), so between domains these
 # bounds are the only checks there too. In shift every tree runs on sclk, so the paths between the functional
 # domains, the scan links into synchronizers among them, keep their ordinary setup and hold checks within that
-# clock; only test_domain and scan_en, which reach the controllers' own pclk and fclk flops, are bounded there.
+# clock. Only test_domain, and scan_en where it reaches the controllers' own synchronizers, are bounded there.
 
 # A bound whose ends match nothing is an error, so that a renamed register cannot drop its crossing silently.
 proc bound_crossing {limit args} {
@@ -74,8 +74,16 @@ if {$sdc_mode eq "capture"} {
 # (specification, Clocks and test).
 bound_crossing 1000 -from [get_ports {test_domain[*]}]
 
-# scan_en in shift: its fall reaches every scan-enable and clock-gate test pin, and each controller's
-# synchronizer, within 1.0 ns, well inside one sclk period. In func and capture it is held.
+# scan_en in shift
+# The tester moves scan_en on sclk, so it has the sclk input budget, and every scan-enable and clock-gate test pin
+# keeps its setup and hold checks against sclk. Only each controller's synchronizer takes it asynchronously, on pclk
+# or fclk, and there the sclk path is false. A bound from the port would count the 4.5 ns input delay, so none is
+# set: the OCC needs only that the fall reaches its synchronizer after the sclk edge that launched it, and then waits
+# 16 fast cycles, more than the sclk period in which the setup checks above settle every scan-enable pin.
 if {$sdc_mode eq "shift"} {
-  bound_crossing 1000 -from [get_ports scan_en]
+  set scan_en_synchronizers [get_cells {u_pclk_occ.u_sync_scan_en.stage[0]* u_fclk_occ.u_sync_scan_en.stage[0]*}]
+  if {[llength $scan_en_synchronizers] != 2} {
+    error "scan_en synchronizers: [llength $scan_en_synchronizers] found, 2 expected"
+  }
+  set_false_path -from [get_ports scan_en] -to $scan_en_synchronizers
 }

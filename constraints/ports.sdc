@@ -49,19 +49,15 @@ set_input_delay {*}$ring_reference -min 0 $ring_inputs
 set_output_delay {*}$ring_reference -max 4500 $ring_outputs
 set_output_delay {*}$ring_reference -min 0 $ring_outputs
 
-# Scan and test control from the tester, at the bottom edge with the ring. scan_en is left out in shift and
-# test_domain in every mode: they are bounded with the crossings instead.
+# Scan and test control from the tester, at the bottom edge with the ring. test_domain is left out: it is bounded
+# with the crossings.
 if {$sdc_mode eq "func"} {
   set test_clock rclk
 } else {
   set test_clock sclk
 }
 set test_reference [at_mean_arrival $test_clock]
-set test_patterns {scan_in[*] test_mode}
-if {$sdc_mode ne "shift"} {
-  lappend test_patterns scan_en
-}
-set test_inputs [get_ports $test_patterns]
+set test_inputs [get_ports {scan_in[*] scan_en test_mode}]
 set_input_delay {*}$test_reference -max 4500 $test_inputs
 set_input_delay {*}$test_reference -min 0 $test_inputs
 set test_outputs [get_ports {scan_out[*]}]

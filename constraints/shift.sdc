@@ -3,8 +3,7 @@ set sdc_mode shift
 source constraints/clocks.sdc
 
 # Mode selection
-# test_mode high passes sclk to every tree. scan_en stays free and is bounded with the crossings, so its fall
-# reaches every scan-enable and clock-gate test pin well within one sclk period.
+# test_mode high passes sclk to every tree. scan_en stays free, timed on sclk like the other scan inputs.
 set_case_analysis 1 [get_ports test_mode]
 # Each controller's mux sits on sclk all through shift, because scan_en rose before the first shift edge. Holding
 # its select keeps pclk and fclk on the controllers' own flops.
