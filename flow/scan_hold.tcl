@@ -17,8 +17,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# scan_en is bounded at 1.0 ns to every scan enable in shift, which its fanout tree from the electrical repair
-# does not meet, so setup repair in this mode builds the tree up before the hold repair.
+# Setup, then hold with margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
