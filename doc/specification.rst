@@ -895,11 +895,17 @@ Modes
      - 0
      - ``pclk``, ``fclk`` and ``sclk``
 
-The modes are selected by case analysis. In ``shift``, ``scan_en`` is bounded like a crossing: its path from the pin
-to every scan-enable and clock-gate test pin, and to each OCC's synchronizer, must take at most 1.0 ns, with no hold
-check, so every such pin settles well within one ``sclk`` period of a change at the pin. The OCC's wait of 16 fast
-cycles after its synchronizer (at least 15.8 ns) is longer than that period, which proves that the fall of
-``scan_en`` has reached every flop before the launch pulse. In ``capture`` it is held low by case analysis.
+The modes are selected by case analysis. In ``func`` and ``capture`` ``scan_en`` is held low. In ``shift`` it is an
+``sclk`` input like ``scan_in`` and ``test_mode``, with the tester's window of 0 to 4.5 ns after the edge (see `Test
+protocol`_), counted from the mean ``sclk`` arrival at the registers. Every scan-enable pin and every clock-gate test
+pin therefore has its setup and hold checks against ``sclk``. A change of ``scan_en`` settles at all of them within
+the ``sclk`` period in which the tester makes it, and never reaches a flop before the edge that launched it.
+
+The two OCC synchronizers are the only places where ``scan_en`` is taken asynchronously, on ``pclk`` or ``fclk``, and
+the constraints make its path to them false. A bound there would have to start at the pin, where the timer adds the
+4.5 ns window to it. None is needed, because the OCC only needs the fall to arrive after the ``sclk`` edge that
+launched it. It then waits 16 fast cycles after its synchronizer (at least 15.8 ns), longer than one ``sclk`` period,
+so the fall has reached every flop before the first capture pulse.
 
 Scan
 ----
