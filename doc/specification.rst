@@ -1244,7 +1244,7 @@ applies those writes to an idle filter.
 The same scenarios, but for the three of the camera enable mask, also run at the vision core's boundary in a bench of the
 vision core alone, together with ``back_to_back``. That scenario sends the dense band on one camera with 8 cycles
 between lines, so a line's hits must be planned while the previous line streams. The vision core's bench runs at
-``LANES`` 4, 6 and 8, and the filter core's bench compares poses and commands with the model bit for bit.
+every ``LANES`` from 4 to 8, and the filter core's bench compares poses and commands with the model bit for bit.
 
 The model's own test ``dr4`` applies a diagonal-edge template and shows that the decorrelated updates leave the
 covariance along the edge unchanged.
