@@ -1244,7 +1244,11 @@ applies those writes to an idle filter.
 The same scenarios, but for the three of the camera enable mask, also run at the vision core's boundary in a bench of the
 vision core alone, together with ``back_to_back``. That scenario sends the dense band on one camera with 8 cycles
 between lines, so a line's hits must be planned while the previous line streams. The vision core's bench runs at
-every ``LANES`` from 4 to 8, and the filter core's bench compares poses and commands with the model bit for bit.
+every ``LANES`` from 4 to 8. It also plays two bands of full 1,280-pixel lines in which all 128 slots start in
+groups of ``LANES`` patches to a column, eight columns apart, so that the scan must pick one hit a cycle, and in the
+second band all lanes end their rows together into one prediction SRAM's completion queue. Every slot must come back
+with the model's sums and none may be dropped. The filter core's bench compares poses and commands with the model bit
+for bit.
 
 The model's own test ``dr4`` applies a diagonal-edge template and shows that the decorrelated updates leave the
 covariance along the edge unchanged.
