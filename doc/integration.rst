@@ -255,18 +255,14 @@ needs before the next edge. Both count from the clock's mean arrival at our regi
      - ``rclk``
      - input and output 4.5 ns
      - registered at entry and exit
-   * - ``scan_in``, ``scan_out``, ``test_mode``
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - ``sclk``
      - input and output 4.5 ns
-     - in shift and capture, and on ``rclk`` in func
+     - in shift and capture, and on ``rclk`` in func; ``scan_en`` is held by case analysis in func and capture
    * - ``prst_n``, ``frst_n``, ``rrst_n``
      - none in func
      - 1.0 ns to the synchronizer
      - on ``sclk`` with 4.5 ns in shift, where the synchronizers are bypassed
-   * - ``scan_en``
-     - none in shift
-     - 1.0 ns to every scan enable
-     - held by case analysis in func and capture
    * - ``test_domain``
      - none
      - 1.0 ns
@@ -389,9 +385,9 @@ block flat, and they come with the mode SDCs.
    * - ``test_domain``
      - static through a pattern, read by each controller on its own clock
      - 1.0 ns
-   * - ``scan_en`` in shift
-     - reaches every scan enable and clock-gate test pin, and each controller's synchronizer
-     - 1.0 ns
+   * - ``scan_en`` in shift, into each controller's synchronizer
+     - a false path: the controller waits 16 fast cycles after its synchronizer, longer than one ``sclk`` period
+     - none
 
 The pointer bound is the ``pclk`` period less 80 ps of skew and 30 ps of uncertainty, rounded down, so that no two
 bits of one Gray pointer pass each other. In capture the reset pins reach every register directly, since the

@@ -237,7 +237,7 @@ aggregator's own clock tree.
      - 1
      - in
      - ``sclk``
-     - 1.0 ns to every scan enable in shift
+     - in 4.5 ns in shift
      - shift when high, capture when low
    * - ``scan_in``
      - 16
