@@ -77,13 +77,9 @@ bound_crossing 1000 -from [get_ports {test_domain[*]}]
 # scan_en in shift
 # The tester moves scan_en on sclk, so it has the sclk input budget, and every scan-enable and clock-gate test pin
 # keeps its setup and hold checks against sclk. Only each controller's synchronizer takes it asynchronously, on pclk
-# or fclk, and there the sclk path is false. A bound from the port would count the 4.5 ns input delay, so none is
-# set: the OCC needs only that the fall reaches its synchronizer after the sclk edge that launched it, and then waits
-# 16 fast cycles, more than the sclk period in which the setup checks above settle every scan-enable pin.
+# or fclk, and only there is it bounded like a crossing, with no hold check. The bound counts from the sclk edge, so
+# it holds the tester's 4.5 ns as well and cannot be met; the miss stands in the sign-off's pending list.
 if {$sdc_mode eq "shift"} {
-  set scan_en_synchronizers [get_cells {u_pclk_occ.u_sync_scan_en.stage[0]* u_fclk_occ.u_sync_scan_en.stage[0]*}]
-  if {[llength $scan_en_synchronizers] != 2} {
-    error "scan_en synchronizers: [llength $scan_en_synchronizers] found, 2 expected"
-  }
-  set_false_path -from [get_ports scan_en] -to $scan_en_synchronizers
+  bound_crossing 1000 -from [get_ports scan_en] \
+    -to [get_cells {u_pclk_occ.u_sync_scan_en.stage[0]* u_fclk_occ.u_sync_scan_en.stage[0]*}]
 }
