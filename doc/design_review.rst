@@ -66,8 +66,9 @@ First review
        still shift on the launch pulse.
      - moderate
      - In shift ``scan_en`` is an ``sclk`` input with the tester's 0 to 4.5 ns, so every scan-enable and
-       clock-gate test pin has setup and hold checks. Only its paths into the two OCC synchronizers are false, and
-       the OCC waits 16 fast cycles after its synchronizer, longer than one ``sclk`` period.
+       clock-gate test pin has setup and hold checks. Its paths into the two OCC synchronizers are bounded at 1.0 ns
+       with no hold check, a bound that counts the tester's window and is missed, and the OCC waits 16 fast cycles
+       after its synchronizer, longer than one ``sclk`` period.
      - shift-mode timing at sign-off, and the OCC netlist simulation
    * - DR8
      - A Gray pointer bound equal to the source period let two pointer bits pass each other once 80 ps of launch skew

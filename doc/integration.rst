@@ -386,8 +386,8 @@ block flat, and they come with the mode SDCs.
      - static through a pattern, read by each controller on its own clock
      - 1.0 ns
    * - ``scan_en`` in shift, into each controller's synchronizer
-     - a false path: the controller waits 16 fast cycles after its synchronizer, longer than one ``sclk`` period
-     - none
+     - the controller waits 16 fast cycles after its synchronizer, longer than one ``sclk`` period
+     - 1.0 ns, counted from the ``sclk`` edge and so missed by about the tester's 4.5 ns
 
 The pointer bound is the ``pclk`` period less 80 ps of skew and 30 ps of uncertainty, rounded down, so that no two
 bits of one Gray pointer pass each other. In capture the reset pins reach every register directly, since the

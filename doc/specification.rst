@@ -901,11 +901,11 @@ protocol`_), counted from the mean ``sclk`` arrival at the registers. Every scan
 pin therefore has its setup and hold checks against ``sclk``. A change of ``scan_en`` settles at all of them within
 the ``sclk`` period in which the tester makes it, and never reaches a flop before the edge that launched it.
 
-The two OCC synchronizers are the only places where ``scan_en`` is taken asynchronously, on ``pclk`` or ``fclk``, and
-the constraints make its path to them false. A bound there would have to start at the pin, where the timer adds the
-4.5 ns window to it. None is needed, because the OCC only needs the fall to arrive after the ``sclk`` edge that
-launched it. It then waits 16 fast cycles after its synchronizer (at least 15.8 ns), longer than one ``sclk`` period,
-so the fall has reached every flop before the first capture pulse.
+The two OCC synchronizers are the only places where ``scan_en`` is taken asynchronously, on ``pclk`` or ``fclk``.
+There its path is bounded like a crossing, at 1.0 ns with no hold check. The timer counts that bound from the
+``sclk`` edge, so it includes the tester's 4.5 ns window and is missed by about that much. The OCC itself only needs
+the fall to arrive after the ``sclk`` edge that launched it. It then waits 16 fast cycles after its synchronizer (at
+least 15.8 ns), longer than one ``sclk`` period, so the fall has reached every flop before the first capture pulse.
 
 Scan
 ----
