@@ -1033,9 +1033,10 @@ in the named frame therefore waits until that frame number comes round again. A 
 prediction or a retire replaces it, so the patch is measured again each time its frame number comes round. A capture
 uses the window of the first line ``top - 1`` of the named camera and frame after the request is taken, and the same
 rule applies. The filter names the camera's next frame, the one after the latest frame start of that camera it has
-consumed, so its commands wait at most about one frame. A frame start is consumed only in the filter's idle loop,
-after an IMU word that waits, so a prediction round names the frame that has just started when its frame start came
-after the IMU word was taken. Host commands may name any frame.
+consumed, so its commands wait at most about one frame. A frame that starts disabled sends no frame start, so for a
+disabled camera the named frame number goes stale and a command can wait up to four frames. A frame start is consumed
+only in the filter's idle loop, after an IMU word that waits, so a prediction round names the frame that has just
+started when its frame start came after the IMU word was taken. Host commands may name any frame.
 
 The filter's own predictions carry zero drift. It only predicts and captures patches whose centre lies within columns
 4.5 to 1274.5 and rows 4.5 to 1018.5, so the top row is 1 to 1015 and the left column 1 to 1271, and the capture window

@@ -640,7 +640,8 @@ following.
 
 Every command names the view's generation and the camera's next frame, which the filter knows from that camera's
 frame-start entries. A command therefore waits at most about one frame for its patch, unless the camera's frame started
-while the round ran (see `Cameras out of step`_). A capture complete makes the template
+while the round ran (see `Cameras out of step`_) or the camera is disabled, whose frames send no frame-start entry,
+so that a command can wait up to four frames. A capture complete makes the template
 usable unless its moments a and c are both zero, which is what a window outside the image or in a disabled frame
 returns, and the view is then captured again in a later round.
 
