@@ -66,3 +66,5 @@ signoff_16,signoff (partial: 12 checks passed, goals in error for want of the be
 signoff_17,signoff (whole; release 1.0; layout of 6e1f154; SIGNOFF OPEN with mutants alone open at 25 of 30; .ci/run passed first in the same clone),0.027,0.0,0.013,0,0,,signoff_17_release.rst
 paths_04,worst-paths report (layout of 6e1f154; sign-off's parasitics),0.027,0.0,0.013,,,,paths_04_release.rst
 views_06,views (release 1.0; views-check 9 of 9; layout of 6e1f154),,,,,,66227,views_06_release.rst
+eco_02,eco (mended RTL; scan_en on sclk in shift with a false path into the controllers' synchronizers; the early sign-off on its placement failed constrained),0.023,0.0,0.021,0,40,,eco_02_mends_and_scan_en.rst
+eco_03,eco (mended RTL; scan_en's 1.0 ns bound into the controllers' synchronizers; shift setup -4.391 ns on that bound alone),0.017,0.0,0.021,0,40,,eco_02_mends_and_scan_en.rst
