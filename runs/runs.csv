@@ -68,3 +68,4 @@ paths_04,worst-paths report (layout of 6e1f154; sign-off's parasitics),0.027,0.0
 views_06,views (release 1.0; views-check 9 of 9; layout of 6e1f154),,,,,,66227,views_06_release.rst
 eco_02,eco (mended RTL; scan_en on sclk in shift with a false path into the controllers' synchronizers; the early sign-off on its placement failed constrained),0.023,0.0,0.021,0,40,,eco_02_mends_and_scan_en.rst
 eco_03,eco (mended RTL; scan_en's 1.0 ns bound into the controllers' synchronizers; shift setup -4.391 ns on that bound alone),0.017,0.0,0.021,0,40,,eco_02_mends_and_scan_en.rst
+views_07,views (layout eco_03; views-check 9 of 9; the bad view caught),,,,,,66227,views_07_mended_layout.rst
