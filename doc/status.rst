@@ -3,18 +3,21 @@ Lobelia-VIO status
 ==================
 
 The block is routed on its L-shaped floorplan, repaired by ECO in every mode and streamed to GDS, but it is not
-signed off. Release 1.0's whole run signoff_17 of the layout of commit 6e1f154 ended SIGNOFF OPEN: 27 checks
-passed, and the mutant check's all-modules draw stays open at 25 of 30 where 26 are needed. The README's table gives
-the figures against the specification's targets, and the facts
-behind them are kept here with their runs. Every run that decided something has a record in ``runs/`` whose title
-begins with the run's name, and ``runs/runs.csv`` holds the table of runs.
+signed off. Whole run signoff_18 of the layout of commit 28511ab reported SIGNOFF FAIL on one check, clock slew at TT (60.4 ps at two register clock pins against
+60 ps). The README's table gives the figures
+against the specification's targets, and the facts behind them are kept here with their runs. Every run that
+decided something has a record in ``runs/`` whose title begins with the run's name, and ``runs/runs.csv`` holds the
+table of runs.
 
 Runs behind the figures
 =======================
 
-signoff_17 is the whole ``signoff run`` of the layout that ``make`` builds at commit 6e1f154, made by ``make
-signoff`` in a fresh clone after ``.ci/run`` had passed in it (final DEF md5 a95b183426741861ddc9be2c94d99afd), and
-its figures are recorded in ``runs/signoff.csv``. Release 1.0 keeps that layout. Its flow is that of signoff_15 (the
+signoff_18 is the whole ``signoff run`` of the layout that ``make`` builds at commit 28511ab (run eco_03, final DEF
+md5 a6aca76bfa77d907aa2eaf1ebf2987e8), made by ``make signoff`` on that commit's build, and its figures are recorded
+in ``runs/signoff.csv``. Its RTL differs from release 1.0's in the camera enable mask, the scheduler's scan, the
+matcher lanes' row hand-off, the skip count and the idle bit, and its constraints time ``scan_en`` on ``sclk`` in
+shift (README, section Layout and releases). The flow is release 1.0's. The figures of release 1.0 come from
+signoff_17, the whole run of the layout of commit 6e1f154, whose flow is that of signoff_15 (the
 layout of commit 1189b76) with one change in the ECO: in shift the scan outputs are repaired for hold against the
 ``sclk`` tree's latest sink (commit 88d7328, run views_05), which adds one hold buffer on ``scan_out[0]``'s path and
 lets the views' own check pass in all nine mode and corner pairs (views_06). Every sign-off figure equals
@@ -43,48 +46,69 @@ Closed
 - Every unit is at full size with all 21 SRAMs, and LANES = 4 was set from the first whole synthesis (record
   synth_01).
 - All twelve bench runs pass on the RTL and, in gatesim, on the synthesized and final netlists from four starts
-  each (24 of 24, signoff_17). Coverage is 97.7% of lines and 96.4% of branches on the present bench (bench_01); signoff_17's coverage check passed. The ``ring`` run's test-mode part asks only
-  what a scan-inserted block can do.
-- On sign-off's extraction, setup and hold are met in func, shift and capture at SS, TT and FF (slack, 66 of 66 items),
-  slew and load limits are met (electrical, 19 of 19), and corners and parasitics pass (signoff_17).
-- Clock insertion and skew are within their limits (own checks), and so are clock slew at TT (45.7 ps against 60 ps)
-  and port skew (clocks, 27 of 27) (signoff_17).
-- Static IR drop is 1.71% on VDD and 1.86% on VSS against 3% (signoff_17), on the grid of record grid_02.
-- DRC finds no marker of a rule beyond a stock block's in the 169 windows that the drc check judged (signoff_17 and
-  signoff_15), nor did
+  each (24 of 24, signoff_18). signoff_18's coverage check passed. The vision core's own bench passes at every
+  ``LANES`` from 4 to 8 (``make vision-test-lanes``, in CI). The ``ring`` run's test-mode part asks only what a
+  scan-inserted block can do.
+- On sign-off's extraction, setup and hold are met in func and capture at SS, TT and FF (func setup +30.3 ps at SS,
+  hold +20.6 ps at FF), and in shift at every end but ``scan_en``'s two synchronizers below (hold +11.5 ps at FF).
+  Slew and load limits are met (electrical, 19 of 19), and corners and parasitics pass (signoff_18).
+- Clock insertion (pclk 352 ps, fclk 362 ps) and skew (pclk 41 ps, fclk 19 ps at SS) are within their limits (own
+  checks, signoff_18).
+- Static IR drop is 1.71% on VDD and 1.84% on VSS against 3% (signoff_18), on the grid of record grid_02.
+- DRC finds no marker of a rule beyond a stock block's in the windows that the drc check judged (signoff_18), nor did
   signoff_06 and two other draws on its layout (signoff_07 and signoff_08). Runs of the kit's deck over the whole die,
   outside the flow, are recorded with runs deck_01 to deck_07 (record signoff_07).
 - The routed netlist equals the synthesized one (equiv) and the RTL (rtl). Size, structure, design, crossings,
-  placement, grid, power, lvs, exceptions, sdc, constrained, macros and routing pass (signoff_17).
+  placement, grid, power, ir, lvs, gatesim and macros pass (signoff_18).
 - Each macro faces its own logic, and each template column's bank registers stay in the channel that its pins face.
   The placed-design check (``make check-placed``, in CI) reports either fault, and is seen to fail on a mirrored
   pose history (``make check-placed-bad``) and on signoff_06's placement (place_09).
-- Both the frozen netlist and a second netlist packed differently route with no global-route overflow and no marker
-  over a template column (place_09), and the present layout's congestion map shows no router overflow (route_04,
-  redrawn in signoff_15 and signoff_17).
 - The views' own check passes in all nine mode and corner pairs, and fails on a model without a port's arcs
-  (views_06).
-- The project's checks on the routed layout (signoff_17) all passed: SLVT share 12.5%, utilization 53.6%, clock
-  insertion (pclk 358 ps, fclk 360 ps) and skew (pclk 43 ps, fclk 18 ps at SS), the scan shift cycle model and the
-  netlist shift simulation through all 16 chains, the OCC simulation and the four-state reset simulation of the
-  routed netlist. ``make checks-bad`` was not run again on this layout.
+  (views_07).
+- The project's checks on the routed layout (signoff_18) all passed: SLVT share 11.9%, utilization 53.7%, clock
+  insertion and skew, the scan shift cycle model and the netlist shift simulation through all 16 chains (1,766 to
+  1,767 flops), the OCC simulation and the four-state reset simulation of the routed netlist. ``make checks-bad``
+  was not run again on this layout.
 
 Open
 ====
 
-The mutant check's all-modules draw catches 25 of 30 where 26 are needed (signoff_17, signoff_15, signoff_14, signoff_06, and runs mutants_01 and,
-on the bench with cameras out of step, mutants_04 of the mutants check alone). It stands in ``signoff/pending`` as
-``lobelia_vio:mutants:all``. The five
-survivors were traced, at the places the check names, through the RTL and the microcode ROM, and each is
-unobservable under any use the interface allows. Survivor 17 (the ``pclk`` controller's mux select) shows only when ``scan_en`` rises again
-within some 22 ns of its fall, inside the test protocol's 30 ns capture phase. This rests on reasoning, not on
-proof, and no bench check can catch such a mutant. Another draw (``--seed 1``, for review only) passes both bars,
-27 of 30 and 17 of 20 on the present bench (run mutants_05), where it gave 26 of 30 and 15 of 20 before (mutants_02).
+- Clock slew at TT reads 60.4 ps at 2 of 28,382 register clock pins against the kit's 60 ps in func, shift and
+  capture (signoff_18; worst ``u_command_fifo.u_write_control.acknowledge``), where signoff_17's layout read 45.7 ps.
+  It was found by that run, with no flow run left to repair it, and stands in ``signoff/pending`` as
+  ``lobelia_vio:clocks:slew/*``.
+- ``scan_en`` in shift is timed on ``sclk`` with the tester's 0 to 4.5 ns at every scan-enable and clock-gate test
+  pin, and met there. Its path into each clock controller's synchronizer keeps the crossing bound of 1.0 ns, which
+  counts the window from the ``sclk`` edge and misses by 4.42 ns at SS, 4.19 ns at TT and 4.07 ns at FF (signoff_18,
+  the only shift ends that miss, 2 of 87,095). A false path instead failed the early sign-off's constrained check,
+  and a bound of 5.5 ns would break the limit on ``set_max_delay`` (record eco_02). It stands in
+  ``signoff/pending`` as ``lobelia_vio:slack:setup/shift/*``.
+- The mutant check's all-modules draw catches 24 of 30 where 26 are needed, and the control draw 14 of 20, its bar
+  (signoff_18). The draw follows the RTL, so it differs from release 1.0's (25 of 30 in signoff_06, signoff_15 and
+  signoff_17). Five survivors were traced through the RTL and the microcode ROM, by reasoning and not by proof, as
+  unobservable under the interface. The sixth, mutant 2, inverts one bit where the scheduler's new look-ahead loads a
+  window's first column, and neither the twelve runs nor the vision core's own bench at ``LANES`` 4 catch it; it
+  needs a better test. The row ``lobelia_vio:mutants:all`` of ``signoff/pending`` names each survivor, and its text
+  was brought up to date after signoff_18, which read the row of release 1.0.
+- With camera 0 disabled, its captures complete at once with zero moments, but every prediction round requests its
+  views again first, and with two captures outstanding a landmark that only camera 1 sees is never captured
+  (``masked_tracking``; project row ``masked_tracking`` in ``signoff/pending``).
 
 Known weaknesses
 ================
 
-These were found by reading the layout and the reports, not by a check.
+These were found by reading the layout, the reports and the RTL, not by a check.
+
+- At ``LANES`` 8 a matcher lane's row stays in its output register for 8 cycles, and the completion queue's round
+  robin takes up to 8 to serve all eight lanes, so the hand-off has no cycle to spare. This holds while the queue is
+  not full, by reasoning. The vision core's bench covers eight lanes ending a row together.
+- The scheduler works out a cycle ahead which columns of a window hold hits. That is exact only while no forward or
+  prediction lands on a waiting slot, and both block the next take. A comparison in simulation over every take of the
+  vision core's bench and cases at ``LANES`` 4 to 8 found no mismatch, but it is not kept in the tree.
+- A frame that starts disabled sends no frame start, so the filter's frame number for a disabled camera goes stale
+  and its commands can wait up to four frames. Seven patches to a column in groups 9 to 11 columns apart, a case said
+  to lose patches at ``LANES`` 8 before the scan was mended, lost none in any layout of it tried on the unmended RTL,
+  so no test holds it.
 
 - Capture's reset paths into the functional logic (a 1.0 ns bound from ``frst_n`` through the reset bypass) start
   short after routing (137 ps on the layout of cts_05), and only the ECO's capture session repairs them. The ECO now
@@ -123,16 +147,19 @@ a817284 took 22 minutes on 15 cores and peaked at 26.5 GB resident, and ``.ci/ru
 seconds, on one of commit 6e1f154 (release 1.0's inputs, before signoff_17 in the same clone) in 21 minutes 3
 seconds, and on one of commit ab420de (release 1.0) in 22 minutes 19 seconds, with nothing else running. The
 sign-off function checks, which run beside the flow steps, set the time (1,503 s in the run of commit c72773a, 1,339 s
-in that of ab420de). Under memory limits of 24 and 26 GB the mutant
+in that of ab420de). ``.ci/run`` was not run on the present layout's commits. Its steps were run one by one instead. On
+eco_02's build the design-file check, the placed-design check and its bad input, equivalence of the placed netlist,
+the OCC and reset simulations and the vision core's bench at five lane counts passed, and the early sign-off passed on
+eco_03's placement, and the function checks ran within signoff_18, whose bench runs took 154 s against 119 s before, so
+CI will take longer than the 22 minutes above. Under memory limits of 24 and 26 GB the mutant
 check's equivalence step was killed, which its notes show, so CI needs 32 GB.
 
 Pictures
 ========
 
-``doc/layout.png`` and ``doc/layout_units.png`` are generated from the routed DEF of the present layout (commit
-6e1f154's, signoff_17) by ``make layout-picture`` and ``make units-picture`` (``flow/image.tcl``), and
-``doc/congestion.png`` from its routing stage by ``make congestion-picture`` (route_04; redrawn in the clone of
-signoff_17). The first shows the placement density (legend in
+``doc/layout.png`` and ``doc/layout_units.png`` are generated from the routed DEF of the present layout (eco_03,
+signoff_18) by ``make layout-picture`` and ``make units-picture`` (``flow/image.tcl``), and
+``doc/congestion.png`` from its routing stage by ``make congestion-picture`` (route_04; redrawn for eco_03). The first shows the placement density (legend in
 the notch, 4 um bins) with every SRAM outlined in cyan and no routing. The second colours the instances of each unit
 by name. After flat synthesis only registers and a few named cells keep their hierarchical names, so it shows where
 each unit's registers sit. The combinational cells, the ring nodes, the clock controllers and the reset

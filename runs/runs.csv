@@ -69,3 +69,4 @@ views_06,views (release 1.0; views-check 9 of 9; layout of 6e1f154),,,,,,66227,v
 eco_02,eco (mended RTL; scan_en on sclk in shift with a false path into the controllers' synchronizers; the early sign-off on its placement failed constrained),0.023,0.0,0.021,0,40,,eco_02_mends_and_scan_en.rst
 eco_03,eco (mended RTL; scan_en's 1.0 ns bound into the controllers' synchronizers; shift setup -4.391 ns on that bound alone),0.017,0.0,0.021,0,40,,eco_02_mends_and_scan_en.rst
 views_07,views (layout eco_03; views-check 9 of 9; the bad view caught),,,,,,66227,views_07_mended_layout.rst
+signoff_18,signoff (whole; layout eco_03 of 28511ab; clocks failed on slew at TT, 60.4 ps at 2 pins; slack open on the scan_en bound alone; mutants open at 24 of 30),-4.417,-8.728,0.0115,0,0,,signoff_18_mended.rst
