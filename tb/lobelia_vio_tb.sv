@@ -63,7 +63,7 @@ module lobelia_vio_tb;
   // The filter spends up to about 70,000 fclk cycles on one IMU word (a whole propagation), so runs use few words.
   localparam int IMU_PROGRAM_CYCLES = 90000;
   localparam int STALL_WORDS = 3;
-  // longer than three IMU programs of up to 36,400 fclk cycles each
+  // longer than three IMU programs without a landmark, about 34,500 fclk cycles each
   localparam int LONG_STALL_CYCLES = 120000;
 
   // clocks and resets
