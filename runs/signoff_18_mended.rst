@@ -79,9 +79,16 @@ Mutants, all-modules / control                  24 of 30 /       25 of 30 /
 
 Clock slew at TT failed: 60.387 ps at 2 of 28,382 register clock pins (worst
 ``u_command_fifo.u_write_control.acknowledge``) in func, shift and capture, where signoff_17's layout read 45.7 ps.
-No flow run was left to repair it, and it stands in ``signoff/pending``, added after the run. The power, the routing
-figures and the run's final verdict line are in ``runs/signoff.csv`` and the run's report where the run wrote them;
-the routing check had not reported when this record was written.
+No flow run was left to repair it, and it stands in ``signoff/pending``, added after the run. The routing check then passed (5 of 5, 17,518 s) and
+the run ended at about 08:00:
+
+.. code-block:: text
+
+   SIGNOFF FAIL lobelia_vio (not signed off): 25 passed; failed: clocks; open: mutants, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote its figures to ``runs/signoff.csv``: power 110.53 mW at the workload (*estimate*), wire length 1,260,810 um,
+cell area 20,248.2 um2, 119,900 cells at synthesis. ``make signoff``'s own repeat of the project's checks and its
+worst-paths report were stopped at the end of the session; the checks had passed on the same inputs by hand.
 
 The worst shift hold end is ``u_vision.u_template_store.bank_out[0][69]`` (+11.5 ps at FF), 1.5 ps worse than
 signoff_17's and still met; the ECO's hold aim in shift is 15 ps on the flow's parasitics.
