@@ -136,7 +136,7 @@ Estimates and what was not judged
 Every SRAM has a typical timing view only, derated by 10% in every corner, and an assumed power (1.0 mW each, 1.8
 mW for the 256x128), which sign-off adds to its Liberty power at the workload's activity. All timing through an
 SRAM, the power and every IR-drop figure are therefore estimates. Sign-off's DRC judged 169 of the die's
-841 windows in signoff_17. The integration notes, section Open items, list the rest of what the views rest on.
+841 windows in signoff_18. The integration notes, section Open items, list the rest of what the views rest on.
 
 CI resources
 ============
