@@ -436,7 +436,7 @@ These points rest on estimates or were not judged.
   estimates.
 - The kit has no SRAM layout. The GDS holds the SRAMs as empty cells, and sign-off's DRC took them as their LEF
   pins.
-- Sign-off's DRC judged 169 of the die's 841 windows in signoff_17, and on signoff_06's layout two other draws of 169
+- Sign-off's DRC judged 169 of the die's 841 windows in signoff_18, and on signoff_06's layout two other draws of 169
   windows (signoff_07 and signoff_08) were also clean.
 - Sign-off used one set of RC rules for the slow and the fast corner (210.1 pF of wire capacitance at both), so
   its timing does not spread wire delays between corners.
