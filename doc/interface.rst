@@ -531,7 +531,8 @@ Addresses 0x06 to 0x0F read 0x0000.
 
 A camera's enable bit is sampled at each of its ``pix_sof``. Through a frame that starts with the bit low, none of that
 camera's patches starts, a capture whose window lies in that frame completes at once with a zero template and zero
-moments, and no frame-start entry is sent. Rows, frame numbers and timestamps are kept as usual. A patch never spans two
+moments, and no frame-start entry is sent. A capture that a capture engine takes while the camera's bit is low also
+completes at once with a zero template and zero moments, whatever frame it names. Rows, frame numbers and timestamps are kept as usual. A patch never spans two
 frames, so a change of the mask cuts no patch.
 
 Space 2, filter (``fclk``)
@@ -1034,7 +1035,8 @@ prediction or a retire replaces it, so the patch is measured again each time its
 uses the window of the first line ``top - 1`` of the named camera and frame after the request is taken, and the same
 rule applies. The filter names the camera's next frame, the one after the latest frame start of that camera it has
 consumed, so its commands wait at most about one frame. A frame that starts disabled sends no frame start, so for a
-disabled camera the named frame number goes stale and a command can wait up to four frames. A frame start is consumed
+disabled camera the named frame number goes stale and a prediction can wait up to four frames. A capture for a camera
+whose bit is low completes at once. A frame start is consumed
 only in the filter's idle loop, after an IMU word that waits, so a prediction round names the frame that has just
 started when its frame start came after the IMU word was taken. Host commands may name any frame.
 

@@ -398,7 +398,8 @@ window is done, it writes the slot word (the capture's prediction fields, the mo
 zero sums) and sends a capture complete with the same word through the measurement FIFO. There are two engines, and
 the filter keeps at most two captures outstanding. A window that leaves the active image, or whose line ``top - 1``
 comes in a frame that started with its camera disabled, completes at once with a zero template and zero moments, so
-every capture returns a capture complete.
+every capture returns a capture complete. So does a request that an engine takes while its camera's enable bit is
+low, because the filter's frame number for a disabled camera goes stale and the window could wait four frames.
 
 Sums unit
 ---------
@@ -640,10 +641,14 @@ following.
 
 Every command names the view's generation and the camera's next frame, which the filter knows from that camera's
 frame-start entries. A command therefore waits at most about one frame for its patch, unless the camera's frame started
-while the round ran (see `Cameras out of step`_) or the camera is disabled, whose frames send no frame-start entry,
-so that a command can wait up to four frames. A capture complete makes the template
-usable unless its moments a and c are both zero, which is what a window outside the image or in a disabled frame
-returns, and the view is then captured again in a later round.
+while the round ran (see `Cameras out of step`_) or the camera is disabled, whose frames send no frame-start entry.
+A prediction for a disabled camera can then wait up to four frames, while a capture for it completes as soon as an
+engine takes it. A capture complete makes the template usable unless its moments a and c are both zero, which is what
+a window outside the image, in a disabled frame or of a disabled camera returns. Such a view is left alone for the
+next three rounds, as if it had been predicted, and is captured again after that. The two captures therefore go to
+other views meanwhile, so a disabled camera never keeps the enabled ones from being captured and tracked. With camera
+0 disabled and a landmark that only camera 1 sees, for example, the first round asks for camera 0's views, both
+complete at once, and the next round captures camera 1's view.
 
 Landmarks
 ---------
@@ -1203,10 +1208,12 @@ applies those writes to an idle filter.
        The run then plays three scenarios of the camera enable mask, each from reset. In ``masked_capture`` camera 2's
        frame 1 starts with its enable bit low, so a capture whose window lies there completes at once with a zero
        template and zero moments, and a prediction of that slot into a later, enabled frame returns the sums of the
-       raw pixels. In ``masked_frames`` the mask is written in mid-frame: a frame that starts enabled measures its
+       raw pixels. A third capture, taken by an engine while the bit is low, completes at once though its window lies
+       in the enabled frame 2. In ``masked_frames`` the mask is written in mid-frame: a frame that starts enabled measures its
        patches after the bit is cleared, and one that starts disabled starts none after the bit is set again. In
-       ``masked_tracking`` the filter runs with camera 0 disabled, and the captures of camera 0's views complete at
-       once with zero moments and are requested again in a later round.
+       ``masked_tracking`` the filter runs with camera 0 disabled. The captures of camera 0's views complete at once
+       with zero moments and wait three rounds, so landmark 2, which only camera 1 sees, is captured in the next round
+       and measured.
    * - ``dense_band``
      - 48 slots of one prediction SRAM in one band, every pixel under exactly ``LANES`` patches. No drop, and every sum
        equals the model's.

@@ -90,9 +90,6 @@ Open
   window's first column, and neither the twelve runs nor the vision core's own bench at ``LANES`` 4 catch it; it
   needs a better test. The row ``lobelia_vio:mutants:all`` of ``signoff/pending`` names each survivor, and its text
   was brought up to date after signoff_18, which read the row of release 1.0.
-- With camera 0 disabled, its captures complete at once with zero moments, but every prediction round requests its
-  views again first, and with two captures outstanding a landmark that only camera 1 sees is never captured
-  (``masked_tracking``; project row ``masked_tracking`` in ``signoff/pending``).
 
 Known weaknesses
 ================
@@ -106,7 +103,7 @@ These were found by reading the layout, the reports and the RTL, not by a check.
   prediction lands on a waiting slot, and both block the next take. A comparison in simulation over every take of the
   vision core's bench and cases at ``LANES`` 4 to 8 found no mismatch, but it is not kept in the tree.
 - A frame that starts disabled sends no frame start, so the filter's frame number for a disabled camera goes stale
-  and its commands can wait up to four frames. Seven patches to a column in groups 9 to 11 columns apart, a case said
+  and its predictions can wait up to four frames. Its captures complete at once. Seven patches to a column in groups 9 to 11 columns apart, a case said
   to lose patches at ``LANES`` 8 before the scan was mended, lost none in any layout of it tried on the unmended RTL,
   so no test holds it.
 

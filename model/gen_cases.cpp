@@ -570,7 +570,8 @@ Scenario stalls(int) {
 }
 
 // masked_capture: a capture whose window lies in a frame that starts with its
-// camera disabled completes at once with a zero template
+// camera disabled completes there with a zero template, and a capture asked
+// while its camera's bit is low completes at once with one
 
 Scenario masked_capture(int) {
   Scenario s;
@@ -581,16 +582,20 @@ Scenario masked_capture(int) {
   PixelStream stream(s.spec, s.scene);
   Planner plan(stream);
 
+  // Slots 54 and 55 are asked with camera 2 on, their windows in its frames 1
+  // and 2. Slot 56 waits for an engine, which slot 54 frees in frame 1 while
+  // the camera is off, so it completes at once though its window lies in the
+  // enabled frame 2. Slot 54 is then predicted into frame 3, where its zero
+  // template gives the sums of the raw pixels.
+  long issue = plan.line(2, 0, 2).sol_cycle;
+  s.commands.push_back({issue, make_command(kKindCapture, 54, prediction(2, 1, 0, 3, 20))});
+  s.commands.push_back({issue + kCommandSpacing, make_command(kKindCapture, 55, prediction(2, 2, 0, 4, 40))});
+  s.commands.push_back({issue + 2 * kCommandSpacing, make_command(kKindCapture, 56, prediction(2, 2, 0, 3, 10))});
+
   // camera 2 off from frame 1, and on again from frame 2
   plan.mask_write(s, plan.line(2, 0, 6).sol_cycle, 0xB);
   plan.mask_write(s, plan.line(2, 1, 6).sol_cycle, 0xF);
 
-  // Slot 54's window lies in camera 2's frame 1 and slot 55's in its frame
-  // 2. Slot 54 is then predicted into frame 3, where its zero template gives
-  // the sums of the raw pixels.
-  long issue = plan.line(2, 0, 8).sol_cycle;
-  s.commands.push_back({issue, make_command(kKindCapture, 54, prediction(2, 1, 0, 3, 20))});
-  s.commands.push_back({issue + kCommandSpacing, make_command(kKindCapture, 55, prediction(2, 2, 0, 4, 40))});
   long predict = plan.line(2, 1, 8).sol_cycle;
   if (predict > plan.before(2, 3, 5)) {
     std::fprintf(stderr, "masked_capture: the prediction comes too late for frame 3\n");
@@ -598,7 +603,7 @@ Scenario masked_capture(int) {
   }
   s.commands.push_back({predict, make_command(kKindPredict, 54, prediction(2, 3, 0, 5, 24))});
   s.spec.frames = 5;
-  s.notes.push_back("camera 2's frame 1 starts disabled, so slot 54's capture completes there with a zero template; slot 55 is captured in frame 2, enabled again");
+  s.notes.push_back("camera 2's frame 1 starts disabled, so slot 54's capture completes there with a zero template; slot 56, accepted with the camera off, completes at once; slot 55 is captured in frame 2, enabled again");
   return s;
 }
 
@@ -688,7 +693,9 @@ Scenario workload(int) {
 
 // masked_tracking: the filter in the loop with camera 0 disabled from the
 // start. Camera 0's two views complete their captures at once with zero
-// moments, and the filter captures them again in a later round.
+// moments and wait three rounds, so landmark 2's view (slot 9, camera 1) is
+// captured in the next round and measured, and camera 0's views are asked
+// again after the wait.
 
 Scenario masked_tracking(int) {
   Scenario s;
@@ -742,7 +749,7 @@ Scenario masked_tracking(int) {
     word.set(96, 32, s.spec.time_base + uint32_t(k) * s.spec.frame_time);
     s.imus.push_back({cycle, word});
   }
-  s.notes.push_back("camera 0 is disabled, so its views' captures complete at once with zero moments and are requested again");
+  s.notes.push_back("camera 0 is disabled, so its views' captures complete at once with zero moments and wait three rounds, while slot 9 of camera 1 is captured and measured");
   return s;
 }
 

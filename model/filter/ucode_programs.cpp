@@ -807,6 +807,10 @@ void measurement_program(Assembler &m) {
   m.ctl(CTL_TEMPLATE_SET, 7);
   m.br(CC_R_ZERO, "capture_pop", 0, 0, 0, true);
   m.ctl(CTL_TEMPLATE_CLEAR, 7);
+
+  // An empty template comes from a disabled camera or a flat window. The view waits some rounds before it is asked
+  // again, so that the two captures go to other views meanwhile.
+  m.ctl(CTL_WAIT_SET, 7, VIEW_WAIT_ROUNDS);
   m.label("capture_pop");
   m.ctl(CTL_POP_MEAS);
   m.jmp("idle");

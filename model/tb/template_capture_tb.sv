@@ -62,6 +62,7 @@ module template_capture_tb;
     .px_data(px[9:0]),
     .px_sol(px[35]),
     .px_masked_sol(1'b0),
+    .camera_enable(4'hF),
     .px_eol(px[36]),
     .px_sof(px[37]),
     .px_eof(px[38]),

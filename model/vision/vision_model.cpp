@@ -255,9 +255,17 @@ void VisionModel::accept_capture(long cycle, int slot, const Prediction& request
     engine.accepted = cycle;
     note(cycle, format("slot %ld: capture accepted", slot));
 
+    for (long changed : mask_cycles_) {
+      if (std::labs(changed - cycle) < kGuard) {
+        ambiguous(cycle, format("capture of slot %ld accepted as the camera enable mask is written", slot));
+      }
+    }
     if (outside_image(request.top, request.left)) {
       complete_zero(cycle, engine);
       note(cycle, format("slot %ld: capture window outside the image, zero template", slot));
+    } else if (!((mask_ >> request.camera) & 1)) {
+      complete_zero(cycle, engine);
+      note(cycle, format("slot %ld: capture for disabled camera %ld, zero template", slot, long(request.camera)));
     }
     return;
   }

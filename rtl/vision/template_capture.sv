@@ -7,7 +7,9 @@
 // and reports the gradient moments and the top row's timestamp. A window that
 // leaves the active image, or whose line top-1 comes in a frame that started
 // with its camera disabled, completes at once with eight zero rows, zero
-// moments and a zero timestamp.
+// moments and a zero timestamp. So does a request whose camera's enable bit
+// is low when it is checked, since a disabled camera's frame numbers do not
+// reach the filter and the named frame may be four frames away.
 module template_capture
   import lobelia_pkg::*;
 (
@@ -23,6 +25,7 @@ module template_capture
   input  logic [PIX_W-1:0] px_data,
   input  logic px_sol,
   input  logic px_masked_sol,
+  input  logic [CAMERAS-1:0] camera_enable,
   input  logic px_eol,
   input  logic px_sof,
   input  logic px_eof,
@@ -246,7 +249,7 @@ module template_capture
           end
         end
         CHECK: begin
-          state <= outside ? FILL : WAIT;
+          state <= (outside || !camera_enable[camera]) ? FILL : WAIT;
         end
         FILL: begin
           if (tw_row == 3'd7) begin

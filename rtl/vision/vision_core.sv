@@ -314,6 +314,7 @@ module vision_core
       .px_data(px_data),
       .px_sol(px_sol),
       .px_masked_sol(px_masked_sol),
+      .camera_enable(camera_enable),
       .px_eol(px_eol),
       .px_sof(px_sof),
       .px_eof(px_eof),
