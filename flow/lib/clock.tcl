@@ -138,7 +138,10 @@ proc driver_location {net} {
 # (25 fF on the 256x64 arrays) on a BUFx6f leaf gave 58 ps at the buffer and 61 ps at its registers at TT (whole run
 # signoff_04), so the leaf's driver is swapped for leaf_cell. Each leaf takes one SRAM at most: two covariance SRAMs on
 # one leaf stretched it over 100 um and broke the clock slew limit at TT (whole run signoff_14, run cts_06).
-proc attach_macro_clocks {detached leaf_cell} {
+# An SRAM whose nearest free leaf lies farther than reach gets a leaf_cell of its own beside its clock pin, fed from
+# the net that feeds its nearest leaf. The nearest free leaf of one covariance SRAM was 57 um away, and that wire and
+# pin on a leaf of 38 registers gave them 60.4 ps at TT (whole run signoff_18).
+proc attach_macro_clocks {detached leaf_cell reach} {
   set leaf_master [[ord::get_db] findMaster $leaf_cell]
   if {$leaf_master eq "NULL"} {
     error "no cell $leaf_cell"
@@ -156,17 +159,27 @@ proc attach_macro_clocks {detached leaf_cell} {
     lassign [[$inst findITerm clk] getAvgXY] found x y
     set best ""
     set best_distance Inf
+    set nearest ""
+    set nearest_distance Inf
     foreach net [dict get $leaves_of $driver_name] {
-      if {[dict exists $taken [$net getName]]} continue
       lassign [driver_location $net] leaf_x leaf_y
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $net
+        set nearest_distance $distance
+      }
+      if {[dict exists $taken [$net getName]]} continue
       if {$distance < $best_distance} {
         set best $net
         set best_distance $distance
       }
     }
-    if {$best eq ""} {
+    if {$nearest eq ""} {
       error "no leaf net behind $driver_name for $name"
+    }
+    if {$best eq "" || $best_distance > [to_dbu $reach]} {
+      own_macro_leaf $inst $nearest $leaf_master $x $y
+      continue
     }
     [$inst findITerm clk] connect $best
     dict set taken [$best getName] 1
@@ -183,6 +196,42 @@ proc attach_macro_clocks {detached leaf_cell} {
     puts [format "clock: %s on %s, driver %.1f um away, %s for %s" $name [$best getName] \
       [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}] $leaf_cell $old_cell]
   }
+}
+
+# A leaf buffer for one SRAM clock pin at (x, y), fed from the net that feeds the leaf nearest to it
+proc own_macro_leaf {inst nearest leaf_master x y} {
+  set block [ord::get_db_block]
+  set feed ""
+  foreach iterm [$nearest getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set feed [$input getNet]
+        }
+      }
+    }
+  }
+  if {$feed eq ""} {
+    error "no net feeds [$nearest getName]"
+  }
+  set index [llength [$block getInsts]]
+  while {[$block findInst clkbuf_macro_$index] ne "NULL" || [$block findNet clknet_macro_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $leaf_master clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $feed
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  [$inst findITerm clk] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock: %s on its own %s, fed from %s" [$inst getName] [$leaf_master getName] [$feed getName]]
 }
 
 # Take out every tree buffer between a clock port and the controller beside it, and put one port buffer in their

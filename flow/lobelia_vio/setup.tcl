@@ -70,6 +70,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 # The driver of each leaf that also clocks an SRAM: up to 25 fF of SRAM clock pin beside some 7 fF of registers
 set clock_macro_leaf_buffer BUFx16f_ASAP7_75t_L
+# Farthest leaf driver that an SRAM clock pin is hung on. Layout eco_03 found a free leaf within 18 um for 16 of its
+# 21 SRAMs, and 22 to 57 um away for the other five.
+set clock_macro_leaf_reach 20
 set clock_wire_layer M5
 # The tree builder is held to 60 ps of skew, which leaves 20 ps of the specification's 80 for routing, and to sharp
 # edges, which gave the shortest insertion here.
@@ -89,3 +92,4 @@ set shift_sdc constraints/shift.sdc
 # Routing: the detailed route is stopped after two hours with its violations left, so that a run always ends
 set route_time_limit 7200
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
