@@ -100,9 +100,13 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/eco.stamp
 	done
 
 # Routed timing on extracted parasitics, and the GDS merged with the kit's cell layouts
-finish: $(BUILD)/final.gds $(BUILD)/final_timing.rpt
+finish: $(BUILD)/final.gds $(BUILD)/final_timing.rpt $(BUILD)/final_clock_slew.rpt
 $(BUILD)/final_timing.rpt $(BUILD)/final.spef &: $(BUILD)/final.odb flow/finish.tcl
 	$(LAYOUT) flow/finish.tcl > $(BUILD)/finish.log 2>&1 || (tail -20 $(BUILD)/finish.log; exit 1)
+
+# Clock pin slew at TT on the finishing stage's parasitics, which fails the target above the block's limit
+$(BUILD)/final_clock_slew.rpt: $(BUILD)/final.spef flow/clock_slew.tcl flow/lobelia_vio/setup.tcl
+	$(LAYOUT) flow/clock_slew.tcl > $(BUILD)/clock_slew.log 2>&1 || (tail -5 $(BUILD)/clock_slew.log; rm -f $@; exit 1)
 $(BUILD)/final.gds: $(BUILD)/final.def flow/stream.py
 	STREAM_DEF=$< STREAM_GDS=$@ $(STREAM) > $(BUILD)/stream.log 2>&1 || (tail -20 $(BUILD)/stream.log; exit 1)
 

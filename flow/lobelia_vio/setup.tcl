@@ -93,3 +93,7 @@ set shift_sdc constraints/shift.sdc
 set route_time_limit 7200
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
+# Finishing check: every register clock pin at TT below the specification's 60 ps, less 5 ps for the difference
+# between the flow's extraction and sign-off's and for the next layout
+set clock_pin_slew_corner TT
+set clock_pin_slew_limit 55
