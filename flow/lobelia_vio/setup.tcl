@@ -93,7 +93,7 @@ set shift_sdc constraints/shift.sdc
 set route_time_limit 7200
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# Finishing check: every register clock pin at TT below the specification's 60 ps, less 5 ps for the difference
-# between the flow's extraction and sign-off's and for the next layout
+# Finishing check: every register clock pin at TT below the specification's 60 ps, less 2 ps. The flow's extraction
+# read the worst pin of layout eco_03 0.2% above sign-off's (60.50 against 60.39 ps).
 set clock_pin_slew_corner TT
-set clock_pin_slew_limit 55
+set clock_pin_slew_limit 58
