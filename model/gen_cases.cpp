@@ -495,6 +495,47 @@ Scenario lane_overflow(int lanes) {
   return s;
 }
 
+// window_columns: patches whose first row is the only hit of its scan
+// window, one in each of the window's eight columns, and a window whose first
+// hit lies in its fourth column with a second hit two columns further on
+
+Scenario window_columns(int) {
+  Scenario s;
+  s.name = "window_columns";
+  s.spec = short_spec(24, 96, 10, 0x1, 40);
+  s.scene = moving_texture(6, 2);
+  PixelStream stream(s.spec, s.scene);
+  Planner plan(stream);
+
+  std::vector<CaptureSpec> captures;
+  for (int k = 0; k < 8; k++) {
+    captures.push_back({12 + k, 0, 13 - 11 * ((k / 2) % 2), 8 + 9 * k, 0});
+  }
+  long done = capture_in_pairs(s, plan, captures, 100);
+
+  // frame f: slot 12 + k alone in window k + 1, at its column k
+  int frame = plan.patch_frame(0, 10, done + kMargin + 7 * kCommandSpacing);
+  if (frame < 0) {
+    std::fprintf(stderr, "window_columns: no frame left for the patches\n");
+    std::exit(1);
+  }
+  for (int k = 0; k < 8; k++) {
+    s.commands.push_back({done + kMargin + kCommandSpacing * k, make_command(kKindPredict, 12 + k, prediction(0, frame, 0, 10, 8 + 9 * k))});
+  }
+
+  // frame f+1: slots 14 and 15 in window 5, at its columns 3 and 5
+  long later = plan.stored(0, frame, 17) + kMargin;
+  s.commands.push_back({later, make_command(kKindPredict, 14, prediction(0, frame + 1, 0, 10, 43))});
+  s.commands.push_back({later + kCommandSpacing, make_command(kKindPredict, 15, prediction(0, frame + 1, 0, 10, 45))});
+  if (later + kCommandSpacing > plan.before(0, frame + 1, 10)) {
+    std::fprintf(stderr, "window_columns: the predictions come too late for frame f+1\n");
+    std::exit(1);
+  }
+  s.spec.frames = frame + 2;
+  s.notes.push_back("every slot measured once in frame f, slots 14 and 15 again in frame f+1, and no drop");
+  return s;
+}
+
 // zero_a_capture: a template on a horizontal edge (a = 0), a window outside
 // the image, a third and fourth capture while both engines are busy, and a
 // prediction for a slot whose capture is under way
@@ -1181,6 +1222,7 @@ int main(int argc, char** argv) {
       {"retire_queued", retire_queued},
       {"lane_overflow", lane_overflow},
       {"zero_a_capture", zero_a_capture},
+      {"window_columns", window_columns},
       {"stalls", stalls},
       {"masked_capture", masked_capture},
       {"masked_frames", masked_frames},
