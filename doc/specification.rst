@@ -1223,7 +1223,9 @@ applies those writes to an idle filter.
        measurement is delivered as stale, and slot 31's is never sent.
    * - ``lane_overflow``
      - More patches over a pixel than lanes, also with two patch rows that start in one column. The extra patches are
-       dropped and counted, and the one dropped is the row in the highest column.
+       dropped and counted, and the one dropped is the row in the highest column. The run then plays
+       ``window_columns`` from reset, in which a patch row is the only hit of its scan window, once in each of the
+       window's eight columns, and then two rows share a window three and five columns in. Every row is measured.
    * - ``stalls``
      - Backpressure on the pose port, and a read-back stall that fills the measurement FIFO with slots 60 to 72.
        Slots 71 and 72 keep their done bits, so a prediction over unsent sums is discarded and counted, and when

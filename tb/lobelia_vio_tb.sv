@@ -1996,7 +1996,11 @@ module lobelia_vio_tb;
         run_model_case(test_name);
         run_camera_mask();
       end
-      "dense_band", "retire_queued", "lane_overflow", "tracking": run_model_case(test_name);
+      "lane_overflow": begin
+        run_model_case(test_name);
+        case_run("window_columns");
+      end
+      "dense_band", "retire_queued", "tracking": run_model_case(test_name);
       default: fail($sformatf("unknown run %0s", test_name));
     endcase
     finish_run();
