@@ -60,7 +60,7 @@ capture-synth: $(filter-out rtl/macros/%,$(CAPTURE_RTL))
 	  > $(MODEL_DIR)/synth/counts.txt 2>&1
 
 # the vision core against every scenario defined at its boundary, in Poppy
-VISION_CASES := back_to_back dense_band lane_overflow late_prediction retire_queued stalls zero_a_capture
+VISION_CASES := back_to_back dense_band lane_overflow late_prediction retire_queued stalls window_columns zero_a_capture
 VISION_CASES_RTL := rtl/lobelia_pkg.sv rtl/common/clock_gate.sv rtl/common/sram_256x128.sv rtl/common/sram_256x64.sv \
   rtl/common/sram_64x256.sv rtl/macros/ICGx2_ASAP7_75t_L.sv rtl/macros/fakeram_256x128.sv rtl/macros/fakeram_256x64.sv \
   rtl/macros/fakeram7_64x256.sv $(sort $(wildcard rtl/vision/*.sv))
