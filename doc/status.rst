@@ -87,8 +87,9 @@ Open
   (signoff_18). The draw follows the RTL, so it differs from release 1.0's (25 of 30 in signoff_06, signoff_15 and
   signoff_17). Five survivors were traced through the RTL and the microcode ROM, by reasoning and not by proof, as
   unobservable under the interface. The sixth, mutant 2, inverts one bit where the scheduler's new look-ahead loads a
-  window's first column, and neither the twelve runs nor the vision core's own bench at ``LANES`` 4 catch it; it
-  needs a better test. The row ``lobelia_vio:mutants:all`` of ``signoff/pending`` names each survivor, and its text
+  window's first column, and none of the twelve runs caught it. Scenario ``window_columns``, played in the
+  ``lane_overflow`` run and in the vision core's own bench, now catches it when it is written into a copy of the RTL
+  by hand (record bench_02). The draw's figure stands until the next whole run. The row ``lobelia_vio:mutants:all`` of ``signoff/pending`` names each survivor, and its text
   was brought up to date after signoff_18, which read the row of release 1.0.
 
 Known weaknesses
