@@ -14,7 +14,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # clock pins are taken off and hung on the nearest leaf of the register tree afterwards.
 set detached_macros [detach_macro_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew_budget \
-  -max_slew $clock_slew_budget
+  -max_slew $clock_slew_budget -sink_clustering_size $clock_leaf_sinks
 attach_macro_clocks $detached_macros $clock_macro_leaf_buffer $clock_macro_leaf_reach
 hold_leaf_buffers_in_regions
 

@@ -78,6 +78,10 @@ set clock_wire_layer M5
 # edges, which gave the shortest insertion here.
 set clock_skew_budget 60
 set clock_slew_budget 35
+# Sinks per leaf, fixed at what the builder chose itself on earlier placements (37 to 42). Left to choose on the
+# placement of layout eco_04 it took about 25, which gave pclk 998 leaves, one level more, 45 ps more insertion and
+# 102 ps of skew in the tree (run cts_07).
+set clock_leaf_sinks 40
 # The specification's 350 ps mean at SS is aimed 13 ps higher here, by which these estimates ran ahead of sign-off's
 # extraction (run cts_02).
 set insertion_corner SS
