@@ -496,8 +496,9 @@ Scenario lane_overflow(int lanes) {
 }
 
 // window_columns: patches whose first row is the only hit of its scan
-// window, one in each of the window's eight columns, and a window whose first
-// hit lies in its fourth column with a second hit two columns further on
+// window, one in each of the window's eight columns (slot 15 in the fifth),
+// and a window whose first hit lies in its fourth column with a second hit,
+// slot 15, two columns further on
 
 Scenario window_columns(int) {
   Scenario s;
@@ -508,19 +509,22 @@ Scenario window_columns(int) {
   Planner plan(stream);
 
   std::vector<CaptureSpec> captures;
+  // slot 12 + k at column (k + 1) mod 8 of window k + 1
+  int left[8];
   for (int k = 0; k < 8; k++) {
-    captures.push_back({12 + k, 0, 13 - 11 * ((k / 2) % 2), 8 + 9 * k, 0});
+    left[k] = 8 * (k + 1) + (k + 1) % 8;
+    captures.push_back({12 + k, 0, 13 - 11 * ((k / 2) % 2), left[k], 0});
   }
   long done = capture_in_pairs(s, plan, captures, 100);
 
-  // frame f: slot 12 + k alone in window k + 1, at its column k
+  // frame f: slot 12 + k alone in window k + 1
   int frame = plan.patch_frame(0, 10, done + kMargin + 7 * kCommandSpacing);
   if (frame < 0) {
     std::fprintf(stderr, "window_columns: no frame left for the patches\n");
     std::exit(1);
   }
   for (int k = 0; k < 8; k++) {
-    s.commands.push_back({done + kMargin + kCommandSpacing * k, make_command(kKindPredict, 12 + k, prediction(0, frame, 0, 10, 8 + 9 * k))});
+    s.commands.push_back({done + kMargin + kCommandSpacing * k, make_command(kKindPredict, 12 + k, prediction(0, frame, 0, 10, left[k]))});
   }
 
   // frame f+1: slots 14 and 15 in window 5, at its columns 3 and 5
