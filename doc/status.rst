@@ -3,14 +3,25 @@ Lobelia-VIO status
 ==================
 
 The block is routed on its L-shaped floorplan, repaired by ECO in every mode and streamed to GDS, but it is not
-signed off. Whole run signoff_18 of the layout of commit 28511ab reported SIGNOFF FAIL on one check, clock slew at TT (60.4 ps at two register clock pins against
-60 ps). The README's table gives the figures
+signed off. The present layout, eco_04 (the flow on the committed files of commit fc068e6, record cts_07), has had
+partial runs only: signoff_19 (clocks, slack and electrical) and signoff_20 (lock, design, bench, coverage and
+mutants). The last whole run, signoff_18 of the previous layout eco_03 (commit 28511ab), reported SIGNOFF FAIL on one
+check, clock slew at TT (60.4 ps at two register clock pins against 60 ps), which eco_04 mends. The README's table
+gives the figures
 against the specification's targets, and the facts behind them are kept here with their runs. Every run that
 decided something has a record in ``runs/`` whose title begins with the run's name, and ``runs/runs.csv`` holds the
 table of runs.
 
 Runs behind the figures
 =======================
+
+eco_04 differs from eco_03 in one RTL rule and in the clock stage. A capture that an engine takes while its
+camera's enable bit is low completes at once with zero moments, and the microcode lets a view whose capture came
+back empty wait three rounds. The clock stage gives an SRAM whose nearest free leaf is over 20 um away a leaf buffer
+of its own, and builds leaves of 40 sinks. The finishing stage fails a layout with a register clock pin over 58 ps
+at TT (record cts_07). Its figures so far come from signoff_19 and signoff_20 and from the project's insertion and
+skew checks on signoff_19's extraction. Every other figure below is signoff_18's, of eco_03, and waits for the whole
+run of eco_04.
 
 signoff_18 is the whole ``signoff run`` of the layout that ``make`` builds at commit 28511ab (run eco_03, final DEF
 md5 a6aca76bfa77d907aa2eaf1ebf2987e8), made by ``make signoff`` on that commit's build, and its figures are recorded
@@ -52,8 +63,12 @@ Closed
 - On sign-off's extraction, setup and hold are met in func and capture at SS, TT and FF (func setup +30.3 ps at SS,
   hold +20.6 ps at FF), and in shift at every end but ``scan_en``'s two synchronizers below (hold +11.5 ps at FF).
   Slew and load limits are met (electrical, 19 of 19), and corners and parasitics pass (signoff_18).
-- Clock insertion (pclk 352 ps, fclk 362 ps) and skew (pclk 41 ps, fclk 19 ps at SS) are within their limits (own
-  checks, signoff_18).
+- Clock insertion (pclk 370 ps, fclk 344 ps) and skew (pclk 53 ps, fclk 22 ps at SS, 41 ps and 22 ps at FF) of
+  eco_04 are within their limits (own checks on signoff_19's extraction). pclk's insertion is 5 ps inside the top of
+  its window.
+- With a camera disabled, its captures complete at once with zero moments and its views wait three rounds, so a
+  landmark that only another camera sees is captured and measured (``masked_tracking``, played in the
+  ``late_prediction`` run, which failed with 6 errors on the RTL before the mend).
 - Static IR drop is 1.71% on VDD and 1.84% on VSS against 3% (signoff_18), on the grid of record grid_02.
 - DRC finds no marker of a rule beyond a stock block's in the windows that the drc check judged (signoff_18), nor did
   signoff_06 and two other draws on its layout (signoff_07 and signoff_08). Runs of the kit's deck over the whole die,
@@ -84,13 +99,15 @@ Open
   and a bound of 5.5 ns would break the limit on ``set_max_delay`` (record eco_02). It stands in
   ``signoff/pending`` as ``lobelia_vio:slack:setup/shift/*``.
 - The mutant check's all-modules draw catches 24 of 30 where 26 are needed, and the control draw 14 of 20, its bar
-  (signoff_18). The draw follows the RTL, so it differs from release 1.0's (25 of 30 in signoff_06, signoff_15 and
-  signoff_17). Five survivors were traced through the RTL and the microcode ROM, by reasoning and not by proof, as
-  unobservable under the interface. The sixth, mutant 2, inverts one bit where the scheduler's new look-ahead loads a
-  window's first column, and none of the twelve runs caught it. Scenario ``window_columns``, played in the
-  ``lane_overflow`` run and in the vision core's own bench, now catches it when it is written into a copy of the RTL
-  by hand (record bench_02). The draw's figure stands until the next whole run. The row ``lobelia_vio:mutants:all`` of ``signoff/pending`` names each survivor, and its text
-  was brought up to date after signoff_18, which read the row of release 1.0.
+  (signoff_20, the same draw and survivors as signoff_18). The draw follows the RTL, so it differs from release
+  1.0's (25 of 30 in signoff_06, signoff_15 and signoff_17). Five survivors were traced through the RTL and the
+  microcode ROM, by reasoning and not by proof, as unobservable under the interface. The sixth, mutant 2, inverts
+  slot 15's bit at column 4 where the scheduler's look-ahead loads a window's first column. Scenario
+  ``window_columns``, played in the ``lane_overflow`` run and in the vision core's own bench, has caught it since
+  signoff_20: sign-off's mutated model from that run, with mutant 2 chosen, fails ``lane_overflow``. No mutant check
+  has run since, and with mutant 2 caught the draw would read 25 of 30, still one short. The row
+  ``lobelia_vio:mutants:all`` of ``signoff/pending`` names each survivor.
+- No whole sign-off of eco_04 has run. It takes about four and a half hours on this machine (signoff_18).
 
 Known weaknesses
 ================
@@ -104,7 +121,10 @@ These were found by reading the layout, the reports and the RTL, not by a check.
   prediction lands on a waiting slot, and both block the next take. A comparison in simulation over every take of the
   vision core's bench and cases at ``LANES`` 4 to 8 found no mismatch, but it is not kept in the tree.
 - A frame that starts disabled sends no frame start, so the filter's frame number for a disabled camera goes stale
-  and its predictions can wait up to four frames. Its captures complete at once. Seven patches to a column in groups 9 to 11 columns apart, a case said
+  and its predictions can wait up to four frames. Its captures complete at once. The disabled-camera scenario
+  ``masked_tracking`` is a short analogue of a full-size case (16-row frames, six IMU words), and a run with
+  48-row frames was not made.
+- Seven patches to a column in groups 9 to 11 columns apart, a case said
   to lose patches at ``LANES`` 8 before the scan was mended, lost none in any layout of it tried on the unmended RTL,
   so no test holds it.
 

@@ -70,3 +70,6 @@ eco_02,eco (mended RTL; scan_en on sclk in shift with a false path into the cont
 eco_03,eco (mended RTL; scan_en's 1.0 ns bound into the controllers' synchronizers; shift setup -4.391 ns on that bound alone),0.017,0.0,0.021,0,40,,eco_02_mends_and_scan_en.rst
 views_07,views (layout eco_03; views-check 9 of 9; the bad view caught),,,,,,66227,views_07_mended_layout.rst
 signoff_18,signoff (whole; layout eco_03 of 28511ab; clocks failed on slew at TT, 60.4 ps at 2 pins; slack open on the scan_en bound alone; mutants open at 24 of 30),-4.417,-8.728,0.0115,0,0,,signoff_18_mended.rst
+cts_07,cts (clock stage alone on eco_04's placement: as before; 45 ps slew aim; 40 ps; 40 sinks a leaf; pclk insertion 389.9 / 369.7 / 370.4 / 373.5 ps on estimates),,,,,,,cts_07_sram_leaf_reach.rst
+eco_04,eco (disabled-camera mend; SRAM leaves within 20 um; 40 sinks a leaf; worst clock pin 46.0 ps at TT on the flow's extraction; shift setup -4.194 ns on the scan_en bound alone),0.0178,0.0,0.0211,0,40,39175,cts_07_sram_leaf_reach.rst
+views_08,views (layout eco_04; views-check 9 of 9; the bad view caught),,,,,,,cts_07_sram_leaf_reach.rst
