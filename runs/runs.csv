@@ -73,3 +73,4 @@ signoff_18,signoff (whole; layout eco_03 of 28511ab; clocks failed on slew at TT
 cts_07,cts (clock stage alone on eco_04's placement: as before; 45 ps slew aim; 40 ps; 40 sinks a leaf; pclk insertion 389.9 / 369.7 / 370.4 / 373.5 ps on estimates),,,,,,,cts_07_sram_leaf_reach.rst
 eco_04,eco (disabled-camera mend; SRAM leaves within 20 um; 40 sinks a leaf; worst clock pin 46.0 ps at TT on the flow's extraction; shift setup -4.194 ns on the scan_en bound alone),0.0178,0.0,0.0211,0,40,39175,cts_07_sram_leaf_reach.rst
 views_08,views (layout eco_04; views-check 9 of 9; the bad view caught),,,,,,,cts_07_sram_leaf_reach.rst
+ci_01,ci (.ci/run on a fresh clone of fc068e6; 10 passed in 3064 s beside other runs),,,,,,,ci_01_fresh_clone.rst
