@@ -9,8 +9,10 @@ outline. It is one flat ASAP7 block of 120,447 cells at synthesis, 21 of them SR
 interface, and how the block works in the Lobelia-VIO specification. These notes give what the SoC gets from us and
 what it has to provide.
 
-Unless a figure names another run, it comes from the whole sign-off run signoff_18 of the present layout (the one
-that commit 28511ab builds). The block is not signed off, and `Open items`_ says why.
+The present layout is eco_04, which the committed files build. Figures that name signoff_19, signoff_20 or views_08
+are of it. Unless a figure names another run, it comes from the whole sign-off run signoff_18 of the previous layout
+eco_03 (commit 28511ab), and eco_04 has had no whole run yet. The block is not signed off, and `Open items`_ says
+why.
 
 Hand-off views
 ==============
@@ -54,8 +56,9 @@ the model would otherwise count a clock port's driver into every arc. Its arcs c
 so the trees inside the block are part of them, together with the block's 5% derates (10% on the SRAMs). The SoC
 therefore adds no derate of its own to the block. Each clock pin also carries the tree's insertion as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. In ``func`` at SS the largest insertion is 373.5 ps on ``pclk``
-and 385.3 ps on ``fclk`` at an ideal edge (run views_07), the latest sink of each tree. The registers' mean arrival,
-which the port budgets count from, is 352 ps and 362 ps (own check). An SoC that balances its trees to the models'
+and 385.3 ps on ``fclk`` at an ideal edge (run views_07, of layout eco_03; not read again from views_08), the latest
+sink of each tree. The registers' mean arrival, which the port budgets count from, was 352 ps and 362 ps there (own
+check, signoff_18), and is 370 ps and 344 ps on eco_04 (own check on signoff_19's extraction). An SoC that balances its trees to the models'
 figure therefore sees inputs arrive some 21 to 23 ps later, and outputs leave later, than the budgets assume. The
 model's area is the L's 66,227 um2, and its leakage is the whole block's at the model's corner: 3.572 mW at SS,
 2.826 mW at TT and 2.782 mW at FF (views_07), most of it the SRAMs' typical-view leakage.
@@ -103,8 +106,9 @@ arcs of ``pix_valid``, and passes only when the check reports that port.
      - as in ``func``
      - as in ``func``
 
-The figures come from run views_07, on the present layout, and the check passes in all nine mode and corner
-pairs. It counts each budget from the model's insertion, which is the tree's latest sink, 21 to 23 ps past the
+The figures come from run views_07, of layout eco_03. On the present layout the views were built again as views_08,
+and the check passes there in all nine mode and corner pairs too (tightest setup +19.6 ps at SS, tightest hold
++25.3 ps at FF in shift), but the table was not read again from it. It counts each budget from the model's insertion, which is the tree's latest sink, 21 to 23 ps past the
 registers' mean arrival in func at SS (352 ps on ``pclk`` and 362 ps on ``fclk``, own check, signoff_18). So it
 reads input setup and output hold margins about that much smaller than the budgets' own definition, by which
 sign-off met every port (signoff_18). The scan outputs are repaired for hold in the block against the latest
@@ -179,12 +183,12 @@ The four clocks are mutually asynchronous, and the block needs no phase relation
    * - ``pclk``
      - 1,014 MHz
      - camera aggregator
-     - 352 ps (target 350, within 325 to 375)
+     - 370 ps (target 350, within 325 to 375)
      - through the ``pclk`` clock controller, in func and capture
    * - ``fclk``
      - 900 MHz
      - SoC PLL
-     - 362 ps (target 350, within 325 to 375)
+     - 344 ps (target 350, within 325 to 375)
      - through the ``fclk`` clock controller, in func and capture
    * - ``rclk``
      - 100 MHz
@@ -198,9 +202,10 @@ The four clocks are mutually asynchronous, and the block needs no phase relation
      - scan shift in every domain, and the capture pulse of the ``rclk`` domain
 
 The ``pclk`` and ``fclk`` figures are our own check's mean nominal arrival at the registers behind each controller,
-in func and capture alike (signoff_18), and the ``rclk`` and ``sclk`` figures are sign-off's mean arrival at the
-registers at SS (signoff_17). Skew at the registers is 41 ps on ``pclk`` and 19 ps on ``fclk`` at SS, and 38 ps and
-15 ps at FF, against 80 ps (own check, signoff_18), and clock slew at TT is 45.7 ps at worst against 60 ps. Setup
+in func and capture alike (eco_04 on signoff_19's extraction, 370 ps and 344 ps), and the ``rclk`` and ``sclk``
+figures are sign-off's mean arrival at the registers at SS (signoff_17). Skew at the registers is 53 ps on ``pclk``
+and 22 ps on ``fclk`` at SS, and 41 ps and 22 ps at FF, against 80 ps (own check, eco_04 on signoff_19's
+extraction), and clock slew at TT is 46.0 ps on the flow's extraction (eco_04; sign-off's figure not read) at worst against 60 ps. Setup
 uncertainty is 30 ps on ``pclk``, 33 ps on ``fclk`` and 300 ps on ``rclk`` and ``sclk``, and hold uncertainty is 8 ps
 on all four.
 
@@ -422,9 +427,10 @@ wait behind the one offered, and each further pose then drops an older one, coun
 Open items
 ==========
 
-The block is not signed off. Whole run signoff_18 reported SIGNOFF FAIL on one check, clock slew at TT (60.4 ps at two register clock pins against
-60 ps). The mutant check's all-modules draw caught 24 of
-30 mutants where 26 are needed, a bar on the testbench that changes nothing in the views. In shift, the 1.0 ns bound
+The block is not signed off. The present layout, eco_04, has had partial runs only (signoff_19 and signoff_20), and
+its whole run is still to come. The last whole run, signoff_18 of eco_03, failed clock slew at TT (60.4 ps at two
+register clock pins against 60 ps), which eco_04 mends on the flow's extraction (46.0 ps at worst, eco_04; sign-off's figure not read). The mutant check's all-modules draw caught
+24 of 30 mutants where 26 are needed (signoff_20), a bar on the testbench that changes nothing in the views. In shift, the 1.0 ns bound
 from ``scan_en`` into the two clock controllers' synchronizers counts the tester's 4.5 ns window and misses by
 4.42 ns at SS. The tester rules of section Test keep that path safe, because each controller waits 16 fast cycles
 after its synchronizer, but no timing check shows it.
@@ -440,5 +446,6 @@ These points rest on estimates or were not judged.
   windows (signoff_07 and signoff_08) were also clean.
 - Sign-off used one set of RC rules for the slow and the fast corner (210.1 pF of wire capacitance at both), so
   its timing does not spread wire delays between corners.
-- The views' figures come from run views_07, which built them from the present layout; ``make views-check`` is
+- The views' figures come from run views_07, which built them from layout eco_03, and views_08 built them again from
+  eco_04 without the figures being read again; ``make views-check`` is
   their check, and it passes in all nine mode and corner pairs (section Hand-off views).

@@ -88,10 +88,11 @@ Closed
 Open
 ====
 
-- Clock slew at TT reads 60.4 ps at 2 of 28,382 register clock pins against the kit's 60 ps in func, shift and
-  capture (signoff_18; worst ``u_command_fifo.u_write_control.acknowledge``), where signoff_17's layout read 45.7 ps.
-  It was found by that run, with no flow run left to repair it, and stands in ``signoff/pending`` as
-  ``lobelia_vio:clocks:slew/*``.
+- Clock slew at TT read 60.4 ps at 2 of 28,382 register clock pins against the kit's 60 ps in signoff_18, on a leaf
+  whose driver stood 57 um from the covariance SRAM hung on it. eco_04 gives such SRAMs a leaf buffer of their own
+  and reads 46.0 ps at worst on the flow's extraction, and the finishing stage fails any pin over 58 ps (record
+  cts_07). Sign-off's clock check on eco_04 (signoff_19) had not ended when these figures were written, so the row
+  ``lobelia_vio:clocks:slew/*`` stays in ``signoff/pending`` until a run reads it.
 - ``scan_en`` in shift is timed on ``sclk`` with the tester's 0 to 4.5 ns at every scan-enable and clock-gate test
   pin, and met there. Its path into each clock controller's synchronizer keeps the crossing bound of 1.0 ns, which
   counts the window from the ``sclk`` edge and misses by 4.42 ns at SS, 4.19 ns at TT and 4.07 ns at FF (signoff_18,
@@ -175,9 +176,9 @@ check's equivalence step was killed, which its notes show, so CI needs 32 GB.
 Pictures
 ========
 
-``doc/layout.png`` and ``doc/layout_units.png`` are generated from the routed DEF of the present layout (eco_03,
-signoff_18) by ``make layout-picture`` and ``make units-picture`` (``flow/image.tcl``), and
-``doc/congestion.png`` from its routing stage by ``make congestion-picture`` (route_04; redrawn for eco_03). The first shows the placement density (legend in
+``doc/layout.png`` and ``doc/layout_units.png`` are generated from the routed DEF of the present layout (eco_04)
+by ``make layout-picture`` and ``make units-picture`` (``flow/image.tcl``), and
+``doc/congestion.png`` from its routing stage by ``make congestion-picture`` (route_04; redrawn for eco_04). The first shows the placement density (legend in
 the notch, 4 um bins) with every SRAM outlined in cyan and no routing. The second colours the instances of each unit
 by name. After flat synthesis only registers and a few named cells keep their hierarchical names, so it shows where
 each unit's registers sit. The combinational cells, the ring nodes, the clock controllers and the reset

@@ -44,3 +44,16 @@ and skew checks were run on its parasitics (``make check-clock-insertion check-c
 
 On the layout before the leaf size was fixed (the first build of the mended RTL), the same check had read pclk
 381 ps, out of its window, on the parasitics of a first partial run that was then stopped.
+
+signoff_19's electrical check passed (19 of 19) and slack was open on the ``scan_en`` bound alone (63 of 66 items):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 4080 s
+   OPEN  slack        63 of 66 items passed, 4087 s
+         fail setup/shift/SS: -4.2204 ns (at least 0), scan_en to u_pclk_occ.u_sync_scan_en.stage[0]$_DFF_P_/D;
+         2 of 87093 endpoints miss
+         fail setup/shift/FF: -3.943 ns (at least 0), ...
+
+Its clock check was still running at 17:30, 84 minutes after the start, when these records were written, so its
+slew figure was not read.
