@@ -55,5 +55,5 @@ signoff_19's electrical check passed (19 of 19) and slack was open on the ``scan
          2 of 87093 endpoints miss
          fail setup/shift/FF: -3.943 ns (at least 0), ...
 
-Its clock check was still running at 17:30, 84 minutes after the start, when these records were written, so its
-slew figure was not read.
+Its clock check had not ended at 17:39, 93 minutes after the start, and the run was stopped there, so sign-off's
+slew figure of eco_04 was not read and the run gave no verdict.
