@@ -13,21 +13,19 @@ read_sdc $design_sdc
 
 # Register clock pins alone, as sign-off judges them; SRAM clock pins are the macros' own
 set rows {}
+set over 0
 foreach pin [all_registers -clock_pins] {
   set inst [[[ord::get_db_block] findITerm [get_full_name $pin]] getInst]
   if {[[$inst getMaster] isBlock]} continue
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   lappend rows [list $slew [get_full_name $pin]]
+  if {$slew > $clock_pin_slew_limit} {
+    incr over
+  }
 }
 set rows [lsort -real -decreasing -index 0 $rows]
 
 set report [open $build_dir/final_clock_slew.rpt w]
-set over 0
-foreach row $rows {
-  if {[lindex $row 0] > $clock_pin_slew_limit} {
-    incr over
-  }
-}
 puts $report [format "clock pin slew at %s: worst %.1f ps at %s, %d of %d register clock pins over %s ps" \
   $clock_pin_slew_corner {*}[lindex $rows 0] $over [llength $rows] $clock_pin_slew_limit]
 foreach row [lrange $rows 0 19] {
