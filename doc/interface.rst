@@ -1048,5 +1048,6 @@ leaves the image completes at once with a zero template and zero moments. The bl
 sends leaves the sums of every patch and the drop counts undefined.
 
 The filter discards a measurement whose generation differs from the view's present generation (space 2, 0x01), and one
-whose landmark is not initialized (space 2, 0x06). It keeps at most two captures outstanding, and a capture complete
-ends each of them. A capture complete that it did not request is counted (space 2, 0x0A) and ignored.
+whose landmark is not initialized (space 2, 0x06). It keeps at most two captures outstanding, gives them to the views
+without a usable template in turn (each prediction round starts after the last view given a capture), and a capture
+complete ends each of them. A capture complete that it did not request is counted (space 2, 0x0A) and ignored.

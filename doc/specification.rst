@@ -626,8 +626,9 @@ Views and predictions
 ---------------------
 
 The first IMU word after reset, and then every 8th (the prediction period, space 2 register 0x16), ends with a
-prediction round over the 96 views. For view ``v`` (landmark ``v / 4``, camera ``v % 4``) the round does the
-following.
+prediction round over the 96 views. The round visits each view once, starting at the view after the last one given
+a capture request and wrapping from view 95 to view 0 (after reset it starts at view 0). For view ``v`` (landmark
+``v / 4``, camera ``v % 4``) the round does the following.
 
 - If the landmark is not initialized and the view has a template, the view is retired.
 - If the view's capture is outstanding, it is left alone.
@@ -645,10 +646,12 @@ while the round ran (see `Cameras out of step`_) or the camera is disabled, whos
 A prediction for a disabled camera can then wait up to four frames, while a capture for it completes as soon as an
 engine takes it. A capture complete makes the template usable unless its moments a and c are both zero, which is what
 a window outside the image, in a disabled frame or of a disabled camera returns. Such a view is left alone for the
-next three rounds, as if it had been predicted, and is captured again after that. The two captures therefore go to
-other views meanwhile, so a disabled camera never keeps the enabled ones from being captured and tracked. With camera
-0 disabled and a landmark that only camera 1 sees, for example, the first round asks for camera 0's views, both
-complete at once, and the next round captures camera 1's view.
+next three rounds, as if it had been predicted, and is captured again after that. Since each round starts after the
+last view given a capture, the two captures go to the views without a usable template in turn, and no group of views
+can take them in every round: however many views the disabled cameras have, they never keep the enabled ones from
+being captured and tracked. With camera 0 disabled, eight
+landmarks that only camera 0 sees (views 0, 4, ..., 28) and a ninth that only camera 1 sees (view 33), for example,
+rounds 1 to 4 ask for camera 0's views two at a time, all complete at once, and round 5 captures view 33.
 
 Landmarks
 ---------
@@ -1205,7 +1208,7 @@ applies those writes to an idle filter.
    * - ``late_prediction``
      - A prediction that arrives while the readout is above its top row waits for the frame it names. Camera 1 runs
        behind camera 0 and drops a frame, so its prediction for frame 2 is measured in the next frame that it sends.
-       The run then plays three scenarios of the camera enable mask, each from reset. In ``masked_capture`` camera 2's
+       The run then plays four scenarios of the camera enable mask, each from reset. In ``masked_capture`` camera 2's
        frame 1 starts with its enable bit low, so a capture whose window lies there completes at once with a zero
        template and zero moments, and a prediction of that slot into a later, enabled frame returns the sums of the
        raw pixels. A third capture, taken by an engine while the bit is low, completes at once though its window lies
@@ -1213,7 +1216,9 @@ applies those writes to an idle filter.
        patches after the bit is cleared, and one that starts disabled starts none after the bit is set again. In
        ``masked_tracking`` the filter runs with camera 0 disabled. The captures of camera 0's views complete at once
        with zero moments and wait three rounds, so landmark 2, which only camera 1 sees, is captured in the next round
-       and measured.
+       and measured. In ``masked_crowd`` camera 0 is disabled with eight views (landmarks 0 to 7) ahead of view 33
+       (landmark 8, camera 1 only). Each round starts after the last view given a capture, so view 33 is captured in
+       the fifth round and measured, though camera 0's views come back after their wait.
    * - ``dense_band``
      - 48 slots of one prediction SRAM in one band, every pixel under exactly ``LANES`` patches. No drop, and every sum
        equals the model's.

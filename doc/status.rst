@@ -66,9 +66,10 @@ Closed
 - Clock insertion (pclk 370 ps, fclk 344 ps) and skew (pclk 53 ps, fclk 22 ps at SS, 41 ps and 22 ps at FF) of
   eco_04 are within their limits (own checks on signoff_19's extraction). pclk's insertion is 5 ps inside the top of
   its window.
-- With a camera disabled, its captures complete at once with zero moments and its views wait three rounds, so a
-  landmark that only another camera sees is captured and measured (``masked_tracking``, played in the
-  ``late_prediction`` run, which failed with 6 errors on the RTL before the mend).
+- With a camera disabled, its captures complete at once with zero moments, its views wait three rounds, and each
+  prediction round starts after the last view given a capture, so a landmark that only another camera sees is
+  captured and measured however many views the disabled camera has (``masked_tracking`` with two such views and
+  ``masked_crowd`` with eight, both played in the ``late_prediction`` run).
 - Static IR drop is 1.71% on VDD and 1.84% on VSS against 3% (signoff_18), on the grid of record grid_02.
 - DRC finds no marker of a rule beyond a stock block's in the windows that the drc check judged (signoff_18), nor did
   signoff_06 and two other draws on its layout (signoff_07 and signoff_08). Runs of the kit's deck over the whole die,
@@ -122,9 +123,9 @@ These were found by reading the layout, the reports and the RTL, not by a check.
   prediction lands on a waiting slot, and both block the next take. A comparison in simulation over every take of the
   vision core's bench and cases at ``LANES`` 4 to 8 found no mismatch, but it is not kept in the tree.
 - A frame that starts disabled sends no frame start, so the filter's frame number for a disabled camera goes stale
-  and its predictions can wait up to four frames. Its captures complete at once. The disabled-camera scenario
-  ``masked_tracking`` is a short analogue of a full-size case (16-row frames, six IMU words), and a run with
-  48-row frames was not made.
+  and its predictions can wait up to four frames. Its captures complete at once. The disabled-camera scenarios are
+  short analogues of full-size cases (``masked_tracking`` with 16-row frames and six IMU words, ``masked_crowd`` with
+  24-row frames and eight IMU words), and a run with 48-row frames was not made.
 - Seven patches to a column in groups 9 to 11 columns apart, a case said
   to lose patches at ``LANES`` 8 before the scan was mended, lost none in any layout of it tried on the unmended RTL,
   so no test holds it.

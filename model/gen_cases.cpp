@@ -146,6 +146,8 @@ struct Scenario {
   // driven at the vision core's port alone, faster than the ring can issue
   bool core_only = false;
   std::vector<std::string> notes;
+  // the rule the scenario tests, on the model's outcome: empty when it holds, or what is wrong
+  std::function<std::string(const BlockModel&)> demand;
 };
 
 struct CaptureTimes {
@@ -798,6 +800,75 @@ Scenario masked_tracking(int) {
   return s;
 }
 
+// masked_crowd: camera 0 disabled with eight landmarks in its view (views 0,
+// 4, ..., 28) ahead of landmark 8, which camera 1 alone sees (view 33). Each
+// round gives its two captures from the view after the last one captured, so
+// camera 0's views take rounds 1 to 4 and view 33 is captured in round 5 and
+// measured after it, although camera 0's views come back after their wait.
+
+Scenario masked_crowd(int) {
+  Scenario s;
+  s.name = "masked_crowd";
+  s.host_mode = false;
+  s.spec = short_spec(24, 1280, 8, 0x3);
+  s.spec.frame_gap = 2000;
+  const int dx16[4] = {12, -10, 6, -4};
+  const int dy16[4] = {4, 2, -3, 5};
+  s.scene = [dx16, dy16](int cam, int frame, int row, int col) { return texture(cam, frame, row, col, dx16[cam], dy16[cam], 23); };
+  PixelStream stream(s.spec, s.scene);
+  Planner plan(stream);
+
+  s.writes.push_back({1, 0x10, 0xE});
+
+  // camera 0 looks ahead and camera 1 backwards, both with their centre at column 640 and row 12
+  const int calibration = 144;
+  for (int cam = 0; cam < 2; cam++) {
+    int base = calibration + 8 * cam;
+    float facing = cam == 0 ? 1.0f : -1.0f;
+    window_write(s, base + 0, 100.0f, 100.0f);
+    window_write(s, base + 1, 640.0f, 12.0f);
+    window_write(s, base + 2, facing, 0.0f);
+    window_write(s, base + 3, 0.0f, 0.0f);
+    window_write(s, base + 4, 1.0f, 0.0f);
+    window_write(s, base + 5, 0.0f, 0.0f);
+    window_write(s, base + 6, facing, 0.0f);
+    window_write(s, base + 7, 0.0f, 0.0f);
+  }
+
+  // landmarks 0 to 7 ahead, 20 columns apart, seen by camera 0 only; landmark 8 behind, seen by camera 1 only
+  const int landmark_staging = 192;
+  for (int landmark = 0; landmark < 9; landmark++) {
+    float x = landmark < 8 ? -1.4f + 0.4f * float(landmark) : 1.0f;
+    float z = landmark < 8 ? 2.0f : -2.0f;
+    window_write(s, landmark_staging, x, -0.02f);
+    window_write(s, landmark_staging + 1, z, 0.0f);
+    s.writes.push_back({2, 0x15, uint16_t(0x8000 | landmark)});
+  }
+  s.writes.push_back({2, 0x16, 1});
+
+  long frame_cycles = plan.line(0, 1, 0).first_cycle - plan.line(0, 0, 0).first_cycle;
+  for (long k = 0; k < s.spec.frames; k++) {
+    long cycle = 2000 + k * frame_cycles;
+    Bits word(128);
+    word.set(0, 16, wrap_unsigned(82 + (k % 5), 16));
+    word.set(16, 16, wrap_unsigned(-41 + (k % 3), 16));
+    word.set(32, 16, wrap_unsigned(20, 16));
+    word.set(48, 16, wrap_unsigned(205, 16));
+    word.set(64, 16, wrap_unsigned(-102 + (k % 7), 16));
+    word.set(80, 16, wrap_unsigned(20091, 16));
+    word.set(96, 32, s.spec.time_base + uint32_t(k) * s.spec.frame_time);
+    s.imus.push_back({cycle, word});
+  }
+  s.demand = [](const BlockModel& model) -> std::string {
+    if (model.vision().counters().measurements < 1) {
+      return "masked_crowd: landmark 8's view (slot 33, camera 1) is never measured";
+    }
+    return "";
+  };
+  s.notes.push_back("camera 0 is disabled with eight views ahead of slot 33 of camera 1, which is still captured and measured");
+  return s;
+}
+
 // tracking: the workload's loop for seven frames with the cameras out of
 // step, so that the first views measured are predicted again in a later
 // round and measured once more. Its IMU words move the leading one of every
@@ -1096,6 +1167,12 @@ bool write_case(const std::string& root, Scenario s, int lanes) {
   core.run_vision();
   const_cast<VisionModel&>(core.vision()).finish();
   collect_problems(core.vision(), {}, "vision core", !s.host_mode, problems);
+  if (s.demand && model) {
+    std::string wrong = s.demand(*model);
+    if (!wrong.empty()) {
+      problems.push_back(wrong);
+    }
+  }
 
   const VisionModel& vision = s.core_only ? core.vision() : model->vision();
   if (!problems.empty()) {
@@ -1231,6 +1308,7 @@ int main(int argc, char** argv) {
       {"masked_capture", masked_capture},
       {"masked_frames", masked_frames},
       {"masked_tracking", masked_tracking},
+      {"masked_crowd", masked_crowd},
       {"tracking", tracking},
       {"zero_a_skips", [](int lanes) { return zero_a_skips(lanes, false); }},
       {"zero_a_skips_all", [](int lanes) { return zero_a_skips(lanes, true); }},

@@ -882,7 +882,7 @@ module lobelia_vio_tb;
   // ----------------------------------------------------------------------------------------------------------------
   // Reference cases: stimulus and expected results written by the model into tests/cases/NAME/
 
-  localparam int CASE_PIXEL_WORDS = 262144;
+  localparam int CASE_PIXEL_WORDS = 524288;
   localparam int CASE_ENTRIES = 2048;
   localparam int CASE_REGISTERS = 64;
   localparam logic [31:0] CASE_ABSENT = 32'hFFFFFFFF;
@@ -1213,11 +1213,12 @@ module lobelia_vio_tb;
     case_run(name);
   endtask
 
-  // The camera enable mask's three scenarios in one run, each from reset
+  // The camera enable mask's four scenarios in one run, each from reset
   task automatic run_camera_mask();
     case_run("masked_capture");
     case_run("masked_frames");
     case_run("masked_tracking");
+    case_run("masked_crowd");
   endtask
 
   // Sustained tracking against the model, then the longest scalar update from the filter's status

@@ -448,7 +448,7 @@ void imu_program(Assembler &m) {
   m.jmp("idle");
 }
 
-// project landmark X2 into camera X3: u r26, v r27, X1 = 1 when in front
+// project landmark X2 into camera X3: u r26, v r27, X6 = 1 when in front
 void project_point(Assembler &m) {
   m.label("project_uv");
   for (int k = 0; k < 3; k++) {
@@ -507,16 +507,16 @@ void project_point(Assembler &m) {
   m.ldw(16, SS_CAL + 1, 3, 3);
   m.fma(26, 24, 21, 16);
   m.fma(27, 25, 22, 17);
-  m.setx(1, 1);
+  m.setx(6, 1);
   m.ret();
   m.label("project_behind");
-  m.setx(1, 0);
+  m.setx(6, 0);
   m.ret();
 
   // measurement Jacobians of u and v, stored at SS_HU and SS_HV
   m.label("project");
   m.call("project_uv");
-  m.br(CC_X_EQ, "project_done", 1, 0, 0);
+  m.br(CC_X_EQ, "project_done", 6, 0, 0);
   m.fma(0, 24, 19, ZERO);
   m.fma(1, 24, 21, ZERO);
   m.fma(2, 25, 19, ZERO);
@@ -702,7 +702,7 @@ void measurement_program(Assembler &m) {
   // first update
   m.label("first_update");
   m.call("project");
-  m.br(CC_X_EQ, "behind", 1, 0, 0);
+  m.br(CC_X_EQ, "behind", 6, 0, 0);
   m.lde(0, SS_SCRATCH, E_UREF);
   m.lde(1, SS_SCRATCH, E_VREF);
   m.lde(12, SS_SCRATCH, E_BA);
@@ -728,7 +728,7 @@ void measurement_program(Assembler &m) {
   // second update, linearized again after the first
   m.label("second_update");
   m.call("project");
-  m.br(CC_X_EQ, "behind", 1, 0, 0);
+  m.br(CC_X_EQ, "behind", 6, 0, 0);
   m.lde(1, SS_SCRATCH, E_VREF);
   m.lde(2, SS_SCRATCH, E_Z2);
   m.fma(1, 27, ONE, 1, FMA_NEGA);
@@ -816,9 +816,13 @@ void measurement_program(Assembler &m) {
   m.jmp("idle");
 }
 
+// A round visits all 96 views once, starting at the view after the last one given a capture (X1, kept between rounds)
+// and wrapping from view 95 to view 0, so the two captures go to the views without a usable template in turn and no
+// group of views, such as those of a disabled camera, can take them in every round.
 void prediction_program(Assembler &m) {
   m.label("predict");
-  m.setx(7, 0);
+  m.addx(7, 1, 0);
+  m.addx(5, 1, 0);
   m.label("predict_view");
   m.shrx(2, 7, 2);
   m.andx(3, 7, 3);
@@ -837,7 +841,7 @@ void prediction_program(Assembler &m) {
   // patch must lie inside the image with a border for the capture window
   m.label("predict_project");
   m.call("project_uv");
-  m.br(CC_X_EQ, "predict_next", 1, 0, 0);
+  m.br(CC_X_EQ, "predict_next", 6, 0, 0);
   m.li(0, 4.5f);
   m.li(1, 1274.5f);
   m.li(2, 1018.5f);
@@ -858,6 +862,9 @@ void prediction_program(Assembler &m) {
   m.br(CC_CAPTURE_ROOM, "predict_next", 0, 0, 0, true);
   m.cmd(CMD_CAPTURE, 7, 4, 3);
   m.ctl(CTL_CAPTURE_SET, 7);
+  m.addx(1, 7, 1);
+  m.br(CC_X_EQ, "predict_next", 1, 0, VIEWS, true);
+  m.setx(1, 0);
   m.jmp("predict_next");
   m.label("predict_send");
   m.cmd(CMD_PREDICT, 7, 4, 3);
@@ -865,7 +872,10 @@ void prediction_program(Assembler &m) {
 
   m.label("predict_next");
   m.addx(7, 7, 1);
-  m.br(CC_X_EQ, "predict_view", 7, 0, VIEWS, true);
+  m.br(CC_X_EQ, "predict_wrapped", 7, 0, VIEWS, true);
+  m.setx(7, 0);
+  m.label("predict_wrapped");
+  m.br(CC_XY_EQ, "predict_view", 7, 0, 0, true, 5);
   m.jmp("idle");
 }
 
