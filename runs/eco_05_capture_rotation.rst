@@ -26,3 +26,13 @@ over the finishing check's 58 ps. Shift setup reads -4.17 ns on the ``scan_en`` 
 route ends with no overflow (final congestion report), its tightest area at 120% of what detailed routing fills. The
 40 router markers are 20 shorts and 20 end-of-line spacings at the pins on the die's notch, the same kinds and number
 as eco_04's. eco_03 also had 40 at the notch, and sign-off's drc check passed it in signoff_18.
+
+views_09 built the hand-off views of eco_05 and checked them (``make views-check THREADS=2`` and ``make
+views-check-bad THREADS=2``, 14 minutes 49 seconds, beside the first half hour of sign-off run signoff_21). Each
+timing model was written in a session of its own, one mode and one corner. The views' own check passed in all nine
+mode and corner pairs. Its tightest setup is +4.3 ps at SS in func and capture (``pose_ready``), and its tightest hold
+is +26.2 ps at FF in func and capture (``pose_data[126]``). The bad view (the func model at SS without the arcs of
+``pix_valid``) was reported as missing two arcs, as it should be. At SS the check reads the model's insertion at
+382.3 ps on ``pclk`` and 367.9 ps on ``fclk``. The func model's ``max_clock_tree_path`` at the table's first input
+slew is 376.2 ps on ``pclk`` and 361.9 ps on ``fclk``, rising. Leakage is 3.585 mW at SS, 2.829 mW at TT and
+2.784 mW at FF.

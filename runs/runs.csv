@@ -78,3 +78,4 @@ bench_02,bench (scenario window_columns in the lane_overflow run; a hand-written
 signoff_20,signoff (partial: lock design bench coverage mutants at cb24024; mutants open at 24 of 30 with signoff_18's survivors),,,,,,,signoff_19_partial.rst
 signoff_19,signoff (partial: clocks slack electrical on eco_04; electrical passed; slack open on the scan_en bound alone; stopped before the clock check ended),-4.220,,,,,,signoff_19_partial.rst
 eco_05,eco (capture rotation in the prediction round; whole flow from synthesis at ad2352b; worst clock pin 48.4 ps at TT on the flow's extraction; shift setup -4.172 ns on the scan_en bound alone),0.0209,0.0,0.0216,0,40,39165,eco_05_capture_rotation.rst
+views_09,views (layout eco_05; views-check 9 of 9; the bad view caught; tightest setup +4.3 ps at SS),,,,,,,eco_05_capture_rotation.rst
