@@ -1205,10 +1205,14 @@ applies those writes to an idle filter.
    * - ``reset_pclk``, ``reset_fclk``, ``reset_rclk``
      - Each domain reset alone in mid-traffic, with the measurement FIFO empty and full. No handshake completes after
        the pin falls, no FIFO entry is taken twice, and a transfer in the first cycle after the reset ends is taken.
+       After the ``rclk`` reset the run plays ``masked_crowd`` from reset: camera 0 is disabled with eight views
+       (landmarks 0 to 7) ahead of view 33 (landmark 8, camera 1 only). Each round starts after the last view given a
+       capture, so view 33 is captured once camera 0's views have had theirs, and measured, though camera 0's views
+       come back after their wait.
    * - ``late_prediction``
      - A prediction that arrives while the readout is above its top row waits for the frame it names. Camera 1 runs
        behind camera 0 and drops a frame, so its prediction for frame 2 is measured in the next frame that it sends.
-       The run then plays four scenarios of the camera enable mask, each from reset. In ``masked_capture`` camera 2's
+       The run then plays three scenarios of the camera enable mask, each from reset. In ``masked_capture`` camera 2's
        frame 1 starts with its enable bit low, so a capture whose window lies there completes at once with a zero
        template and zero moments, and a prediction of that slot into a later, enabled frame returns the sums of the
        raw pixels. A third capture, taken by an engine while the bit is low, completes at once though its window lies
@@ -1216,9 +1220,7 @@ applies those writes to an idle filter.
        patches after the bit is cleared, and one that starts disabled starts none after the bit is set again. In
        ``masked_tracking`` the filter runs with camera 0 disabled. The captures of camera 0's views complete at once
        with zero moments and wait three rounds, so landmark 2, which only camera 1 sees, is captured in the next round
-       and measured. In ``masked_crowd`` camera 0 is disabled with eight views (landmarks 0 to 7) ahead of view 33
-       (landmark 8, camera 1 only). Each round starts after the last view given a capture, so view 33 is captured in
-       the fifth round and measured, though camera 0's views come back after their wait.
+       and measured. The fourth mask scenario, ``masked_crowd``, follows the ``reset_rclk`` run.
    * - ``dense_band``
      - 48 slots of one prediction SRAM in one band, every pixel under exactly ``LANES`` patches. No drop, and every sum
        equals the model's.

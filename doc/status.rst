@@ -69,7 +69,7 @@ Closed
 - With a camera disabled, its captures complete at once with zero moments, its views wait three rounds, and each
   prediction round starts after the last view given a capture, so a landmark that only another camera sees is
   captured and measured however many views the disabled camera has (``masked_tracking`` with two such views and
-  ``masked_crowd`` with eight, both played in the ``late_prediction`` run).
+  ``masked_crowd`` with eight, played in the ``late_prediction`` and ``reset_rclk`` runs).
 - Static IR drop is 1.71% on VDD and 1.84% on VSS against 3% (signoff_18), on the grid of record grid_02.
 - DRC finds no marker of a rule beyond a stock block's in the windows that the drc check judged (signoff_18), nor did
   signoff_06 and two other draws on its layout (signoff_07 and signoff_08). Runs of the kit's deck over the whole die,

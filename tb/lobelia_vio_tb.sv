@@ -1213,12 +1213,11 @@ module lobelia_vio_tb;
     case_run(name);
   endtask
 
-  // The camera enable mask's four scenarios in one run, each from reset
+  // The camera enable mask's three short scenarios in one run, each from reset
   task automatic run_camera_mask();
     case_run("masked_capture");
     case_run("masked_frames");
     case_run("masked_tracking");
-    case_run("masked_crowd");
   endtask
 
   // Sustained tracking against the model, then the longest scalar update from the filter's status
@@ -1982,7 +1981,13 @@ module lobelia_vio_tb;
       "workload": run_workload();
       "reset_pclk": run_reset_pclk();
       "reset_fclk": run_reset_fclk();
-      "reset_rclk": run_reset_rclk();
+      // masked_crowd, the camera mask's longest scenario, follows the shortest run: the bench is held to twelve
+      // runs, and the gate-level runs to a time limit each
+      "reset_rclk": begin
+        run_reset_rclk();
+        sclk_running = 1'b0;
+        case_run("masked_crowd");
+      end
       "stalls": run_stalls();
       "ring": begin
         run_ring();
