@@ -9,9 +9,8 @@ outline. It is one flat ASAP7 block of 120,447 cells at synthesis, 21 of them SR
 interface, and how the block works in the Lobelia-VIO specification. These notes give what the SoC gets from us and
 what it has to provide.
 
-The present layout is eco_04, which the committed files build. Figures that name signoff_19, signoff_20 or views_08
-are of it. Unless a figure names another run, it comes from the whole sign-off run signoff_18 of the previous layout
-eco_03 (commit 28511ab), and eco_04 has had no whole run yet. The block is not signed off, and `Open items`_ says
+The present layout is eco_05, which the committed files build. Unless a figure names another run, it comes from the
+whole sign-off run signoff_21 of that layout (commit ad2352b). The block is not signed off, and `Open items`_ says
 why.
 
 Hand-off views
@@ -55,13 +54,13 @@ Each timing model is written in a session of its own, from the mode's constraint
 the model would otherwise count a clock port's driver into every arc. Its arcs count from the block's clock pins,
 so the trees inside the block are part of them, together with the block's 5% derates (10% on the SRAMs). The SoC
 therefore adds no derate of its own to the block. Each clock pin also carries the tree's insertion as
-``min_clock_tree_path`` and ``max_clock_tree_path``. In ``func`` at SS the largest insertion is 373.5 ps on ``pclk``
-and 385.3 ps on ``fclk`` at an ideal edge (run views_07, of layout eco_03; not read again from views_08), the latest
-sink of each tree. The registers' mean arrival, which the port budgets count from, was 352 ps and 362 ps there (own
-check, signoff_18), and is 370 ps and 344 ps on eco_04 (own check on signoff_19's extraction). An SoC that balances its trees to the models'
-figure therefore sees inputs arrive some 21 to 23 ps later, and outputs leave later, than the budgets assume. The
-model's area is the L's 66,227 um2, and its leakage is the whole block's at the model's corner: 3.572 mW at SS,
-2.826 mW at TT and 2.782 mW at FF (views_07), most of it the SRAMs' typical-view leakage.
+``min_clock_tree_path`` and ``max_clock_tree_path``. In ``func`` at SS the largest insertion is 376.2 ps on ``pclk``
+and 361.9 ps on ``fclk`` at the table's first input slew, rising (run views_09, of layout eco_05), the latest sink of
+each tree. The registers' mean arrival, which the port budgets count from, is 352 ps and 356 ps (own check on
+signoff_21's extraction). An SoC that balances its trees to the models'
+figure therefore sees inputs arrive some 6 to 24 ps later, and outputs leave later, than the budgets assume. The
+model's area is the L's 66,227 um2, and its leakage is the whole block's at the model's corner: 3.585 mW at SS,
+2.829 mW at TT and 2.784 mW at FF (views_09), most of it the SRAMs' typical-view leakage.
 
 The models leave out the exceptions that name an end point, so three kinds of arc stand in them that the block's
 constraints treat otherwise:
@@ -97,25 +96,25 @@ arcs of ``pix_valid``, and passes only when the check reports that port.
      - At SS
      - At TT and FF
    * - ``func``
-     - setup +12.1 ps (``pose_ready``), hold +81.0 ps
-     - setup +172.9 and +254.7 ps, hold +46.3 and +25.8 ps
+     - setup +4.3 ps (``pose_ready``), hold +81.8 ps
+     - setup +155.8 and +243.0 ps, hold +47.3 and +26.2 ps
    * - ``shift``
-     - setup +4,520.0 ps, hold +75.1 ps
-     - setup +4,722.8 and +4,839.1 ps, hold +41.2 and +21.6 ps
+     - setup +4,528.9 ps, hold +93.3 ps
+     - setup +4,737.0 and +4,859.4 ps, hold +53.2 and +29.6 ps
    * - ``capture``
      - as in ``func``
      - as in ``func``
 
-The figures come from run views_07, of layout eco_03. On the present layout the views were built again as views_08,
-and the check passes there in all nine mode and corner pairs too (tightest setup +19.6 ps at SS, tightest hold
-+25.3 ps at FF in shift), but the table was not read again from it. It counts each budget from the model's insertion, which is the tree's latest sink, 21 to 23 ps past the
-registers' mean arrival in func at SS (352 ps on ``pclk`` and 362 ps on ``fclk``, own check, signoff_18). So it
+The figures come from run views_09, of layout eco_05 (``make views-check`` and ``make views-check-bad``, which
+reported the two missing arcs of ``pix_valid``). The check counts each budget from the model's insertion, which is the
+tree's latest sink, 30 ps on ``pclk`` and 12 ps on ``fclk`` past the registers' mean arrival in func at SS (352 ps on
+``pclk`` and 356 ps on ``fclk``, own check on signoff_21's extraction). So it
 reads input setup and output hold margins about that much smaller than the budgets' own definition, by which
-sign-off met every port (signoff_18). The scan outputs are repaired for hold in the block against the latest
+sign-off met every port (signoff_21). The scan outputs are repaired for hold in the block against the latest
 ``sclk`` sink and not only against the budget (the block's ECO file), so that an SoC or tester that balances
-``sclk`` to the model's figure meets their hold: ``scan_out[0]``, the tightest scan output, has +30.8 ps at FF in
+``sclk`` to the model's figure meets their hold: ``scan_out[0]``, the tightest scan output, has +47.9 ps at FF in
 the check (its hold missed by 3.9 ps in run views_04, on a layout before that repair), and the tightest port in
-shift is ``pose_data[90]`` with +18.8 ps.
+shift is ``pose_data[126]`` with +29.6 ps (views_09).
 
 For top-level STA we expect the SoC to read the Liberty of each corner with the SDC of each mode. For a flat run, it
 reads the netlist without fill, the SPEF of the corner and the mode's SDC, and keeps the block's exceptions as
@@ -202,10 +201,10 @@ The four clocks are mutually asynchronous, and the block needs no phase relation
      - scan shift in every domain, and the capture pulse of the ``rclk`` domain
 
 The ``pclk`` and ``fclk`` figures are our own check's mean nominal arrival at the registers behind each controller,
-in func and capture alike (eco_04 on signoff_19's extraction, 370 ps and 344 ps), and the ``rclk`` and ``sclk``
-figures are sign-off's mean arrival at the registers at SS (signoff_17). Skew at the registers is 53 ps on ``pclk``
-and 22 ps on ``fclk`` at SS, and 41 ps and 22 ps at FF, against 80 ps (own check, eco_04 on signoff_19's
-extraction), and clock slew at TT is 46.0 ps on the flow's extraction (eco_04; sign-off's figure not read) at worst against 60 ps. Setup
+in func and capture alike (signoff_21's extraction, 352 ps and 356 ps), and the ``rclk`` and ``sclk``
+figures are sign-off's mean arrival at the registers at SS (signoff_17). Skew at the registers is 44 ps on ``pclk``
+and 28 ps on ``fclk`` at SS, and 40 ps and 25 ps at FF, against 80 ps (own check on signoff_21's extraction), and
+clock slew at TT is 48.7 ps at worst against 60 ps (signoff_21). Setup
 uncertainty is 30 ps on ``pclk``, 33 ps on ``fclk`` and 300 ps on ``rclk`` and ``sclk``, and hold uncertainty is 8 ps
 on all four.
 
@@ -281,7 +280,7 @@ Test
 ====
 
 The block has 16 scan chains from ``scan_in[n]`` to ``scan_out[n]``, of 1,766 or 1,767 flops each, 28,266 scan flops
-in all (own checks, signoff_18). A chain that passes from one clock tree to another does so through a lockup latch.
+in all (own checks, signoff_18; signoff_21's read 28,265 on the chains of 1,766 to 1,767). A chain that passes from one clock tree to another does so through a lockup latch.
 The flops of the clock controllers and the synchronizer stages are not on the chains. ``scan_out`` is held at 0 while
 ``test_mode`` is low. In function the SoC ties ``test_mode`` and ``scan_en`` low, and ``sclk`` may be stopped.
 
@@ -348,14 +347,14 @@ and upper grid.
      - Value
      - Note
    * - Static drop, ``VDD``
-     - 1.71% (10.8 mV)
-     - signoff_18
+     - 1.70% (10.7 mV)
+     - signoff_21
    * - Static drop, ``VSS``
-     - 1.84% (11.6 mV)
-     - signoff_18
+     - 1.85% (11.7 mV)
+     - signoff_21
    * - Power, workload at SS
-     - 110.5 mW
-     - of which the SRAMs draw 80.8 mW, signoff_17
+     - 110.2 mW
+     - of which the SRAMs draw 80.8 mW, signoff_21
 
 Every figure in this table is an estimate, because the SRAM powers are. The specification takes each SRAM at
 1.0 mW and each 256x128 at 1.8 mW, 24.2 mW for the 21 macros, and sign-off adds these to each SRAM's Liberty power
@@ -427,13 +426,17 @@ wait behind the one offered, and each further pose then drops an older one, coun
 Open items
 ==========
 
-The block is not signed off. The present layout, eco_04, has had partial runs only (signoff_19 and signoff_20), and
-its whole run is still to come. The last whole run, signoff_18 of eco_03, failed clock slew at TT (60.4 ps at two
-register clock pins against 60 ps), which eco_04 mends on the flow's extraction (46.0 ps at worst, eco_04; sign-off's figure not read). The mutant check's all-modules draw caught
-24 of 30 mutants where 26 are needed (signoff_20), a bar on the testbench that changes nothing in the views. In shift, the 1.0 ns bound
-from ``scan_en`` into the two clock controllers' synchronizers counts the tester's 4.5 ns window and misses by
-4.42 ns at SS. The tester rules of section Test keep that path safe, because each controller waits 16 fast cycles
-after its synchronizer, but no timing check shows it.
+The block is not signed off. The whole run signoff_21 of the present layout eco_05 failed three checks:
+
+- electrical: ``test_mode``'s net inside the block slews at 0.71 ns at SS against 0.32 ns, and two hold buffers are
+  1 to 3 ps over. ``test_mode`` is held constant in every mode, which is why the flow did not repair the net;
+- gatesim: one bench run was over the time limit on the final netlist, and five others were not started;
+- clocks: it failed only on a stale pending row, with clock slew met.
+
+The mutant check's all-modules draw caught 25 of 30 mutants where 26 are needed, a bar on the testbench that changes
+nothing in the views. In shift, the 1.0 ns bound from ``scan_en`` into the two clock controllers' synchronizers
+counts the tester's 4.5 ns window and misses by 4.21 ns at SS. The tester rules of section Test keep that path safe,
+because each controller waits 16 fast cycles after its synchronizer, but no timing check shows it.
 
 These points rest on estimates or were not judged.
 
@@ -442,10 +445,9 @@ These points rest on estimates or were not judged.
   estimates.
 - The kit has no SRAM layout. The GDS holds the SRAMs as empty cells, and sign-off's DRC took them as their LEF
   pins.
-- Sign-off's DRC judged 169 of the die's 841 windows in signoff_18, and on signoff_06's layout two other draws of 169
+- Sign-off's DRC judged 169 of the die's 841 windows in signoff_21, and on signoff_06's layout two other draws of 169
   windows (signoff_07 and signoff_08) were also clean.
-- Sign-off used one set of RC rules for the slow and the fast corner (210.1 pF of wire capacitance at both), so
+- Sign-off used one set of RC rules for the slow and the fast corner (208.8 pF of wire capacitance at both, signoff_21), so
   its timing does not spread wire delays between corners.
-- The views' figures come from run views_07, which built them from layout eco_03, and views_08 built them again from
-  eco_04 without the figures being read again; ``make views-check`` is
+- The views' figures come from run views_09, which built them from layout eco_05; ``make views-check`` is
   their check, and it passes in all nine mode and corner pairs (section Hand-off views).

@@ -3,10 +3,10 @@ Lobelia-VIO status
 ==================
 
 The block is routed on its L-shaped floorplan, repaired by ECO in every mode and streamed to GDS, but it is not
-signed off. The present layout, eco_04 (the flow on the committed files of commit fc068e6, record cts_07), has had
-partial runs only: signoff_19 (clocks, slack and electrical) and signoff_20 (lock, design, bench, coverage and
-mutants). The last whole run, signoff_18 of the previous layout eco_03 (commit 28511ab), reported SIGNOFF FAIL on one
-check, clock slew at TT (60.4 ps at two register clock pins against 60 ps), which eco_04 mends. The README's table
+signed off. The present layout, eco_05 (the whole flow on the committed files of commit ad2352b, record eco_05), had
+its whole sign-off in signoff_21, which reported SIGNOFF FAIL on three checks: electrical (one constant net's slew
+and two hold buffers), gatesim (one run over the time limit) and clocks (only its stale pending row). Slack and the
+mutant check are open. The README's table gives the figures
 gives the figures
 against the specification's targets, and the facts behind them are kept here with their runs. Every run that
 decided something has a record in ``runs/`` whose title begins with the run's name, and ``runs/runs.csv`` holds the
@@ -15,13 +15,13 @@ table of runs.
 Runs behind the figures
 =======================
 
-eco_04 differs from eco_03 in one RTL rule and in the clock stage. A capture that an engine takes while its
-camera's enable bit is low completes at once with zero moments, and the microcode lets a view whose capture came
-back empty wait three rounds. The clock stage gives an SRAM whose nearest free leaf is over 20 um away a leaf buffer
-of its own, and builds leaves of 40 sinks. The finishing stage fails a layout with a register clock pin over 58 ps
-at TT (record cts_07). Its figures so far come from signoff_19 and signoff_20 and from the project's insertion and
-skew checks on signoff_19's extraction. Every other figure below is signoff_18's, of eco_03, and waits for the whole
-run of eco_04.
+eco_05 differs from eco_04 in the microcode ROM alone: each prediction round starts after the last view given a
+capture. eco_04 differed from eco_03 in one RTL rule and in the clock stage. A capture that an engine takes while its
+camera's enable bit is low completes at once with zero moments, and the microcode lets a view whose capture came back
+empty wait three rounds. The clock stage gives an SRAM whose nearest free leaf is over 20 um away a leaf buffer of
+its own, and builds leaves of 40 sinks. The finishing stage fails a layout with a register clock pin over 58 ps at TT
+(record cts_07). The figures below are signoff_21's (record signoff_21) unless they name another run. The bench
+changed after signoff_21 in where it plays ``masked_crowd`` (commit 5e8c27b), which no sign-off run has read.
 
 signoff_18 is the whole ``signoff run`` of the layout that ``make`` builds at commit 28511ab (run eco_03, final DEF
 md5 a6aca76bfa77d907aa2eaf1ebf2987e8), made by ``make signoff`` on that commit's build, and its figures are recorded
@@ -56,32 +56,33 @@ Closed
 
 - Every unit is at full size with all 21 SRAMs, and LANES = 4 was set from the first whole synthesis (record
   synth_01).
-- All twelve bench runs pass on the RTL and, in gatesim, on the synthesized and final netlists from four starts
-  each (24 of 24, signoff_18). signoff_18's coverage check passed. The vision core's own bench passes at every
-  ``LANES`` from 4 to 8 (``make vision-test-lanes``, in CI). The ``ring`` run's test-mode part asks only what a
-  scan-inserted block can do.
-- On sign-off's extraction, setup and hold are met in func and capture at SS, TT and FF (func setup +30.3 ps at SS,
-  hold +20.6 ps at FF), and in shift at every end but ``scan_en``'s two synchronizers below (hold +11.5 ps at FF).
-  Slew and load limits are met (electrical, 19 of 19), and corners and parasitics pass (signoff_18).
-- Clock insertion (pclk 370 ps, fclk 344 ps) and skew (pclk 53 ps, fclk 22 ps at SS, 41 ps and 22 ps at FF) of
-  eco_04 are within their limits (own checks on signoff_19's extraction). pclk's insertion is 5 ps inside the top of
-  its window.
+- All twelve bench runs pass on the RTL (signoff_21, and in Verilator at commit 5e8c27b). In gatesim every run passes
+  from four starts on the synthesized netlist, and on the final netlist all but ``late_prediction``, over the time
+  limit, and the five runs queued after it, not started (signoff_21; see Open). signoff_21's coverage check passed
+  (98.0% of lines, 96.7% of branches). The vision core's own bench passes at every ``LANES`` from 4 to 8 (``make
+  vision-test-lanes``, in CI). The ``ring`` run's test-mode part asks only what a scan-inserted block can do.
+- On sign-off's extraction, setup and hold are met in func and capture at SS, TT and FF (func setup +19.6 ps at SS on
+  ``pose_ready``'s input path, hold +21.1 ps at FF), and in shift at every end but ``scan_en``'s two synchronizers
+  below (hold +15.7 ps at FF). Loads are met, and corners and parasitics pass (signoff_21).
+- Clock slew at TT reads 48.7 ps at worst with no register clock pin over 60 ps (signoff_21). Clock insertion (pclk
+  352 ps, fclk 356 ps) and skew (pclk 44 ps, fclk 28 ps at SS, 40 ps and 25 ps at FF) are within their limits (own
+  checks on signoff_21's extraction).
 - With a camera disabled, its captures complete at once with zero moments, its views wait three rounds, and each
   prediction round starts after the last view given a capture, so a landmark that only another camera sees is
   captured and measured however many views the disabled camera has (``masked_tracking`` with two such views and
   ``masked_crowd`` with eight, played in the ``late_prediction`` and ``reset_rclk`` runs).
-- Static IR drop is 1.71% on VDD and 1.84% on VSS against 3% (signoff_18), on the grid of record grid_02.
-- DRC finds no marker of a rule beyond a stock block's in the windows that the drc check judged (signoff_18), nor did
+- Static IR drop is 1.70% on VDD and 1.85% on VSS against 3% (signoff_21), on the grid of record grid_02.
+- DRC finds no marker of a rule beyond a stock block's in the windows that the drc check judged (signoff_21), nor did
   signoff_06 and two other draws on its layout (signoff_07 and signoff_08). Runs of the kit's deck over the whole die,
   outside the flow, are recorded with runs deck_01 to deck_07 (record signoff_07).
 - The routed netlist equals the synthesized one (equiv) and the RTL (rtl). Size, structure, design, crossings,
-  placement, grid, power, ir, lvs, gatesim and macros pass (signoff_18).
+  placement, grid, power, ir, lvs and macros pass (signoff_21).
 - Each macro faces its own logic, and each template column's bank registers stay in the channel that its pins face.
   The placed-design check (``make check-placed``, in CI) reports either fault, and is seen to fail on a mirrored
   pose history (``make check-placed-bad``) and on signoff_06's placement (place_09).
 - The views' own check passes in all nine mode and corner pairs, and fails on a model without a port's arcs
-  (views_07).
-- The project's checks on the routed layout (signoff_18) all passed: SLVT share 11.9%, utilization 53.7%, clock
+  (views_09, of eco_05).
+- The project's checks on the routed layout (signoff_21) all passed: SLVT share 11.8%, utilization 53.8%, clock
   insertion and skew, the scan shift cycle model and the netlist shift simulation through all 16 chains (1,766 to
   1,767 flops), the OCC simulation and the four-state reset simulation of the routed netlist. ``make checks-bad``
   was not run again on this layout.
@@ -89,27 +90,30 @@ Closed
 Open
 ====
 
-- Clock slew at TT read 60.4 ps at 2 of 28,382 register clock pins against the kit's 60 ps in signoff_18, on a leaf
-  whose driver stood 57 um from the covariance SRAM hung on it. eco_04 gives such SRAMs a leaf buffer of their own
-  and reads 46.0 ps at worst on the flow's extraction, and the finishing stage fails any pin over 58 ps (record
-  cts_07). Sign-off's clock check on eco_04 (signoff_19) had not ended when these figures were written, so the row
-  ``lobelia_vio:clocks:slew/*`` stays in ``signoff/pending`` until a run reads it.
+- Electrical (failed in signoff_21): six pins over the 0.32 ns slew limit at SS, four at TT. Four are on one net,
+  ``_041379_``: ``test_mode``'s input buffer feeds an INVxp33 (``_136172_``) that drives two AOI21 gates beside it and
+  the BUFx3 ``max_cap30750`` 19 um away, 15 fF in all, 0.71 ns at SS and 0.44 ns at TT. Every mode holds
+  ``test_mode`` constant under case analysis, so the flow's timing gives the net no slew (a probe session read 0 ps at
+  the inverter, on either extraction), and neither the ECO's repair nor the finishing stage's electrical report sees
+  it. The other two are the hold buffers ``hold32984`` and ``hold25251`` at 0.323 and 0.322 ns at SS, 276 ps on the
+  flow's extraction. The mend is still to be made: the ECO's slew repair has to judge the nets that every mode holds
+  constant, and its 300 ps target leaves too little room on long hold chains.
+- Gate-level simulation (failed in signoff_21): the final netlist's ``late_prediction`` run, which then played
+  ``masked_crowd`` after the three other mask scenarios (1,039 us simulated), gave no verdict within sign-off's 20
+  minutes, and the five runs queued after it were not started. The bench now plays ``masked_crowd`` after
+  ``reset_rclk`` (commit 5e8c27b), and gatesim has not run since.
 - ``scan_en`` in shift is timed on ``sclk`` with the tester's 0 to 4.5 ns at every scan-enable and clock-gate test
   pin, and met there. Its path into each clock controller's synchronizer keeps the crossing bound of 1.0 ns, which
-  counts the window from the ``sclk`` edge and misses by 4.42 ns at SS, 4.19 ns at TT and 4.07 ns at FF (signoff_18,
-  the only shift ends that miss, 2 of 87,095). A false path instead failed the early sign-off's constrained check,
+  counts the window from the ``sclk`` edge and misses by 4.21 ns at SS, 4.03 ns at TT and 3.93 ns at FF (signoff_21,
+  the only shift ends that miss, 2 of 87,091). A false path instead failed the early sign-off's constrained check,
   and a bound of 5.5 ns would break the limit on ``set_max_delay`` (record eco_02). It stands in
   ``signoff/pending`` as ``lobelia_vio:slack:setup/shift/*``.
-- The mutant check's all-modules draw catches 24 of 30 where 26 are needed, and the control draw 14 of 20, its bar
-  (signoff_20, the same draw and survivors as signoff_18). The draw follows the RTL, so it differs from release
-  1.0's (25 of 30 in signoff_06, signoff_15 and signoff_17). Five survivors were traced through the RTL and the
-  microcode ROM, by reasoning and not by proof, as unobservable under the interface. The sixth, mutant 2, inverts
-  slot 15's bit at column 4 where the scheduler's look-ahead loads a window's first column. Scenario
-  ``window_columns``, played in the ``lane_overflow`` run and in the vision core's own bench, has caught it since
-  signoff_20: sign-off's mutated model from that run, with mutant 2 chosen, fails ``lane_overflow``. No mutant check
-  has run since, and with mutant 2 caught the draw would read 25 of 30, still one short. The row
-  ``lobelia_vio:mutants:all`` of ``signoff/pending`` names each survivor.
-- No whole sign-off of eco_04 has run. It takes about four and a half hours on this machine (signoff_18).
+- The mutant check's all-modules draw catches 25 of 30 where 26 are needed, and the control draw 15 of 20, its bar
+  (signoff_21). The draw follows the RTL. Survivor 2 of signoff_18 and signoff_20 (slot 15's bit at column 4, where
+  the scheduler's look-ahead loads a window's first column) is caught by scenario ``window_columns`` in the
+  ``lane_overflow`` run. The five survivors, 1, 12, 17, 28 and 30, were traced through the RTL and the microcode ROM,
+  by reasoning and not by proof, as unobservable under the interface. The row ``lobelia_vio:mutants:all`` of
+  ``signoff/pending`` names each.
 
 Known weaknesses
 ================
@@ -125,7 +129,9 @@ These were found by reading the layout, the reports and the RTL, not by a check.
 - A frame that starts disabled sends no frame start, so the filter's frame number for a disabled camera goes stale
   and its predictions can wait up to four frames. Its captures complete at once. The disabled-camera scenarios are
   short analogues of full-size cases (``masked_tracking`` with 16-row frames and six IMU words, ``masked_crowd`` with
-  24-row frames and eight IMU words), and a run with 48-row frames was not made.
+  24-row frames and eight IMU words), and a run with 48-row frames was not made. A variant of ``masked_crowd`` with
+  18-row frames, tried while placing it in the bench, diverged: the RTL measured nothing where the model measured
+  view 33 (space 1 0x05 read 0 against 1). Its cause was not traced, and no test holds that variant.
 - Seven patches to a column in groups 9 to 11 columns apart, a case said
   to lose patches at ``LANES`` 8 before the scan was mended, lost none in any layout of it tried on the unmended RTL,
   so no test holds it.
@@ -156,7 +162,7 @@ Estimates and what was not judged
 Every SRAM has a typical timing view only, derated by 10% in every corner, and an assumed power (1.0 mW each, 1.8
 mW for the 256x128), which sign-off adds to its Liberty power at the workload's activity. All timing through an
 SRAM, the power and every IR-drop figure are therefore estimates. Sign-off's DRC judged 169 of the die's
-841 windows in signoff_18. The integration notes, section Open items, list the rest of what the views rest on.
+841 windows in signoff_21. The integration notes, section Open items, list the rest of what the views rest on.
 
 CI resources
 ============
@@ -177,9 +183,9 @@ check's equivalence step was killed, which its notes show, so CI needs 32 GB.
 Pictures
 ========
 
-``doc/layout.png`` and ``doc/layout_units.png`` are generated from the routed DEF of the present layout (eco_04)
+``doc/layout.png`` and ``doc/layout_units.png`` are generated from the routed DEF of the present layout (eco_05)
 by ``make layout-picture`` and ``make units-picture`` (``flow/image.tcl``), and
-``doc/congestion.png`` from its routing stage by ``make congestion-picture`` (route_04; redrawn for eco_04). The first shows the placement density (legend in
+``doc/congestion.png`` from its routing stage by ``make congestion-picture`` (route_04; redrawn for eco_05). The first shows the placement density (legend in
 the notch, 4 um bins) with every SRAM outlined in cyan and no routing. The second colours the instances of each unit
 by name. After flat synthesis only registers and a few named cells keep their hierarchical names, so it shows where
 each unit's registers sit. The combinational cells, the ring nodes, the clock controllers and the reset

@@ -54,8 +54,8 @@ clocks
 
 The only failed item is the pending row: "nothing fails under the pending row lobelia_vio:clocks:slew/*: remove
 the row". Clock slew at TT reads 48.7 ps at worst (``u_filter.u_imu_receiver.second_word[78]``), with none of the
-28,381 register clock pins over 60 ps, in every mode. The row has been removed from ``signoff/pending`` since, so
-the check passes on this layout.
+28,381 register clock pins over 60 ps, in every mode. The row has been removed from ``signoff/pending`` since; no run has read the
+check without it.
 
 gatesim
 -------
