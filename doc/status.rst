@@ -93,7 +93,7 @@ Open
 - Electrical (failed in signoff_21): six pins over the 0.32 ns slew limit at SS, four at TT. Four are on one net,
   ``_041379_``: ``test_mode``'s input buffer feeds an INVxp33 (``_136172_``) that drives two AOI21 gates beside it and
   the BUFx3 ``max_cap30750`` 19 um away, 15 fF in all, 0.71 ns at SS and 0.44 ns at TT. Every mode holds
-  ``test_mode`` constant under case analysis, so the flow's timing gives the net no slew (a probe session read 0 ps at
+  ``test_mode`` constant under case analysis, so the flow's timing gives the net no slew (a probe session, not kept in the tree, read 0 ps at
   the inverter, on either extraction), and neither the ECO's repair nor the finishing stage's electrical report sees
   it. The other two are the hold buffers ``hold32984`` and ``hold25251`` at 0.323 and 0.322 ns at SS, 276 ps on the
   flow's extraction. The mend is still to be made: the ECO's slew repair has to judge the nets that every mode holds

@@ -80,7 +80,7 @@ Four of the pins are one net, ``_041379_``: ``test_mode``'s input buffer feeds a
 two AOI21 gates beside it and, 19 um away, the BUFx3 ``max_cap30750``; the net holds 15 fF. The other two are the
 hold buffer chain ``hold32984`` to ``hold25251`` at 0.3226 and 0.3215 ns, at SS only. ``test_mode`` is a constant
 under case analysis in every mode (0 in func, 1 in shift and capture), so the flow's timing gives the net no slew at
-all: a probe session on the final database read 0 ps at the inverter's output and 24.7 ps at the far buffer, on the
+all: a probe session on the final database (a script not kept in the tree) read 0 ps at the inverter's output and 24.7 ps at the far buffer, on the
 flow's parasitics and on sign-off's alike, and neither the ECO's repair nor the finishing stage's electrical report
 (``final_electrical.rpt``, empty) sees it. The two hold buffers read 275.9 ps on the flow's parasitics and 322.4 ps
 on sign-off's. Not mended yet: the ECO's slew repair has to judge the nets that every mode holds
