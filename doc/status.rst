@@ -173,11 +173,9 @@ a817284 took 22 minutes on 15 cores and peaked at 26.5 GB resident, and ``.ci/ru
 seconds, on one of commit 6e1f154 (release 1.0's inputs, before signoff_17 in the same clone) in 21 minutes 3
 seconds, and on one of commit ab420de (release 1.0) in 22 minutes 19 seconds, with nothing else running. The
 sign-off function checks, which run beside the flow steps, set the time (1,503 s in the run of commit c72773a, 1,339 s
-in that of ab420de). ``.ci/run`` was not run on the present layout's commits. Its steps were run one by one instead. On
-eco_02's build the design-file check, the placed-design check and its bad input, equivalence of the placed netlist,
-the OCC and reset simulations and the vision core's bench at five lane counts passed, and the early sign-off passed on
-eco_03's placement, and the function checks ran within signoff_18, whose bench runs took 154 s against 119 s before, so
-CI will take longer than the 22 minutes above. Under memory limits of 24 and 26 GB the mutant
+in that of ab420de). On the present layout's inputs, ``.ci/run`` on a fresh clone of commit 5e8c27b with an empty HOME
+passed its ten steps in 2,903 s (48 minutes, run ci_02) with nothing else running; the function checks took 2,902 s
+of it, their bench runs 164 s in all. Under memory limits of 24 and 26 GB the mutant
 check's equivalence step was killed, which its notes show, so CI needs 32 GB.
 
 Pictures

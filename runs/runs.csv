@@ -80,3 +80,4 @@ signoff_19,signoff (partial: clocks slack electrical on eco_04; electrical passe
 eco_05,eco (capture rotation in the prediction round; whole flow from synthesis at ad2352b; worst clock pin 48.4 ps at TT on the flow's extraction; shift setup -4.172 ns on the scan_en bound alone),0.0209,0.0,0.0216,0,40,39165,eco_05_capture_rotation.rst
 views_09,views (layout eco_05; views-check 9 of 9; the bad view caught; tightest setup +4.3 ps at SS),,,,,,,eco_05_capture_rotation.rst
 signoff_21,signoff (whole; layout eco_05 at ad2352b; SIGNOFF FAIL: electrical on the test_mode net and two hold buffers at SS and TT, gatesim on late_prediction's time limit, clocks only on the stale slew row; slack open on the scan_en bound; mutants open at 25 of 30),-4.205,,0.0157,0,0,,signoff_21_eco05.rst
+ci_02,ci (fresh clone of 5e8c27b with nothing else running; 10 passed in 2903 s),,,,,,,ci_02_fresh_clone_alone.rst
