@@ -1985,7 +1985,7 @@ module lobelia_vio_tb;
       // runs, and the gate-level runs to a time limit each
       "reset_rclk": begin
         run_reset_rclk();
-        sclk_running = 1'b0;
+        sclk_stop();
         case_run("masked_crowd");
       end
       "stalls": run_stalls();
