@@ -186,7 +186,7 @@ They are listed in the same form, each with the case that called for it.
        0x4F with its status at 0x1C. Outside host mode the host may command the candidate slots 96 to 127 only, and
        ignored commands and unrequested capture completes are counted.
      - ``late_prediction``, ``dense_band``, ``retire_queued``, ``lane_overflow``, ``stalls``, ``zero_a_capture``,
-       ``ring``
+       ``ring``, and ``reset_pclk`` for an unrequested capture complete
    * - C2
      - The filter had no way to learn a camera's frame number, which is kept on ``pclk``. A prediction that names frame
        k for camera 0 and arrives after frame k has passed its top row waits four frames, 33 ms at 120 fps, for the

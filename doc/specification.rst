@@ -1208,7 +1208,10 @@ applies those writes to an idle filter.
        After the ``rclk`` reset the run plays ``masked_crowd`` from reset: camera 0 is disabled with eight views
        (landmarks 0 to 7) ahead of view 33 (landmark 8, camera 1 only). Each round starts after the last view given a
        capture, so view 33 is captured once camera 0's views have had theirs, and measured, though camera 0's views
-       come back after their wait.
+       come back after their wait. The ``reset_pclk`` run ends with a capture complete that the filter did not
+       request: the host queues a capture of view slot 9 in host mode and clears host mode before its window's rows
+       come. Space 2 0x0A must then read exactly 1, nothing is held for read-back, and the stale and discard counts
+       stay as they were.
    * - ``late_prediction``
      - A prediction that arrives while the readout is above its top row waits for the frame it names. Camera 1 runs
        behind camera 0 and drops a frame, so its prediction for frame 2 is measured in the next frame that it sends.
@@ -1240,7 +1243,9 @@ applies those writes to an idle filter.
        are neither lost nor repeated. The drop from a full pose queue is shown by the pose queue's own unit bench.
    * - ``ring``
      - Every register through the ring, reads and writes, 32-bit configuration values, host commands, the read-back
-       buffer and the scratch register. Then test mode with the reset pins low: a load, captures for ``fclk``,
+       buffer and the scratch register. After the reset and again after the reset that ends test mode, every register
+       of the three spaces that has a reset value reads it, the configuration values and space 2's window address
+       (0x10) among them. Then test mode with the reset pins low: a load, captures for ``fclk``,
        ``pclk`` and no domain, and an unload through the longest chain, after which ``scan_out`` must be known. One
        ``fclk`` capture runs with ``frst_n`` high from the domain's reset state and takes exactly one offered IMU
        word. After a reset, a ring access in every space and one IMU word and its pose show that the block works again.

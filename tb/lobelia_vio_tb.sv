@@ -26,8 +26,14 @@ module lobelia_vio_tb;
   localparam logic [7:0] FILTER_SKIPPED = 8'h02;
   localparam logic [7:0] FILTER_LONGEST_UPDATE = 8'h03;
   localparam logic [7:0] FILTER_POSES = 8'h04;
+  localparam logic [7:0] FILTER_DISCARDED = 8'h06;
   localparam logic [7:0] FILTER_STATE = 8'h07;
+  localparam logic [7:0] FILTER_LANDMARKS = 8'h08;
+  localparam logic [7:0] FILTER_UNREQUESTED = 8'h0A;
+  localparam logic [7:0] FILTER_IGNORED = 8'h0B;
+  localparam logic [7:0] FILTER_WINDOW = 8'h10;
   localparam logic [7:0] FILTER_LANDMARK = 8'h15;
+  localparam logic [7:0] FILTER_PERIOD = 8'h16;
   localparam logic [7:0] FILTER_COMMAND_LOW = 8'h18;
   localparam logic [7:0] FILTER_COMMAND_MIDDLE = 8'h19;
   localparam logic [7:0] FILTER_COMMAND_HIGH = 8'h1A;
@@ -37,6 +43,10 @@ module lobelia_vio_tb;
   localparam logic [7:0] FILTER_READBACK = 8'h40;
   localparam int READBACK_WORDS = 16;
   localparam int CONFIG_VALUES = 10;
+  // reset values of the ten configuration values, from the interface description's configuration table
+  localparam logic [31:0] CONFIG_RESET [CONFIG_VALUES] = '{
+    32'h3E800000, 32'h41800000, 32'h358637BD, 32'h3A83126F, 32'h411CF5C3,
+    32'h3A83126F, 32'h2EDBE6FF, 32'h322BCC77, 32'h3C23D70A, 32'h3DCCCCCD};
 
   // bench timing
   localparam realtime FCLK_HIGH = 0.555;
@@ -1203,6 +1213,21 @@ module lobelia_vio_tb;
     ring_expect(SPACE_VISION, VISION_CAMERA_MASK, 16'h000F, when);
     for (int address = VISION_LANE_DROPS; address <= VISION_MEASUREMENTS; address++)
       ring_expect(SPACE_VISION, 8'(address), 16'h0000, when);
+
+    // Space 2: every address up to 0x1C but the state register 0x07, which has no reset value, reads its reset value
+    // (0x0008 for the prediction period, 0x0000 for the rest), then the configuration values and the read-back buffer.
+    for (int address = FILTER_UPDATES; address <= FILTER_HELD; address++) begin
+      if (address != FILTER_STATE)
+        ring_expect(SPACE_FILTER, 8'(address), address == FILTER_PERIOD ? 16'h0008 : 16'h0000, when);
+    end
+    for (int value = 0; value < CONFIG_VALUES; value++) begin
+      ring_expect(SPACE_FILTER, FILTER_CONFIG + 8'(2 * value), CONFIG_RESET[value][15:0],
+                  $sformatf("%0s, configuration value %0d low half", when, value));
+      ring_expect(SPACE_FILTER, FILTER_CONFIG + 8'(2 * value + 1), CONFIG_RESET[value][31:16],
+                  $sformatf("%0s, configuration value %0d high half", when, value));
+    end
+    for (int word = 0; word < READBACK_WORDS; word++)
+      ring_expect(SPACE_FILTER, FILTER_READBACK + 8'(word), 16'h0000, when);
   endtask
 
   // ----------------------------------------------------------------------------------------------------------------
@@ -1248,10 +1273,6 @@ module lobelia_vio_tb;
                      first_edge, first_right));
   endtask
 
-  localparam logic [7:0] FILTER_DISCARDED = 8'h06;
-  localparam logic [7:0] FILTER_LANDMARKS = 8'h08;
-  localparam logic [7:0] FILTER_IGNORED = 8'h0B;
-  localparam logic [7:0] FILTER_WINDOW = 8'h10;
   localparam int IDLE_READS = 20;
 
   // A template with a = 0 skips its first update, and its second too when c is below the near-zero threshold. Each
@@ -1746,6 +1767,9 @@ module lobelia_vio_tb;
     logic [35:0] fields;
     logic [255:0] entry;
     logic [255:0] batch [$];
+    logic [15:0] stale;
+    logic [15:0] discarded;
+    logic [1:0] frame;
     int accepted_before;
     int poses_before;
     bit held;
@@ -1882,6 +1906,39 @@ module lobelia_vio_tb;
     ring_expect(SPACE_VISION, VISION_CAPTURES, 16'h0002, "capture completes since the second pclk reset");
     ring_expect(SPACE_RING, RING_SCRATCH, 16'h19E7, "scratch after the pclk resets");
     ring_expect(SPACE_FILTER, FILTER_HOST_MODE, 16'h0001, "host mode after the pclk resets");
+
+    // A capture complete that the filter did not request: the host queues a capture of view slot 9 into camera 0's
+    // next frame and clears host mode before the window's rows come. The filter counts the complete (space 2, 0x0A)
+    // and ignores it: nothing is held for read-back, and no count of stale or discarded measurements moves.
+    wait (pixel_row >= 2 && pixel_row < 8);
+    frame = camera_frame[0] + 2'd1;
+    ring_read(SPACE_VISION, VISION_CAPTURES, captures);
+    ring_read(SPACE_FILTER, FILTER_STALE, stale);
+    ring_read(SPACE_FILTER, FILTER_DISCARDED, discarded);
+    ring_expect(SPACE_FILTER, FILTER_UNREQUESTED, 16'h0000, "unrequested capture completes before the capture");
+    host_command(CE_KIND_CAPTURE, 9, prediction_fields(0, frame, 0, 4, 20, 0));
+    ring_write(SPACE_FILTER, FILTER_HOST_MODE, 16'h0000);
+    ring_expect(SPACE_FILTER, FILTER_HOST_MODE, 16'h0000, "host mode cleared with the capture of slot 9 queued");
+    wait (camera_frame[0] == frame && pixel_row > 12);
+    for (int poll = 0; poll < HOST_COMMAND_POLLS; poll++) begin
+      ring_read(SPACE_VISION, VISION_CAPTURES, value);
+      if (value !== captures)
+        break;
+    end
+    if (value !== captures + 16'd1)
+      fail($sformatf("capture-complete count %h after the capture of slot 9, expected %h", value, captures + 16'd1));
+    for (int poll = 0; poll < HOST_COMMAND_POLLS; poll++) begin
+      ring_read(SPACE_FILTER, FILTER_UNREQUESTED, value);
+      if (value !== 16'h0000)
+        break;
+    end
+    if (value !== 16'h0001)
+      fail($sformatf("space 2 register 0a reads %h after one unrequested capture complete, expected 0001", value));
+    readback_poll(held);
+    if (held)
+      fail("the unrequested capture complete of slot 9 is held for read-back outside host mode");
+    ring_expect(SPACE_FILTER, FILTER_STALE, stale, "stale count after the unrequested capture complete");
+    ring_expect(SPACE_FILTER, FILTER_DISCARDED, discarded, "discard count after the unrequested capture complete");
   endtask
 
   // rclk reset alone with a request outstanding
