@@ -175,7 +175,9 @@ seconds, and on one of commit ab420de (release 1.0) in 22 minutes 19 seconds, wi
 sign-off function checks, which run beside the flow steps, set the time (1,503 s in the run of commit c72773a, 1,339 s
 in that of ab420de). On the present layout's inputs, ``.ci/run`` on a fresh clone of commit 5e8c27b with an empty HOME
 passed its ten steps in 2,903 s (48 minutes, run ci_02) with nothing else running; the function checks took 2,902 s
-of it, their bench runs 164 s in all. Under memory limits of 24 and 26 GB the mutant
+of it, their bench runs 164 s in all. On a fresh clone of commit f349826, which adds two checks to the bench, it
+passed in 2,179 s (36 minutes, run ci_03), again alone, with the function checks setting the time and the bench runs
+166 s in all. Under memory limits of 24 and 26 GB the mutant
 check's equivalence step was killed, which its notes show, so CI needs 32 GB.
 
 Pictures
