@@ -430,7 +430,8 @@ The block is not signed off. The whole run signoff_21 of the present layout eco_
 
 - electrical: ``test_mode``'s net inside the block slews at 0.71 ns at SS against 0.32 ns, and two hold buffers are
   1 to 3 ps over. ``test_mode`` is held constant in every mode, which is why the flow did not repair the net;
-- gatesim: one bench run was over the time limit on the final netlist, and five others were not started;
+- gatesim: one bench run was over the time limit on the final netlist, and five others were not started. A run of
+  the gatesim check alone since (gatesim_01), with the bench regrouped, passed every run on both netlists;
 - clocks: it failed only on a stale pending row, with clock slew met.
 
 The mutant check's all-modules draw caught 25 of 30 mutants where 26 are needed, a bar on the testbench that changes

@@ -56,9 +56,10 @@ Closed
 
 - Every unit is at full size with all 21 SRAMs, and LANES = 4 was set from the first whole synthesis (record
   synth_01).
-- All twelve bench runs pass on the RTL (signoff_21, and in Verilator at commit 5e8c27b). In gatesim every run passes
-  from four starts on the synthesized netlist, and on the final netlist all but ``late_prediction``, over the time
-  limit, and the five runs queued after it, not started (signoff_21; see Open). signoff_21's coverage check passed
+- All twelve bench runs pass on the RTL (signoff_21, and in Verilator and in CI at commit f349826, run ci_03). In
+  gatesim every run of the bench of commit f349826 passes from four starts on the synthesized netlist and on the final
+  netlist of eco_05 (run gatesim_01, the gatesim check alone, 3,953 s on 12 cores). In signoff_21 the final netlist's
+  ``late_prediction`` had been over the time limit (see Open). signoff_21's coverage check passed
   (98.0% of lines, 96.7% of branches). The vision core's own bench passes at every ``LANES`` from 4 to 8 (``make
   vision-test-lanes``, in CI). The ``ring`` run's test-mode part asks only what a scan-inserted block can do.
 - On sign-off's extraction, setup and hold are met in func and capture at SS, TT and FF (func setup +19.6 ps at SS on
@@ -101,7 +102,9 @@ Open
 - Gate-level simulation (failed in signoff_21): the final netlist's ``late_prediction`` run, which then played
   ``masked_crowd`` after the three other mask scenarios (1,039 us simulated), gave no verdict within sign-off's 20
   minutes, and the five runs queued after it were not started. The bench now plays ``masked_crowd`` after
-  ``reset_rclk`` (commit 5e8c27b), and gatesim has not run since.
+  ``reset_rclk`` (commit 5e8c27b). The gatesim check alone on the same layout (gatesim_01, bench of commit f349826)
+  passed all twelve runs from four starts on both netlists and failed only on this fault's pending row, with nothing
+  under it. The row is removed. No whole sign-off has read gatesim since.
 - ``scan_en`` in shift is timed on ``sclk`` with the tester's 0 to 4.5 ns at every scan-enable and clock-gate test
   pin, and met there. Its path into each clock controller's synchronizer keeps the crossing bound of 1.0 ns, which
   counts the window from the ``sclk`` edge and misses by 4.21 ns at SS, 4.03 ns at TT and 3.93 ns at FF (signoff_21,

@@ -82,3 +82,4 @@ views_09,views (layout eco_05; views-check 9 of 9; the bad view caught; tightest
 signoff_21,signoff (whole; layout eco_05 at ad2352b; SIGNOFF FAIL: electrical on the test_mode net and two hold buffers at SS and TT, gatesim on late_prediction's time limit, clocks only on the stale slew row; slack open on the scan_en bound; mutants open at 25 of 30),-4.205,,0.0157,0,0,,signoff_21_eco05.rst
 ci_02,ci (fresh clone of 5e8c27b with nothing else running; 10 passed in 2903 s),,,,,,,ci_02_fresh_clone_alone.rst
 ci_03,ci (fresh clone of f349826 with nothing else running; 10 passed in 2179 s; mutants 25 of 30 as in signoff_21),,,,,,,ci_03_fresh_clone_alone.rst
+gatesim_01,gatesim (alone; layout eco_05 rebuilt at f349826, same DEF; all 12 runs pass from 4 starts on both netlists; fails only on the pending row of the time-out with nothing under it; row removed),,,,,,,gatesim_01_eco05_new_checks.rst
