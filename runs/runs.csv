@@ -75,6 +75,7 @@ eco_04,eco (disabled-camera mend; SRAM leaves within 20 um; 40 sinks a leaf; wor
 views_08,views (layout eco_04; views-check 9 of 9; the bad view caught),,,,,,,cts_07_sram_leaf_reach.rst
 ci_01,ci (.ci/run on a fresh clone of fc068e6; 10 passed in 3064 s beside other runs),,,,,,,ci_01_fresh_clone.rst
 bench_02,bench (scenario window_columns in the lane_overflow run; a hand-written column-3 copy of mutant 2 caught; sign-off's own mutant 2 was not),,,,,,,bench_02_window_columns.rst
+bench_03,bench (window-address reset and unrequested-count faults, each alone: ring and reset_pclk fail on them with the checks of f349826; all 12 runs pass on the unchanged RTL),,,,,,,bench_03_register_faults.rst
 signoff_20,signoff (partial: lock design bench coverage mutants at cb24024; mutants open at 24 of 30 with signoff_18's survivors),,,,,,,signoff_19_partial.rst
 signoff_19,signoff (partial: clocks slack electrical on eco_04; electrical passed; slack open on the scan_en bound alone; stopped before the clock check ended),-4.220,,,,,,signoff_19_partial.rst
 eco_05,eco (capture rotation in the prediction round; whole flow from synthesis at ad2352b; worst clock pin 48.4 ps at TT on the flow's extraction; shift setup -4.172 ns on the scan_en bound alone),0.0209,0.0,0.0216,0,40,39165,eco_05_capture_rotation.rst
