@@ -180,7 +180,7 @@ in that of ab420de). On the present layout's inputs, ``.ci/run`` on a fresh clon
 passed its ten steps in 2,903 s (48 minutes, run ci_02) with nothing else running; the function checks took 2,902 s
 of it, their bench runs 164 s in all. On a fresh clone of commit f349826, which adds two checks to the bench, it
 passed in 2,179 s (36 minutes, run ci_03), again alone, with the function checks setting the time and the bench runs
-166 s in all. Under memory limits of 24 and 26 GB the mutant
+166 s in all, and on one of commit 585f634 (records and documents since) in 1,984 s (run ci_04). Under memory limits of 24 and 26 GB the mutant
 check's equivalence step was killed, which its notes show, so CI needs 32 GB.
 
 Pictures

@@ -84,3 +84,4 @@ signoff_21,signoff (whole; layout eco_05 at ad2352b; SIGNOFF FAIL: electrical on
 ci_02,ci (fresh clone of 5e8c27b with nothing else running; 10 passed in 2903 s),,,,,,,ci_02_fresh_clone_alone.rst
 ci_03,ci (fresh clone of f349826 with nothing else running; 10 passed in 2179 s; mutants 25 of 30 as in signoff_21),,,,,,,ci_03_fresh_clone_alone.rst
 gatesim_01,gatesim (alone; layout eco_05 rebuilt at f349826, same DEF; all 12 runs pass from 4 starts on both netlists; fails only on the pending row of the time-out with nothing under it; row removed),,,,,,,gatesim_01_eco05_new_checks.rst
+ci_04,ci (fresh clone of 585f634 with nothing else running; 10 passed in 1984 s; mutants 25 of 30),,,,,,,ci_04_fresh_clone_alone.rst
