@@ -324,7 +324,7 @@ IMU port
 A word is transferred at a rising edge of ``fclk`` at which ``imu_valid`` and ``imu_ready`` are both high. Once
 ``imu_valid`` is high, the sender keeps it high and ``imu_data`` unchanged until the transfer. ``imu_ready`` does not
 depend on ``imu_valid`` in the same cycle. The block holds two IMU words, and ``imu_ready`` is low while both are
-waiting for the filter, which spends 33,721 ``fclk`` cycles on each word (33,719 in host mode, and up to 49,086 with a
+waiting for the filter, which spends 33,721 ``fclk`` cycles on each word (33,719 in host mode, and up to 49,283 with a
 prediction round) and may first finish an update. A stall on the pose port never holds back ``imu_ready``. The link
 carries 1,000 words a second in operation, and a test may send them faster, since ``imu_ready`` paces them.
 

@@ -476,7 +476,7 @@ an IMU word that arrives during an update waits for it.
    * - IMU word: gyro preintegration, covariance propagation, pose
      - 33,721, and 33,719 in host mode
    * - IMU word that ends with a prediction round
-     - 34,490 with no landmark to 49,086 with 24 landmarks in view of four calibrated cameras
+     - 34,683 with no landmark to 49,283 with 24 landmarks in view of four calibrated cameras
    * - Measurement, for each scalar update
      - 2,675 to 2,778
 
