@@ -32,11 +32,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Slew and load limits, then setup at SS and hold at FF, with the SRAMs' 50 ps of hold among the ends
-# scan_en is held at 0 in the functional mode, where repair would pass its tree by, so it is let go for the
-# electrical repair alone.
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports $constant_ports]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports $constant_ports]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -17,8 +17,12 @@ read_sdc $design_sdc
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/final_timing.rpt
 report_checks -path_delay min -group_path_count 5 >> $build_dir/final_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_electrical.rpt
 report_clock_skew > $build_dir/final_skew.rpt
+
+# Electrical limits with the constant ports let go, so that their cones are judged too
+unset_case_analysis [get_ports $constant_ports]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_electrical.rpt
+read_sdc $design_sdc
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

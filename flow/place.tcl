@@ -25,7 +25,9 @@ global_placement -density $place_density -timing_driven -incremental
 # Timing-driven placement replaces cells too, so the constraints are read again before repair and report.
 read_sdc $design_sdc
 estimate_parasitics -placement
+unset_case_analysis [get_ports $constant_ports]
 repair_design
+set_case_analysis 0 [get_ports $constant_ports]
 detailed_placement
 check_placement -verbose
 

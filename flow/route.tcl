@@ -21,9 +21,9 @@ report_tns
 
 # Repair on global-route parasitics, then route the changed nets again
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports $constant_ports]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports $constant_ports]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -10,9 +10,10 @@ set eco_modes {shift capture func}
 set eco_hold_margin 15
 set eco_setup_margin 10
 
-# Slew is repaired to a target below the library's limit, since sign-off's extraction reads long nets' slews up to
-# 3% higher than the flow's.
-set eco_max_slew 300
+# Slew is repaired to a target below the specification's 320 ps. On chains of hold and repair buffers, sign-off's
+# extraction reads the slew up to 17% higher than the flow's (322.4 against 275.9 ps at the end of a chain of layout
+# eco_05, where the median pin reads 1% lower), so the target leaves 23%.
+set eco_max_slew 260
 
 # In shift the scan outputs are repaired for hold against the sclk tree's latest sink, which the timing models give
 # as the clock pin's insertion and a tester or SoC balances to, and not only against the register nearest the mean

@@ -63,6 +63,10 @@ set place_density 0.62
 # Port buffers, as sign-off asks at every port that switches
 set port_buffer_cell BUFx4_ASAP7_75t_L
 
+# Ports that the functional constraints hold at constants (test_mode in every mode, scan_en in func and capture).
+# Timing gives the nets of their cones no slew, so every electrical repair lets them go.
+set constant_ports {test_mode scan_en}
+
 # Clock trees: LVT buffers, each fast domain rooted at its controller beside the clock pin
 set clock_controllers {u_pclk_occ pclk left u_fclk_occ fclk right}
 set controller_inset 4.0
