@@ -400,6 +400,9 @@ the filter keeps at most two captures outstanding. A window that leaves the acti
 comes in a frame that started with its camera disabled, completes at once with a zero template and zero moments, so
 every capture returns a capture complete. So does a request that an engine takes while its camera's enable bit is
 low, because the filter's frame number for a disabled camera goes stale and the window could wait four frames.
+The exception is an ``fclk`` reset. While the filter's reset flag is high, both engines drop their captures and go
+idle, so no capture complete from before the reset reaches the filter and both engines are free for its first
+requests. The rows already written for a dropped window stay unused until the slot is captured again.
 
 Sums unit
 ---------
@@ -1211,7 +1214,9 @@ applies those writes to an idle filter.
        come back after their wait. The ``reset_pclk`` run ends with a capture complete that the filter did not
        request: the host queues a capture of view slot 9 in host mode and clears host mode before its window's rows
        come. Space 2 0x0A must then read exactly 1, nothing is held for read-back, and the stale and discard counts
-       stay as they were.
+       stay as they were. The ``reset_fclk`` run starts with an ``fclk`` reset while one capture engine is inside its
+       window and the other waits for its frame. Neither capture returns, and two captures queued after the release
+       complete in the frame they name.
    * - ``late_prediction``
      - A prediction that arrives while the readout is above its top row waits for the frame it names. Camera 1 runs
        behind camera 0 and drops a frame, so its prediction for frame 2 is measured in the next frame that it sends.

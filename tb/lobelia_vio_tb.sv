@@ -1659,7 +1659,52 @@ module lobelia_vio_tb;
     run_model_case("stalls");
   endtask
 
-  // fclk reset alone with an IMU word and a pose pending
+  // fclk reset with one capture engine inside its window and the other waiting for its frame. Neither capture
+  // returns, and the two captures queued after the release are taken at once and complete in the frame they name.
+  task automatic fclk_reset_captures();
+    logic [15:0] captures;
+    logic [1:0] frame;
+    logic [255:0] entry;
+    logic [35:0] batch [$];
+    ring_write(SPACE_VISION, VISION_CAMERA_MASK, 16'h000F);
+    ring_read(SPACE_VISION, VISION_CAPTURES, captures);
+    wait_filter_program_idle(2000);
+
+    // Slot 12's window takes rows 4 to 13 of camera 0's present frame, and slot 10 waits for the next one.
+    wait (pixel_row == 0 && pixel_camera == 1);
+    frame = camera_frame[0];
+    host_command(CE_KIND_CAPTURE, 12, prediction_fields(0, frame, 0, 5, 20, 0));
+    host_command(CE_KIND_CAPTURE, 10, prediction_fields(0, frame + 2'd1, 1, 3, 40, 0));
+    wait (pixel_row == 8);
+    wait_line_in_the_middle();
+    frst_n = 1'b0;
+    repeat (180) @(posedge fclk);
+    release_fclk_reset();
+    wait_filter_program_idle(2000);
+    ring_write(SPACE_FILTER, FILTER_HOST_MODE, 16'h0001);
+
+    frame = camera_frame[3] + 2'd1;
+    batch.push_back(prediction_fields(3, frame, 0, 2, 6, 0));
+    batch.push_back(prediction_fields(3, frame, 1, 3, 17, 0));
+    foreach (batch[index])
+      host_command(CE_KIND_CAPTURE, 20 + index, batch[index]);
+
+    // Both must come within 20 us, well short of the four frames that a missed window costs.
+    wait (camera_frame[3] == frame && pixel_row == 4);
+    foreach (batch[index]) begin
+      capture_expected(20 + index, batch[index], entry);
+      readback_wanted.push_back(entry);
+    end
+    readback_collect(2, 2, 20);
+    if (readback_wanted.size() > 0)
+      fail($sformatf("%0d capture completes of camera 3 not read back in the frame they name, the first of slot %0d",
+                     readback_wanted.size(), readback_wanted[0][ME_SLOT_LSB +: 7]));
+    ring_expect(SPACE_VISION, VISION_CAPTURES, captures + 16'd2, "capture completes across the fclk reset");
+    ring_expect(SPACE_FILTER, FILTER_UNREQUESTED, 16'h0000, "unrequested capture completes after the fclk reset");
+    ring_write(SPACE_VISION, VISION_CAMERA_MASK, 16'h0007);
+  endtask
+
+  // fclk reset alone with captures under way, then with an IMU word and a pose pending
   task automatic run_reset_fclk();
     logic [15:0] value;
     int poses_before;
@@ -1670,6 +1715,7 @@ module lobelia_vio_tb;
     ring_write(SPACE_VISION, VISION_CAMERA_MASK, 16'h0007);
     ring_write(SPACE_RING, RING_SCRATCH, 16'h6E2D);
     ring_write(SPACE_FILTER, FILTER_HOST_MODE, 16'h0001);
+    fclk_reset_captures();
 
     // Hold poses back so that one is offered and unanswered, with the next IMU word waiting.
     imu_queue(4);

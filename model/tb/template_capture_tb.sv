@@ -54,6 +54,7 @@ module template_capture_tb;
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
+    .filter_in_reset(1'b0),
     .px_valid(px[39]),
     .px_cam(px[34:33]),
     .px_frame(px[32:31]),

@@ -9,13 +9,16 @@
 // with its camera disabled, completes at once with eight zero rows, zero
 // moments and a zero timestamp. So does a request whose camera's enable bit
 // is low when it is checked, since a disabled camera's frame numbers do not
-// reach the filter and the named frame may be four frames away.
+// reach the filter and the named frame may be four frames away. While the
+// filter is held in reset the engine abandons its capture and returns to
+// idle, with no row offered and no capture complete.
 module template_capture
   import lobelia_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
+  input  logic filter_in_reset,
 
   input  logic px_valid,
   input  logic [1:0] px_cam,
@@ -121,6 +124,7 @@ module template_capture
     .clk(clk),
     .gclk(gclk),
     .rst_n(rst_n),
+    .abandon(filter_in_reset),
     .px_valid(px_valid),
     .px_cam(px_cam),
     .px_frame(px_frame),
@@ -156,7 +160,7 @@ module template_capture
   template_capture_moments u_moments (
     .clk(clk),
     .rst_n(rst_n),
-    .clear(state == CHECK),
+    .clear((state == CHECK) || filter_in_reset),
     .grad_valid(grad_valid),
     .grad_last(grad_last),
     .grad_x(grad_x),
@@ -190,7 +194,7 @@ module template_capture
 
   // template row handshake
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || filter_in_reset) begin
       tw_valid <= 1'b0;
       tw_row <= '0;
     end else begin
@@ -239,7 +243,7 @@ module template_capture
 
   // engine state
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || filter_in_reset) begin
       state <= IDLE;
     end else begin
       case (state)

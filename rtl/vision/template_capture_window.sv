@@ -9,6 +9,7 @@ module template_capture_window (
   input  logic clk,
   input  logic gclk,
   input  logic rst_n,
+  input  logic abandon,
 
   input  logic px_valid,
   input  logic [1:0] px_cam,
@@ -107,7 +108,7 @@ module template_capture_window (
 
   // flags for the cycle after a take
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || abandon) begin
       grad_valid <= 1'b0;
       grad_last <= 1'b0;
       row_done <= 1'b0;

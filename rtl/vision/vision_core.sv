@@ -306,6 +306,7 @@ module vision_core
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
+      .filter_in_reset(filter_reset),
       .px_valid(px_valid),
       .px_cam(px_cam),
       .px_frame(px_frame),
