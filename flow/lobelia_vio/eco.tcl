@@ -21,6 +21,11 @@ set eco_max_slew 260
 # under the late derate: 331.0 ps x 1.05 against the reference register's 300.6 ps (run views_04, whose check read
 # scan_out[0] at -3.9 ps against the latest sink and +38.8 ps against the budget). Only the flow's repair sees it.
 set eco_scan_out_hold_extra 50
+
+# The scan_en bound into the clock controllers' synchronizers misses by the tester's 4.5 ns window on any layout,
+# so repair passes it by and the path keeps whatever length placement gave it. The shift session aims it at
+# 150 ps on chip instead, which counts from the port's 4,983 ps arrival under the shift constraints.
+set eco_scan_en_bound 5150
 proc eco_mode_requirements {mode} {
   if {$mode eq "shift"} {
     if {![info exists ::test_reference]} {
@@ -28,5 +33,8 @@ proc eco_mode_requirements {mode} {
     }
     set_output_delay {*}$::test_reference -min [expr {-$::eco_scan_out_hold_extra}] [get_ports {scan_out[*]}]
     puts "ECO shift: scan_out hold requirement raised by $::eco_scan_out_hold_extra ps"
+    set_max_delay -ignore_clock_latency $::eco_scan_en_bound -from [get_ports scan_en] \
+      -to [get_cells {u_pclk_occ.u_sync_scan_en.stage[0]* u_fclk_occ.u_sync_scan_en.stage[0]*}]
+    puts "ECO shift: scan_en bound into the controllers' synchronizers aimed at $::eco_scan_en_bound ps"
   }
 }
