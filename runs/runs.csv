@@ -86,3 +86,4 @@ ci_03,ci (fresh clone of f349826 with nothing else running; 10 passed in 2179 s;
 gatesim_01,gatesim (alone; layout eco_05 rebuilt at f349826, same DEF; all 12 runs pass from 4 starts on both netlists; fails only on the pending row of the time-out with nothing under it; row removed),,,,,,,gatesim_01_eco05_new_checks.rst
 ci_04,ci (fresh clone of 585f634 with nothing else running; 10 passed in 1984 s; mutants 25 of 30),,,,,,,ci_04_fresh_clone_alone.rst
 eco_06,eco (capture engines idle through an fclk reset; constant-net electrical repair; ECO slew target 260 ps; router marker step; whole flow at 7a723de; shift setup -4.190 ns on the scan_en bound alone),0.0319,0.0,0.0218,0,40,39219,eco_06_fclk_capture_reset.rst
+ci_05,ci (fresh clone of 7a723de with nothing else running; 10 passed in 2020 s; bench runs 124 s; mutants 25 of 30),,,,,,,ci_05_fresh_clone_alone.rst
