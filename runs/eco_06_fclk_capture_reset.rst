@@ -91,3 +91,11 @@ The figures are the flow's own, on its extraction (``final_timing.rpt``, ``final
 The worst register clock pin is ``u_filter.u_sequencer.cmd_data[17]``, and no pin of the 28,382 is over the
 finishing check's 58 ps. The global route ends with no overflow, its tightest area at 122% of what detailed
 routing fills.
+
+views_10 built the hand-off views of eco_06 and checked them (``make views-check THREADS=2`` and ``make
+views-check-bad THREADS=2``, 10 minutes 46 seconds, beside the first quarter hour of sign-off run signoff_22). Each
+timing model was written in a session of its own, one mode and one corner. The views' own check passed in all nine
+mode and corner pairs. Its tightest setup is +3.6 ps at SS in func and capture (``pose_ready``; +4.3 ps on eco_05),
+and its tightest hold is +8.5 ps at FF in func and capture (``pose_data[128]``; +26.2 ps on eco_05) and +9.1 ps at FF
+in shift. The bad view (the func model at SS without the arcs of ``pix_valid``) was reported as missing two arcs, as
+it should be. At SS the check reads the model's insertion at 397.3 ps on ``pclk`` and 379.0 ps on ``fclk``.
