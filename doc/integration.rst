@@ -9,8 +9,8 @@ outline. It is one flat ASAP7 block of 120,447 cells at synthesis, 21 of them SR
 interface, and how the block works in the Lobelia-VIO specification. These notes give what the SoC gets from us and
 what it has to provide.
 
-The present layout is eco_05, which the committed files build. Unless a figure names another run, it comes from the
-whole sign-off run signoff_21 of that layout (commit ad2352b). The block is not signed off, and `Open items`_ says
+The present layout is eco_06, which the committed files build. Unless a figure names another run, it comes from the
+whole sign-off run signoff_22 of that layout (commit a86bd65). The block is not signed off, and `Open items`_ says
 why.
 
 Hand-off views
@@ -54,13 +54,13 @@ Each timing model is written in a session of its own, from the mode's constraint
 the model would otherwise count a clock port's driver into every arc. Its arcs count from the block's clock pins,
 so the trees inside the block are part of them, together with the block's 5% derates (10% on the SRAMs). The SoC
 therefore adds no derate of its own to the block. Each clock pin also carries the tree's insertion as
-``min_clock_tree_path`` and ``max_clock_tree_path``. In ``func`` at SS the largest insertion is 376.2 ps on ``pclk``
-and 361.9 ps on ``fclk`` at the table's first input slew, rising (run views_09, of layout eco_05), the latest sink of
-each tree. The registers' mean arrival, which the port budgets count from, is 352 ps and 356 ps (own check on
-signoff_21's extraction). An SoC that balances its trees to the models'
-figure therefore sees inputs arrive some 6 to 24 ps later, and outputs leave later, than the budgets assume. The
-model's area is the L's 66,227 um2, and its leakage is the whole block's at the model's corner: 3.585 mW at SS,
-2.829 mW at TT and 2.784 mW at FF (views_09), most of it the SRAMs' typical-view leakage.
+``min_clock_tree_path`` and ``max_clock_tree_path``. In ``func`` at SS the largest insertion is 391.0 ps on ``pclk``
+and 372.8 ps on ``fclk`` at the table's first input slew, rising (run views_10, of layout eco_06), the latest sink of
+each tree. The registers' mean arrival, which the port budgets count from, was 352 ps and 356 ps on eco_05 (own
+check on signoff_21's extraction). An SoC that balances its trees to the models'
+figure therefore sees inputs arrive later, and outputs leave later, than the budgets assume. The
+model's area is the L's 66,227 um2, and its leakage is the whole block's at the model's corner: 3.541 mW at SS,
+2.821 mW at TT and 2.779 mW at FF (views_10), most of it the SRAMs' typical-view leakage.
 
 The models leave out the exceptions that name an end point, so three kinds of arc stand in them that the block's
 constraints treat otherwise:
@@ -96,25 +96,25 @@ arcs of ``pix_valid``, and passes only when the check reports that port.
      - At SS
      - At TT and FF
    * - ``func``
-     - setup +4.3 ps (``pose_ready``), hold +81.8 ps
-     - setup +155.8 and +243.0 ps, hold +47.3 and +26.2 ps
+     - setup +3.6 ps (``pose_ready``), hold +71.4 ps
+     - setup +142.4 and +222.2 ps, hold +31.7 and +8.5 ps
    * - ``shift``
-     - setup +4,528.9 ps, hold +93.3 ps
-     - setup +4,737.0 and +4,859.4 ps, hold +53.2 and +29.6 ps
+     - setup +4,549.7 ps, hold +76.3 ps
+     - setup +4,780.9 and +4,876.8 ps, hold +33.7 and +9.1 ps
    * - ``capture``
      - as in ``func``
      - as in ``func``
 
-The figures come from run views_09, of layout eco_05 (``make views-check`` and ``make views-check-bad``, which
+The figures come from run views_10, of layout eco_06 (``make views-check`` and ``make views-check-bad``, which
 reported the two missing arcs of ``pix_valid``). The check counts each budget from the model's insertion, which is the
-tree's latest sink, 30 ps on ``pclk`` and 12 ps on ``fclk`` past the registers' mean arrival in func at SS (352 ps on
-``pclk`` and 356 ps on ``fclk``, own check on signoff_21's extraction). So it
+tree's latest sink, past the registers' mean arrival in func at SS (352 ps on ``pclk`` and 356 ps on ``fclk`` on
+eco_05, own check on signoff_21's extraction). So it
 reads input setup and output hold margins about that much smaller than the budgets' own definition, by which
-sign-off met every port (signoff_21). The scan outputs are repaired for hold in the block against the latest
+sign-off met every port (signoff_22). The scan outputs are repaired for hold in the block against the latest
 ``sclk`` sink and not only against the budget (the block's ECO file), so that an SoC or tester that balances
-``sclk`` to the model's figure meets their hold: ``scan_out[0]``, the tightest scan output, has +47.9 ps at FF in
-the check (its hold missed by 3.9 ps in run views_04, on a layout before that repair), and the tightest port in
-shift is ``pose_data[126]`` with +29.6 ps (views_09).
+``sclk`` to the model's figure meets their hold: ``scan_out[1]``, the tightest scan output, has +34.3 ps at FF in
+the check (``scan_out[0]``'s hold missed by 3.9 ps in run views_04, on a layout before that repair), and the tightest
+port in shift is ``pose_data[128]`` with +9.1 ps (views_10).
 
 For top-level STA we expect the SoC to read the Liberty of each corner with the SDC of each mode. For a flat run, it
 reads the netlist without fill, the SPEF of the corner and the mode's SDC, and keeps the block's exceptions as
@@ -203,8 +203,8 @@ The four clocks are mutually asynchronous, and the block needs no phase relation
 The ``pclk`` and ``fclk`` figures are our own check's mean nominal arrival at the registers behind each controller,
 in func and capture alike (signoff_21's extraction, 352 ps and 356 ps), and the ``rclk`` and ``sclk``
 figures are sign-off's mean arrival at the registers at SS (signoff_17). Skew at the registers is 44 ps on ``pclk``
-and 28 ps on ``fclk`` at SS, and 40 ps and 25 ps at FF, against 80 ps (own check on signoff_21's extraction), and
-clock slew at TT is 48.7 ps at worst against 60 ps (signoff_21). Setup
+and 28 ps on ``fclk`` at SS, and 40 ps and 25 ps at FF, against 80 ps (own check on signoff_21's extraction, layout
+eco_05), and clock slew at TT is 50.5 ps at worst against 60 ps (signoff_22). Setup
 uncertainty is 30 ps on ``pclk``, 33 ps on ``fclk`` and 300 ps on ``rclk`` and ``sclk``, and hold uncertainty is 8 ps
 on all four.
 
@@ -347,14 +347,14 @@ and upper grid.
      - Value
      - Note
    * - Static drop, ``VDD``
-     - 1.70% (10.7 mV)
-     - signoff_21
+     - 1.71% (10.8 mV)
+     - signoff_22
    * - Static drop, ``VSS``
      - 1.85% (11.7 mV)
-     - signoff_21
+     - signoff_22
    * - Power, workload at SS
-     - 110.2 mW
-     - of which the SRAMs draw 80.8 mW, signoff_21
+     - 110.4 mW
+     - of which the SRAMs draw 80.8 mW, signoff_22
 
 Every figure in this table is an estimate, because the SRAM powers are. The specification takes each SRAM at
 1.0 mW and each 256x128 at 1.8 mW, 24.2 mW for the 21 macros, and sign-off adds these to each SRAM's Liberty power
@@ -426,18 +426,12 @@ wait behind the one offered, and each further pose then drops an older one, coun
 Open items
 ==========
 
-The block is not signed off. The whole run signoff_21 of the present layout eco_05 failed three checks:
-
-- electrical: ``test_mode``'s net inside the block slews at 0.71 ns at SS against 0.32 ns, and two hold buffers are
-  1 to 3 ps over. ``test_mode`` is held constant in every mode, which is why the flow did not repair the net;
-- gatesim: one bench run was over the time limit on the final netlist, and five others were not started. A run of
-  the gatesim check alone since (gatesim_01), with the bench regrouped, passed every run on both netlists;
-- clocks: it failed only on a stale pending row, with clock slew met.
-
-The mutant check's all-modules draw caught 25 of 30 mutants where 26 are needed, a bar on the testbench that changes
-nothing in the views. In shift, the 1.0 ns bound from ``scan_en`` into the two clock controllers' synchronizers
-counts the tester's 4.5 ns window and misses by 4.21 ns at SS. The tester rules of section Test keep that path safe,
-because each controller waits 16 fast cycles after its synchronizer, but no timing check shows it.
+The block is not signed off. The whole run signoff_22 of the present layout eco_06 passed every check but two,
+which stay open. The mutant check's all-modules draw caught 25 of 30 mutants where 26 are needed, a bar on the
+testbench that changes nothing in the views. In shift, the 1.0 ns bound from ``scan_en`` into the two clock
+controllers' synchronizers counts the tester's 4.5 ns window and misses by 4.20 ns at SS. The tester rules of section
+Test keep that path safe, because each controller waits 16 fast cycles after its synchronizer, but no timing check
+shows it.
 
 These points rest on estimates or were not judged.
 
@@ -446,9 +440,9 @@ These points rest on estimates or were not judged.
   estimates.
 - The kit has no SRAM layout. The GDS holds the SRAMs as empty cells, and sign-off's DRC took them as their LEF
   pins.
-- Sign-off's DRC judged 169 of the die's 841 windows in signoff_21, and on signoff_06's layout two other draws of 169
+- Sign-off's DRC judged 169 of the die's 841 windows in signoff_22, and on signoff_06's layout two other draws of 169
   windows (signoff_07 and signoff_08) were also clean.
-- Sign-off used one set of RC rules for the slow and the fast corner (208.8 pF of wire capacitance at both, signoff_21), so
+- Sign-off used one set of RC rules for the slow and the fast corner (its SS and FF parasitics files are the same extraction in signoff_22), so
   its timing does not spread wire delays between corners.
-- The views' figures come from run views_09, which built them from layout eco_05; ``make views-check`` is
+- The views' figures come from run views_10, which built them from layout eco_06; ``make views-check`` is
   their check, and it passes in all nine mode and corner pairs (section Hand-off views).

@@ -3,11 +3,9 @@ Lobelia-VIO status
 ==================
 
 The block is routed on its L-shaped floorplan, repaired by ECO in every mode and streamed to GDS, but it is not
-signed off. The present layout, eco_05 (the whole flow on the committed files of commit ad2352b, record eco_05), had
-its whole sign-off in signoff_21, which reported SIGNOFF FAIL on three checks: electrical (one constant net's slew
-and two hold buffers), gatesim (one run over the time limit) and clocks (only its stale pending row). Slack and the
-mutant check are open. The README's table gives the figures
-gives the figures
+signed off. The present layout, eco_06 (the whole flow on the files of commit 7a723de, record eco_06), had its whole
+sign-off in signoff_22, which ended SIGNOFF OPEN: every check passed but slack (the ``scan_en`` bound in shift) and
+the mutant check, which stay open. The README's table gives the figures
 against the specification's targets, and the facts behind them are kept here with their runs. Every run that
 decided something has a record in ``runs/`` whose title begins with the run's name, and ``runs/runs.csv`` holds the
 table of runs.
@@ -15,13 +13,17 @@ table of runs.
 Runs behind the figures
 =======================
 
-eco_05 differs from eco_04 in the microcode ROM alone: each prediction round starts after the last view given a
-capture. eco_04 differed from eco_03 in one RTL rule and in the clock stage. A capture that an engine takes while its
-camera's enable bit is low completes at once with zero moments, and the microcode lets a view whose capture came back
-empty wait three rounds. The clock stage gives an SRAM whose nearest free leaf is over 20 um away a leaf buffer of
-its own, and builds leaves of 40 sinks. The finishing stage fails a layout with a register clock pin over 58 ps at TT
-(record cts_07). The figures below are signoff_21's (record signoff_21) unless they name another run. The bench
-changed after signoff_21 in where it plays ``masked_crowd`` (commit 5e8c27b), which no sign-off run has read.
+eco_06 differs from eco_05 in the capture engines, which return to idle while the filter is in reset, and in the
+flow, which repairs slew and load on the nets that case analysis holds constant with it lifted, aims the ECO's slew
+at 260 ps, clears router markers at a cell's own metal, and aims the ``scan_en`` bound at 150 ps on chip in the
+shift session (record eco_06). eco_05 differed from eco_04 in the microcode ROM alone: each prediction round starts
+after the last view given a capture. Its whole run signoff_21 failed electrical on ``test_mode``'s net (0.71 ns at
+SS) and two hold buffers, which eco_06 mends. eco_04 differed from eco_03 in one RTL rule and in the clock stage. A
+capture that an engine takes while its camera's enable bit is low completes at once with zero moments, and the
+microcode lets a view whose capture came back empty wait three rounds. The clock stage gives an SRAM whose nearest
+free leaf is over 20 um away a leaf buffer of its own, and builds leaves of 40 sinks. The finishing stage fails a
+layout with a register clock pin over 58 ps at TT (record cts_07). The figures below are signoff_22's (record
+signoff_22) unless they name another run.
 
 signoff_18 is the whole ``signoff run`` of the layout that ``make`` builds at commit 28511ab (run eco_03, final DEF
 md5 a6aca76bfa77d907aa2eaf1ebf2987e8), made by ``make signoff`` on that commit's build, and its figures are recorded
@@ -56,63 +58,59 @@ Closed
 
 - Every unit is at full size with all 21 SRAMs, and LANES = 4 was set from the first whole synthesis (record
   synth_01).
-- All twelve bench runs pass on the RTL (signoff_21, and in Verilator and in CI at commit f349826, run ci_03). In
-  gatesim every run of the bench of commit f349826 passes from four starts on the synthesized netlist and on the final
-  netlist of eco_05 (run gatesim_01, the gatesim check alone, 3,953 s on 12 cores). In signoff_21 the final netlist's
-  ``late_prediction`` had been over the time limit (see Open). signoff_21's coverage check passed
-  (98.0% of lines, 96.7% of branches). The vision core's own bench passes at every ``LANES`` from 4 to 8 (``make
-  vision-test-lanes``, in CI). The ``ring`` run's test-mode part asks only what a scan-inserted block can do.
-- On sign-off's extraction, setup and hold are met in func and capture at SS, TT and FF (func setup +19.6 ps at SS on
-  ``pose_ready``'s input path, hold +21.1 ps at FF), and in shift at every end but ``scan_en``'s two synchronizers
-  below (hold +15.7 ps at FF). Loads are met, and corners and parasitics pass (signoff_21).
-- Clock slew at TT reads 48.7 ps at worst with no register clock pin over 60 ps (signoff_21). Clock insertion (pclk
-  352 ps, fclk 356 ps) and skew (pclk 44 ps, fclk 28 ps at SS, 40 ps and 25 ps at FF) are within their limits (own
-  checks on signoff_21's extraction).
+- All twelve bench runs pass on the RTL and, from four starts each, on the synthesized and the final netlist in
+  gatesim (signoff_22), and in Verilator and in CI at commit 7a723de (run ci_05). signoff_22's coverage check passed
+  (98.0% of lines and 96.7% of branches in signoff_21). The vision core's own bench passes at every ``LANES`` from 4
+  to 8 (``make vision-test-lanes``, in CI). The ``ring`` run's test-mode part asks only what a scan-inserted block can do.
+- An ``fclk`` reset returns both capture engines to idle. ``reset_fclk`` starts with such a reset while one engine is
+  inside its window and the other waits for its frame: neither capture returns, and two captures queued after the
+  release complete in the frame they name. On the RTL before commit 659233c the run failed with both stale
+  captures read back and one of the new ones four frames late (record eco_06, commit message of 659233c).
+- On sign-off's extraction, setup and hold are met in func and capture at SS, TT and FF (func setup +32.4 ps at SS,
+  hold +21.2 ps at FF, capture hold +20.2 ps at FF), and in shift at every end but ``scan_en``'s two synchronizers
+  below (hold +14.3 ps at FF). Slew, loads and fanout are met in every mode and corner, the worst slew 0.258 ns at SS
+  (``rebuffer27429``), and corners and parasitics pass (signoff_22).
+- Clock slew at TT reads 50.5 ps at worst, at an SRAM's clock pin, and 45.4 ps at a flop, with no clock pin over
+  60 ps (signoff_22). Clock insertion (pclk 352 ps, fclk 356 ps) and skew (pclk 44 ps, fclk 28 ps at SS, 40 ps and
+  25 ps at FF) were within their limits on eco_05 (own checks on signoff_21's extraction). ``make checks`` had not
+  ended on eco_06 when this was written.
 - With a camera disabled, its captures complete at once with zero moments, its views wait three rounds, and each
   prediction round starts after the last view given a capture, so a landmark that only another camera sees is
   captured and measured however many views the disabled camera has (``masked_tracking`` with two such views and
   ``masked_crowd`` with eight, played in the ``late_prediction`` and ``reset_rclk`` runs).
-- Static IR drop is 1.70% on VDD and 1.85% on VSS against 3% (signoff_21), on the grid of record grid_02.
-- DRC finds no marker of a rule beyond a stock block's in the windows that the drc check judged (signoff_21), nor did
+- Static IR drop is 1.71% on VDD and 1.85% on VSS against 3% (signoff_22), on the grid of record grid_02.
+- DRC finds no marker of a rule beyond a stock block's in the windows that the drc check judged (signoff_22), nor did
   signoff_06 and two other draws on its layout (signoff_07 and signoff_08). Runs of the kit's deck over the whole die,
   outside the flow, are recorded with runs deck_01 to deck_07 (record signoff_07).
 - The routed netlist equals the synthesized one (equiv) and the RTL (rtl). Size, structure, design, crossings,
-  placement, grid, power, ir, lvs and macros pass (signoff_21).
+  placement, grid, power, ir, lvs, macros, electrical and gatesim pass (signoff_22).
 - Each macro faces its own logic, and each template column's bank registers stay in the channel that its pins face.
   The placed-design check (``make check-placed``, in CI) reports either fault, and is seen to fail on a mirrored
   pose history (``make check-placed-bad``) and on signoff_06's placement (place_09).
 - The views' own check passes in all nine mode and corner pairs, and fails on a model without a port's arcs
-  (views_09, of eco_05).
-- The project's checks on the routed layout (signoff_21) all passed: SLVT share 11.8%, utilization 53.8%, clock
-  insertion and skew, the scan shift cycle model and the netlist shift simulation through all 16 chains (1,766 to
-  1,767 flops), the OCC simulation and the four-state reset simulation of the routed netlist. ``make checks-bad``
-  was not run again on this layout.
+  (views_10, of eco_06).
+- The project's checks on the routed layout of eco_05 (signoff_21) all passed: SLVT share 11.8%, utilization 53.8%,
+  clock insertion and skew, the scan shift cycle model and the netlist shift simulation through all 16 chains (1,766
+  to 1,767 flops), the OCC simulation and the four-state reset simulation of the routed netlist. On eco_06 they run
+  after signoff_22 within ``make signoff``, and had not ended when this was written. ``make checks-bad`` was not run
+  again on either layout.
 
 Open
 ====
 
-- Electrical (failed in signoff_21): six pins over the 0.32 ns slew limit at SS, four at TT. Four are on one net,
-  ``_041379_``: ``test_mode``'s input buffer feeds an INVxp33 (``_136172_``) that drives two AOI21 gates beside it and
-  the BUFx3 ``max_cap30750`` 19 um away, 15 fF in all, 0.71 ns at SS and 0.44 ns at TT. Every mode holds
-  ``test_mode`` constant under case analysis, so the flow's timing gives the net no slew (a probe session, not kept in the tree, read 0 ps at
-  the inverter, on either extraction), and neither the ECO's repair nor the finishing stage's electrical report sees
-  it. The other two are the hold buffers ``hold32984`` and ``hold25251`` at 0.323 and 0.322 ns at SS, 276 ps on the
-  flow's extraction. The mend is still to be made: the ECO's slew repair has to judge the nets that every mode holds
-  constant, and its 300 ps target leaves too little room on long hold chains.
-- Gate-level simulation (failed in signoff_21): the final netlist's ``late_prediction`` run, which then played
-  ``masked_crowd`` after the three other mask scenarios (1,039 us simulated), gave no verdict within sign-off's 20
-  minutes, and the five runs queued after it were not started. The bench now plays ``masked_crowd`` after
-  ``reset_rclk`` (commit 5e8c27b). The gatesim check alone on the same layout (gatesim_01, bench of commit f349826)
-  passed all twelve runs from four starts on both netlists and failed only on this fault's pending row, with nothing
-  under it. The row is removed. No whole sign-off has read gatesim since.
 - ``scan_en`` in shift is timed on ``sclk`` with the tester's 0 to 4.5 ns at every scan-enable and clock-gate test
   pin, and met there. Its path into each clock controller's synchronizer keeps the crossing bound of 1.0 ns, which
-  counts the window from the ``sclk`` edge and misses by 4.21 ns at SS, 4.03 ns at TT and 3.93 ns at FF (signoff_21,
-  the only shift ends that miss, 2 of 87,091). A false path instead failed the early sign-off's constrained check,
+  counts the window from the ``sclk`` edge and misses by 4.20 ns at SS, 4.03 ns at TT and 3.94 ns at FF (signoff_22,
+  the only shift ends that miss, 2 of 87,093; 4.21, 4.03 and 3.93 ns in signoff_21). On eco_06 the gate that
+  synthesis shares between the two synchronizers sits beside the ``fclk`` controller, so the ``pclk`` controller's
+  path crosses the die twice. The ECO's shift session aims the path at 150 ps on chip, which shortened it by 20 ps on
+  the flow's extraction, and a copy of the gate for each controller, with or without its own inverter, did not
+  shorten it (record eco_06). A false path instead failed the early sign-off's constrained check,
   and a bound of 5.5 ns would break the limit on ``set_max_delay`` (record eco_02). It stands in
   ``signoff/pending`` as ``lobelia_vio:slack:setup/shift/*``.
 - The mutant check's all-modules draw catches 25 of 30 where 26 are needed, and the control draw 15 of 20, its bar
-  (signoff_21). The draw follows the RTL. Survivor 2 of signoff_18 and signoff_20 (slot 15's bit at column 4, where
+  (signoff_22, with the same survivors as signoff_21). The draw follows the RTL. Survivor 2 of signoff_18 and
+  signoff_20 (slot 15's bit at column 4, where
   the scheduler's look-ahead loads a window's first column) is caught by scenario ``window_columns`` in the
   ``lane_overflow`` run. The five survivors, 1, 12, 17, 28 and 30, were traced through the RTL and the microcode ROM,
   by reasoning and not by proof, as unobservable under the interface. The row ``lobelia_vio:mutants:all`` of
@@ -135,6 +133,9 @@ These were found by reading the layout, the reports and the RTL, not by a check.
   24-row frames and eight IMU words), and a run with 48-row frames was not made. A variant of ``masked_crowd`` with
   18-row frames, tried while placing it in the bench, diverged: the RTL measured nothing where the model measured
   view 33 (space 1 0x05 read 0 against 1). Its cause was not traced, and no test holds that variant.
+- The bench's ``fclk`` reset check takes one engine inside its window (at row 8 of rows 4 to 13) and one waiting for
+  its frame. A reset while an engine fills a window outside the image, flushes or offers its capture complete is not
+  played, and the capture engine's own bench ties the filter's reset flag low.
 - Seven patches to a column in groups 9 to 11 columns apart, a case said
   to lose patches at ``LANES`` 8 before the scan was mended, lost none in any layout of it tried on the unmended RTL,
   so no test holds it.
@@ -165,7 +166,7 @@ Estimates and what was not judged
 Every SRAM has a typical timing view only, derated by 10% in every corner, and an assumed power (1.0 mW each, 1.8
 mW for the 256x128), which sign-off adds to its Liberty power at the workload's activity. All timing through an
 SRAM, the power and every IR-drop figure are therefore estimates. Sign-off's DRC judged 169 of the die's
-841 windows in signoff_21. The integration notes, section Open items, list the rest of what the views rest on.
+841 windows in signoff_22. The integration notes, section Open items, list the rest of what the views rest on.
 
 CI resources
 ============
@@ -180,15 +181,17 @@ in that of ab420de). On the present layout's inputs, ``.ci/run`` on a fresh clon
 passed its ten steps in 2,903 s (48 minutes, run ci_02) with nothing else running; the function checks took 2,902 s
 of it, their bench runs 164 s in all. On a fresh clone of commit f349826, which adds two checks to the bench, it
 passed in 2,179 s (36 minutes, run ci_03), again alone, with the function checks setting the time and the bench runs
-166 s in all, and on one of commit 585f634 (records and documents since) in 1,984 s (run ci_04). Under memory limits of 24 and 26 GB the mutant
+166 s in all, and on one of commit 585f634 (records and documents since) in 1,984 s (run ci_04). On a fresh clone of
+commit 7a723de, which adds the ``fclk`` reset check to ``reset_fclk`` and has the flow of eco_06, it passed in
+2,020 s (run ci_05), alone, with the bench runs 124 s in all. Under memory limits of 24 and 26 GB the mutant
 check's equivalence step was killed, which its notes show, so CI needs 32 GB.
 
 Pictures
 ========
 
-``doc/layout.png`` and ``doc/layout_units.png`` are generated from the routed DEF of the present layout (eco_05)
+``doc/layout.png`` and ``doc/layout_units.png`` are generated from the routed DEF of the present layout (eco_06)
 by ``make layout-picture`` and ``make units-picture`` (``flow/image.tcl``), and
-``doc/congestion.png`` from its routing stage by ``make congestion-picture`` (route_04; redrawn for eco_05). The first shows the placement density (legend in
+``doc/congestion.png`` from its routing stage by ``make congestion-picture`` (route_04; redrawn for eco_06). The first shows the placement density (legend in
 the notch, 4 um bins) with every SRAM outlined in cyan and no routing. The second colours the instances of each unit
 by name. After flat synthesis only registers and a few named cells keep their hierarchical names, so it shows where
 each unit's registers sit. The combinational cells, the ring nodes, the clock controllers and the reset
