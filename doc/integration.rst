@@ -56,9 +56,9 @@ so the trees inside the block are part of them, together with the block's 5% der
 therefore adds no derate of its own to the block. Each clock pin also carries the tree's insertion as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. In ``func`` at SS the largest insertion is 391.0 ps on ``pclk``
 and 372.8 ps on ``fclk`` at the table's first input slew, rising (run views_10, of layout eco_06), the latest sink of
-each tree. The registers' mean arrival, which the port budgets count from, was 352 ps and 356 ps on eco_05 (own
-check on signoff_21's extraction). An SoC that balances its trees to the models'
-figure therefore sees inputs arrive later, and outputs leave later, than the budgets assume. The
+each tree. The registers' mean arrival, which the port budgets count from, is 364 ps and 361 ps (own check on
+signoff_22's extraction). An SoC that balances its trees to the models'
+figure therefore sees inputs arrive some 12 to 27 ps later, and outputs leave later, than the budgets assume. The
 model's area is the L's 66,227 um2, and its leakage is the whole block's at the model's corner: 3.541 mW at SS,
 2.821 mW at TT and 2.779 mW at FF (views_10), most of it the SRAMs' typical-view leakage.
 
@@ -107,8 +107,8 @@ arcs of ``pix_valid``, and passes only when the check reports that port.
 
 The figures come from run views_10, of layout eco_06 (``make views-check`` and ``make views-check-bad``, which
 reported the two missing arcs of ``pix_valid``). The check counts each budget from the model's insertion, which is the
-tree's latest sink, past the registers' mean arrival in func at SS (352 ps on ``pclk`` and 356 ps on ``fclk`` on
-eco_05, own check on signoff_21's extraction). So it
+tree's latest sink, 33 ps on ``pclk`` and 18 ps on ``fclk`` past the registers' mean arrival in func at SS (364 ps
+on ``pclk`` and 361 ps on ``fclk``, own check on signoff_22's extraction). So it
 reads input setup and output hold margins about that much smaller than the budgets' own definition, by which
 sign-off met every port (signoff_22). The scan outputs are repaired for hold in the block against the latest
 ``sclk`` sink and not only against the budget (the block's ECO file), so that an SoC or tester that balances
@@ -182,12 +182,12 @@ The four clocks are mutually asynchronous, and the block needs no phase relation
    * - ``pclk``
      - 1,014 MHz
      - camera aggregator
-     - 370 ps (target 350, within 325 to 375)
+     - 364 ps (target 350, within 325 to 375)
      - through the ``pclk`` clock controller, in func and capture
    * - ``fclk``
      - 900 MHz
      - SoC PLL
-     - 344 ps (target 350, within 325 to 375)
+     - 361 ps (target 350, within 325 to 375)
      - through the ``fclk`` clock controller, in func and capture
    * - ``rclk``
      - 100 MHz
@@ -201,10 +201,10 @@ The four clocks are mutually asynchronous, and the block needs no phase relation
      - scan shift in every domain, and the capture pulse of the ``rclk`` domain
 
 The ``pclk`` and ``fclk`` figures are our own check's mean nominal arrival at the registers behind each controller,
-in func and capture alike (signoff_21's extraction, 352 ps and 356 ps), and the ``rclk`` and ``sclk``
-figures are sign-off's mean arrival at the registers at SS (signoff_17). Skew at the registers is 44 ps on ``pclk``
-and 28 ps on ``fclk`` at SS, and 40 ps and 25 ps at FF, against 80 ps (own check on signoff_21's extraction, layout
-eco_05), and clock slew at TT is 50.5 ps at worst against 60 ps (signoff_22). Setup
+in func and capture alike (signoff_22's extraction, 364 ps and 361 ps), and the ``rclk`` and ``sclk``
+figures are sign-off's mean arrival at the registers at SS (signoff_17). Skew at the registers is 60 ps on ``pclk``
+and 34 ps on ``fclk`` at SS, and 42 ps and 34 ps at FF, against 80 ps (own check on signoff_22's extraction), and
+clock slew at TT is 50.5 ps at worst against 60 ps (signoff_22). Setup
 uncertainty is 30 ps on ``pclk``, 33 ps on ``fclk`` and 300 ps on ``rclk`` and ``sclk``, and hold uncertainty is 8 ps
 on all four.
 
@@ -280,7 +280,7 @@ Test
 ====
 
 The block has 16 scan chains from ``scan_in[n]`` to ``scan_out[n]``, of 1,766 or 1,767 flops each, 28,266 scan flops
-in all (own checks, signoff_18; signoff_21's read 28,265 on the chains of 1,766 to 1,767). A chain that passes from one clock tree to another does so through a lockup latch.
+in all (own checks, signoff_18 and signoff_22). A chain that passes from one clock tree to another does so through a lockup latch.
 The flops of the clock controllers and the synchronizer stages are not on the chains. ``scan_out`` is held at 0 while
 ``test_mode`` is low. In function the SoC ties ``test_mode`` and ``scan_en`` low, and ``sclk`` may be stopped.
 

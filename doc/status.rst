@@ -71,9 +71,8 @@ Closed
   below (hold +14.3 ps at FF). Slew, loads and fanout are met in every mode and corner, the worst slew 0.258 ns at SS
   (``rebuffer27429``), and corners and parasitics pass (signoff_22).
 - Clock slew at TT reads 50.5 ps at worst, at an SRAM's clock pin, and 45.4 ps at a flop, with no clock pin over
-  60 ps (signoff_22). Clock insertion (pclk 352 ps, fclk 356 ps) and skew (pclk 44 ps, fclk 28 ps at SS, 40 ps and
-  25 ps at FF) were within their limits on eco_05 (own checks on signoff_21's extraction). ``make checks`` had not
-  ended on eco_06 when this was written.
+  60 ps (signoff_22). Clock insertion (pclk 364 ps, fclk 361 ps) and skew (pclk 60 ps, fclk 34 ps at SS, 42 ps and
+  34 ps at FF) are within their limits (own checks on signoff_22's extraction).
 - With a camera disabled, its captures complete at once with zero moments, its views wait three rounds, and each
   prediction round starts after the last view given a capture, so a landmark that only another camera sees is
   captured and measured however many views the disabled camera has (``masked_tracking`` with two such views and
@@ -89,11 +88,10 @@ Closed
   pose history (``make check-placed-bad``) and on signoff_06's placement (place_09).
 - The views' own check passes in all nine mode and corner pairs, and fails on a model without a port's arcs
   (views_10, of eco_06).
-- The project's checks on the routed layout of eco_05 (signoff_21) all passed: SLVT share 11.8%, utilization 53.8%,
-  clock insertion and skew, the scan shift cycle model and the netlist shift simulation through all 16 chains (1,766
-  to 1,767 flops), the OCC simulation and the four-state reset simulation of the routed netlist. On eco_06 they run
-  after signoff_22 within ``make signoff``, and had not ended when this was written. ``make checks-bad`` was not run
-  again on either layout.
+- The project's checks on the routed layout (signoff_22) all passed: SLVT share 10.9%, utilization 53.7%, clock
+  insertion and skew, the scan shift cycle model and the netlist shift simulation through all 16 chains (1,766 to
+  1,767 flops, 28,266 scan flops), the OCC simulation and the four-state reset simulation of the routed netlist.
+  ``make checks-bad`` was not run again on this layout.
 
 Open
 ====

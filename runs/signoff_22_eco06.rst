@@ -78,3 +78,10 @@ timed end points, 38 exceptions, hold slack +14.3 ps and setup slack -4.2043 ns 
 TT is 50.5 ps at worst, at an SRAM's clock pin (``u_vision.u_template_store.g_bank[3].u_gy``), and 45.4 ps at a flop
 (``u_filter.u_sequencer.cmd_data[17]``), with none of the 28,403 clock pins over 60 ps. DRC: no judged marker in the
 169 windows the deck ran on. The routing check passed (5 of 5). Static IR drop is 1.71% on VDD (10.8 mV) and 1.85% (11.7 mV) on VSS (*estimate*).
+
+The project's checks after the run (``make checks`` on sign-off's parasitics) all passed: SLVT share 10.9% (16,223
+of 149,159 cells), utilization 53.7%, insertion ``pclk`` 364 ps and ``fclk`` 361 ps in func and capture at SS
+(window 325 to 375 ps), skew ``pclk`` / ``fclk`` 60 / 34 ps at SS and 42 / 34 ps at FF, scan shift and scan
+simulation clean on 16 chains of 1,766 to 1,767 flops (28,266 scan flops), OCC capture (shortest wait 20 cycles over
+16 patterns) and reset X (6,216 samples). ``make paths`` reported worst register paths of ``pclk`` +84.7 ps and
+``fclk`` +34.3 ps setup at SS in func, and hold +21.2 ps (func) and +14.3 ps (shift) at FF.
