@@ -65,7 +65,7 @@ Open
 
 Slack misses only at the two ``scan_en`` synchronizer ends in shift: -4.2043 ns at SS, -4.0334 ns at TT and -3.9375
 ns at FF (signoff_21: -4.2052 ns at SS, -4.03 and -3.93 ns), 2 of 87,093 ends. Setup in func and capture is +32.4
-ps at SS at a register, and hold +21.2 ps at FF in func, +20.2 ps in capture and +14.3 ps in shift. The mutant check
+ps at SS (``pose_ready`` into the pose port's clock gate), and hold +21.2 ps at FF in func, +20.2 ps in capture and +14.3 ps in shift. The mutant check
 catches 25 of 30 in its all-modules draw (83%, at least 85%), with survivors 1, 12, 17, 28 and 30, and the control
 draw 15 of 20 (75%, its bar 70%), the same survivors as signoff_21.
 
