@@ -65,7 +65,7 @@ Closed
 - An ``fclk`` reset returns both capture engines to idle. ``reset_fclk`` starts with such a reset while one engine is
   inside its window and the other waits for its frame: neither capture returns, and two captures queued after the
   release complete in the frame they name. On the RTL before commit 659233c the run failed with both stale
-  captures read back and one of the new ones four frames late (record eco_06, commit message of 659233c).
+  captures read back and one of the new ones four frames late (run bench_04).
 - On sign-off's extraction, setup and hold are met in func and capture at SS, TT and FF (func setup +32.4 ps at SS,
   hold +21.2 ps at FF, capture hold +20.2 ps at FF), and in shift at every end but ``scan_en``'s two synchronizers
   below (hold +14.3 ps at FF). Slew, loads and fanout are met in every mode and corner, the worst slew 0.258 ns at SS

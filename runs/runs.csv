@@ -89,3 +89,4 @@ eco_06,eco (capture engines idle through an fclk reset; constant-net electrical 
 ci_05,ci (fresh clone of 7a723de with nothing else running; 10 passed in 2020 s; bench runs 124 s; mutants 25 of 30),,,,,,,ci_05_fresh_clone_alone.rst
 views_10,views (layout eco_06; views-check 9 of 9; the bad view caught; tightest setup +3.6 ps at SS and hold +8.5 ps at FF),,,,,,,eco_06_fclk_capture_reset.rst
 signoff_22,signoff (whole; layout eco_06 at a86bd65; SIGNOFF OPEN: 26 passed; electrical and gatesim pass; slack open on the scan_en bound at -4.204 ns SS; mutants open at 25 of 30),-4.204,,0.0143,0,0,,signoff_22_eco06.rst
+bench_04,bench (fclk reset check in reset_fclk: fails on the RTL before 659233c with stray completes of slots 12 and 10 and slot 21 late; all 12 runs pass with the mend),,,,,,,bench_04_fclk_capture_reset.rst
